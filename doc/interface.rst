@@ -1,0 +1,256 @@
+Limpkin-PPMD interface
+======================
+
+This page describes what you see at the ports and registers of ``ppmd``, fully enough to verify the block from its pins. The processing behind them is in :doc:`plan`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Description
+   * - ``laneN_clk``
+     - 1
+     - in
+     -
+     - recovered lane clock, 500 MHz, N = 0 to 3
+   * - ``laneN_rst_n``
+     - 1
+     - in
+     - async
+     - lane reset, active low
+   * - ``laneN_data``
+     - 32
+     - in
+     - ``laneN_clk``
+     - four samples, sample 0 in bits 7:0
+   * - ``laneN_valid``
+     - 1
+     - in
+     - ``laneN_clk``
+     - the word is written when high
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``sm_data``
+     - 128
+     - out
+     - ``core_clk``
+     - 16 slot metrics, slot k in bits 8k + 7 to 8k
+   * - ``sm_valid``
+     - 1
+     - out
+     - ``core_clk``
+     - a symbol is offered
+   * - ``sm_ready``
+     - 1
+     - in
+     - ``core_clk``
+     - the symbol is taken in a cycle with both high
+   * - ``hk_clk``
+     - 1
+     - in
+     -
+     - housekeeping clock, 100 MHz
+   * - ``hk_rst_n``
+     - 1
+     - in
+     - async
+     - housekeeping reset, active low
+   * - ``reg_req``
+     - 1
+     - in
+     - ``hk_clk``
+     - register request, a level
+   * - ``reg_write``
+     - 1
+     - in
+     - ``hk_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - 8
+     - in
+     - ``hk_clk``
+     - register address
+   * - ``reg_wdata``
+     - 32
+     - in
+     - ``hk_clk``
+     - write data
+   * - ``reg_ack``
+     - 1
+     - out
+     - ``hk_clk``
+     - acknowledge, a level
+   * - ``reg_rdata``
+     - 32
+     - out
+     - ``hk_clk``
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - 1
+     - in
+     -
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - 13
+     - in
+     - chain's clock
+     - scan chain inputs
+   * - ``scan_out``
+     - 13
+     - out
+     - chain's clock
+     - scan chain outputs, 0 in the RTL
+
+Lane input
+----------
+
+Each lane writes the word on ``laneN_data`` at a rising edge of ``laneN_clk`` when ``laneN_valid`` is high. Words with valid low are ignored. The lanes carry one stream: stream word w of lane N holds samples 16w + 4N to 16w + 4N + 3. The skew between lanes may be up to 8 words. A marker word (``32'hA55AC300 | N`` on lane N) must appear on all four lanes at the same stream position once every ``AM_PERIOD`` words. The lane clocks must run at exactly half the core frequency on average. Their phase may wander against ``core_clk`` and against each other.
+
+A word that arrives while the lane's 16-word elastic buffer is full is lost and sets the lane's bit in ``STATUS.LANE_OVERFLOW``. That happens only when a lane clock runs fast or the skew exceeds the buffer, and the next marker check then ends lock.
+
+Output
+------
+
+``sm_valid`` and ``sm_data`` follow the usual valid/ready rules: once ``sm_valid`` is high, it and ``sm_data`` hold until a cycle in which ``sm_ready`` is high, and the symbol is taken in that cycle. ``sm_ready`` may be low for any time. Symbols come out in the order in which they were decided. In steady state with ``sm_ready`` high one symbol is offered every 5 cycles on average (5,001.2 cycles per 1,000 symbols with the default marker period and a transmitter on nominal rate). ``sm_valid`` is low during core reset and in the first cycle after it.
+
+When ``sm_ready`` stays low, the symbol buffer fills. Each symbol that arrives while its macros hold 1,024 symbols is dropped and counted in ``DROP_COUNT``. The symbols already held are kept and come out in order once ``sm_ready`` rises. When the buffer is empty, ``sm_valid`` is low and ``sm_ready`` has no effect.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``hk_clk``:
+
+#. The host drives ``reg_write``, ``reg_addr`` and (for a write) ``reg_wdata``, and raises ``reg_req``. These must hold while ``reg_req`` is high.
+#. The port raises ``reg_ack`` once the access has been done in the core. For a read, ``reg_rdata`` holds the register's value from then until ``reg_ack`` falls.
+#. The host lowers ``reg_req``.
+#. The port lowers ``reg_ack``. The host may raise ``reg_req`` again in the cycle after it sees ``reg_ack`` low.
+
+An access takes about 8 ``hk_clk`` cycles from request to acknowledge. A write takes effect in the core in the cycle in which the core performs it, which lies between the request and the acknowledge. A read returns one value sampled in a single core cycle. Writes to read-only addresses and to unused addresses are ignored and acknowledged. Reads of unused addresses return 0.
+
+Resets at the port:
+
+- While ``hk_rst_n`` is low, ``reg_ack`` is low and requests are ignored. A request that is high in the first ``hk_clk`` cycle after the reset ends is taken.
+- A request made while the core is in reset is held and acknowledged once the core leaves reset. An access in the first cycle after ``core_rst_n`` rises is performed after the reset synchronizer releases the core, and returns reset values.
+- If the core is reset after it has raised its acknowledge, the acknowledge and the read data it holds stay as they were, so the access completes with the value that was read. They are cleared only by ``hk_rst_n``.
+- If ``hk_rst_n`` is asserted in the middle of an access, the access is abandoned. A write may or may not have been done. The core side completes its half of the handshake on its own.
+
+Registers
+---------
+
+Addresses are word addresses. Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x50504D44
+     - block identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x3
+     - bit 0 ``EQ_ENABLE``, bit 1 ``LOOP_ENABLE``
+   * - 0x02
+     - ``AM_PERIOD``
+     - RW
+     - 4096
+     - bits 12:0, marker period in words, 16 to 4,096
+   * - 0x03
+     - ``LOOP_GAIN``
+     - RW
+     - 0x0F04
+     - bits 4:0 ``KP_SHIFT``, bits 12:8 ``KI_SHIFT``
+   * - 0x04
+     - ``NCO_STEP``
+     - RW
+     - 0x200000
+     - bits 23:0, nominal step, 2\ :sup:`-20` sample units
+   * - 0x05
+     - ``FRAME_LOG2``
+     - RW
+     - 6
+     - bits 3:0, symbols of frame search as a power of two, 1 to 10
+   * - 0x06
+     - ``METRIC_GAIN``
+     - RW
+     - 16
+     - bits 7:0, metric gain in sixteenths
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 deskew locked, bit 1 frame locked, bit 2 pulse store full, bit 3 symbol buffer empty (1 after reset), bits 7:4 ``LANE_OVERFLOW`` (sticky, lane N in bit 4 + N)
+   * - 0x09
+     - ``SYMBOL_COUNT``
+     - RO
+     - 0
+     - symbols written to the symbol buffer, wraps
+   * - 0x0A
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - symbols dropped because the buffer was full, wraps
+   * - 0x0B
+     - ``LOCK_LOSS_COUNT``
+     - RO
+     - 0
+     - times deskew lock was lost, wraps
+   * - 0x0C
+     - ``STEP_NOW``
+     - RO
+     - 0x200000
+     - bits 23:0, the NCO step in use
+   * - 0x0D
+     - ``FRAME_OFFSET``
+     - RO
+     - 0
+     - bits 4:0, frame offset of the last frame lock
+   * - 0x0E
+     - ``BASELINE``
+     - RO
+     - 0
+     - bits 15:0, background level B with 8 fraction bits
+   * - 0x10 to 0x17
+     - ``TAP0`` to ``TAP7``
+     - RO
+     - 0
+     - bits 7:0, the taps computed from the current sums and background level
+
+``STATUS`` bit 3 reads 1 after reset because the buffer is empty. ``STEP_NOW`` reads the ``NCO_STEP`` value after core reset.
+
+Where accesses meet
+-------------------
+
+- A write to ``LOOP_GAIN``, ``CONTROL``, ``METRIC_GAIN`` or ``NCO_STEP`` takes effect from the next core cycle. Which symbol first uses the new value is free, because the core does not stop for the register port.
+- ``NCO_STEP`` is copied into the step only at core reset. A later write moves only the clamp range of the step.
+- ``AM_PERIOD`` and ``FRAME_LOG2`` are taken when deskew gains lock and when the framer restarts. A write while locked takes effect at the next lock.
+- A read of a counter or of ``STEP_NOW`` while it changes returns either the old or the new value, never a mixture.
+- The symbol buffer's write and the output's read can meet on one bank. The write goes first and the read waits one cycle, which does not change the order of symbols.
+- ``sm_ready`` against a full buffer: the buffer holds 1,024 symbols in its macros and up to two more in the output stage. A symbol leaves the macros when the output stage has room for it. A symbol that arrives while the macros hold 1,024 is dropped, even if a read in the same cycle frees a row, so with ``sm_ready`` low the block keeps exactly 1,026 symbols.
+- A request during any reset: see `Register port`_.

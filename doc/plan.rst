@@ -1,0 +1,270 @@
+Limpkin-PPMD specification
+==========================
+
+Limpkin-PPMD is the 16-PPM slot demodulator of one wavelength channel of a free-space optical ground receiver. It takes the 8 GS/s ADC samples from four SerDes lanes, each on its own recovered clock, aligns them in the core clock domain, recovers the slot timing with a bank of Farrow interpolators steered by a decision-directed timing loop, removes the previous symbol's pulse tail, and delivers one symbol of 16 eight-bit slot metrics every 5 core cycles on a valid/ready port. It is built flat as the level ``ppmd`` in ASAP7 at 1.0 GHz.
+
+This page is the specification. The ports and registers, and what you see at them, are in :doc:`interface`. The review findings and the tests that cover them are in :doc:`design_review`. Numbers in this page are exact unless marked as estimates. The Python reference model in ``model/`` implements every formula below, and the testbench compares the RTL with it bit for bit.
+
+Signal and rates
+----------------
+
+Samples are 8-bit unsigned. A lane word carries four consecutive samples, lowest byte first, and the four lanes together carry 16 consecutive samples per lane cycle, lane 0 first. The PHY framer sends one alignment marker word on every lane at the same stream position once every ``AM_PERIOD`` words (a register, 4,096 after reset). The marker word of lane N is ``32'hA55AC300 | N``. A marker carries no samples. The ADC runs at the lane payload rate, so the sample stream has no gaps in time and reaches the core at 8 × 4,095/4,096 samples per cycle on average. A lane word with valid low is not written and takes no stream position.
+
+A symbol is 20 slots: 16 data slots, one of which holds the pulse, then 4 guard slots. The design is built with ``SLOTS_PER_CYCLE`` = 4 (see `Size and the slots-per-cycle setting`_), so the nominal slot is 2 samples (250 ps) and a symbol takes exactly 5 active cycles. The transmitter's slot clock is independent of ours. The loop tracks a slot rate within 200 ppm of nominal, which is less than the marker slack of 244 ppm at the default ``AM_PERIOD``. ``AM_PERIOD`` must therefore be at most 4,096. A slow transmitter only adds idle cycles.
+
+Data path
+---------
+
+The units follow each other in this order. Everything from deskew onwards runs on ``core_clk``.
+
+#. Lane receive (``ppmd_lane_rx``, four instances) captures data and valid on ``laneN_clk`` into a 16-word elastic buffer with Gray-coded pointers.
+#. Deskew (``ppmd_deskew``) finds the marker on each lane, aligns the four read pointers on it, and then reads one word from every lane together (a word set) and drops the markers.
+#. Reassembly (``ppmd_reassembly``) turns each word set of 16 samples into two cycles of 8 samples.
+#. The sample window (``ppmd_sample_window``) buffers 96 samples and gives each interpolator its four samples.
+#. The NCO (``ppmd_nco``) gives 8 interpolant positions per active cycle and updates its phase in one cycle.
+#. The Farrow bank (``ppmd_farrow``, 8 instances) interpolates 4 strobes and 4 midpoints per cycle.
+#. Slot assembly and the framer (``ppmd_slot_assembly``, ``ppmd_framer``) label the strobes with their slot number and find the guard slots.
+#. The equalizer (``ppmd_equalizer``) subtracts the previous pulse's tail and the decision (``ppmd_decision``) finds the pulse slot.
+#. The detector and loop filter (``ppmd_ted``, ``ppmd_loop_filter``) form the timing correction.
+#. The tap estimator (``ppmd_tap_estimator``) keeps the last 1,024 pulse windows and the background level.
+#. The metric unit (``ppmd_metric``) forms the 8-bit soft metrics.
+#. The symbol buffer and output stage (``ppmd_symbol_buffer``, ``ppmd_output_stage``) hold 1,024 symbols and drive ``sm_data``.
+
+Deskew and reassembly
+~~~~~~~~~~~~~~~~~~~~~
+
+Deskew has two states. In search, every lane discards words until the word at its head is its marker, and then holds it. A lane that holds its marker while its elastic buffer is full discards the marker and goes on searching. When all four lanes hold a marker, the four markers are removed together and deskew is locked. The stream word after the markers is stream word 1 and its first sample is sample 0 of the locked stream.
+
+While locked, deskew reads one word set whenever every lane has a word and reassembly can take it. It counts word sets from the marker. The word set at count ``AM_PERIOD`` must be four markers, which are dropped, and the count restarts at 0. Any other word there, or a reset of any lane, ends lock. Loss of lock flushes the core (see `Loss of lock`_). The value of ``AM_PERIOD`` is taken when lock is gained.
+
+Reassembly presents lane 0 and lane 1 (samples 0 to 7 of the set, in order) in one cycle and lanes 2 and 3 (samples 8 to 15) in the next, with a valid. It holds its output until the window takes it.
+
+Sample window
+~~~~~~~~~~~~~
+
+The window is a 96-sample shift buffer. Position 0 holds the oldest sample. Each cycle it appends the 8 samples that reassembly offers if it holds at most 88 samples, and it removes the number of samples (the pop) that the NCO asks for in that cycle. In an active cycle the interpolators read positions 0 to 11.
+
+The window runs the core in whole symbols of 5 active cycles and decides at each symbol boundary whether to start the next symbol or to idle for one cycle. With O the number of samples held at the start of the cycle, it starts a symbol unless:
+
+- O is below 48 (the start level), or
+- O is below 72 (the preferred level) and it has not idled yet at this boundary nor at the previous boundary.
+
+48 samples is what a symbol reads and pops with no input at all (4 pops of at most 9 samples plus the 12 positions of the last cycle), so a started symbol never stalls. The preferred level keeps 24 samples in hand, so the 16-sample hole of a marker and the input's arrival jitter are absorbed by single idle cycles at separate boundaries. In steady state the window therefore never idles at two consecutive boundaries, which bounds the loop latency (see `Fixed latencies`_). Idle cycles change no state of the signal path, so the output does not depend on where they fall.
+
+After lock is gained, and after a flush, the window is empty and the NCO phase is 1.0.
+
+NCO
+~~~
+
+Positions are unsigned fixed point with 20 fraction bits (units of 2\ :sup:`-20` sample), measured from window position 0. The NCO holds the phase P (24 bits, always in [1.0, 2.0) at the start of a cycle) and the step T (24 bits, samples per slot, reset to the ``NCO_STEP`` register, 2.0). In each active cycle it gives the positions
+
+- strobe k: p\ :sub:`k` = P + k·T, for k = 0 to 3,
+- midpoint k: q\ :sub:`k` = P + k·T + (T >> 1), for k = 0 to 3,
+
+and computes Q = P + 4·T + C, where C is the phase correction that the cycle applies (0 in most cycles). The pop is floor(Q) − 1, and the next phase is Q − pop, so its integer part is 1 again. For a position x the basepoint is n = x >> 20 and the fractional interval is μ = (x >> 12) & 255 (8 bits, truncated). The pop is 7 to 9 samples in symbol cycles and up to 11 in alignment cycles, and n is 1 to 9, so every interpolator reads positions n − 1 to n + 2 within 0 to 11.
+
+In an alignment cycle (see `Framer`_) the NCO adds one more step: Q = P + 5·T.
+
+Farrow interpolator
+~~~~~~~~~~~~~~~~~~~
+
+Each interpolator is a piecewise-parabolic Farrow structure with α = 0.5 (the Farrow structure of the reference "Synchronization in MPSK modems" and its interpolation section). With the four samples x\ :sub:`-1` to x\ :sub:`2` at window positions n − 1 to n + 2 and the 8-bit μ:
+
+.. code-block:: text
+
+   v1 = -x[-1] - x[0] + 3*x[1] - x[2]          11-bit signed
+   v2 =  x[-1] - x[0] - x[1] + x[2]            11-bit signed
+   a  = v1*256 + v2*mu                         19-bit signed
+   p  = a*mu                                   27-bit signed
+   y  = x[0] + ((p + 65536) >>> 17)            arithmetic shift, rounds half up
+   y  = clamp(y, 0, 255)
+
+This equals x\ :sub:`0` + (v1·μ' + v2·μ'²)/2 with μ' = μ/256, the α = 0.5 parabola. The window registers the samples and μ in cycle 0, the first stage forms a, and the second forms y.
+
+Slot labels and symbols
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The strobes of cycle c (0 to 4) of a symbol carry the labels 4c to 4c + 3, and midpoint k of that cycle lies between strobes 4c + k and 4c + k + 1. Midpoint 19 lies after the last strobe of the symbol. Labels 0 to 15 are the data slots and 16 to 19 the guard slots once the framer has locked. Before frame lock the labels are those of the core's own count, and the symbols are processed the same way but not delivered.
+
+Framer
+~~~~~~
+
+After every (re)start the framer adds the strobe of each label, before equalization, into 20 energy sums over the first 2\ :sup:`FRAME_LOG2` symbols (``FRAME_LOG2`` is a register, 6 after reset). It then takes the window of four cyclically consecutive labels g to g + 3 (mod 20) with the smallest sum, the lowest g on a tie, and sets the frame offset o = (g + 4) mod 20, which is the label of the true slot 0.
+
+Let f be the last accumulated symbol. Symbols f + 1 and f + 2 run as usual, and their timing corrections are discarded. After symbol f + 2 the window runs A alignment cycles, then symbol f + 3 starts framed. With q = o div 4 and r = o mod 4, A = q if q ≥ r, else q + 5, and the first r alignment cycles add one more step. The alignment skips 4A + r ≡ o (mod 20) slots, so slot 0 of every later symbol falls on strobe 0. An alignment cycle runs when the window holds at least 24 samples and idles otherwise. Alignment cycles produce no slots.
+
+Frame lock holds until a flush or a core reset. The offset is readable in ``FRAME_OFFSET``.
+
+Equalizer and decision
+~~~~~~~~~~~~~~~~~~~~~~
+
+The equalizer works on the strobes s\ :sub:`0` to s\ :sub:`19` of symbol m. Let d' be the decided slot of symbol m − 1. When ``EQ_ENABLE`` is set, symbol m − 1 ran in the same locked run without alignment cycles between them, and j = 20 − d' + k is at most 7, the equalized strobe is
+
+   y\ :sub:`k` = max(0, s\ :sub:`k` − tap\ :sub:`j`), for k = 0, 1, 2.
+
+Every other strobe passes unchanged (y\ :sub:`k` = s\ :sub:`k`). Only a pulse in slots 13 to 15 reaches the next symbol.
+
+The decision is the label d of the largest y\ :sub:`k` over k = 0 to 15, the lowest label on a tie.
+
+Timing error detector and loop filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detector applies the midpoint-times-strobe-difference product of the reference "Gardner timing error detector" (section The algorithm) at both edges of the decided pulse. PPM pulses are unipolar, so each midpoint is taken relative to the mean of its two strobes. It uses the strobes s and midpoints m before equalization:
+
+.. code-block:: text
+
+   lead  = (2*m[d-1] - s[d-1] - s[d]) * (s[d] - s[d-1])     0 when d = 0
+   trail = (2*m[d]   - s[d]   - s[d+1]) * (s[d+1] - s[d])
+   e     = lead + trail                                      20-bit signed
+
+A positive e means that the strobes are late. The loop filter is proportional-integral with power-of-two gains from ``LOOP_GAIN``:
+
+.. code-block:: text
+
+   cp = clamp(-floor(e*16 / 2**KP_SHIFT), -524288, 524287)      phase, 2^-20 sample
+   ci = -floor(e*16 / 2**KI_SHIFT)
+   T' = clamp(T + ci, NCO_STEP - 4096, NCO_STEP + 4095)
+
+Symbol j's correction is applied in the first active cycle of symbol j + 2: that cycle's Q includes C = cp, and the step register takes T' at the end of that cycle, so symbol j + 2's cycles 1 to 4 use T'. Corrections of symbols that are discarded (flushed, or the two before alignment) and of all symbols while ``LOOP_ENABLE`` is clear are zero. The step is readable in ``STEP_NOW``.
+
+Tap estimator
+~~~~~~~~~~~~~
+
+Every framed symbol j gives a record: its decided slot d, its equalized strobes, and s\ :sub:`19`. The estimators take symbol j's record when symbol j + 2 starts. The taps, the background level and the metric offset that symbol m uses are those in force when symbol m starts, before symbol m − 2's record is taken, so they include the records of symbols up to m − 3. A record that has not been taken when the core is flushed is discarded.
+
+The pulse window of a record is its eight equalized strobes y\ :sub:`d` to y\ :sub:`d+7`. It is stored only when d is at most 12, so that it lies inside its own symbol and holds no other pulse. Windows go to the pulse store in order: window w is written to bank w[9:8], row w[7:0], as eight bytes with y\ :sub:`d` in bits 7:0. Before writing, the oldest window at that address is read. Eight sums of 18 bits are kept: each stored window adds its bytes, and once 1,024 windows have been written (the store is full) each store also subtracts the window that it overwrites. The memories power up unknown, so nothing is read into the sums before the store is full.
+
+The background level comes from s\ :sub:`19` of records whose d is at most 11, where no tail reaches. The level B has 8 fraction bits and starts at 0 after core reset:
+
+   B ← B + floor(((s\ :sub:`19` << 8) − B) / 64),   base = (B + 128) >> 8.
+
+The taps are tap\ :sub:`j` = max(0, (sum\ :sub:`j` >> 10) − base) while the store is full, and 0 before. Subtracting the background keeps the equalizer from removing the background light along with the tail.
+
+Metric
+~~~~~~
+
+For each data slot k of symbol m,
+
+   metric\ :sub:`k` = clamp(floor((y\ :sub:`k` − base) · ``METRIC_GAIN`` / 16), 0, 255),
+
+with the base in force for symbol m. ``METRIC_GAIN`` is 16 after reset, which gives the equalized strobe above the background. The 16 metrics form one 128-bit symbol with slot k in bits 8k + 7 to 8k. A framed symbol is written to the symbol buffer only if no flush has happened since it started.
+
+Symbol buffer and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The symbol buffer is a FIFO of 1,024 symbols in four ``fakeram_256x128`` macros: symbol i goes to bank i mod 4, row (i div 4) mod 256. It takes one write per symbol and up to one read per cycle. When a write and a read meet on one bank in a cycle, the write goes first and the read waits a cycle. A symbol that arrives while 1,024 are held is dropped and counted in ``DROP_COUNT``, so the loops never stall. The output stage is a skid buffer on ``sm_valid``/``sm_ready``.
+
+Loss of lock
+~~~~~~~~~~~~
+
+When deskew loses lock (a lane reset or a marker missing), the core is flushed: the window empties, symbols in flight and records not yet taken are discarded, the framer drops lock and starts accumulating again, and no symbol is written until it has locked again. The step T, the taps, the pulse store and the background level keep their values, so the loop resumes near its old rate. Symbols already in the symbol buffer are delivered.
+
+Fixed latencies
+---------------
+
+Counted from the cycle in which a symbol's first window is registered, at ``SLOTS_PER_CYCLE`` = 4 and with no idle cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - NCO positions and window for slots 0 to 3 registered, phase updated; slots 4 to 19 follow in cycles 1 to 4
+   * - 1, 2
+     - Farrow stages for slots 0 to 3
+   * - 3
+     - equalizer for slots 0 to 2 and running maximum
+   * - 6
+     - decision complete after slots 12 to 15
+   * - 7
+     - detector operand select at the decided slot
+   * - 8
+     - detector products and sum
+   * - 9
+     - loop filter registers cp and T'
+   * - 10
+     - NCO phase register takes the correction (first cycle of symbol j + 2)
+
+The loop takes 10 cycles, plus the idle cycles at the two symbol boundaries that it spans. The window allows at most one idle cycle in any two consecutive boundaries, so the loop takes at most 11 cycles against the limit of 11. The next symbol's slots 0 to 2 reach the equalizer in cycle 8, so the equalizer takes 2 cycles from decision to correction, or 3 with an idle cycle, against the limit of 5. The NCO phase update is one cycle. RTL assertions check both latencies in every bench run. A window started at the start level after a starved boundary (which needs the input to stop for more than two cycles, as at lock) can exceed the loop bound, and the assertion then fails.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Organization
+     - Traffic
+   * - Symbol buffer
+     - 4 × ``fakeram_256x128``
+     - symbol i in bank i mod 4, row (i div 4) mod 256, 16 metrics of 8 bits
+     - one write per symbol, reads up to one per cycle, the write wins a bank conflict
+   * - Pulse store
+     - 4 × ``fakeram_256x64``
+     - window w in bank w div 256, 8 strobes of 8 bits
+     - per stored window, read the oldest, then write the new one at the same address
+
+Each macro is used through ``ppmd_sram_256x128`` or ``ppmd_sram_256x64``. The macro's read data is valid only in the cycle after a read with ``ce_in`` high, so the wrapper registers it. The kit's behavioural model ORs a write into the old word, so the wrapper never relies on the model for anything but plain writes and reads.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+     - Sinks
+   * - ``core_clk``
+     - 1.0 GHz
+     - 100 MHz
+     - everything but the lane write sides and the hk side of the register port
+   * - ``lane0_clk`` to ``lane3_clk``
+     - 500 MHz
+     - 100 MHz
+     - capture and elastic buffer write side of their lane
+   * - ``hk_clk``
+     - 100 MHz
+     - 100 MHz
+     - register port, hk side
+
+All six clocks are asynchronous to each other. There is no divided or generated clock. Each domain has its own active-low reset input, asserted asynchronously and released through a ``ppmd_reset_sync`` in that domain. Flip-flops reset synchronously, so a reset acts only on a running clock.
+
+What a reset of one domain does:
+
+- ``core_rst_n`` returns every core register to its reset value, holds the write sides of all four elastic buffers, and holds the core side of the register handshake until it ends. A register request made during core reset is acknowledged after the core leaves reset.
+- ``laneN_rst_n`` clears lane N's write side, holds the core side of that lane's buffer, and ends deskew lock (a flush). The other lanes keep running.
+- ``hk_rst_n`` clears the hk side of the register port (``reg_ack`` low) and, through a synchronizer into ``core_clk``, the core-side acknowledge and held read data. The core keeps running.
+
+An elastic buffer half leaves reset only after the other half has shown, through a synchronizer, that its own clock has reset it. Both halves therefore restart empty together, and a lane whose clock is stopped stays out of deskew until its clock runs again.
+
+The crossings are the eight Gray pointers (write pointer into ``core_clk`` and read pointer into the lane clock, for each lane), the elastic buffer words (qualified by the synchronized write pointer), the register request and acknowledge with the held address, write data and read data (qualified), and the reset inputs. Each Gray bit is constrained with ``set_max_delay 600 -ignore_clock_latency`` and ``set_false_path -hold`` from the pointer register to the first synchronizer stage, and a project script reports each bit's arrival at both corners and the bit-to-bit skew (at most 250 ps).
+
+Modes, scan and clock gating
+----------------------------
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 100 MHz, and ``scan_en`` and ``scan_mode`` are held at 1. Every flip-flop but the reset synchronizer stages is on a scan chain. Each chain stays in one clock domain, so no lockup latch is needed: eight chains on ``core_clk``, one on each lane clock and one on ``hk_clk``, 13 in all. Scan is inserted after placement by the flow's own script, which swaps each DFFHQN for an SDFH and stitches by location, so chains invert. While ``scan_mode`` is high the reset synchronizers pass their reset input straight through, so the tester controls every reset.
+
+Clock gates use the kit's ICG cell through ``ppmd_clock_gate``, with the test enable driven by ``scan_en``, on every register group of 8 bits or more that has an enable. The gate's enable is the group's enable or the reset that clears the group. For most groups that is the domain's reset. The core-side held read data is cleared by the hk reset brought into ``core_clk``, so its gate opens on that reset and not on the core reset.
+
+Size and the slots-per-cycle setting
+------------------------------------
+
+``SLOTS_PER_CYCLE`` is 4. The RTL is written for 4 only, and the trial synthesis counts for 3 are estimated from the measured per-unit counts, scaling the Farrow bank, the window and the metric by three quarters (the run record in ``runs/`` gives both). A setting of 3 would need an 8/3-sample slot, a detector select that shares the decision cycle, and a throughput goal of 20/3 cycles per symbol, and none of that is built.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider than tall, sized for 52% utilization of the routed design with the macros counted. The core area is
+
+   A = (A\ :sub:`cells` + 0.073 µm² × N\ :sub:`flops`) × 1.16 + A\ :sub:`macros`) / 0.52,
+
+with the synthesized cell area, the scan swap of each flip-flop, and 16% for clock trees and repair. The flow computes it from the netlist. The eight macros form one row flush with the north core edge, pins facing west, each with an 8 µm channel on its pin side: the pulse store as a 2 × 2 block at x ≈ 45 to 95 µm and the symbol buffer as a row of four at x ≈ 95 to 195 µm. The west zone (x below 45 µm) holds the four lane units (lane 0 southmost, each beside its pins), deskew, reassembly, the window and the NCO. The band under the macros holds the Farrow bank, slot assembly, equalizer, decision, detector and loop filter, the tap estimator under the pulse store, then the metric and the symbol buffer control. An east strip about 16 µm wide holds the output stage and the ``sm_*`` pins. The register port and register file sit in the south band near their pins (x ≈ 110 to 170 µm). Lane clocks enter at the south-west corner, ``core_clk`` near the middle of the south edge and ``hk_clk`` beside the register port.
+
+Signals route on M1 to M7. Power uses M1 and M2 rails and a mesh on M8 and M9 that carries the supply pins, with intermediate straps where the drop analysis needs them. The static drop limit is 3% per rail, with 8 mW for each 256x128 macro and 5 mW for each 256x64. SLVT is at most 35% of cells. Clock trees have at most 350 ps insertion and 80 ps skew in every domain, and the SRAM clock pins join the register tree after clock tree synthesis.
+
+The design is flat, so there is no timing across levels to check.
