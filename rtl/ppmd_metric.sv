@@ -1,0 +1,89 @@
+// Soft metric
+module ppmd_metric
+  import ppmd_pkg::*;
+(
+  input  logic                            core_clk,
+  input  logic                            core_reset,
+  input  logic                            flush,
+  input  logic                            scan_en,
+  input  logic [7:0]                      metric_gain,
+  input  logic [7:0]                      base_in_use,
+  input  logic                            out_valid,
+  input  logic [2:0]                      out_group,
+  input  logic                            out_framed,
+  input  logic [SLOTS_PER_CYCLE-1:0][7:0] out_strobe,
+  output logic [127:0]                    symbol_data,
+  output logic                            symbol_valid
+);
+
+  localparam int LAST_GROUP = 16 / SLOTS_PER_CYCLE - 1;
+
+  // keep the symbol's base past the start of the next symbol
+  logic       data_group;
+  logic [7:0] base_held;
+  logic [7:0] base;
+  logic       base_clk;
+
+  assign data_group = out_valid && out_group <= 3'(LAST_GROUP);
+  assign base = out_group == 3'd0 ? base_in_use : base_held;
+
+  ppmd_clock_gate u_base_gate (
+    .clk         (core_clk),
+    .enable      (data_group && out_group == 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    base_held <= base_in_use;
+  end
+
+  // metric = clamp(floor((y - base) * gain / 16), 0, 255)
+  logic [SLOTS_PER_CYCLE-1:0][7:0] metric;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS_PER_CYCLE; k++) begin
+      logic signed [8:0]  above;
+      logic signed [17:0] product;
+      logic signed [13:0] scaled;
+      above = $signed({1'b0, out_strobe[k]}) - $signed({1'b0, base});
+      product = 18'(above) * $signed({10'd0, metric_gain});
+      scaled = 14'(product >>> 4);
+      if (scaled < 0) begin
+        metric[k] = 8'd0;
+      end else if (scaled > 14'sd255) begin
+        metric[k] = 8'd255;
+      end else begin
+        metric[k] = scaled[7:0];
+      end
+    end
+  end
+
+  // assemble the symbol, slot k in bits 8k + 7 to 8k
+  for (genvar g = 0; g <= LAST_GROUP; g++) begin : gen_group
+    logic                            group_clk;
+    logic [SLOTS_PER_CYCLE-1:0][7:0] group_metric;
+
+    ppmd_clock_gate u_group_gate (
+      .clk         (core_clk),
+      .enable      (data_group && out_group == 3'(g)),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group_metric <= metric;
+    end
+
+    assign symbol_data[32*g +: 32] = group_metric;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || flush) begin
+      symbol_valid <= 1'b0;
+    end else begin
+      symbol_valid <= data_group && out_group == 3'(LAST_GROUP) && out_framed;
+    end
+  end
+
+endmodule

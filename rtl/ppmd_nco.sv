@@ -1,0 +1,158 @@
+// Numerically controlled oscillator
+module ppmd_nco
+  import ppmd_pkg::*;
+(
+  input  logic                      core_clk,
+  input  logic                      core_reset,
+  input  logic                      flush,
+  input  logic                      scan_en,
+  input  logic [23:0]               nco_step,
+  input  logic                      active,
+  input  logic                      symbol_start,
+  input  logic                      align_cycle,
+  input  logic                      align_step,
+  input  logic                      symbol_parity,
+  input  logic                      correction_ready,
+  input  logic                      correction_discarded,
+  input  logic signed [19:0]        correction_phase,
+  input  logic signed [24:0]        correction_step,
+  output logic [3:0]                pop,
+  output logic [2*SLOTS_PER_CYCLE-1:0][3:0] basepoint,
+  output logic [2*SLOTS_PER_CYCLE-1:0][7:0] mu,
+  output logic [23:0]               step_now
+);
+
+  localparam int PHASE_FRACTION = 20;
+  localparam int LOOP_LATENCY_LIMIT = 11;
+
+  logic [PHASE_FRACTION-1:0] phase_fraction;
+  logic [23:0]               step;
+  logic [23:0]               phase;
+
+  assign phase = {4'd1, phase_fraction};
+  assign step_now = step;
+
+  // interpolant positions
+  logic [23:0] half_step;
+  logic [2*SLOTS_PER_CYCLE-1:0][23:0] position;
+
+  assign half_step = step >> 1;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS_PER_CYCLE; k++) begin
+      position[k] = phase + 24'(k) * step;
+      position[SLOTS_PER_CYCLE + k] = phase + 24'(k) * step + half_step;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2 * SLOTS_PER_CYCLE; k++) begin
+      basepoint[k] = position[k][23:20];
+      mu[k] = position[k][19:12];
+    end
+  end
+
+  // phase advance and pop
+  logic                take_correction;
+  logic signed [26:0]  extra;
+  logic signed [26:0]  advance;
+  logic [6:0]          advance_integer;
+
+  assign take_correction = symbol_start && correction_ready;
+
+  always_comb begin
+    if (align_step) begin
+      extra = 27'(step);
+    end else if (take_correction) begin
+      extra = 27'(correction_phase);
+    end else begin
+      extra = '0;
+    end
+  end
+
+  assign advance = 27'(phase) + 27'({step, 2'b00}) + extra;
+  assign advance_integer = advance[26:20];
+  assign pop = (active || align_cycle) ? 4'(advance_integer - 7'd1) : 4'd0;
+
+  logic phase_clk;
+
+  ppmd_clock_gate u_phase_gate (
+    .clk         (core_clk),
+    .enable      (active || align_cycle || flush || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    if (core_reset || flush) begin
+      phase_fraction <= '0;
+    end else begin
+      phase_fraction <= advance[PHASE_FRACTION-1:0];
+    end
+  end
+
+  // step update with each correction taken
+  logic signed [26:0] step_sum;
+  logic signed [26:0] step_low;
+  logic signed [26:0] step_high;
+  logic [23:0]        step_next;
+
+  assign step_sum = 27'(step) + 27'(correction_step);
+  assign step_low = 27'(nco_step) - 27'sd4096;
+  assign step_high = 27'(nco_step) + 27'sd4095;
+
+  always_comb begin
+    if (step_sum < step_low) begin
+      step_next = step_low[23:0];
+    end else if (step_sum > step_high) begin
+      step_next = step_high[23:0];
+    end else begin
+      step_next = step_sum[23:0];
+    end
+  end
+
+  logic step_clk;
+
+  ppmd_clock_gate u_step_gate (
+    .clk         (core_clk),
+    .enable      (take_correction || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    if (core_reset) begin
+      step <= NCO_STEP_RESET;
+    end else begin
+      step <= step_next;
+    end
+  end
+
+  // check the loop latency of every correction that is taken
+  logic [1:0]      started;
+  logic [1:0][3:0] since_start;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || flush) begin
+      started <= '0;
+      since_start <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (symbol_start && symbol_parity == 1'(p)) begin
+          started[p] <= 1'b1;
+          since_start[p] <= 4'd1;
+        end else if (since_start[p] != 4'd15) begin
+          since_start[p] <= since_start[p] + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset && !flush && symbol_start && started[symbol_parity] && !correction_discarded) begin
+      assert (correction_ready && since_start[symbol_parity] <= 4'(LOOP_LATENCY_LIMIT))
+        else $error("loop latency %0d cycles, correction ready %0b", since_start[symbol_parity], correction_ready);
+    end
+  end
+
+endmodule
