@@ -1,0 +1,312 @@
+#!/usr/bin/env python3
+# Writes the lane stimulus and expected results of every case in tests/cases/
+
+import argparse
+import os
+from dataclasses import dataclass
+
+import numpy as np
+
+from ppmd_model import Demodulator, Registers
+
+SAMPLES_PER_WORD = 16
+MARKER = 0xA55AC300
+MAX_SKEW = 8
+GAP_RATE = 1 / 500
+PAD_WORDS = 200
+FRAME_ATTEMPTS = 10
+SEED_STRIDE = 1000
+END_LINE = "ffffffffff"
+FINAL_ADDRESSES = [0x00, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D, 0x0E] + list(range(0x10, 0x18))
+
+
+@dataclass
+class Channel:
+    amplitude: float = 150.0
+    background: float = 20.0
+    noise: float = 2.0
+    edge: float = 2.0
+    tail: float = 0.12
+    tail_slots: float = 2.5
+    ppm: float = 0.0
+    pair_bias: float = 0.0
+    fade_probability: float = 0.0
+    fade_low: float = 0.0
+    fade_high: float = 0.0
+
+    @property
+    def slot(self):
+        return 2.0 / (1.0 + self.ppm * 1e-6)
+
+    def step(self, u):
+        # raised-cosine step from 0 to 1 over the edge width, centred on u = 0
+        u = np.clip(u / self.edge, -0.5, 0.5)
+        return 0.5 * (1.0 + np.sin(np.pi * u))
+
+    def response(self, t):
+        half = self.slot / 2
+        pulse = self.step(t + half) * (1.0 - self.step(t - half))
+        decay = np.exp(-np.maximum(t - self.slot, -self.slot) / (self.tail_slots * self.slot))
+        return pulse + self.tail * decay * self.step(t - half)
+
+
+@dataclass
+class Transmission:
+    samples: np.ndarray
+    slots: np.ndarray
+    amplitudes: np.ndarray
+    first_centre: float
+    slot: float
+
+    def slot_centre(self, symbol, slot=0):
+        return self.first_centre + (20 * symbol + slot) * self.slot
+
+
+def transmit(channel, sample_count, offset, timing, seed):
+    """Make the sample stream with slot 0 of the first symbol near strobe label `offset`."""
+    rng = np.random.default_rng(seed)
+    slot = channel.slot
+    period = 20 * slot
+
+    # place the first listed symbol so that its slot 0 starts at or after sample 0
+    first_centre = 1.0 + 2 * offset + timing
+    while first_centre - slot / 2 < 0:
+        first_centre += period
+    history = 2
+    count = history + int((sample_count - first_centre) / period) + 2
+
+    # draw pulse slots and amplitudes
+    slots = np.zeros(count, dtype=int)
+    amplitudes = np.full(count, channel.amplitude)
+    previous = -1
+    for index in range(count):
+        after_late = previous >= 13
+        if after_late and rng.random() < channel.pair_bias:
+            slots[index] = rng.integers(0, 3)
+        else:
+            slots[index] = rng.integers(0, 16)
+        if after_late and rng.random() < channel.fade_probability:
+            amplitudes[index] = rng.uniform(channel.fade_low, channel.fade_high)
+        previous = slots[index]
+
+    # add every pulse response to the background
+    centres = first_centre + (20 * (np.arange(count) - history) + slots) * slot
+    span = int(np.ceil(slot * (2 + 16 * channel.tail_slots))) + 4
+    starts = np.floor(centres - slot).astype(int)
+    times = starts[:, None] + np.arange(span)[None, :]
+    waves = amplitudes[:, None] * channel.response(times - centres[:, None])
+    inside = (times >= 0) & (times < sample_count)
+    light = np.full(sample_count, channel.background)
+    np.add.at(light, times[inside], waves[inside])
+
+    # sample with noise
+    noisy = light + rng.normal(0.0, channel.noise, sample_count)
+    samples = np.clip(np.rint(noisy), 0, 255).astype(int)
+
+    # list the symbols whose slot 0 lies inside the stream
+    listed = []
+    for index in range(history, count):
+        start = first_centre + 20 * (index - history) * slot - slot / 2
+        if start < sample_count:
+            listed.append(index)
+    return Transmission(samples, slots[listed], amplitudes[listed], first_centre, slot)
+
+
+def lane_files(samples, am_period, seed):
+    """Split the samples into four lane word lists with markers, lead-ins, skew and gaps."""
+    rng = np.random.default_rng(seed)
+    words = len(samples) // SAMPLES_PER_WORD
+    data = np.asarray(samples[:words * SAMPLES_PER_WORD], dtype=np.int64).reshape(words, 4, 4)
+    packed = data[:, :, 0] | (data[:, :, 1] << 8) | (data[:, :, 2] << 16) | (data[:, :, 3] << 24)
+
+    # build the stream with a marker every am_period words
+    stream = []
+    position = 0
+    taken = 0
+    while taken < words:
+        if position % am_period == 0:
+            stream.append(None)
+        else:
+            stream.append(packed[taken])
+            taken += 1
+        position += 1
+
+    def random_word():
+        while True:
+            value = int(rng.integers(0, 1 << 32))
+            if value & 0xFFFFFFFC != MARKER:
+                return value
+
+    # lead-ins of valid random words with a different skew on every lane
+    skews = rng.choice(MAX_SKEW + 1, size=4, replace=False)
+    lanes = [[(1 << 32) | random_word() for _ in range(8 + skews[lane])] for lane in range(4)]
+    first_marker = len(lanes[0])
+
+    # stream words with rare valid-low words, keeping the lane skew within range
+    delays = [int(skew) for skew in skews]
+    for position, word in enumerate(stream):
+        for lane in range(4):
+            if position > 0 and rng.random() < GAP_RATE and delays[lane] + 1 - min(delays) <= MAX_SKEW:
+                lanes[lane].append(random_word())
+                delays[lane] += 1
+            if word is None:
+                value = MARKER | lane
+            else:
+                value = int(word[lane])
+                assert value != MARKER | lane
+            lanes[lane].append((1 << 32) | value)
+
+    # pad with valid-low words to one length
+    length = max(len(lane_words) for lane_words in lanes) + PAD_WORDS
+    for lane in range(4):
+        while len(lanes[lane]) < length:
+            lanes[lane].append(random_word())
+    return lanes, first_marker, len(stream)
+
+
+@dataclass
+class Case:
+    name: str
+    channel: Channel
+    stream_words: int
+    offset: int
+    timing: float
+    seed: int
+    writes: tuple = ()
+    expect_store_full: bool = False
+    faded: bool = False
+
+
+CASES = [
+    Case("workload", Channel(), 16448, 7, 0.35, 101, expect_store_full=True),
+    Case("markers", Channel(ppm=200.0), 3840, 11, -0.3, 102, writes=((0x02, 64),)),
+    Case("slow", Channel(ppm=-200.0), 4800, 3, 0.25, 103),
+] + [
+    Case("offset_%02d" % offset, Channel(), 1050, offset, 0.0, 200 + offset)
+    for offset in (0, 1, 2, 3, 6, 9, 15, 19)
+] + [
+    Case("tail", Channel(tail=0.30, noise=1.0, pair_bias=0.5, fade_probability=0.5, fade_low=4.0, fade_high=8.0),
+         8600, 13, 0.2, 104, writes=((0x05, 8),), expect_store_full=True, faded=True),
+]
+
+
+def registers_for(case):
+    registers = Registers()
+    for address, value in case.writes:
+        registers.write(address, value)
+    return registers
+
+
+def data_words(case):
+    am_period = registers_for(case).am_period
+    markers = (case.stream_words - 1) // am_period + 1
+    return case.stream_words - markers
+
+
+def match_symbols(result, transmission):
+    """Map every framed symbol to its transmitted symbol and count the decision errors."""
+    framed = [entry for entry in result.trace if entry.framed]
+    period = 20 * transmission.slot
+    first = int(round((framed[0].position - transmission.first_centre) / period))
+    worst = 0.0
+    errors = 0
+    for number, entry in enumerate(framed):
+        centre = transmission.slot_centre(first + number)
+        worst = max(worst, abs(entry.position - centre))
+        if entry.decision != transmission.slots[first + number]:
+            errors += 1
+    return first, worst, errors
+
+
+def run_case(case, seed):
+    sample_count = data_words(case) * SAMPLES_PER_WORD
+    transmission = transmit(case.channel, sample_count, case.offset, case.timing, seed)
+    demodulator = Demodulator(registers_for(case))
+    result = demodulator.run(transmission.samples, keep_trace=True)
+    return transmission, demodulator, result
+
+
+def framed_run(case):
+    """Run the model on the case channel, moving to the next seed while the framer misses the offset."""
+    for attempt in range(FRAME_ATTEMPTS):
+        seed = case.seed + SEED_STRIDE * attempt
+        transmission, demodulator, result = run_case(case, seed)
+        if result.frame_offset == case.offset:
+            return seed, transmission, demodulator, result
+        # The energy search can pick the wrong guard window when slot 0 held few pulses during it.
+        print("case %s: seed %d framed at offset %d, not %d, so the next seed is tried"
+              % (case.name, seed, result.frame_offset, case.offset), flush=True)
+    raise RuntimeError("case %s: no seed framed at offset %d" % (case.name, case.offset))
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def decisions(result):
+    return [entry.decision for entry in result.trace if entry.framed]
+
+
+def write_case(case, root):
+    print("case %s: running the model" % case.name, flush=True)
+    seed, transmission, demodulator, result = framed_run(case)
+    registers = registers_for(case)
+
+    # check that the case does what it is for
+    first, worst, errors = match_symbols(result, transmission)
+    assert worst < 0.6, (case.name, worst)
+    assert demodulator.store_full() or not case.expect_store_full, case.name
+    changed = 0
+    if case.faded:
+        plain = registers_for(case)
+        plain.eq_enable = 0
+        unequalized = Demodulator(plain).run(transmission.samples, keep_trace=True)
+        changed = sum(a != b for a, b in zip(decisions(result), decisions(unequalized)))
+        assert changed >= 20, (case.name, changed)
+    else:
+        assert errors == 0, (case.name, errors)
+
+    print("case %s: writing the lanes" % case.name, flush=True)
+    lanes, first_marker, stream_length = lane_files(transmission.samples, registers.am_period, seed + 1)
+    directory = os.path.join(root, case.name)
+    os.makedirs(directory, exist_ok=True)
+    for lane in range(4):
+        write_lines(os.path.join(directory, "lane%d.hex" % lane), ["%09x" % word for word in lanes[lane]])
+
+    # expected output and register files
+    write_lines(os.path.join(directory, "expected.hex"), ["%032x" % word for word in result.symbols])
+    write_lines(os.path.join(directory, "symbols.hex"), ["%x" % slot for slot in transmission.slots])
+    write_lines(os.path.join(directory, "setup.hex"),
+                ["%02x%08x" % (address, value) for address, value in case.writes] + [END_LINE])
+    reads = demodulator.registers_read()
+    reads.update(dict(case.writes))
+    addresses = FINAL_ADDRESSES + sorted(address for address, _ in case.writes)
+    write_lines(os.path.join(directory, "final.hex"),
+                ["%02x%08x" % (address, reads[address]) for address in addresses] + [END_LINE])
+    ppm = int(round(case.channel.ppm)) & 0xFFFFFFFF
+    info = [len(lanes[0]), len(result.symbols), registers.am_period, first, first_marker,
+            result.frame_offset, ppm, int(round(case.channel.amplitude))]
+    write_lines(os.path.join(directory, "info.hex"), ["%08x" % value for value in info])
+
+    print("case %s: seed %d, %d lane words, %d stream words, %d expected symbols from symbol %d, "
+          "offset %d, %d decision errors, %d changed by the equalizer, store %s, step 0x%06x"
+          % (case.name, seed, len(lanes[0]), stream_length, len(result.symbols), first,
+             result.frame_offset, errors, changed, "full" if demodulator.store_full() else "filling",
+             demodulator.step), flush=True)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    parser.add_argument("cases", nargs="*", help="case names (all when none)")
+    arguments = parser.parse_args()
+    chosen = [case for case in CASES if not arguments.cases or case.name in arguments.cases]
+    for case in chosen:
+        write_case(case, os.path.normpath(arguments.out))
+    print("wrote %d cases" % len(chosen))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,132 @@
+# Reference model tests
+
+import numpy as np
+import pytest
+
+from gen_cases import Channel, match_symbols, transmit
+from ppmd_model import Demodulator, Registers, interpolate
+
+NOMINAL_STEP = 0x200000
+
+
+def timing_errors(result, transmission):
+    errors = []
+    for entry in result.trace:
+        slots = (entry.position - transmission.first_centre) / transmission.slot
+        errors.append((slots - round(slots)) * transmission.slot)
+    return np.array(errors)
+
+
+def acquisition(errors, tolerance=0.1, tail=300):
+    steady = errors[-tail:].mean()
+    outside = np.nonzero(np.abs(errors - steady) > tolerance)[0]
+    return (outside[-1] + 1 if len(outside) else 0), steady
+
+
+def mean_offset(result, transmission):
+    return float(np.mean(timing_errors(result, transmission)[-1000:]))
+
+
+def run(channel, symbols, offset, timing, seed, **registers):
+    transmission = transmit(channel, symbols * 40, offset, timing, seed)
+    demodulator = Demodulator(Registers(**registers))
+    result = demodulator.run(transmission.samples, keep_trace=True)
+    return transmission, demodulator, result
+
+
+def test_interpolator_matches_parabola():
+    rng = np.random.default_rng(1)
+    worst = 0.0
+    for _ in range(2000):
+        window = [int(value) for value in rng.integers(0, 256, 4)]
+        mu = int(rng.integers(0, 256))
+        exact_mu = mu / 256
+        v1 = -window[0] - window[1] + 3 * window[2] - window[3]
+        v2 = window[0] - window[1] - window[2] + window[3]
+        exact = window[1] + (v1 * exact_mu + v2 * exact_mu ** 2) / 2
+        value = interpolate(window, 0, (1 << 20) + (mu << 12))
+        worst = max(worst, abs(value - min(max(exact, 0), 255)))
+    print("interpolator: worst difference from the parabola %.3f LSB" % worst)
+    assert worst <= 0.5
+
+
+def test_taps_recover_known_tail():
+    channel = Channel(tail=0.30, tail_slots=2.5)
+    print("known tail: running 2,600 symbols with a 30% tail")
+    transmission, demodulator, result = run(channel, 2600, 9, 0.2, 11, frame_log2=8)
+    assert result.frame_offset == 9
+    assert demodulator.store_full()
+
+    offset = mean_offset(result, transmission)
+    known = [channel.amplitude * float(channel.response(np.array([j * channel.slot + offset]))[0])
+             for j in range(8)]
+    taps = demodulator.taps()
+    print("known tail: strobes %.3f samples after the pulse centre" % offset)
+    for j in range(8):
+        print("  tap %d  model %3d  channel %6.2f  error %+5.2f" % (j, taps[j], known[j], taps[j] - known[j]))
+
+    # Taps 0 and 1 sit on the pulse and its falling edge, where the parabola itself is off by a few LSB.
+    for j in range(2, 8):
+        assert abs(taps[j] - round(known[j])) <= 1, j
+
+
+def test_background_is_not_removed():
+    channel = Channel()
+    print("background: running 2,000 symbols, background 20 LSB, tail of about 2 LSB at taps 5 to 7")
+    transmission, demodulator, result = run(channel, 2000, 4, -0.2, 12)
+    assert result.frame_offset == 4
+    assert demodulator.store_full()
+
+    offset = mean_offset(result, transmission)
+    known = [channel.amplitude * float(channel.response(np.array([j * channel.slot + offset]))[0])
+             for j in range(8)]
+    taps = demodulator.taps()
+    print("background: base %d, taps %s, channel tail %s"
+          % (demodulator.base(), taps, " ".join("%.2f" % value for value in known)))
+    assert demodulator.base() == 20
+    for j in (5, 6, 7):
+        assert abs(taps[j] - round(known[j])) <= 1, j
+
+    # equalized empty slots after a late pulse keep the background
+    framed = [entry for entry in result.trace if entry.framed]
+    empty = []
+    for previous, entry in zip(framed, framed[1:]):
+        if previous.decision >= 13 and entry.index > 1600:
+            empty += [entry.equalized[k] for k in range(3) if k < entry.decision]
+    level = float(np.mean(empty))
+    print("background: %d equalized empty strobes after slots 13 to 15, mean %.2f LSB" % (len(empty), level))
+    assert len(empty) > 50
+    assert abs(level - channel.background) <= 1.0
+
+
+@pytest.mark.parametrize("ppm", [-200, 0, 200])
+def test_loop_tracks_rate_offset(ppm):
+    channel = Channel(ppm=float(ppm))
+    print("loop: running 2,500 symbols at %+d ppm from half a sample off" % ppm)
+    transmission, demodulator, result = run(channel, 2500, 5, 0.5, 1000 + ppm)
+    assert result.frame_offset == 5
+    first, worst, errors = match_symbols(result, transmission)
+    symbols, steady = acquisition(timing_errors(result, transmission))
+    expected_step = round(NOMINAL_STEP / (1 + ppm * 1e-6))
+    print("loop: %+d ppm, acquired after %d symbols, steady offset %.3f samples, "
+          "%d decision errors in %d framed symbols, step %+d against %+d"
+          % (ppm, symbols, steady, errors, len(result.symbols),
+             demodulator.step - NOMINAL_STEP, expected_step - NOMINAL_STEP))
+    assert errors == 0
+    assert symbols <= 200
+    assert abs(demodulator.step - expected_step) <= 64
+
+
+@pytest.mark.parametrize("offset", range(20))
+def test_framer_finds_offset(offset):
+    # Search 256 symbols, because 64 leave slot 0 or slot 15 without a pulse in about 3% of runs.
+    channel = Channel()
+    transmission, demodulator, result = run(channel, 320, offset, 0.0, 300 + offset, frame_log2=8)
+    first, worst, errors = match_symbols(result, transmission)
+    quotient, remainder = divmod(offset, 4)
+    print("framer: offset %d found %d, %d alignment cycles, first framed symbol %.3f samples from slot 0, "
+          "%d decision errors" % (offset, result.frame_offset, result.alignment_cycles, worst, errors))
+    assert result.frame_offset == offset
+    assert result.alignment_cycles == (quotient if quotient >= remainder else quotient + 5)
+    assert worst < 0.3
+    assert errors == 0
