@@ -1,0 +1,142 @@
+// Lane deskew on alignment markers
+
+module ppmd_deskew
+  import ppmd_pkg::*;
+(
+  input  logic             core_clk,
+  input  logic             core_reset,
+  input  logic             scan_en,
+  input  logic [12:0]      am_period,
+  input  logic [3:0][31:0] lane_word,
+  input  logic [3:0]       lane_available,
+  input  logic [3:0]       lane_full,
+  input  logic [3:0]       lane_in_reset,
+  output logic [3:0]       lane_read,
+  output logic [127:0]     set_data,
+  output logic             set_valid,
+  input  logic             set_ready,
+  output logic             locked,
+  output logic             lock_lost
+);
+
+  // Marker at each lane head
+  logic [3:0] is_marker;
+  logic [3:0] holding;
+  logic       all_holding;
+  logic       all_available;
+  logic       any_in_reset;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_marker
+    assign is_marker[lane] = lane_word[lane] == (MARKER_BASE | 32'(lane));
+  end
+
+  assign holding = lane_available & is_marker;
+  assign all_holding = &holding;
+  assign all_available = &lane_available;
+  assign any_in_reset = |lane_in_reset;
+
+  // Search: discard up to the marker, give up a held marker on a full buffer
+  logic [3:0] search_read;
+  logic       gain;
+
+  assign search_read = lane_available & (~is_marker | lane_full | {4{all_holding}});
+  assign gain = !locked && all_holding && !any_in_reset;
+
+  // Locked: read whole word sets, drop the markers and check them a cycle later
+  logic marker_due;
+  logic check_pending;
+  logic markers_good;
+  logic set_possible;
+  logic data_read;
+  logic marker_drop;
+  logic lose;
+
+  assign set_possible = locked && all_available && !check_pending && !any_in_reset;
+  assign set_valid = set_possible && !marker_due;
+  assign marker_drop = set_possible && marker_due;
+  assign data_read = set_valid && set_ready;
+  assign set_data = lane_word;
+  assign lose = locked && (any_in_reset || (check_pending && !markers_good));
+
+  assign lane_read = locked ? {4{data_read || marker_drop}} : search_read;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      locked <= 1'b0;
+      lock_lost <= 1'b0;
+    end else begin
+      lock_lost <= lose;
+      if (gain) begin
+        locked <= 1'b1;
+      end else if (lose) begin
+        locked <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || !locked) begin
+      check_pending <= 1'b0;
+      markers_good <= 1'b0;
+    end else begin
+      check_pending <= marker_drop;
+      if (marker_drop) begin
+        markers_good <= &is_marker;
+      end
+    end
+  end
+
+  // Marker period, taken when lock is gained
+  logic [12:0] period_minus_one;
+  logic        period_clk;
+
+  ppmd_clock_gate u_period_gate (
+    .clk(core_clk),
+    .enable(gain || core_reset),
+    .test_enable(scan_en),
+    .gated_clk(period_clk)
+  );
+
+  always_ff @(posedge period_clk) begin
+    if (core_reset) begin
+      period_minus_one <= AM_PERIOD_RESET - 13'd1;
+    end else begin
+      period_minus_one <= am_period - 13'd1;
+    end
+  end
+
+  // Word sets left before the next marker
+  logic [12:0] sets_left;
+  logic        count_clk;
+
+  ppmd_clock_gate u_count_gate (
+    .clk(core_clk),
+    .enable(gain || data_read || marker_drop || core_reset),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (core_reset) begin
+      sets_left <= '0;
+      marker_due <= 1'b0;
+    end else if (gain) begin
+      sets_left <= am_period - 13'd1;
+      marker_due <= am_period == 13'd1;
+    end else if (marker_drop) begin
+      sets_left <= period_minus_one;
+      marker_due <= period_minus_one == 13'd0;
+    end else begin
+      sets_left <= sets_left - 13'd1;
+      marker_due <= sets_left == 13'd1;
+    end
+  end
+
+  // Read only what is there
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      assert ((lane_read & ~lane_available) == 4'd0);
+    end
+  end
+
+endmodule
