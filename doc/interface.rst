@@ -184,7 +184,7 @@ Addresses are word addresses. Bits not listed read 0 and ignore writes.
    * - 0x03
      - ``LOOP_GAIN``
      - RW
-     - 0x0F04
+     - 0x0D03
      - bits 4:0 ``KP_SHIFT``, bits 12:8 ``KI_SHIFT``
    * - 0x04
      - ``NCO_STEP``
@@ -194,7 +194,7 @@ Addresses are word addresses. Bits not listed read 0 and ignore writes.
    * - 0x05
      - ``FRAME_LOG2``
      - RW
-     - 6
+     - 8
      - bits 3:0, symbols of frame search as a power of two, 1 to 10
    * - 0x06
      - ``METRIC_GAIN``

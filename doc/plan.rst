@@ -63,7 +63,7 @@ Positions are unsigned fixed point with 20 fraction bits (units of 2\ :sup:`-20`
 
 and computes Q = P + 4·T + C, where C is the phase correction that the cycle applies (0 in most cycles). The pop is floor(Q) − 1, and the next phase is Q − pop, so its integer part is 1 again. For a position x the basepoint is n = x >> 20 and the fractional interval is μ = (x >> 12) & 255 (8 bits, truncated). The pop is 7 to 9 samples in symbol cycles and up to 11 in alignment cycles, and n is 1 to 9, so every interpolator reads positions n − 1 to n + 2 within 0 to 11.
 
-In an alignment cycle (see `Framer`_) the NCO adds one more step: Q = P + 5·T.
+Alignment cycles (see `Framer`_) apply no correction. In the first r of them the NCO adds one more step, Q = P + 5·T, and in the others Q = P + 4·T.
 
 Farrow interpolator
 ~~~~~~~~~~~~~~~~~~~
@@ -89,7 +89,7 @@ The strobes of cycle c (0 to 4) of a symbol carry the labels 4c to 4c + 3, and m
 Framer
 ~~~~~~
 
-After every (re)start the framer adds the strobe of each label, before equalization, into 20 energy sums over the first 2\ :sup:`FRAME_LOG2` symbols (``FRAME_LOG2`` is a register, 6 after reset). It then takes the window of four cyclically consecutive labels g to g + 3 (mod 20) with the smallest sum, the lowest g on a tie, and sets the frame offset o = (g + 4) mod 20, which is the label of the true slot 0.
+After every (re)start the framer adds the strobe of each label, before equalization, into 20 energy sums over the first 2\ :sup:`FRAME_LOG2` symbols (``FRAME_LOG2`` is a register, 8 after reset). With 64 symbols the search picks a wrong offset in about 7% of acquisitions on the nominal channel, because slot 0 or slot 15 can go without a pulse, and with 256 symbols the model found none in 300. It then takes the window of four cyclically consecutive labels g to g + 3 (mod 20) with the smallest sum, the lowest g on a tie, and sets the frame offset o = (g + 4) mod 20, which is the label of the true slot 0.
 
 Let f be the last accumulated symbol. Symbols f + 1 and f + 2 run as usual, and their timing corrections are discarded. After symbol f + 2 the window runs A alignment cycles, then symbol f + 3 starts framed. With q = o div 4 and r = o mod 4, A = q if q ≥ r, else q + 5, and the first r alignment cycles add one more step. The alignment skips 4A + r ≡ o (mod 20) slots, so slot 0 of every later symbol falls on strobe 0. An alignment cycle runs when the window holds at least 24 samples and idles otherwise. Alignment cycles produce no slots.
 
@@ -125,7 +125,9 @@ A positive e means that the strobes are late. The loop filter is proportional-in
    ci = -floor(e*16 / 2**KI_SHIFT)
    T' = clamp(T + ci, NCO_STEP - 4096, NCO_STEP + 4095)
 
-Symbol j's correction is applied in the first active cycle of symbol j + 2: that cycle's Q includes C = cp, and the step register takes T' at the end of that cycle, so symbol j + 2's cycles 1 to 4 use T'. Corrections of symbols that are discarded (flushed, or the two before alignment) and of all symbols while ``LOOP_ENABLE`` is clear are zero. The step is readable in ``STEP_NOW``.
+Symbol j's correction is applied in the first active cycle of symbol j + 2: that cycle's Q includes C = cp, and the step register takes T' at the end of that cycle, so symbol j + 2's cycles 1 to 4 use T'. This happens for every symbol from the third of a run on. Corrections of symbols that are discarded (flushed, or the two before alignment) and of all symbols while ``LOOP_ENABLE`` is clear have cp = ci = 0, and the step still passes through the clamp. The step is readable in ``STEP_NOW``.
+
+The gains after reset are ``KP_SHIFT`` = 3 and ``KI_SHIFT`` = 13. The detector gain is about 59,000 per sample for a 150 LSB pulse, so the proportional gain is 59,000 × 16 / 2\ :sup:`3` / 2\ :sup:`20` = 0.11 of the error per symbol, the integral gain 20 × 59,000 × 16 / 2\ :sup:`13` / 2\ :sup:`20` = 0.0022, and the damping factor 0.11 / (2 √0.0022) = 1.2. The loop stays stable with the two-symbol delay for pulses up to about 235 LSB, since the detector gain grows with the square of the amplitude.
 
 Tap estimator
 ~~~~~~~~~~~~~

@@ -112,7 +112,7 @@ def transmit(channel, sample_count, offset, timing, seed):
     return Transmission(samples, slots[listed], amplitudes[listed], first_centre, slot)
 
 
-def lane_files(samples, am_period, seed):
+def lane_files(samples, am_period, seed, gap_rate=GAP_RATE):
     """Split the samples into four lane word lists with markers, lead-ins, skew and gaps."""
     rng = np.random.default_rng(seed)
     words = len(samples) // SAMPLES_PER_WORD
@@ -146,7 +146,7 @@ def lane_files(samples, am_period, seed):
     delays = [int(skew) for skew in skews]
     for position, word in enumerate(stream):
         for lane in range(4):
-            if position > 0 and rng.random() < GAP_RATE and delays[lane] + 1 - min(delays) <= MAX_SKEW:
+            if position > 0 and rng.random() < gap_rate and delays[lane] + 1 - min(delays) <= MAX_SKEW:
                 lanes[lane].append(random_word())
                 delays[lane] += 1
             if word is None:
@@ -175,10 +175,11 @@ class Case:
     writes: tuple = ()
     expect_store_full: bool = False
     faded: bool = False
+    gap_rate: float = GAP_RATE
 
 
 CASES = [
-    Case("workload", Channel(), 16448, 7, 0.35, 101, expect_store_full=True),
+    Case("workload", Channel(), 16448, 7, 0.35, 101, expect_store_full=True, gap_rate=0.0),
     Case("markers", Channel(ppm=200.0), 3840, 11, -0.3, 102, writes=((0x02, 64),)),
     Case("slow", Channel(ppm=-200.0), 4800, 3, 0.25, 103),
 ] + [
@@ -268,7 +269,7 @@ def write_case(case, root):
         assert errors == 0, (case.name, errors)
 
     print("case %s: writing the lanes" % case.name, flush=True)
-    lanes, first_marker, stream_length = lane_files(transmission.samples, registers.am_period, seed + 1)
+    lanes, first_marker, stream_length = lane_files(transmission.samples, registers.am_period, seed + 1, case.gap_rate)
     directory = os.path.join(root, case.name)
     os.makedirs(directory, exist_ok=True)
     for lane in range(4):

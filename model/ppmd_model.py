@@ -15,10 +15,10 @@ ALIGN_LEVEL = 24
 class Registers:
     eq_enable: int = 1
     loop_enable: int = 1
-    kp_shift: int = 4
-    ki_shift: int = 15
+    kp_shift: int = 3
+    ki_shift: int = 13
     nco_step: int = 0x200000
-    frame_log2: int = 6
+    frame_log2: int = 8
     metric_gain: int = 16
     am_period: int = 4096
 
