@@ -8,13 +8,11 @@ module ppmd_decision
   input  logic                            scan_en,
   input  logic                            slot_valid,
   input  logic [2:0]                      slot_group,
-  input  logic                            slot_framed,
   input  logic                            slot_discard,
   input  logic                            slot_parity,
   input  logic [SLOTS_PER_CYCLE-1:0][7:0] equalized,
   output logic                            decision_valid,
   output logic [3:0]                      decision,
-  output logic                            decision_framed,
   output logic                            decision_discard,
   output logic                            decision_parity
 );
@@ -91,7 +89,6 @@ module ppmd_decision
   always_ff @(posedge core_clk) begin
     if (data_group && slot_group == 3'(LAST_GROUP)) begin
       decision <= next_slot;
-      decision_framed <= slot_framed;
       decision_discard <= slot_discard;
       decision_parity <= slot_parity;
     end

@@ -16,7 +16,7 @@ module ppmd_nco
   input  logic                      correction_discarded,
   input  logic signed [19:0]        correction_phase,
   input  logic signed [24:0]        correction_step,
-  output logic [3:0]                pop,
+  output logic [3:0]                pop_plus_one,
   output logic [2*SLOTS_PER_CYCLE-1:0][3:0] basepoint,
   output logic [2*SLOTS_PER_CYCLE-1:0][7:0] mu,
   output logic [23:0]               step_now
@@ -52,27 +52,20 @@ module ppmd_nco
     end
   end
 
-  // phase advance and pop
+  // Form the advance with and without the correction and let the start
+  // decision select late, because it and the adder share the pop path.
   logic                take_correction;
-  logic signed [26:0]  extra;
-  logic signed [26:0]  advance;
-  logic [6:0]          advance_integer;
+  logic [23:0]         advance_plain;
+  logic [23:0]         advance_corrected;
+  logic [23:0]         advance;
 
   assign take_correction = symbol_start && correction_ready;
+  assign advance_plain = phase + {step[21:0], 2'b00} + (align_step ? step : 24'd0);
+  assign advance_corrected = phase + {step[21:0], 2'b00} + (correction_ready ? 24'(correction_phase) : 24'd0);
+  assign advance = take_correction ? advance_corrected : advance_plain;
 
-  always_comb begin
-    if (align_step) begin
-      extra = 27'(step);
-    end else if (take_correction) begin
-      extra = 27'(correction_phase);
-    end else begin
-      extra = '0;
-    end
-  end
-
-  assign advance = 27'(phase) + 27'({step, 2'b00}) + extra;
-  assign advance_integer = advance[26:20];
-  assign pop = (active || align_cycle) ? 4'(advance_integer - 7'd1) : 4'd0;
+  // pop is the integer part less one, held at 0 in idle cycles
+  assign pop_plus_one = (active || align_cycle) ? advance[23:20] : 4'd1;
 
   logic phase_clk;
 

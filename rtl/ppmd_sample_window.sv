@@ -8,7 +8,7 @@ module ppmd_sample_window
   input  logic [63:0]                    sample_data,
   input  logic                           sample_valid,
   output logic                           sample_ready,
-  input  logic [3:0]                     pop,
+  input  logic [3:0]                     pop_plus_one,
   input  logic                           align_request,
   input  logic [2:0]                     align_cycles,
   input  logic [1:0]                     align_steps,
@@ -54,6 +54,7 @@ module ppmd_sample_window
   logic [7:0][7:0]                rotated;
   logic [WINDOW_SAMPLES-1:0][7:0] appended;
   logic [WINDOW_SAMPLES-1:0][7:0] shifted;
+  logic [3:0]                     pop;
 
   assign sample_ready = !flush && count <= 7'(APPEND_LIMIT);
   assign append = sample_valid && sample_ready;
@@ -74,7 +75,10 @@ module ppmd_sample_window
     end
   end
 
-  assign shifted = appended >> {pop, 3'b000};
+  // Shift by pop + 1 from one position up, which keeps a decrement off the
+  // path from the NCO adder to the window.
+  assign shifted = (8 * WINDOW_SAMPLES)'({appended, 8'd0} >> {pop_plus_one, 3'b000});
+  assign pop = pop_plus_one - 4'd1;
 
   // window contents
   always_ff @(posedge core_clk) begin

@@ -25,7 +25,6 @@ module ppmd_slot_assembly
   output logic                               slot_follows,
   output logic                               slot_parity,
   output logic [SLOTS_PER_CYCLE-1:0][7:0]    strobe,
-  output logic [SLOTS_PER_CYCLE-1:0][7:0]    midpoint,
   output logic [15:0][7:0]                   strobe_store,
   output logic [15:0][7:0]                   midpoint_store
 );
@@ -69,7 +68,6 @@ module ppmd_slot_assembly
   assign slot_group = group_delay[FARROW_DELAY-1];
   assign {slot_framed, slot_discard, slot_accumulate, slot_last, slot_follows, slot_parity} = flags_delay[FARROW_DELAY-1];
   assign strobe = interpolant[SLOTS_PER_CYCLE-1:0];
-  assign midpoint = interpolant[2*SLOTS_PER_CYCLE-1:SLOTS_PER_CYCLE];
 
   // keep the data slots of the symbol for the detector
   for (genvar g = 0; g < DATA_GROUPS; g++) begin : gen_store
@@ -86,7 +84,7 @@ module ppmd_slot_assembly
 
     always_ff @(posedge store_clk) begin
       strobe_group <= strobe;
-      midpoint_group <= midpoint;
+      midpoint_group <= interpolant[2*SLOTS_PER_CYCLE-1:SLOTS_PER_CYCLE];
     end
 
     assign strobe_store[SLOTS_PER_CYCLE*g +: SLOTS_PER_CYCLE] = strobe_group;
