@@ -48,10 +48,10 @@ package ppmd_pkg;
   localparam logic EQ_ENABLE_RESET = 1'b1;
   localparam logic LOOP_ENABLE_RESET = 1'b1;
   localparam logic [12:0] AM_PERIOD_RESET = 13'd4096;
-  localparam logic [4:0] KP_SHIFT_RESET = 5'd4;
-  localparam logic [4:0] KI_SHIFT_RESET = 5'd15;
+  localparam logic [4:0] KP_SHIFT_RESET = 5'd3;
+  localparam logic [4:0] KI_SHIFT_RESET = 5'd13;
   localparam logic [23:0] NCO_STEP_RESET = 24'h200000;
-  localparam logic [3:0] FRAME_LOG2_RESET = 4'd6;
+  localparam logic [3:0] FRAME_LOG2_RESET = 4'd8;
   localparam logic [7:0] METRIC_GAIN_RESET = 8'd16;
 
 endpackage
