@@ -19,7 +19,7 @@ module ppmd_decision
 
   localparam int LAST_GROUP = 16 / SLOTS_PER_CYCLE - 1;
 
-  // largest of the group, lowest slot on a tie
+  // find the largest of the group, lowest slot on a tie
   logic [7:0] low_value;
   logic [1:0] low_slot;
   logic [7:0] high_value;
@@ -51,7 +51,7 @@ module ppmd_decision
     end
   end
 
-  // running maximum over the data slots
+  // keep the running maximum over the data slots
   logic       data_group;
   logic       take_group;
   logic [7:0] best_value;

@@ -28,8 +28,9 @@ module ppmd_equalizer
   localparam int TAIL_SLOTS = 3;
   localparam int EQUALIZER_LATENCY_LIMIT = 5;
 
-  // tail for slots 0 to 2 from tap 20 - d' + k, where the decision register
-  // still holds the previous symbol's slot until this symbol's decision
+  // Take the tail for slots 0 to 2 from tap 20 - d' + k. The decision register
+  // still holds the previous symbol's slot here, because this symbol decides
+  // only in its cycle 6.
   logic [TAIL_SLOTS-1:0][7:0] tail_next;
   logic [TAIL_SLOTS-1:0][7:0] tail;
 

@@ -50,7 +50,7 @@ module ppmd_framer
   assign align_request = started == 17'(symbols) + 17'd2;
   assign frame_locked = started == 17'(symbols) + 17'd3;
 
-  // group partial sums
+  // add up the group
   logic [3:0][9:0] prefix;
   logic [3:0][9:0] suffix;
 
@@ -101,7 +101,7 @@ module ppmd_framer
     end
   end
 
-  // smallest window, lowest g on a tie, in three stages
+  // find the smallest window, lowest g on a tie, in three stages
   logic [2:0] search;
 
   always_ff @(posedge core_clk) begin

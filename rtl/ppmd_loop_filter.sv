@@ -21,7 +21,7 @@ module ppmd_loop_filter
   output logic signed [24:0]  correction_step
 );
 
-  // cp = clamp(-floor(e * 16 / 2^KP), -2^19, 2^19 - 1) and ci = -floor(e * 16 / 2^KI)
+  // scale the error into cp and ci
   logic signed [23:0] scaled;
   logic signed [23:0] phase_shifted;
   logic signed [23:0] step_shifted;
@@ -48,7 +48,7 @@ module ppmd_loop_filter
 
   assign step_value = -25'(step_shifted);
 
-  // one slot per symbol parity, taken by the start of the symbol two later
+  // hold one correction per symbol parity until the symbol two later starts
   logic [1:0]       filled;
   logic [1:0]       discarded;
   logic [1:0][19:0] phase_slot;

@@ -38,7 +38,7 @@ module ppmd_metric
     base_held <= base_in_use;
   end
 
-  // metric = clamp(floor((y - base) * gain / 16), 0, 255)
+  // scale each slot: clamp(floor((y - base) * gain / 16), 0, 255)
   logic [SLOTS_PER_CYCLE-1:0][7:0] metric;
 
   always_comb begin

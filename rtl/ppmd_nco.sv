@@ -32,7 +32,7 @@ module ppmd_nco
   assign phase = {4'd1, phase_fraction};
   assign step_now = step;
 
-  // interpolant positions
+  // place the interpolants
   logic [23:0] half_step;
   logic [2*SLOTS_PER_CYCLE-1:0][23:0] position;
 
@@ -84,7 +84,7 @@ module ppmd_nco
     end
   end
 
-  // step update with each correction taken
+  // update the step with each correction taken
   logic signed [26:0] step_sum;
   logic signed [26:0] step_low;
   logic signed [26:0] step_high;

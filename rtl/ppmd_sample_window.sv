@@ -33,7 +33,7 @@ module ppmd_sample_window
   logic                           parity;
   logic                           in_run;
 
-  // boundary decision
+  // decide at the symbol boundary
   logic at_boundary;
   logic start_blocked;
   logic idle;
@@ -80,7 +80,7 @@ module ppmd_sample_window
   assign shifted = (8 * WINDOW_SAMPLES)'({appended, 8'd0} >> {pop_plus_one, 3'b000});
   assign pop = pop_plus_one - 4'd1;
 
-  // window contents
+  // hold the window
   always_ff @(posedge core_clk) begin
     buffer <= shifted;
   end
@@ -95,7 +95,8 @@ module ppmd_sample_window
 
   assign window = buffer[WINDOW_TAPS-1:0];
 
-  // symbol and alignment sequence
+  // Step through the symbol and alignment cycles. A cycle that waits for
+  // samples during the alignment counts as an idle cycle at that boundary.
   always_ff @(posedge core_clk) begin
     if (core_reset || flush) begin
       running <= 1'b0;

@@ -170,7 +170,7 @@ module ppmd_tap_estimator
 
   assign oldest = read_data[window_count[9:8]];
 
-  // running sums of the stored windows
+  // add up the stored windows
   logic [7:0][17:0] sums;
   logic             sums_clk;
 
@@ -197,7 +197,7 @@ module ppmd_tap_estimator
     end
   end
 
-  // background level from s19 of records with the pulse in slots 0 to 11
+  // follow the background level in s19 of records with the pulse in slots 0 to 11
   logic [15:0]        level;
   logic signed [16:0] level_difference;
   logic signed [16:0] level_step;
@@ -223,7 +223,7 @@ module ppmd_tap_estimator
 
   assign baseline = level;
 
-  // taps from the sums less the background
+  // take the taps from the sums less the background
   logic [7:0] base;
 
   assign base = 8'((17'(level) + 17'd128) >> 8);

@@ -21,7 +21,8 @@ module ppmd_ted
   output logic                            error_parity
 );
 
-  // operand select at the decided slot; strobe 16 is still at the Farrow output
+  // Select the operands at the decided slot. Strobe 16 is taken from the
+  // Farrow output, because it reaches the store only after this cycle.
   logic [7:0] strobe_before;
   logic [7:0] strobe_at;
   logic [7:0] strobe_after;
@@ -86,7 +87,7 @@ module ppmd_ted
     end
   end
 
-  // products and sum
+  // form the products and their sum
   logic signed [19:0] error_next;
   logic               error_clk;
 
