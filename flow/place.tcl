@@ -1,0 +1,60 @@
+# ppmd placement
+
+source flow/common.tcl
+
+read_db $build_dir/3_pdn.odb
+read_libraries
+read_constraints constraints/ppmd_func.sdc
+check_constraints
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $dont_use_cells
+file mkdir $build_dir/reports
+
+# The flow times the scan enable, so its tree is buffered and the shift paths are repaired.
+# The sign-off modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+
+# global placement
+set place_density 0.60
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+report_worst_slack -max
+
+# scan chains
+source flow/scan.tcl
+estimate_parasitics -placement
+
+# port buffers and electrical repair
+buffer_ports -inputs -outputs
+repair_design
+estimate_parasitics -placement
+
+# setup repair at the slow corner
+repair_timing -setup -repair_tns 100 -setup_margin 0
+report_worst_slack -max
+
+# legalize
+detailed_placement -max_displacement {2000 500}
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+set reports $build_dir/reports
+report_design_area > $reports/place_area.rpt
+report_worst_slack -max > $reports/place_slack.rpt
+report_tns >> $reports/place_slack.rpt
+report_worst_slack -min >> $reports/place_slack.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  > $reports/place_paths.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/place_endpoints.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_cell_usage -verbose -file $reports/place_cells.rpt
+
+# final checks
+check_supplies
+check_constraints
+write_db $build_dir/4_place.odb
