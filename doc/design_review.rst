@@ -111,3 +111,53 @@ Found while writing the specification
      - high
      - The correction of symbol j is applied in the first cycle of symbol j + 2. The window holds 96 samples, with a start level of 48 and a preferred level of 72, so it never idles at two consecutive boundaries in steady state.
      - Bench runs ``markers``, ``slow`` and ``workload`` with the latency assertions, and the exact comparison with the model in every run.
+
+Review of the specification
+---------------------------
+
+The specification changes the plan in places (the window levels, the correction timing, the alignment, the background level), so it was reviewed in the same way by a reviewer who had only the requirements, the plan and the specification. The faults below were shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S2
+     - After lock the first symbol starts at 48 samples and the window stays near that level for several symbols. Two word sets that each arrive one cycle late then force two idle cycles at one boundary, and the loop takes 12 cycles.
+     - high
+     - The first symbol after lock, after a flush and after the alignment starts only at 72 samples.
+     - Latency assertions in every bench run, including ``lane_reset`` and ``offsets``, which relock many times.
+   * - S3
+     - Three valid-low words in a row while locked leave a 6-cycle hole, and the window idles two cycles at one boundary.
+     - medium
+     - The lanes must keep valid high while deskew is locked, as the PHY delivers the ADC stream without gaps. The cases put valid-low words only before lock.
+     - Not tested in lock, because the interface excludes it.
+   * - S4
+     - With 64 symbols of frame search and a tail into slot 16, no pulse in slot 0 makes the search pick offset 1 instead of 0, and frame lock is never checked again.
+     - high
+     - The search covers 256 symbols after reset. Lock is still not checked again, which is listed as open.
+     - Model test of every offset. Open: a channel with a 30% tail still misframes about one acquisition in five.
+   * - S5
+     - ``NCO_STEP`` had no range, and 0x240000 lets the pop reach 10.
+     - medium
+     - The range 0x1E1000 to 0x21EFFF is stated, in which every pop and position stays in range.
+     - Bench run ``core_reset`` writes the clamp range above and below the step.
+   * - S6
+     - Which symbols a flush discards depends on the cycle, so the output after a flush cannot be compared bit for bit.
+     - medium
+     - The specification says so, and the bench checks decided slots after a flush.
+     - Bench runs ``lane_reset`` and ``core_reset``.
+   * - S7
+     - A ``METRIC_GAIN`` write inside a symbol mixes old and new gains in that symbol.
+     - low
+     - The interface states it.
+     - None.
+   * - S8
+     - The interface named too few causes of lane overflow, left the counter widths, the access time, out-of-range values and a request that falls during core reset unstated, and the area formula had a bracket missing.
+     - low
+     - Each is stated.
+     - Bench runs ``registers``, ``core_reset`` and ``lane_reset``.

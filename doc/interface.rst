@@ -123,9 +123,9 @@ Ports
 Lane input
 ----------
 
-Each lane writes the word on ``laneN_data`` at a rising edge of ``laneN_clk`` when ``laneN_valid`` is high. Words with valid low are ignored. The lanes carry one stream: stream word w of lane N holds samples 16w + 4N to 16w + 4N + 3. The skew between lanes may be up to 8 words. A marker word (``32'hA55AC300 | N`` on lane N) must appear on all four lanes at the same stream position once every ``AM_PERIOD`` words. The lane clocks must run at exactly half the core frequency on average. Their phase may wander against ``core_clk`` and against each other.
+Each lane writes the word on ``laneN_data`` at a rising edge of ``laneN_clk`` when ``laneN_valid`` is high. Words with valid low are ignored. Words are also ignored from the assertion of ``laneN_rst_n`` or ``core_rst_n`` until the lane's buffer has restarted, which takes a few lane and core cycles after the later of the two resets ends, so a word in the first lane cycle after ``laneN_rst_n`` rises is never written. The lanes carry one stream: stream word w of lane N holds samples 16w + 4N to 16w + 4N + 3. The skew between lanes may be up to 8 words. Before lock, words with valid low may appear anywhere. While deskew is locked, valid must stay high on every lane, because the PHY delivers the ADC stream without gaps. A valid-low word in lock keeps the lanes aligned, but leaves a hole that can push the timing loop past its 11-cycle bound. A marker word (``32'hA55AC300 | N`` on lane N) must appear on all four lanes at the same stream position once every ``AM_PERIOD`` words. The lane clocks must run at exactly half the core frequency on average. Their phase may wander against ``core_clk`` and against each other.
 
-A word that arrives while the lane's 16-word elastic buffer is full is lost and sets the lane's bit in ``STATUS.LANE_OVERFLOW``. That happens only when a lane clock runs fast or the skew exceeds the buffer, and the next marker check then ends lock.
+A word that arrives while the lane's 16-word elastic buffer is full is lost and sets the lane's bit in ``STATUS.LANE_OVERFLOW``. In lock that happens when the input outruns the core: a lane clock that runs fast, a skew beyond the buffer, or a transmitter that is faster than nominal by more than the marker slack (244 ppm at the default period). The next marker check then ends lock. In search it also happens on the lanes that hold their marker while another lane is in reset or has no clock, and deskew then searches again.
 
 Output
 ------
@@ -144,19 +144,20 @@ The port is a four-phase handshake on ``hk_clk``:
 #. The host lowers ``reg_req``.
 #. The port lowers ``reg_ack``. The host may raise ``reg_req`` again in the cycle after it sees ``reg_ack`` low.
 
-An access takes about 8 ``hk_clk`` cycles from request to acknowledge. A write takes effect in the core in the cycle in which the core performs it, which lies between the request and the acknowledge. A read returns one value sampled in a single core cycle. Writes to read-only addresses and to unused addresses are ignored and acknowledged. Reads of unused addresses return 0.
+An access takes 3 to 5 ``hk_clk`` cycles from request to acknowledge when the core is out of reset. A write takes effect in the core in the cycle in which the core performs it, which lies between the request and the acknowledge. A read returns one value sampled in a single core cycle. Writes to read-only addresses and to unused addresses are ignored and acknowledged. Reads of unused addresses return 0.
 
 Resets at the port:
 
 - While ``hk_rst_n`` is low, ``reg_ack`` is low and requests are ignored. A request that is high in the first ``hk_clk`` cycle after the reset ends is taken.
-- A request made while the core is in reset is held and acknowledged once the core leaves reset. An access in the first cycle after ``core_rst_n`` rises is performed after the reset synchronizer releases the core, and returns reset values.
+- A request made while the core is in reset is held and acknowledged once the core leaves reset. An access in the first cycle after ``core_rst_n`` rises is performed after the reset synchronizer releases the core. It returns reset values, except for ``STATUS`` bits that the running block has already changed (deskew can lock within about 12 core cycles of the reset's end).
+- If the host lowers ``reg_req`` while the core is in reset, the handshake completes normally: the core side drops its acknowledge and ``reg_ack`` falls.
 - If the core is reset after it has raised its acknowledge, the acknowledge and the read data it holds stay as they were, so the access completes with the value that was read. They are cleared only by ``hk_rst_n``.
 - If ``hk_rst_n`` is asserted in the middle of an access, the access is abandoned. A write may or may not have been done. The core side completes its half of the handshake on its own.
 
 Registers
 ---------
 
-Addresses are word addresses. Bits not listed read 0 and ignore writes.
+Addresses are word addresses. Bits not listed read 0 and ignore writes. The counters are 32 bits wide. A value outside a register's stated range is stored as written, and the block's behaviour with it is not specified.
 
 .. list-table::
    :header-rows: 1
@@ -190,12 +191,12 @@ Addresses are word addresses. Bits not listed read 0 and ignore writes.
      - ``NCO_STEP``
      - RW
      - 0x200000
-     - bits 23:0, nominal step, 2\ :sup:`-20` sample units
+     - bits 23:0, centre of the step's clamp range, 2\ :sup:`-20` sample units, 0x1E1000 to 0x21EFFF
    * - 0x05
      - ``FRAME_LOG2``
      - RW
      - 8
-     - bits 3:0, symbols of frame search as a power of two, 1 to 10
+     - bits 3:0, symbols of frame search as a power of two, 1 to 10 (8 or more for a reliable offset)
    * - 0x06
      - ``METRIC_GAIN``
      - RW
@@ -247,8 +248,8 @@ Addresses are word addresses. Bits not listed read 0 and ignore writes.
 Where accesses meet
 -------------------
 
-- A write to ``LOOP_GAIN``, ``CONTROL``, ``METRIC_GAIN`` or ``NCO_STEP`` takes effect from the next core cycle. Which symbol first uses the new value is free, because the core does not stop for the register port.
-- ``NCO_STEP`` is copied into the step only at core reset. A later write moves only the clamp range of the step.
+- A write to ``LOOP_GAIN``, ``CONTROL``, ``METRIC_GAIN`` or ``NCO_STEP`` takes effect from the next core cycle. Which symbol first uses the new value is free, because the core does not stop for the register port. A write of ``METRIC_GAIN`` or ``EQ_ENABLE`` can land inside a symbol, which then has its first slots at the old value and the rest at the new one.
+- The step is 2.0 samples after core reset, because ``NCO_STEP`` resets to that value in the same cycle. A write to ``NCO_STEP`` moves only the clamp range, and the step is pulled into the new range at the next correction. Within 0x1E1000 to 0x21EFFF every pop and position stays inside the window's range.
 - ``AM_PERIOD`` and ``FRAME_LOG2`` are taken when deskew gains lock and when the framer restarts. A write while locked takes effect at the next lock.
 - A read of a counter or of ``STEP_NOW`` while it changes returns either the old or the new value, never a mixture.
 - The symbol buffer's write and the output's read can meet on one bank. The write goes first and the read waits one cycle, which does not change the order of symbols.

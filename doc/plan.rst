@@ -49,7 +49,9 @@ The window runs the core in whole symbols of 5 active cycles and decides at each
 - O is below 48 (the start level), or
 - O is below 72 (the preferred level) and it has not idled yet at this boundary nor at the previous boundary.
 
-48 samples is what a symbol reads and pops with no input at all (4 pops of at most 9 samples plus the 12 positions of the last cycle), so a started symbol never stalls. The preferred level keeps 24 samples in hand, so the 16-sample hole of a marker and the input's arrival jitter are absorbed by single idle cycles at separate boundaries. In steady state the window therefore never idles at two consecutive boundaries, which bounds the loop latency (see `Fixed latencies`_). Idle cycles change no state of the signal path, so the output does not depend on where they fall.
+The first symbol after lock, after a flush and after the alignment (see `Framer`_) starts only when the window holds at least 72 samples, whatever happened at earlier boundaries. Without that rule the window runs near the start level for several symbols after lock, and a single late word set then forces two idle cycles at one boundary.
+
+48 samples is what a symbol reads and pops with no input at all (4 pops of at most 9 samples plus the 12 positions of the last cycle), so a started symbol never stalls. The preferred level keeps 24 samples in hand, so the 16-sample hole of a marker and the input's arrival jitter are absorbed by single idle cycles at separate boundaries. In steady state, with valid high on every lane while deskew is locked, the window therefore never idles at two consecutive boundaries, which bounds the loop latency (see `Fixed latencies`_). A valid-low word while locked keeps the lanes aligned but leaves a hole of two cycles like a marker, and several such holes close together can push the loop past its bound. Idle cycles change no state of the signal path, so the output does not depend on where they fall.
 
 After lock is gained, and after a flush, the window is empty and the NCO phase is 1.0.
 
@@ -93,7 +95,7 @@ After every (re)start the framer adds the strobe of each label, before equalizat
 
 Let f be the last accumulated symbol. Symbols f + 1 and f + 2 run as usual, and their timing corrections are discarded. After symbol f + 2 the window runs A alignment cycles, then symbol f + 3 starts framed. With q = o div 4 and r = o mod 4, A = q if q ≥ r, else q + 5, and the first r alignment cycles add one more step. The alignment skips 4A + r ≡ o (mod 20) slots, so slot 0 of every later symbol falls on strobe 0. An alignment cycle runs when the window holds at least 24 samples and idles otherwise. Alignment cycles produce no slots.
 
-Frame lock holds until a flush or a core reset. The offset is readable in ``FRAME_OFFSET``.
+Frame lock holds until a flush or a core reset, and the guard energy is not checked again after lock. A wrong offset therefore stays until the next flush. With the default 256 symbols the model found no wrong offset on the nominal channel, but a strong tail (30% of the pulse) still misframes about one acquisition in five, because the tail puts energy into guard slot 16. The offset is readable in ``FRAME_OFFSET``.
 
 Equalizer and decision
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -159,7 +161,7 @@ The symbol buffer is a FIFO of 1,024 symbols in four ``fakeram_256x128`` macros:
 Loss of lock
 ~~~~~~~~~~~~
 
-When deskew loses lock (a lane reset or a marker missing), the core is flushed: the window empties, symbols in flight and records not yet taken are discarded, the framer drops lock and starts accumulating again, and no symbol is written until it has locked again. The step T, the taps, the pulse store and the background level keep their values, so the loop resumes near its old rate. Symbols already in the symbol buffer are delivered.
+When deskew loses lock (a lane reset or a marker missing), the core is flushed: the window empties, symbols in flight and records not yet taken are discarded, the framer drops lock and starts accumulating again, and no symbol is written until it has locked again. The step T, the taps, the pulse store and the background level keep their values, so the loop resumes near its old rate. Symbols already in the symbol buffer are delivered. Which symbols in flight a flush discards, and whether the last record before it has been taken, depends on where the flush falls in the cycle, so the output after a flush is not predictable bit for bit. The testbench therefore checks the decided slots after a flush, not the metrics.
 
 Fixed latencies
 ---------------
@@ -188,7 +190,7 @@ Counted from the cycle in which a symbol's first window is registered, at ``SLOT
    * - 10
      - NCO phase register takes the correction (first cycle of symbol j + 2)
 
-The loop takes 10 cycles, plus the idle cycles at the two symbol boundaries that it spans. The window allows at most one idle cycle in any two consecutive boundaries, so the loop takes at most 11 cycles against the limit of 11. The next symbol's slots 0 to 2 reach the equalizer in cycle 8, so the equalizer takes 2 cycles from decision to correction, or 3 with an idle cycle, against the limit of 5. The NCO phase update is one cycle. RTL assertions check both latencies in every bench run. A window started at the start level after a starved boundary (which needs the input to stop for more than two cycles, as at lock) can exceed the loop bound, and the assertion then fails.
+The loop takes 10 cycles, plus the idle cycles at the two symbol boundaries that it spans. The window allows at most one idle cycle in any two consecutive boundaries, so the loop takes at most 11 cycles against the limit of 11. The next symbol's slots 0 to 2 reach the equalizer in cycle 8, so the equalizer takes 2 cycles from decision to correction, or 3 with an idle cycle, against the limit of 5. The NCO phase update is one cycle. RTL assertions check both latencies in every bench run. The bound needs the input to run without gaps other than the markers while deskew is locked. Valid-low words in lock, several close together, can starve the window below the start level, and the assertion then fails.
 
 Memories
 --------
@@ -263,7 +265,7 @@ Floorplan
 
 The die is a 3:2 rectangle, wider than tall, sized for 52% utilization of the routed design with the macros counted. The core area is
 
-   A = (A\ :sub:`cells` + 0.073 µm² × N\ :sub:`flops`) × 1.16 + A\ :sub:`macros`) / 0.52,
+   A = ((A\ :sub:`cells` + 0.073 µm² × N\ :sub:`flops`) × 1.16 + A\ :sub:`macros`) / 0.52,
 
 with the synthesized cell area, the scan swap of each flip-flop, and 16% for clock trees and repair. The flow computes it from the netlist. The eight macros form one row flush with the north core edge, pins facing west, each with an 8 µm channel on its pin side: the pulse store as a 2 × 2 block at x ≈ 45 to 95 µm and the symbol buffer as a row of four at x ≈ 95 to 195 µm. The west zone (x below 45 µm) holds the four lane units (lane 0 southmost, each beside its pins), deskew, reassembly, the window and the NCO. The band under the macros holds the Farrow bank, slot assembly, equalizer, decision, detector and loop filter, the tap estimator under the pulse store, then the metric and the symbol buffer control. An east strip about 16 µm wide holds the output stage and the ``sm_*`` pins. The register port and register file sit in the south band near their pins (x ≈ 110 to 170 µm). Lane clocks enter at the south-west corner, ``core_clk`` near the middle of the south edge and ``hk_clk`` beside the register port.
 
