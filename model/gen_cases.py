@@ -12,7 +12,7 @@ from ppmd_model import Demodulator, Registers
 SAMPLES_PER_WORD = 16
 MARKER = 0xA55AC300
 MAX_SKEW = 8
-GAP_RATE = 1 / 500
+LEAD_IN_GAPS = 2
 PAD_WORDS = 200
 FRAME_ATTEMPTS = 10
 SEED_STRIDE = 1000
@@ -112,7 +112,7 @@ def transmit(channel, sample_count, offset, timing, seed):
     return Transmission(samples, slots[listed], amplitudes[listed], first_centre, slot)
 
 
-def lane_files(samples, am_period, seed, gap_rate=GAP_RATE):
+def lane_files(samples, am_period, seed):
     """Split the samples into four lane word lists with markers, lead-ins, skew and gaps."""
     rng = np.random.default_rng(seed)
     words = len(samples) // SAMPLES_PER_WORD
@@ -140,15 +140,16 @@ def lane_files(samples, am_period, seed, gap_rate=GAP_RATE):
     # lead-ins of valid random words with a different skew on every lane
     skews = rng.choice(MAX_SKEW + 1, size=4, replace=False)
     lanes = [[(1 << 32) | random_word() for _ in range(8 + skews[lane])] for lane in range(4)]
+
+    # put the valid-low words of the lead-in at the same count on every lane, so the skew stays
+    for lane in range(4):
+        for _ in range(LEAD_IN_GAPS):
+            lanes[lane].insert(int(rng.integers(0, len(lanes[lane]) + 1)), random_word())
     first_marker = len(lanes[0])
 
-    # stream words with rare valid-low words, keeping the lane skew within range
-    delays = [int(skew) for skew in skews]
-    for position, word in enumerate(stream):
+    # stream words, valid on every lane while locked
+    for word in stream:
         for lane in range(4):
-            if position > 0 and rng.random() < gap_rate and delays[lane] + 1 - min(delays) <= MAX_SKEW:
-                lanes[lane].append(random_word())
-                delays[lane] += 1
             if word is None:
                 value = MARKER | lane
             else:
@@ -175,11 +176,10 @@ class Case:
     writes: tuple = ()
     expect_store_full: bool = False
     faded: bool = False
-    gap_rate: float = GAP_RATE
 
 
 CASES = [
-    Case("workload", Channel(), 16448, 7, 0.35, 101, expect_store_full=True, gap_rate=0.0),
+    Case("workload", Channel(), 16448, 7, 0.35, 101, expect_store_full=True),
     Case("markers", Channel(ppm=200.0), 3840, 11, -0.3, 102, writes=((0x02, 64),)),
     Case("slow", Channel(ppm=-200.0), 4800, 3, 0.25, 103),
 ] + [
@@ -269,7 +269,7 @@ def write_case(case, root):
         assert errors == 0, (case.name, errors)
 
     print("case %s: writing the lanes" % case.name, flush=True)
-    lanes, first_marker, stream_length = lane_files(transmission.samples, registers.am_period, seed + 1, case.gap_rate)
+    lanes, first_marker, stream_length = lane_files(transmission.samples, registers.am_period, seed + 1)
     directory = os.path.join(root, case.name)
     os.makedirs(directory, exist_ok=True)
     for lane in range(4):

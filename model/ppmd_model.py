@@ -8,6 +8,7 @@ SLOTS = 20
 DATA_SLOTS = 16
 STORE_WINDOWS = 1024
 START_LEVEL = 48
+PREFERRED_LEVEL = 72
 ALIGN_LEVEL = 24
 
 
@@ -158,7 +159,10 @@ class Demodulator:
         previous_decision = None
         symbol = 0
 
-        while total - base >= START_LEVEL:
+        # the first symbol of a run and after the alignment waits for the preferred level
+        needed = PREFERRED_LEVEL
+        while total - base >= needed:
+            needed = START_LEVEL
 
             # take the estimator state for this symbol, then the record of symbol - 2
             taps = self.taps()
@@ -252,6 +256,7 @@ class Demodulator:
                 framed = True
                 self.frame_locked = True
                 previous_decision = None
+                needed = PREFERRED_LEVEL
                 result.alignment_cycles = cycles
                 result.first_framed = symbol + 1
             elif not framed and symbol == frame_symbols - 1:

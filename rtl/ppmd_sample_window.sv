@@ -28,6 +28,7 @@ module ppmd_sample_window
   logic [2:0]                     running_index;
   logic                           idled_here;
   logic                           idled_previous;
+  logic                           first_of_run;
   logic [2:0]                     align_remaining;
   logic [1:0]                     steps_remaining;
   logic                           parity;
@@ -39,7 +40,9 @@ module ppmd_sample_window
   logic idle;
 
   assign at_boundary = !running && align_remaining == 3'd0;
-  assign start_blocked = count < 7'(START_LEVEL) || (count < 7'(PREFERRED_LEVEL) && !idled_here && !idled_previous);
+  // The first symbol of a run and after the alignment waits for the preferred
+  // level, else late word sets just after lock can force two idles at one boundary.
+  assign start_blocked = count < 7'(START_LEVEL) || (count < 7'(PREFERRED_LEVEL) && (first_of_run || (!idled_here && !idled_previous)));
   assign symbol_start = !flush && at_boundary && !start_blocked;
   assign align_cycle = !flush && !running && align_remaining != 3'd0 && count >= 7'(ALIGN_LEVEL);
   assign align_step = align_cycle && steps_remaining != 2'd0;
@@ -103,6 +106,7 @@ module ppmd_sample_window
       running_index <= '0;
       idled_here <= 1'b0;
       idled_previous <= 1'b0;
+      first_of_run <= 1'b1;
       align_remaining <= '0;
       steps_remaining <= '0;
       parity <= 1'b0;
@@ -113,6 +117,7 @@ module ppmd_sample_window
         running_index <= 3'd1;
         idled_previous <= idled_here;
         idled_here <= 1'b0;
+        first_of_run <= 1'b0;
         parity <= !parity;
         in_run <= 1'b1;
       end else if (running && running_index == 3'(CYCLES_PER_SYMBOL - 1)) begin
@@ -127,6 +132,7 @@ module ppmd_sample_window
 
       if (align_cycle) begin
         align_remaining <= align_remaining - 3'd1;
+        first_of_run <= 1'b1;
         in_run <= 1'b0;
         if (steps_remaining != 2'd0) begin
           steps_remaining <= steps_remaining - 2'd1;

@@ -1,0 +1,27 @@
+# Bad floorplan for the floorplan check
+
+read_db build/ppmd/4_place.odb
+set block [ord::get_db_block]
+
+# turn one symbol buffer macro so its pins face east
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient MY
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
+
+# move one lane data pin to the east edge
+set die [$block getDieArea]
+set pin [lindex [[$block findBTerm "lane0_data\[0\]"] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [expr {[$box xMax] - [$box xMin]}]
+set bottom [$box yMin]
+set top [$box yMax]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] $bottom [$die xMax] $top
+
+write_db build/ppmd/tests/bad_floorplan.odb
