@@ -52,17 +52,24 @@ module ppmd_nco
     end
   end
 
-  // Form the advance with and without the correction and let the start
-  // decision select late, because it and the adder share the pop path.
-  logic                take_correction;
-  logic [23:0]         advance_plain;
-  logic [23:0]         advance_corrected;
-  logic [23:0]         advance;
+  // advance the phase
+  logic        take_correction;
+  logic [23:0] extra;
+  logic [23:0] advance;
 
   assign take_correction = symbol_start && correction_ready;
-  assign advance_plain = phase + {step[21:0], 2'b00} + (align_step ? step : 24'd0);
-  assign advance_corrected = phase + {step[21:0], 2'b00} + (correction_ready ? 24'(correction_phase) : 24'd0);
-  assign advance = take_correction ? advance_corrected : advance_plain;
+
+  always_comb begin
+    if (align_step) begin
+      extra = step;
+    end else if (take_correction) begin
+      extra = 24'(correction_phase);
+    end else begin
+      extra = '0;
+    end
+  end
+
+  assign advance = phase + {step[21:0], 2'b00} + extra;
 
   // pop is the integer part less one, held at 0 in idle cycles
   assign pop_plus_one = (active || align_cycle) ? advance[23:20] : 4'd1;

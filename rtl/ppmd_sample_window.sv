@@ -34,17 +34,15 @@ module ppmd_sample_window
   logic                           parity;
   logic                           in_run;
 
-  // decide at the symbol boundary
-  logic at_boundary;
-  logic start_blocked;
+  // Take this cycle's decisions from registers. They are evaluated one cycle
+  // early on the next state, so that no count compare sits in front of the
+  // NCO adder and the window shift.
+  logic start_ready;
+  logic align_ready;
   logic idle;
 
-  assign at_boundary = !running && align_remaining == 3'd0;
-  // The first symbol of a run and after the alignment waits for the preferred
-  // level, else late word sets just after lock can force two idles at one boundary.
-  assign start_blocked = count < 7'(START_LEVEL) || (count < 7'(PREFERRED_LEVEL) && (first_of_run || (!idled_here && !idled_previous)));
-  assign symbol_start = !flush && at_boundary && !start_blocked;
-  assign align_cycle = !flush && !running && align_remaining != 3'd0 && count >= 7'(ALIGN_LEVEL);
+  assign symbol_start = !flush && start_ready;
+  assign align_cycle = !flush && align_ready;
   assign align_step = align_cycle && steps_remaining != 2'd0;
   assign active = running || symbol_start;
   assign cycle_index = running ? running_index : 3'd0;
@@ -88,20 +86,75 @@ module ppmd_sample_window
     buffer <= shifted;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset || flush) begin
-      count <= '0;
-    end else begin
-      count <= count + (append ? 7'd8 : 7'd0) - 7'(pop);
-    end
-  end
-
   assign window = buffer[WINDOW_TAPS-1:0];
 
   // Step through the symbol and alignment cycles. A cycle that waits for
   // samples during the alignment counts as an idle cycle at that boundary.
+  logic [6:0] count_next;
+  logic       running_next;
+  logic [2:0] running_index_next;
+  logic       idled_here_next;
+  logic       idled_previous_next;
+  logic       first_of_run_next;
+  logic [2:0] align_remaining_next;
+  logic [1:0] steps_remaining_next;
+  logic       parity_next;
+  logic       in_run_next;
+
+  always_comb begin
+    count_next = count + (append ? 7'd8 : 7'd0) - 7'(pop);
+    running_next = running;
+    running_index_next = running_index;
+    idled_here_next = idled_here;
+    idled_previous_next = idled_previous;
+    first_of_run_next = first_of_run;
+    align_remaining_next = align_remaining;
+    steps_remaining_next = steps_remaining;
+    parity_next = parity;
+    in_run_next = in_run;
+
+    if (symbol_start) begin
+      running_next = 1'b1;
+      running_index_next = 3'd1;
+      idled_previous_next = idled_here;
+      idled_here_next = 1'b0;
+      first_of_run_next = 1'b0;
+      parity_next = !parity;
+      in_run_next = 1'b1;
+    end else if (running && running_index == 3'(CYCLES_PER_SYMBOL - 1)) begin
+      running_next = 1'b0;
+      if (align_request) begin
+        align_remaining_next = align_cycles;
+        steps_remaining_next = align_steps;
+      end
+    end else if (running) begin
+      running_index_next = running_index + 3'd1;
+    end
+
+    if (align_cycle) begin
+      align_remaining_next = align_remaining - 3'd1;
+      first_of_run_next = 1'b1;
+      in_run_next = 1'b0;
+      if (steps_remaining != 2'd0) begin
+        steps_remaining_next = steps_remaining - 2'd1;
+      end
+    end
+
+    if (idle) begin
+      idled_here_next = 1'b1;
+    end
+  end
+
+  // The first symbol of a run and after the alignment waits for the preferred
+  // level, else late word sets just after lock can force two idles at one boundary.
+  logic start_blocked_next;
+
+  assign start_blocked_next = count_next < 7'(START_LEVEL)
+                           || (count_next < 7'(PREFERRED_LEVEL) && (first_of_run_next || (!idled_here_next && !idled_previous_next)));
+
   always_ff @(posedge core_clk) begin
     if (core_reset || flush) begin
+      count <= '0;
       running <= 1'b0;
       running_index <= '0;
       idled_here <= 1'b0;
@@ -111,37 +164,21 @@ module ppmd_sample_window
       steps_remaining <= '0;
       parity <= 1'b0;
       in_run <= 1'b0;
+      start_ready <= 1'b0;
+      align_ready <= 1'b0;
     end else begin
-      if (symbol_start) begin
-        running <= 1'b1;
-        running_index <= 3'd1;
-        idled_previous <= idled_here;
-        idled_here <= 1'b0;
-        first_of_run <= 1'b0;
-        parity <= !parity;
-        in_run <= 1'b1;
-      end else if (running && running_index == 3'(CYCLES_PER_SYMBOL - 1)) begin
-        running <= 1'b0;
-        if (align_request) begin
-          align_remaining <= align_cycles;
-          steps_remaining <= align_steps;
-        end
-      end else if (running) begin
-        running_index <= running_index + 3'd1;
-      end
-
-      if (align_cycle) begin
-        align_remaining <= align_remaining - 3'd1;
-        first_of_run <= 1'b1;
-        in_run <= 1'b0;
-        if (steps_remaining != 2'd0) begin
-          steps_remaining <= steps_remaining - 2'd1;
-        end
-      end
-
-      if (idle) begin
-        idled_here <= 1'b1;
-      end
+      count <= count_next;
+      running <= running_next;
+      running_index <= running_index_next;
+      idled_here <= idled_here_next;
+      idled_previous <= idled_previous_next;
+      first_of_run <= first_of_run_next;
+      align_remaining <= align_remaining_next;
+      steps_remaining <= steps_remaining_next;
+      parity <= parity_next;
+      in_run <= in_run_next;
+      start_ready <= !running_next && align_remaining_next == 3'd0 && !start_blocked_next;
+      align_ready <= !running_next && align_remaining_next != 3'd0 && count_next >= 7'(ALIGN_LEVEL);
     end
   end
 
