@@ -191,6 +191,12 @@ module ppmd_registers
   end
 
   // Read multiplexer
+  logic       tap_selected;
+  logic [7:0] tap_value;
+
+  assign tap_selected = access_address[7:3] == ADDRESS_TAP0[7:3];
+  assign tap_value = taps[access_address[2:0]];
+
   always_comb begin
     access_read_data = '0;
     case (access_address)
@@ -209,8 +215,8 @@ module ppmd_registers
       ADDRESS_FRAME_OFFSET: access_read_data[4:0] = frame_offset;
       ADDRESS_BASELINE: access_read_data[15:0] = baseline;
       default: begin
-        if (access_address[7:3] == ADDRESS_TAP0[7:3]) begin
-          access_read_data[7:0] = taps[access_address[2:0]];
+        if (tap_selected) begin
+          access_read_data[7:0] = tap_value;
         end
       end
     endcase
