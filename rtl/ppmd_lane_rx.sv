@@ -227,8 +227,37 @@ module ppmd_lane_rx (
     end
   end
 
+  // One-hot copy of the prefetch pointer
+  // The binary pointer would drive every select of the 16-to-1 word
+  // multiplexer, which is too much fanout for one core cycle.
+  logic [15:0] fetch_select;
+  logic        select_clk;
+
+  ppmd_clock_gate u_select_gate (
+    .clk(core_clk),
+    .enable(fetch || in_reset),
+    .test_enable(scan_en),
+    .gated_clk(select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (in_reset) begin
+      fetch_select <= 16'd1;
+    end else begin
+      fetch_select <= {fetch_select[14:0], fetch_select[15]};
+    end
+  end
+
   // Head word
-  logic head_clk;
+  logic [31:0] head_next;
+  logic        head_clk;
+
+  always_comb begin
+    head_next = '0;
+    for (int index = 0; index < 16; index++) begin
+      head_next = head_next | (buffer_words[index] & {32{fetch_select[index]}});
+    end
+  end
 
   ppmd_clock_gate u_head_gate (
     .clk(core_clk),
@@ -238,7 +267,7 @@ module ppmd_lane_rx (
   );
 
   always_ff @(posedge head_clk) begin
-    word <= buffer_words[fetch_pointer[3:0]];
+    word <= head_next;
   end
 
   // Core side status
