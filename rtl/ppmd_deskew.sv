@@ -35,14 +35,14 @@ module ppmd_deskew
   assign all_available = &lane_available;
   assign any_in_reset = |lane_in_reset;
 
-  // Search: discard up to the marker, give up a held marker on a full buffer
+  // Discard up to the marker in search, and give up a marker held on a full buffer
   logic [3:0] search_read;
   logic       gain;
 
   assign search_read = lane_available & (~is_marker | lane_full | {4{all_holding}});
   assign gain = !locked && all_holding && !any_in_reset;
 
-  // Locked: read whole word sets, drop the markers and check them a cycle later
+  // Read whole word sets in lock, and check each dropped marker set a cycle later
   logic marker_due;
   logic check_pending;
   logic markers_good;

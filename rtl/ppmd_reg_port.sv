@@ -97,7 +97,7 @@ module ppmd_reg_port (
     .q(request_core)
   );
 
-  // Core side: perform once per request, only out of core reset
+  // Perform each request once, and only out of core reset
   // The acknowledge and the held read data ignore the core reset, so an
   // access that the core has acknowledged completes with the value read.
   assign access_valid = request_core && !core_ack && !core_reset && !hk_reset_core;
