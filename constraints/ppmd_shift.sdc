@@ -91,12 +91,16 @@ foreach reset {core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n hk_rst
 foreach lane {0 1 2 3} {
   set lane_unit u_lane_rx$lane
 
-  # A Gray pointer changes one bit per edge, so each bit is bounded from its register to the first
-  # synchronizer stage instead of being timed between unrelated clocks, and hold does not apply.
-  set_max_delay 600 -ignore_clock_latency -from [get_cells $lane_unit.write_gray*] -to [get_cells $lane_unit.u_write_gray_sync.stage1*]
-  set_false_path -hold -from [get_cells $lane_unit.write_gray*] -to [get_cells $lane_unit.u_write_gray_sync.stage1*]
-  set_max_delay 600 -ignore_clock_latency -from [get_cells $lane_unit.read_gray*] -to [get_cells $lane_unit.u_read_gray_sync.stage1*]
-  set_false_path -hold -from [get_cells $lane_unit.read_gray*] -to [get_cells $lane_unit.u_read_gray_sync.stage1*]
+  # A Gray pointer changes one bit per edge, so each bit is bounded from its launching clock to the
+  # first synchronizer stage instead of being timed between unrelated clocks, and hold does not apply.
+  # The stages are named rather than the pointer registers, because synthesis merges the top Gray bit
+  # with the top bit of the binary pointer.
+  set write_first_stage [get_cells $lane_unit.u_write_gray_sync.stage1*]
+  set read_first_stage [get_cells $lane_unit.u_read_gray_sync.stage1*]
+  set_max_delay 600 -ignore_clock_latency -from [get_clocks lane${lane}_clk] -to $write_first_stage
+  set_false_path -hold -from [get_clocks lane${lane}_clk] -to $write_first_stage
+  set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to $read_first_stage
+  set_false_path -hold -from [get_clocks core_clk] -to $read_first_stage
 
   # Buffer words and the reset handshake are used only after a synchronized pointer or flag has
   # taken two edges of the receiving clock, so one core period bounds every other path between
