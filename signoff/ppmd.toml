@@ -21,6 +21,54 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# Shift mode keeps the functional port budgets. The tester drives the resets, which the reset
+# synchronizers pass straight through while scan_mode is high, and the scan ports with 3 ns.
+[[timing.port]]
+name = "lane*_data*"
+modes = ["shift"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "lane*_valid"
+modes = ["shift"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "sm_data*"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "sm_valid"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "sm_ready"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
 # The kit's models OR a write into the old word, so simulation uses models that replace it.
 [[macro]]
 name = "fakeram_256x128"
