@@ -205,8 +205,8 @@ place_south $names [expr {$core_left + 20}] [expr {$core_left + 80}]
 set middle [expr {$core_left + $core_width / 2}]
 place_south {core_clk core_rst_n} [expr {$middle - 6}] [expr {$middle}]
 
-set register_west [expr {$core_left + 0.53 * $core_width}]
-set register_east [expr {$core_left + 0.81 * $core_width}]
+set register_west [expr {$core_left + 110}]
+set register_east [expr {$core_left + 170}]
 place_south {hk_clk hk_rst_n} [expr {$register_west - 4}] $register_west
 set names {reg_req reg_write}
 for {set bit 0} {$bit < 8} {incr bit} {

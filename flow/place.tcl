@@ -15,11 +15,15 @@ file mkdir $build_dir/reports
 # The sign-off modes hold it by case analysis.
 unset_case_analysis [get_ports scan_en]
 
+# Drop the synthesis buffers, so that repair buffers the placed nets afresh.
+remove_buffers
+
 # global placement
 set place_density 0.60
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max
+write_db $build_dir/4_1_global.odb
 
 # scan chains
 source flow/scan.tcl
@@ -30,15 +34,18 @@ buffer_ports -inputs -outputs
 repair_design
 estimate_parasitics -placement
 
-# setup repair at the slow corner
+# setup repair at the slow corner, then again once the cells are legal
 repair_timing -setup -repair_tns 100 -setup_margin 0
-report_worst_slack -max
-
-# legalize
 detailed_placement -max_displacement {2000 500}
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -setup_margin 0
+detailed_placement -incremental -max_displacement {2000 500}
 optimize_mirroring
 check_placement -verbose
 global_connect
+
+# restore the functional case of the scan enable
+set_case_analysis 0 [get_ports scan_en]
 
 # reports
 estimate_parasitics -placement

@@ -37,23 +37,27 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Follow an output through buffers and inverters to the flip-flops that it feeds.
-proc fed_flops {net} {
+# Follow an output through up to three gates to the flip-flops that it feeds. A synchronizer
+# stage reaches the next stage through its synchronous clear.
+proc fed_flops {net {depth 3}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match {DFF*} $master] && [[$iterm getMTerm] getName] eq "D"} {
-      lappend found $inst
-    } elseif {[regexp {^(INV|BUF)} $master]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend found {*}[fed_flops [$output getNet]]
+    set master [$inst getMaster]
+    if {[string match {DFF*} [$master getName]]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {$depth > 1 && ![$master isSequential]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[fed_flops [$output getNet] [expr {$depth - 1}]]
+        }
       }
     }
   }
-  return $found
+  return [lsort -unique $found]
 }
 
 # sort the flip-flops by clock port
@@ -62,7 +66,12 @@ set excluded 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match {DFF*} $master]} continue
-  if {[string match {*reset_sync.*} [$inst getName]]} {
+
+  # Only the reset synchronizers have asynchronous flops, and they stay off the chains.
+  if {[string match {DFFASR*} $master]} {
+    if {![string match {*reset_sync.*} [$inst getName]]} {
+      utl::error FLW 35 "[$inst getName] has an asynchronous reset but is no reset synchronizer stage"
+    }
     incr excluded
     continue
   }
