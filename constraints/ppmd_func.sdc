@@ -63,18 +63,18 @@ set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_write reg_addr* reg_w
 set_output_delay {*}$outside -max 4500 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
-# scan ports, chains 0 to 7 on core_clk, 8 to 11 on the lane clocks, 12 on hk_clk
+# scan ports, chains 0 to 7 on core_clk, 8 to 11 on the lane clocks, 12 on hk_clk, with 30% of
+# the chain clock's period outside the block
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk
   lane0_clk lane1_clk lane2_clk lane3_clk hk_clk}
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12} clock $chain_clocks {
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max 3000 [get_ports "scan_in\[$chain\]"]
+  set budget [expr {0.3 * [get_property [get_clocks $clock] period]}]
+  set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
-
-# The scan ports carry no functional data and the tester uses them only in shift mode.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
 
 # reset inputs
 

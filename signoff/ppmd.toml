@@ -22,7 +22,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 # Shift mode keeps the functional port budgets. The tester drives the resets, which the reset
-# synchronizers pass straight through while scan_mode is high, and the scan ports with 3 ns.
+# synchronizers pass straight through while scan_mode is high, with 3 ns.
 [[timing.port]]
 name = "lane*_data*"
 modes = ["shift"]
@@ -59,15 +59,14 @@ name = "*_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 
+# The scan ports have 30% of their chain clock's period outside the block in both modes.
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_pct = [0.0, 30.0]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 3.0]
+output_pct = [0.0, 30.0]
 
 # The kit's models OR a write into the old word, so simulation uses models that replace it.
 [[macro]]
