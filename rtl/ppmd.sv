@@ -397,8 +397,10 @@ module ppmd
   logic                            slot_follows;
   logic                            slot_parity;
   logic [SLOTS_PER_CYCLE-1:0][7:0] strobe;
-  logic [15:0][7:0]                strobe_store;
-  logic [15:0][7:0]                midpoint_store;
+  logic signed [15:0][10:0]        level_store;
+  logic signed [15:0][8:0]         slope_store;
+  logic signed [10:0]              level_last;
+  logic signed [8:0]               slope_last;
 
   ppmd_slot_assembly u_slot_assembly (
     .core_clk         (core_clk),
@@ -424,8 +426,10 @@ module ppmd
     .slot_follows     (slot_follows),
     .slot_parity      (slot_parity),
     .strobe           (strobe),
-    .strobe_store     (strobe_store),
-    .midpoint_store   (midpoint_store)
+    .level_store      (level_store),
+    .slope_store      (slope_store),
+    .level_last       (level_last),
+    .slope_last       (slope_last)
   );
 
   ppmd_framer u_framer (
@@ -521,11 +525,12 @@ module ppmd
     .decision         (decision),
     .decision_discard (decision_discard),
     .decision_parity  (decision_parity),
-    .strobe_store     (strobe_store),
-    .midpoint_store   (midpoint_store),
+    .level_store      (level_store),
+    .slope_store      (slope_store),
+    .level_last       (level_last),
+    .slope_last       (slope_last),
     .slot_valid       (slot_valid),
     .slot_group       (slot_group),
-    .next_strobe      (strobe[0]),
     .error_valid      (error_valid),
     .timing_error     (timing_error),
     .error_discard    (error_discard),

@@ -18,36 +18,47 @@ module ppmd_metric
 
   localparam int LAST_GROUP = 16 / SLOTS_PER_CYCLE - 1;
 
-  // keep the symbol's base past the start of the next symbol
-  logic       data_group;
-  logic [7:0] base_held;
-  logic [7:0] base;
-  logic       base_clk;
+  // Precompute base * gain from the symbol's base, and hold it and the gain
+  // past the start of the next symbol, so that one symbol sees one gain.
+  logic        data_group;
+  logic [15:0] offset_in_use;
+  logic [7:0]  gain_in_use;
+  logic [15:0] offset_held;
+  logic [7:0]  gain_held;
+  logic [15:0] offset;
+  logic [7:0]  gain;
+  logic        held_clk;
 
   assign data_group = out_valid && out_group <= 3'(LAST_GROUP);
-  assign base = out_group == 3'd0 ? base_in_use : base_held;
 
-  ppmd_clock_gate u_base_gate (
+  always_ff @(posedge core_clk) begin
+    offset_in_use <= 16'(base_in_use) * 16'(metric_gain);
+    gain_in_use <= metric_gain;
+  end
+
+  ppmd_clock_gate u_held_gate (
     .clk         (core_clk),
     .enable      (data_group && out_group == 3'd0),
     .test_enable (scan_en),
-    .gated_clk   (base_clk)
+    .gated_clk   (held_clk)
   );
 
-  always_ff @(posedge base_clk) begin
-    base_held <= base_in_use;
+  always_ff @(posedge held_clk) begin
+    offset_held <= offset_in_use;
+    gain_held <= gain_in_use;
   end
 
-  // scale each slot: clamp(floor((y - base) * gain / 16), 0, 255)
+  assign offset = out_group == 3'd0 ? offset_in_use : offset_held;
+  assign gain = out_group == 3'd0 ? gain_in_use : gain_held;
+
+  // scale each slot: clamp(floor((y * gain - base * gain) / 16), 0, 255)
   logic [SLOTS_PER_CYCLE-1:0][7:0] metric;
 
   always_comb begin
     for (int k = 0; k < SLOTS_PER_CYCLE; k++) begin
-      logic signed [8:0]  above;
       logic signed [17:0] product;
       logic signed [13:0] scaled;
-      above = $signed({1'b0, out_strobe[k]}) - $signed({1'b0, base});
-      product = 18'(above) * $signed({10'd0, metric_gain});
+      product = $signed(18'(out_strobe[k]) * 18'(gain)) - $signed(18'(offset));
       scaled = 14'(product >>> 4);
       if (scaled < 0) begin
         metric[k] = 8'd0;

@@ -91,23 +91,28 @@ module ppmd_nco
     end
   end
 
-  // update the step with each correction taken
-  logic signed [26:0] step_sum;
-  logic signed [26:0] step_low;
-  logic signed [26:0] step_high;
-  logic [23:0]        step_next;
+  // Update the step with each correction taken. The two clamp tests are sums
+  // of their own rather than compares after the sum, to keep one adder deep.
+  logic [23:0] step_sum;
+  logic [23:0] step_low;
+  logic [23:0] step_high;
+  logic        below_low;
+  logic        above_high;
+  logic [23:0] step_next;
 
-  assign step_sum = 27'(step) + 27'(correction_step);
-  assign step_low = 27'(nco_step) - 27'sd4096;
-  assign step_high = 27'(nco_step) + 27'sd4095;
+  assign step_sum = step + 24'(correction_step);
+  assign step_low = nco_step - 24'd4096;
+  assign step_high = nco_step + 24'd4095;
+  assign below_low = $signed(27'(step) + 27'(correction_step) - 27'(nco_step) + 27'sd4096) < 0;
+  assign above_high = $signed(27'(nco_step) + 27'sd4095 - 27'(step) - 27'(correction_step)) < 0;
 
   always_comb begin
-    if (step_sum < step_low) begin
-      step_next = step_low[23:0];
-    end else if (step_sum > step_high) begin
-      step_next = step_high[23:0];
+    if (below_low) begin
+      step_next = step_low;
+    end else if (above_high) begin
+      step_next = step_high;
     end else begin
-      step_next = step_sum[23:0];
+      step_next = step_sum;
     end
   end
 

@@ -25,8 +25,10 @@ module ppmd_slot_assembly
   output logic                               slot_follows,
   output logic                               slot_parity,
   output logic [SLOTS_PER_CYCLE-1:0][7:0]    strobe,
-  output logic [15:0][7:0]                   strobe_store,
-  output logic [15:0][7:0]                   midpoint_store
+  output logic signed [15:0][10:0]           level_store,
+  output logic signed [15:0][8:0]            slope_store,
+  output logic signed [10:0]                 level_last,
+  output logic signed [8:0]                  slope_last
 );
 
   localparam int FARROW_DELAY = 3;
@@ -69,11 +71,45 @@ module ppmd_slot_assembly
   assign {slot_framed, slot_discard, slot_accumulate, slot_last, slot_follows, slot_parity} = flags_delay[FARROW_DELAY-1];
   assign strobe = interpolant[SLOTS_PER_CYCLE-1:0];
 
-  // keep the data slots of the symbol for the detector
-  for (genvar g = 0; g < DATA_GROUPS; g++) begin : gen_store
-    logic                            store_clk;
-    logic [SLOTS_PER_CYCLE-1:0][7:0] strobe_group;
-    logic [SLOTS_PER_CYCLE-1:0][7:0] midpoint_group;
+  // Form the detector terms of each pulse edge as the strobes arrive. Edge k
+  // lies between strobes k and k + 1, so the first edge of a group closes the
+  // previous group's last strobe.
+  logic [7:0]                             previous_strobe;
+  logic [7:0]                             previous_midpoint;
+  logic [SLOTS_PER_CYCLE-1:0][7:0]        midpoint;
+  logic signed [SLOTS_PER_CYCLE-1:0][10:0] edge_level;
+  logic signed [SLOTS_PER_CYCLE-1:0][8:0]  edge_slope;
+
+  assign midpoint = interpolant[2*SLOTS_PER_CYCLE-1:SLOTS_PER_CYCLE];
+
+  always_ff @(posedge core_clk) begin
+    previous_strobe <= strobe[SLOTS_PER_CYCLE-1];
+    previous_midpoint <= midpoint[SLOTS_PER_CYCLE-1];
+  end
+
+  always_comb begin
+    for (int j = 0; j < SLOTS_PER_CYCLE; j++) begin
+      logic [7:0] left;
+      logic [7:0] middle;
+      left = j == 0 ? previous_strobe : strobe[j-1];
+      middle = j == 0 ? previous_midpoint : midpoint[j-1];
+      edge_level[j] = 11'({middle, 1'b0}) - 11'(left) - 11'(strobe[j]);
+      edge_slope[j] = 9'(strobe[j]) - 9'(left);
+    end
+  end
+
+  assign level_last = edge_level[0];
+  assign slope_last = edge_slope[0];
+
+  // keep edges 0 to 15 for the detector, by the group that closes them
+  for (genvar g = 0; g <= DATA_GROUPS; g++) begin : gen_store
+    localparam int FIRST = g == 0 ? 1 : 0;
+    localparam int LAST = g == DATA_GROUPS ? 0 : SLOTS_PER_CYCLE - 1;
+    localparam int BASE = SLOTS_PER_CYCLE * g - 1;
+
+    logic                             store_clk;
+    logic signed [LAST:FIRST][10:0]   level_group;
+    logic signed [LAST:FIRST][8:0]    slope_group;
 
     ppmd_clock_gate u_store_gate (
       .clk         (core_clk),
@@ -83,12 +119,12 @@ module ppmd_slot_assembly
     );
 
     always_ff @(posedge store_clk) begin
-      strobe_group <= strobe;
-      midpoint_group <= interpolant[2*SLOTS_PER_CYCLE-1:SLOTS_PER_CYCLE];
+      level_group <= edge_level[LAST:FIRST];
+      slope_group <= edge_slope[LAST:FIRST];
     end
 
-    assign strobe_store[SLOTS_PER_CYCLE*g +: SLOTS_PER_CYCLE] = strobe_group;
-    assign midpoint_store[SLOTS_PER_CYCLE*g +: SLOTS_PER_CYCLE] = midpoint_group;
+    assign level_store[BASE+LAST:BASE+FIRST] = level_group;
+    assign slope_store[BASE+LAST:BASE+FIRST] = slope_group;
   end
 
 endmodule

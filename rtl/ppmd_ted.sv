@@ -10,31 +10,20 @@ module ppmd_ted
   input  logic [3:0]                      decision,
   input  logic                            decision_discard,
   input  logic                            decision_parity,
-  input  logic [15:0][7:0]                strobe_store,
-  input  logic [15:0][7:0]                midpoint_store,
+  input  logic signed [15:0][10:0]        level_store,
+  input  logic signed [15:0][8:0]         slope_store,
+  input  logic signed [10:0]              level_last,
+  input  logic signed [8:0]               slope_last,
   input  logic                            slot_valid,
   input  logic [2:0]                      slot_group,
-  input  logic [7:0]                      next_strobe,
   output logic                            error_valid,
   output logic signed [19:0]              timing_error,
   output logic                            error_discard,
   output logic                            error_parity
 );
 
-  // Select the operands at the decided slot. Strobe 16 is taken from the
-  // Farrow output, because it reaches the store only after this cycle.
-  logic [7:0] strobe_before;
-  logic [7:0] strobe_at;
-  logic [7:0] strobe_after;
-  logic [7:0] midpoint_before;
-  logic [7:0] midpoint_at;
-
-  assign strobe_before = strobe_store[4'(decision - 4'd1)];
-  assign strobe_at = strobe_store[decision];
-  assign strobe_after = decision == 4'd15 ? next_strobe : strobe_store[4'(decision + 4'd1)];
-  assign midpoint_before = midpoint_store[4'(decision - 4'd1)];
-  assign midpoint_at = midpoint_store[decision];
-
+  // Select the edges before and after the decided slot. Edge 15 closes with
+  // strobe 16, which is still at the Farrow output in this cycle.
   logic signed [10:0] lead_level;
   logic signed [8:0]  lead_slope;
   logic signed [10:0] trail_level;
@@ -45,11 +34,16 @@ module ppmd_ted
       lead_level = '0;
       lead_slope = '0;
     end else begin
-      lead_level = 11'({midpoint_before, 1'b0}) - 11'(strobe_before) - 11'(strobe_at);
-      lead_slope = 9'(strobe_at) - 9'(strobe_before);
+      lead_level = level_store[4'(decision - 4'd1)];
+      lead_slope = slope_store[4'(decision - 4'd1)];
     end
-    trail_level = 11'({midpoint_at, 1'b0}) - 11'(strobe_at) - 11'(strobe_after);
-    trail_slope = 9'(strobe_after) - 9'(strobe_at);
+    if (decision == 4'd15) begin
+      trail_level = level_last;
+      trail_slope = slope_last;
+    end else begin
+      trail_level = level_store[decision];
+      trail_slope = slope_store[decision];
+    end
   end
 
   logic               operand_valid;
