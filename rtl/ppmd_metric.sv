@@ -51,21 +51,39 @@ module ppmd_metric
   assign offset = out_group == 3'd0 ? offset_in_use : offset_held;
   assign gain = out_group == 3'd0 ? gain_in_use : gain_held;
 
-  // scale each slot: clamp(floor((y * gain - base * gain) / 16), 0, 255)
+  // Scale each slot, then clamp in the next cycle. The metric feeds only the
+  // symbol buffer, so the extra stage costs no loop latency.
+  logic signed [SLOTS_PER_CYCLE-1:0][13:0] scaled;
+  logic                                    scaled_valid;
+  logic [2:0]                              scaled_group;
+  logic                                    scaled_framed;
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < SLOTS_PER_CYCLE; k++) begin
+      scaled[k] <= 14'(($signed(18'(out_strobe[k]) * 18'(gain)) - $signed(18'(offset))) >>> 4);
+    end
+    scaled_group <= out_group;
+    scaled_framed <= out_framed;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || flush) begin
+      scaled_valid <= 1'b0;
+    end else begin
+      scaled_valid <= data_group;
+    end
+  end
+
   logic [SLOTS_PER_CYCLE-1:0][7:0] metric;
 
   always_comb begin
     for (int k = 0; k < SLOTS_PER_CYCLE; k++) begin
-      logic signed [17:0] product;
-      logic signed [13:0] scaled;
-      product = $signed(18'(out_strobe[k]) * 18'(gain)) - $signed(18'(offset));
-      scaled = 14'(product >>> 4);
-      if (scaled < 0) begin
+      if ($signed(scaled[k]) < 0) begin
         metric[k] = 8'd0;
-      end else if (scaled > 14'sd255) begin
+      end else if ($signed(scaled[k]) > 14'sd255) begin
         metric[k] = 8'd255;
       end else begin
-        metric[k] = scaled[7:0];
+        metric[k] = scaled[k][7:0];
       end
     end
   end
@@ -77,7 +95,7 @@ module ppmd_metric
 
     ppmd_clock_gate u_group_gate (
       .clk         (core_clk),
-      .enable      (data_group && out_group == 3'(g)),
+      .enable      (scaled_valid && scaled_group == 3'(g)),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
@@ -93,7 +111,7 @@ module ppmd_metric
     if (core_reset || flush) begin
       symbol_valid <= 1'b0;
     end else begin
-      symbol_valid <= data_group && out_group == 3'(LAST_GROUP) && out_framed;
+      symbol_valid <= scaled_valid && scaled_group == 3'(LAST_GROUP) && scaled_framed;
     end
   end
 
