@@ -146,11 +146,29 @@ module ppmd_sample_window
   end
 
   // The first symbol of a run and after the alignment waits for the preferred
-  // level, else late word sets just after lock can force two idles at one boundary.
-  logic start_blocked_next;
+  // level, else late word sets just after lock can force two idles at one
+  // boundary. Each level test compares the late pop with a margin formed from
+  // the held count, rather than waiting for the new count.
+  logic signed [7:0] filled;
+  logic signed [7:0] start_margin;
+  logic signed [7:0] preferred_margin;
+  logic signed [7:0] align_margin;
+  logic signed [7:0] pop_signed;
+  logic              below_start;
+  logic              below_preferred;
+  logic              below_align;
+  logic              start_blocked_next;
 
-  assign start_blocked_next = count_next < 7'(START_LEVEL)
-                           || (count_next < 7'(PREFERRED_LEVEL) && (first_of_run_next || (!idled_here_next && !idled_previous_next)));
+  assign filled = $signed({1'b0, count}) + (append ? 8'sd8 : 8'sd0);
+  assign start_margin = filled - 8'(START_LEVEL);
+  assign preferred_margin = filled - 8'(PREFERRED_LEVEL);
+  assign align_margin = filled - 8'(ALIGN_LEVEL);
+  assign pop_signed = $signed({4'd0, pop});
+  assign below_start = pop_signed > start_margin;
+  assign below_preferred = pop_signed > preferred_margin;
+  assign below_align = pop_signed > align_margin;
+  assign start_blocked_next = below_start
+                           || (below_preferred && (first_of_run_next || (!idled_here_next && !idled_previous_next)));
 
   always_ff @(posedge core_clk) begin
     if (core_reset || flush) begin
@@ -178,7 +196,7 @@ module ppmd_sample_window
       parity <= parity_next;
       in_run <= in_run_next;
       start_ready <= !running_next && align_remaining_next == 3'd0 && !start_blocked_next;
-      align_ready <= !running_next && align_remaining_next != 3'd0 && count_next >= 7'(ALIGN_LEVEL);
+      align_ready <= !running_next && align_remaining_next != 3'd0 && !below_align;
     end
   end
 
