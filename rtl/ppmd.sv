@@ -263,38 +263,41 @@ module ppmd
   logic                             active;
   logic                             symbol_start;
   logic [2:0]                       cycle_index;
-  logic                             align_cycle;
-  logic                             align_step;
+  logic                             advancing;
+  logic                             start_ready;
+  logic                             align_step_ready;
   logic                             symbol_parity;
   logic                             follows_in_run;
   logic [WINDOW_TAPS-1:0][7:0]      window;
   logic [2*SLOTS_PER_CYCLE-1:0][3:0] basepoint;
   logic [2*SLOTS_PER_CYCLE-1:0][7:0] mu;
   logic [2*SLOTS_PER_CYCLE-1:0][7:0] interpolant;
-  logic                             correction_ready;
+  logic                             correction_valid;
+  logic                             correction_parity;
   logic                             correction_discarded;
   logic signed [19:0]               correction_phase;
   logic signed [24:0]               correction_step;
 
   ppmd_sample_window u_sample_window (
-    .core_clk       (core_clk),
-    .core_reset     (core_reset),
-    .flush          (flush),
-    .sample_data    (sample_data),
-    .sample_valid   (sample_valid),
-    .sample_ready   (sample_ready),
-    .pop_plus_one   (pop_plus_one),
-    .align_request  (align_request),
-    .align_cycles   (align_cycles),
-    .align_steps    (align_steps),
-    .active         (active),
-    .symbol_start   (symbol_start),
-    .cycle_index    (cycle_index),
-    .align_cycle    (align_cycle),
-    .align_step     (align_step),
-    .symbol_parity  (symbol_parity),
-    .follows_in_run (follows_in_run),
-    .window         (window)
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .flush            (flush),
+    .sample_data      (sample_data),
+    .sample_valid     (sample_valid),
+    .sample_ready     (sample_ready),
+    .pop_plus_one     (pop_plus_one),
+    .align_request    (align_request),
+    .align_cycles     (align_cycles),
+    .align_steps      (align_steps),
+    .active           (active),
+    .symbol_start     (symbol_start),
+    .cycle_index      (cycle_index),
+    .advancing        (advancing),
+    .start_ready      (start_ready),
+    .align_step_ready (align_step_ready),
+    .symbol_parity    (symbol_parity),
+    .follows_in_run   (follows_in_run),
+    .window           (window)
   );
 
   ppmd_nco u_nco (
@@ -303,12 +306,13 @@ module ppmd
     .flush                (flush),
     .scan_en              (scan_en),
     .nco_step             (nco_step),
-    .active               (active),
+    .advancing            (advancing),
+    .start_ready          (start_ready),
+    .align_step_ready     (align_step_ready),
     .symbol_start         (symbol_start),
-    .align_cycle          (align_cycle),
-    .align_step           (align_step),
     .symbol_parity        (symbol_parity),
-    .correction_ready     (correction_ready),
+    .correction_valid     (correction_valid),
+    .correction_parity    (correction_parity),
     .correction_discarded (correction_discarded),
     .correction_phase     (correction_phase),
     .correction_step      (correction_step),
@@ -317,6 +321,7 @@ module ppmd
     .mu                   (mu),
     .step_now             (step_now)
   );
+
 
   // Farrow bank: 0 to 3 strobes, 4 to 7 midpoints
   ppmd_farrow u_farrow0 (
@@ -538,10 +543,6 @@ module ppmd
   );
 
   ppmd_loop_filter u_loop_filter (
-    .core_clk             (core_clk),
-    .core_reset           (core_reset),
-    .flush                (flush),
-    .scan_en              (scan_en),
     .loop_enable          (loop_enable),
     .kp_shift             (kp_shift),
     .ki_shift             (ki_shift),
@@ -549,13 +550,13 @@ module ppmd
     .timing_error         (timing_error),
     .error_discard        (error_discard),
     .error_parity         (error_parity),
-    .symbol_start         (symbol_start),
-    .symbol_parity        (symbol_parity),
-    .correction_ready     (correction_ready),
+    .correction_valid     (correction_valid),
+    .correction_parity    (correction_parity),
     .correction_discarded (correction_discarded),
     .correction_phase     (correction_phase),
     .correction_step      (correction_step)
   );
+
 
   // tap estimator and metric
   logic [127:0] symbol_data;

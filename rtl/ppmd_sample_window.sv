@@ -15,8 +15,9 @@ module ppmd_sample_window
   output logic                           active,
   output logic                           symbol_start,
   output logic [2:0]                     cycle_index,
-  output logic                           align_cycle,
-  output logic                           align_step,
+  output logic                           advancing,
+  output logic                           start_ready,
+  output logic                           align_step_ready,
   output logic                           symbol_parity,
   output logic                           follows_in_run,
   output logic [WINDOW_TAPS-1:0][7:0]    window
@@ -37,14 +38,15 @@ module ppmd_sample_window
   // Take this cycle's decisions from registers. They are evaluated one cycle
   // early on the next state, so that no count compare sits in front of the
   // NCO adder and the window shift.
-  logic start_ready;
   logic align_ready;
+  logic align_cycle;
   logic idle;
 
   assign symbol_start = !flush && start_ready;
   assign align_cycle = !flush && align_ready;
-  assign align_step = align_cycle && steps_remaining != 2'd0;
   assign active = running || symbol_start;
+  assign advancing = running || start_ready || align_ready;
+  assign align_step_ready = align_ready && steps_remaining != 2'd0;
   assign cycle_index = running ? running_index : 3'd0;
   assign idle = !active && !align_cycle;
   assign symbol_parity = parity;
