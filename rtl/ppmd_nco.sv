@@ -28,30 +28,8 @@ module ppmd_nco
 
   logic [PHASE_FRACTION-1:0] phase_fraction;
   logic [23:0]               step;
-  logic [23:0]               phase;
 
-  assign phase = {4'd1, phase_fraction};
   assign step_now = step;
-
-  // place the interpolants
-  logic [23:0]                        half_step;
-  logic [2*SLOTS_PER_CYCLE-1:0][23:0] position;
-
-  assign half_step = step >> 1;
-
-  always_comb begin
-    for (int k = 0; k < SLOTS_PER_CYCLE; k++) begin
-      position[k] = phase + 24'(k) * step;
-      position[SLOTS_PER_CYCLE + k] = phase + 24'(k) * step + half_step;
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 2 * SLOTS_PER_CYCLE; k++) begin
-      basepoint[k] = position[k][23:20];
-      mu[k] = position[k][19:12];
-    end
-  end
 
   // hold one correction per symbol parity until the symbol two later starts
   logic [1:0]       filled;
@@ -226,6 +204,27 @@ module ppmd_nco
       step_corrected <= step_high;
     end else begin
       step_corrected <= step_sum;
+    end
+  end
+
+  // Place the next cycle's interpolants from the next phase and step, so that
+  // the Farrow sample select starts from flip-flops.
+  logic [23:0]                        half_step_next;
+  logic [2*SLOTS_PER_CYCLE-1:0][23:0] position_next;
+
+  assign half_step_next = step_next >> 1;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS_PER_CYCLE; k++) begin
+      position_next[k] = phase_base + 24'(k) * step_next;
+      position_next[SLOTS_PER_CYCLE + k] = phase_base + 24'(k) * step_next + half_step_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 2 * SLOTS_PER_CYCLE; k++) begin
+      basepoint[k] <= position_next[k][23:20];
+      mu[k] <= position_next[k][19:12];
     end
   end
 
