@@ -26,21 +26,28 @@ module ppmd_farrow
     endcase
   end
 
-  logic [3:0][7:0] taps;
-  logic [7:0]      mu_0;
+  // form v1 and v2 from the selected samples as they are registered
+  logic signed [10:0] v1_next;
+  logic signed [10:0] v2_next;
+
+  assign v1_next = 11'(3 * 11'(selected[2])) - 11'(selected[0]) - 11'(selected[1]) - 11'(selected[3]);
+  assign v2_next = 11'(selected[0]) - 11'(selected[1]) - 11'(selected[2]) + 11'(selected[3]);
+
+  logic signed [10:0] v1;
+  logic signed [10:0] v2;
+  logic [7:0]         x0_0;
+  logic [7:0]         mu_0;
 
   always_ff @(posedge core_clk) begin
-    taps <= selected;
+    v1 <= v1_next;
+    v2 <= v2_next;
+    x0_0 <= selected[1];
     mu_0 <= mu;
   end
 
   // stage 1: a = v1 * 256 + v2 * mu
-  logic signed [10:0] v1;
-  logic signed [10:0] v2;
   logic signed [18:0] a_next;
 
-  assign v1 = 11'(3 * 11'(taps[2])) - 11'(taps[0]) - 11'(taps[1]) - 11'(taps[3]);
-  assign v2 = 11'(taps[0]) - 11'(taps[1]) - 11'(taps[2]) + 11'(taps[3]);
   assign a_next = 19'(v1) * 19'sd256 + 19'(v2) * $signed({11'd0, mu_0});
 
   logic signed [18:0] a;
@@ -49,7 +56,7 @@ module ppmd_farrow
 
   always_ff @(posedge core_clk) begin
     a <= a_next;
-    x0_1 <= taps[1];
+    x0_1 <= x0_0;
     mu_1 <= mu_0;
   end
 
