@@ -276,7 +276,7 @@ module ppmd
   logic                             correction_parity;
   logic                             correction_discarded;
   logic signed [19:0]               correction_phase;
-  logic signed [24:0]               correction_step;
+  logic signed [23:0]               step_decrement;
 
   ppmd_sample_window u_sample_window (
     .core_clk         (core_clk),
@@ -315,7 +315,7 @@ module ppmd
     .correction_parity    (correction_parity),
     .correction_discarded (correction_discarded),
     .correction_phase     (correction_phase),
-    .correction_step      (correction_step),
+    .step_decrement       (step_decrement),
     .pop_plus_one         (pop_plus_one),
     .basepoint            (basepoint),
     .mu                   (mu),
@@ -554,7 +554,7 @@ module ppmd
     .correction_parity    (correction_parity),
     .correction_discarded (correction_discarded),
     .correction_phase     (correction_phase),
-    .correction_step      (correction_step)
+    .step_decrement       (step_decrement)
   );
 
 

@@ -13,29 +13,33 @@ module ppmd_loop_filter
   output logic               correction_parity,
   output logic               correction_discarded,
   output logic signed [19:0] correction_phase,
-  output logic signed [24:0] correction_step
+  output logic signed [23:0] step_decrement
 );
 
-  // scale the error into cp and ci
+  // Scale the error into cp and into ci. The step decrement is -ci, so that
+  // the NCO subtracts it and no negation follows the shift. The clamp of cp
+  // tests the shifted error against constants beside the negation.
   logic signed [23:0] scaled;
   logic signed [23:0] phase_shifted;
   logic signed [23:0] step_shifted;
-  logic signed [24:0] phase_negated;
+  logic               above_range;
+  logic               below_range;
   logic signed [19:0] phase_value;
   logic               zero;
 
   assign scaled = {timing_error, 4'd0};
   assign phase_shifted = scaled >>> kp_shift;
   assign step_shifted = scaled >>> ki_shift;
-  assign phase_negated = -25'(phase_shifted);
+  assign above_range = phase_shifted < -24'sd524287;
+  assign below_range = phase_shifted > 24'sd524288;
 
   always_comb begin
-    if (phase_negated > 25'sd524287) begin
+    if (above_range) begin
       phase_value = 20'sd524287;
-    end else if (phase_negated < -25'sd524288) begin
+    end else if (below_range) begin
       phase_value = -20'sd524288;
     end else begin
-      phase_value = phase_negated[19:0];
+      phase_value = -phase_shifted[19:0];
     end
   end
 
@@ -45,6 +49,6 @@ module ppmd_loop_filter
   assign correction_parity = error_parity;
   assign correction_discarded = error_discard;
   assign correction_phase = zero ? '0 : phase_value;
-  assign correction_step = zero ? '0 : -25'(step_shifted);
+  assign step_decrement = zero ? '0 : step_shifted;
 
 endmodule

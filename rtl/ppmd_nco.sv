@@ -16,7 +16,7 @@ module ppmd_nco
   input  logic                              correction_parity,
   input  logic                              correction_discarded,
   input  logic signed [19:0]                correction_phase,
-  input  logic signed [24:0]                correction_step,
+  input  logic signed [23:0]                step_decrement,
   output logic [3:0]                        pop_plus_one,
   output logic [2*SLOTS_PER_CYCLE-1:0][3:0] basepoint,
   output logic [2*SLOTS_PER_CYCLE-1:0][7:0] mu,
@@ -25,6 +25,7 @@ module ppmd_nco
 
   localparam int PHASE_FRACTION = 20;
   localparam int LOOP_LATENCY_LIMIT = 11;
+  localparam int SUMS = 2 * SLOTS_PER_CYCLE + 2;
 
   logic [PHASE_FRACTION-1:0] phase_fraction;
   logic [23:0]               step;
@@ -35,7 +36,7 @@ module ppmd_nco
   logic [1:0]       filled;
   logic [1:0]       discarded;
   logic [1:0][19:0] phase_slot;
-  logic [1:0][24:0] step_slot;
+  logic [1:0][23:0] decrement_slot;
 
   always_ff @(posedge core_clk) begin
     if (core_reset || flush) begin
@@ -56,7 +57,7 @@ module ppmd_nco
   for (genvar p = 0; p < 2; p++) begin : gen_slot
     logic        slot_clk;
     logic [19:0] phase_held;
-    logic [24:0] step_held;
+    logic [23:0] decrement_held;
 
     ppmd_clock_gate u_slot_gate (
       .clk         (core_clk),
@@ -67,44 +68,40 @@ module ppmd_nco
 
     always_ff @(posedge slot_clk) begin
       phase_held <= correction_phase;
-      step_held <= correction_step;
+      decrement_held <= step_decrement;
     end
 
     assign phase_slot[p] = phase_held;
-    assign step_slot[p] = step_held;
+    assign decrement_slot[p] = decrement_held;
   end
 
-  // Advance the phase by selecting one of three sums formed in the previous
-  // cycle, so that no adder sits in front of the pop, the window shift and the
-  // window's level tests. Flush stays off this path, because it clears the
-  // phase and the window state anyway.
+  // Advance the phase from a sum held since the previous cycle, P + 4T or
+  // P + 5T for an alignment step. Only a start that takes a correction adds
+  // it here. Flush stays off this path, because it clears the phase and the
+  // window state anyway.
   logic [23:0] plus_steps;
   logic [23:0] plus_align;
-  logic [23:0] plus_correction;
-  logic [23:0] step_corrected;
   logic        take;
+  logic [23:0] base;
+  logic [23:0] addend;
   logic [23:0] advance;
 
   assign take = start_ready && filled[symbol_parity];
-
-  always_comb begin
-    if (align_step_ready) begin
-      advance = plus_align;
-    end else if (take) begin
-      advance = plus_correction;
-    end else begin
-      advance = plus_steps;
-    end
-  end
+  assign base = align_step_ready ? plus_align : plus_steps;
+  assign addend = take ? 24'($signed(phase_slot[symbol_parity])) : 24'd0;
+  assign advance = base + addend;
 
   // pop is the integer part less one, held at 0 in idle cycles
   assign pop_plus_one = advancing ? advance[23:20] : 4'd1;
 
+  logic                      restart;
   logic [PHASE_FRACTION-1:0] phase_next;
   logic                      phase_clk;
 
+  assign restart = core_reset || flush;
+
   always_comb begin
-    if (core_reset || flush) begin
+    if (restart) begin
       phase_next = '0;
     end else if (advancing) begin
       phase_next = advance[PHASE_FRACTION-1:0];
@@ -115,7 +112,7 @@ module ppmd_nco
 
   ppmd_clock_gate u_phase_gate (
     .clk         (core_clk),
-    .enable      (advancing || flush || core_reset),
+    .enable      (advancing || restart),
     .test_enable (scan_en),
     .gated_clk   (phase_clk)
   );
@@ -126,6 +123,7 @@ module ppmd_nco
 
   // the step takes the clamped correction at the start of the symbol two later
   logic        take_step;
+  logic [23:0] step_corrected;
   logic [23:0] step_next;
   logic        step_clk;
 
@@ -152,79 +150,94 @@ module ppmd_nco
     step <= step_next;
   end
 
-  // Find the correction that the next start will take. A correction that
-  // arrives in this cycle is taken straight from the loop filter, because the
-  // next start can follow in the very next cycle.
-  logic               next_parity;
-  logic               pending;
-  logic signed [19:0] pending_phase;
-  logic signed [24:0] pending_step;
-
-  assign next_parity = (core_reset || flush) ? 1'b0 : symbol_parity ^ symbol_start;
+  // Form the next cycle's sums {1, next phase} + M from the advance operands
+  // and M, then set the integer part, so that no adder waits for the advance.
+  logic [23:0]           next_base;
+  logic [23:0]           next_addend;
+  logic [3:0]            next_integer;
+  logic [SUMS-1:0][23:0] multiple;
+  logic [SUMS-1:0][23:0] next_sum;
 
   always_comb begin
-    if (core_reset || flush) begin
-      pending = 1'b0;
-      pending_phase = '0;
-      pending_step = '0;
-    end else if (correction_valid && correction_parity == next_parity) begin
-      pending = 1'b1;
-      pending_phase = correction_phase;
-      pending_step = correction_step;
+    if (restart) begin
+      next_base = 24'h100000;
+      next_addend = '0;
+      next_integer = 4'd1;
+    end else if (advancing) begin
+      next_base = base;
+      next_addend = addend;
+      next_integer = advance[23:20];
     end else begin
-      pending = filled[next_parity];
-      pending_phase = phase_slot[next_parity];
-      pending_step = step_slot[next_parity];
+      next_base = {4'd1, phase_fraction};
+      next_addend = '0;
+      next_integer = 4'd1;
     end
   end
 
-  // Form the next cycle's sums. The two clamp tests are sums of their own
-  // rather than compares after the sum, to keep one adder deep.
-  logic [23:0] phase_base;
-  logic [23:0] step_sum;
-  logic [23:0] step_low;
-  logic [23:0] step_high;
-  logic        below_low;
-  logic        above_high;
-
-  assign phase_base = {4'd1, phase_next};
-  assign step_sum = step_next + 24'(pending_step);
-  assign step_low = nco_step - 24'd4096;
-  assign step_high = nco_step + 24'd4095;
-  assign below_low = $signed(27'(step_next) + 27'(pending_step) - 27'(nco_step) + 27'sd4096) < 0;
-  assign above_high = $signed(27'(nco_step) + 27'sd4095 - 27'(step_next) - 27'(pending_step)) < 0;
-
-  always_ff @(posedge core_clk) begin
-    plus_steps <= phase_base + {step_next[21:0], 2'b00};
-    plus_align <= phase_base + {step_next[21:0], 2'b00} + step_next;
-    plus_correction <= phase_base + {step_next[21:0], 2'b00} + (pending ? 24'(pending_phase) : 24'd0);
-    if (below_low) begin
-      step_corrected <= step_low;
-    end else if (above_high) begin
-      step_corrected <= step_high;
-    end else begin
-      step_corrected <= step_sum;
-    end
-  end
-
-  // Place the next cycle's interpolants from the next phase and step, so that
-  // the Farrow sample select starts from flip-flops.
-  logic [23:0]                        half_step_next;
-  logic [2*SLOTS_PER_CYCLE-1:0][23:0] position_next;
-
-  assign half_step_next = step_next >> 1;
-
+  // strobes k T, midpoints k T + T / 2, then 4 T and 5 T
   always_comb begin
     for (int k = 0; k < SLOTS_PER_CYCLE; k++) begin
-      position_next[k] = phase_base + 24'(k) * step_next;
-      position_next[SLOTS_PER_CYCLE + k] = phase_base + 24'(k) * step_next + half_step_next;
+      multiple[k] = 24'(k) * step_next;
+      multiple[SLOTS_PER_CYCLE + k] = 24'(k) * step_next + (step_next >> 1);
+    end
+    multiple[SUMS-2] = {step_next[21:0], 2'b00};
+    multiple[SUMS-1] = {step_next[21:0], 2'b00} + step_next;
+  end
+
+  always_comb begin
+    for (int i = 0; i < SUMS; i++) begin
+      logic [23:0] total;
+      total = next_base + next_addend + multiple[i];
+      next_sum[i] = {total[23:20] - next_integer + 4'd1, total[19:0]};
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 2 * SLOTS_PER_CYCLE; k++) begin
-      basepoint[k] <= position_next[k][23:20];
-      mu[k] <= position_next[k][19:12];
+      basepoint[k] <= next_sum[k][23:20];
+      mu[k] <= next_sum[k][19:12];
+    end
+    plus_steps <= next_sum[SUMS-2];
+    plus_align <= next_sum[SUMS-1];
+  end
+
+  // Find the correction that the next start will take. A correction that
+  // arrives in this cycle is taken straight from the loop filter, because the
+  // next start can follow in the very next cycle.
+  logic               next_parity;
+  logic signed [23:0] pending_decrement;
+
+  assign next_parity = restart ? 1'b0 : symbol_parity ^ symbol_start;
+
+  always_comb begin
+    if (correction_valid && correction_parity == next_parity) begin
+      pending_decrement = step_decrement;
+    end else begin
+      pending_decrement = decrement_slot[next_parity];
+    end
+  end
+
+  // Clamp T - decrement to NCO_STEP - 4096 to NCO_STEP + 4095. The two tests
+  // are sums of their own rather than compares after the difference.
+  logic [23:0] step_difference;
+  logic [23:0] step_low;
+  logic [23:0] step_high;
+  logic        below_low;
+  logic        above_high;
+
+  assign step_difference = step_next - pending_decrement;
+  assign step_low = nco_step - 24'd4096;
+  assign step_high = nco_step + 24'd4095;
+  assign below_low = $signed(27'(step_next) - 27'(pending_decrement) - 27'(nco_step) + 27'sd4096) < 0;
+  assign above_high = $signed(27'(nco_step) + 27'sd4095 - 27'(step_next) + 27'(pending_decrement)) < 0;
+
+  always_ff @(posedge core_clk) begin
+    if (below_low) begin
+      step_corrected <= step_low;
+    end else if (above_high) begin
+      step_corrected <= step_high;
+    end else begin
+      step_corrected <= step_difference;
     end
   end
 
