@@ -91,6 +91,11 @@ check-floorplan-test: $(BUILD_DIR)/4_place.odb
 	grep -q "FAIL pin side" $(BUILD_DIR)/tests/bad_floorplan.log
 	@echo "check_floorplan failed the bad floorplan as it should"
 
+# layout picture of the placed design
+.PHONY: image
+image: $(BUILD_DIR)/4_place.odb
+	klayout -zz -rd def_file=$(BUILD_DIR)/4_place.def -rd out_file=$(BUILD_DIR)/reports/4_place.png -r scripts/layout_image.py
+
 # continuous integration
 CI_CHECKS ?= lock,design,bench
 .PHONY: ci

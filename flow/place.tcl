@@ -50,7 +50,9 @@ set_case_analysis 0 [get_ports scan_en]
 # reports
 estimate_parasitics -placement
 set reports $build_dir/reports
-report_design_area > $reports/place_area.rpt
+utl::teeFileBegin $reports/place_area.rpt
+report_design_area
+utl::teeFileEnd
 report_worst_slack -max > $reports/place_slack.rpt
 report_tns >> $reports/place_slack.rpt
 report_worst_slack -min >> $reports/place_slack.rpt
@@ -65,3 +67,4 @@ report_cell_usage -verbose -file $reports/place_cells.rpt
 check_supplies
 check_constraints
 write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def
