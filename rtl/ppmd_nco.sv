@@ -207,7 +207,9 @@ module ppmd_nco
   logic               next_parity;
   logic signed [23:0] pending_decrement;
 
-  assign next_parity = restart ? 1'b0 : symbol_parity ^ symbol_start;
+  // Flush is left out here too: it empties both slots, and the clamp is formed
+  // afresh in every cycle before the next correction can be taken.
+  assign next_parity = symbol_parity ^ start_ready;
 
   always_comb begin
     if (correction_valid && correction_parity == next_parity) begin
