@@ -152,18 +152,19 @@ module ppmd_nco
 
   // Form the next cycle's sums {1, next phase} + M from the advance operands
   // and M, then set the integer part, so that no adder waits for the advance.
+  // Reset and flush are left out, because the window idles for several
+  // cycles after either, and the sums are formed again in every cycle.
+  logic [23:0]           next_step;
   logic [23:0]           next_base;
   logic [23:0]           next_addend;
   logic [3:0]            next_integer;
   logic [SUMS-1:0][23:0] multiple;
   logic [SUMS-1:0][23:0] next_sum;
 
+  assign next_step = take ? step_corrected : step;
+
   always_comb begin
-    if (restart) begin
-      next_base = 24'h100000;
-      next_addend = '0;
-      next_integer = 4'd1;
-    end else if (advancing) begin
+    if (advancing) begin
       next_base = base;
       next_addend = addend;
       next_integer = advance[23:20];
@@ -177,11 +178,11 @@ module ppmd_nco
   // strobes k T, midpoints k T + T / 2, then 4 T and 5 T
   always_comb begin
     for (int k = 0; k < SLOTS_PER_CYCLE; k++) begin
-      multiple[k] = 24'(k) * step_next;
-      multiple[SLOTS_PER_CYCLE + k] = 24'(k) * step_next + (step_next >> 1);
+      multiple[k] = 24'(k) * next_step;
+      multiple[SLOTS_PER_CYCLE + k] = 24'(k) * next_step + (next_step >> 1);
     end
-    multiple[SUMS-2] = {step_next[21:0], 2'b00};
-    multiple[SUMS-1] = {step_next[21:0], 2'b00} + step_next;
+    multiple[SUMS-2] = {next_step[21:0], 2'b00};
+    multiple[SUMS-1] = {next_step[21:0], 2'b00} + next_step;
   end
 
   always_comb begin
@@ -227,11 +228,11 @@ module ppmd_nco
   logic        below_low;
   logic        above_high;
 
-  assign step_difference = step_next - pending_decrement;
+  assign step_difference = next_step - pending_decrement;
   assign step_low = nco_step - 24'd4096;
   assign step_high = nco_step + 24'd4095;
-  assign below_low = $signed(27'(step_next) - 27'(pending_decrement) - 27'(nco_step) + 27'sd4096) < 0;
-  assign above_high = $signed(27'(nco_step) + 27'sd4095 - 27'(step_next) + 27'(pending_decrement)) < 0;
+  assign below_low = $signed(27'(next_step) - 27'(pending_decrement) - 27'(nco_step) + 27'sd4096) < 0;
+  assign above_high = $signed(27'(nco_step) + 27'sd4095 - 27'(next_step) + 27'(pending_decrement)) < 0;
 
   always_ff @(posedge core_clk) begin
     if (below_low) begin
@@ -240,6 +241,20 @@ module ppmd_nco
       step_corrected <= step_high;
     end else begin
       step_corrected <= step_difference;
+    end
+  end
+
+  // check that no cycle advances right after a restart, when the sums are stale
+  logic restarted;
+
+  always_ff @(posedge core_clk) begin
+    restarted <= restart;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!restart && restarted) begin
+      assert (!advancing)
+        else $error("NCO advances in the first cycle after a restart");
     end
   end
 
