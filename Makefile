@@ -54,6 +54,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.key
 	rm -rf $(BUILD_DIR)/orfs
 	$(ORFS) $(abspath $(ORFS_RESULTS))/1_2_yosys.v
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	git describe --always --dirty > $(BUILD_DIR)/synth.commit
 
 # floorplan, power grid and placement
 $(BUILD_DIR)/floorplan.key: $(BUILD_DIR)/synth.key flow/common.tcl flow/floorplan.tcl constraints/ppmd_func.sdc FORCE

@@ -7,6 +7,6 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | pl-01 | after 7c42369 | global placement, stopped in scan | −268 (after global placement) | not kept | not kept | not kept | not routed | not placed | [pl-01](pl-01.rst) |
 | pl-02 | after 7e5c7a0 | placement, stopped in the final check | −311 | −299.3 | not kept | not kept | not routed | not kept | [pl-03](pl-03.rst) |
 | pl-03 | as pl-02 | placement from pl-02's global placement, stopped in the final check | −324 | −270.8 | 9.7 | not kept | not routed | not kept | [pl-03](pl-03.rst) |
-| pl-04 | after 0b8a411 | placed | −271.5 | −277.3 | 9.8 | not kept | not routed | 17,259 (50.3%) | [pl-04](pl-04.rst) |
+| pl-04 | after e819b6b | placed | −271.5 | −277.3 | 9.8 | not kept | not routed | 17,259 (50.3%) | [pl-04](pl-04.rst) |
 | pl-05 | after f7eb538 | placed | −110.4 | −54.4 | 9.8 | 0.352 | not routed | 17,435 (50.8%) | [pl-05](pl-05.rst) |
 | pl-06 | after e0ea7a7 | placed | −102.5 | −30.8 | 9.8 | 0.323 | not routed | 17,337 (50.6%) | [pl-06](pl-06.rst) |
