@@ -1,7 +1,7 @@
 Run pl-01: first placement of the full RTL
 ==========================================
 
-This was the first ``make place`` on the full RTL (the working tree after commit 7c42369). Synthesis gave 59,574 cells and 7,579 flip-flops, and the floorplan sized the core from them at 226.80 × 151.20 µm for 34,011 µm², wider than the plan's 211 × 141 µm because the cell area came out at 7,429 µm² against the plan's 7,000. The macro row left an east strip of 33.4 µm and a band of 67.2 µm under it.
+This was the first ``make place`` on the full RTL (the working tree after commit 7c42369). Synthesis gave 59,574 cells and 7,579 flip-flops, and the floorplan sized the core from them at 226.80 × 151.20 µm for 34,011 µm², wider than the plan's 211 × 141 µm because the cell area came out at 7,477 µm² against the plan's 7,000. The macro row left an east strip of 33.4 µm and a band of 67.2 µm under it.
 
 Global placement finished at −268 ps on ``core_clk``, and the stage then stopped in the scan script:
 
