@@ -517,7 +517,8 @@ module ppmd
 
   // timing loop
   logic               error_valid;
-  logic signed [19:0] timing_error;
+  logic signed [23:0] phase_shifted;
+  logic signed [23:0] step_shifted;
   logic               error_discard;
   logic               error_parity;
 
@@ -536,18 +537,20 @@ module ppmd
     .slope_last       (slope_last),
     .slot_valid       (slot_valid),
     .slot_group       (slot_group),
+    .kp_shift         (kp_shift),
+    .ki_shift         (ki_shift),
     .error_valid      (error_valid),
-    .timing_error     (timing_error),
+    .phase_shifted    (phase_shifted),
+    .step_shifted     (step_shifted),
     .error_discard    (error_discard),
     .error_parity     (error_parity)
   );
 
   ppmd_loop_filter u_loop_filter (
     .loop_enable          (loop_enable),
-    .kp_shift             (kp_shift),
-    .ki_shift             (ki_shift),
     .error_valid          (error_valid),
-    .timing_error         (timing_error),
+    .phase_shifted        (phase_shifted),
+    .step_shifted         (step_shifted),
     .error_discard        (error_discard),
     .error_parity         (error_parity),
     .correction_valid     (correction_valid),

@@ -3,10 +3,9 @@ module ppmd_loop_filter
   import ppmd_pkg::*;
 (
   input  logic               loop_enable,
-  input  logic [4:0]         kp_shift,
-  input  logic [4:0]         ki_shift,
   input  logic               error_valid,
-  input  logic signed [19:0] timing_error,
+  input  logic signed [23:0] phase_shifted,
+  input  logic signed [23:0] step_shifted,
   input  logic               error_discard,
   input  logic               error_parity,
   output logic               correction_valid,
@@ -16,20 +15,15 @@ module ppmd_loop_filter
   output logic signed [23:0] step_decrement
 );
 
-  // Scale the error into cp and into ci. The step decrement is -ci, so that
-  // the NCO subtracts it and no negation follows the shift. The clamp of cp
-  // tests the shifted error against constants beside the negation.
-  logic signed [23:0] scaled;
-  logic signed [23:0] phase_shifted;
-  logic signed [23:0] step_shifted;
+  // Form cp and -ci from the error scaled by the detector. The step decrement
+  // is -ci, so that the NCO subtracts it and no negation sits in front of the
+  // clamp. The clamp of cp tests the scaled error against constants beside
+  // the negation.
   logic               above_range;
   logic               below_range;
   logic signed [19:0] phase_value;
   logic               zero;
 
-  assign scaled = {timing_error, 4'd0};
-  assign phase_shifted = scaled >>> kp_shift;
-  assign step_shifted = scaled >>> ki_shift;
   assign above_range = phase_shifted < -24'sd524287;
   assign below_range = phase_shifted > 24'sd524288;
 

@@ -84,15 +84,23 @@ module ppmd_nco
   logic        take;
   logic [23:0] base;
   logic [23:0] addend;
-  logic [23:0] advance;
 
   assign take = start_ready && filled[symbol_parity];
   assign base = align_step_ready ? plus_align : plus_steps;
   assign addend = take ? 24'($signed(phase_slot[symbol_parity])) : 24'd0;
-  assign advance = base + addend;
+
+  // The correction moves the integer part by the fraction's carry less its
+  // sign, -1 to +1, so the pop waits only for the fraction's carry.
+  logic [PHASE_FRACTION:0] fraction_sum;
+  logic signed [1:0]       integer_step;
+  logic [3:0]              advance_integer;
+
+  assign fraction_sum = {1'b0, base[PHASE_FRACTION-1:0]} + {1'b0, addend[PHASE_FRACTION-1:0]};
+  assign integer_step = $signed({1'b0, fraction_sum[PHASE_FRACTION]}) - $signed({1'b0, addend[23]});
+  assign advance_integer = base[23:20] + 4'($signed(integer_step));
 
   // pop is the integer part less one, held at 0 in idle cycles
-  assign pop_plus_one = advancing ? advance[23:20] : 4'd1;
+  assign pop_plus_one = advancing ? advance_integer : 4'd1;
 
   logic                      restart;
   logic [PHASE_FRACTION-1:0] phase_next;
@@ -104,7 +112,7 @@ module ppmd_nco
     if (restart) begin
       phase_next = '0;
     end else if (advancing) begin
-      phase_next = advance[PHASE_FRACTION-1:0];
+      phase_next = fraction_sum[PHASE_FRACTION-1:0];
     end else begin
       phase_next = phase_fraction;
     end
@@ -157,7 +165,7 @@ module ppmd_nco
   logic [23:0]           next_step;
   logic [23:0]           next_base;
   logic [23:0]           next_addend;
-  logic [3:0]            next_integer;
+  logic signed [1:0]     next_integer_step;
   logic [SUMS-1:0][23:0] multiple;
   logic [SUMS-1:0][23:0] next_sum;
 
@@ -167,11 +175,11 @@ module ppmd_nco
     if (advancing) begin
       next_base = base;
       next_addend = addend;
-      next_integer = advance[23:20];
+      next_integer_step = integer_step;
     end else begin
       next_base = {4'd1, phase_fraction};
       next_addend = '0;
-      next_integer = 4'd1;
+      next_integer_step = '0;
     end
   end
 
@@ -185,11 +193,15 @@ module ppmd_nco
     multiple[SUMS-1] = {next_step[21:0], 2'b00} + next_step;
   end
 
+  // The integer part is the total's less the advance's, plus one. The
+  // advance's is the base's moved by the late integer step, taken last.
   always_comb begin
     for (int i = 0; i < SUMS; i++) begin
       logic [23:0] total;
+      logic [3:0]  fixed;
       total = next_base + next_addend + multiple[i];
-      next_sum[i] = {total[23:20] - next_integer + 4'd1, total[19:0]};
+      fixed = total[23:20] - next_base[23:20] + 4'd1;
+      next_sum[i] = {fixed - 4'($signed(next_integer_step)), total[19:0]};
     end
   end
 

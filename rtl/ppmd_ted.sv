@@ -16,8 +16,11 @@ module ppmd_ted
   input  logic signed [8:0]               slope_last,
   input  logic                            slot_valid,
   input  logic [2:0]                      slot_group,
+  input  logic [4:0]                      kp_shift,
+  input  logic [4:0]                      ki_shift,
   output logic                            error_valid,
-  output logic signed [19:0]              timing_error,
+  output logic signed [23:0]              phase_shifted,
+  output logic signed [23:0]              step_shifted,
   output logic                            error_discard,
   output logic                            error_parity
 );
@@ -81,11 +84,15 @@ module ppmd_ted
     end
   end
 
-  // form the products and their sum
+  // Form the products and their sum, and scale it by 16 / 2^KP and 16 / 2^KI
+  // here, which leaves the loop filter and the NCO's step clamp without a
+  // shifter in front.
   logic signed [19:0] error_next;
+  logic signed [23:0] scaled;
   logic               error_clk;
 
   assign error_next = 20'(lead_level_q) * 20'(lead_slope_q) + 20'(trail_level_q) * 20'(trail_slope_q);
+  assign scaled = {error_next, 4'd0};
 
   ppmd_clock_gate u_error_gate (
     .clk         (core_clk),
@@ -95,7 +102,8 @@ module ppmd_ted
   );
 
   always_ff @(posedge error_clk) begin
-    timing_error <= error_next;
+    phase_shifted <= scaled >>> kp_shift;
+    step_shifted <= scaled >>> ki_shift;
     error_discard <= operand_discard;
     error_parity <= operand_parity;
   end
