@@ -102,6 +102,7 @@ CI_CHECKS ?= lock,design,bench,mutants
 .PHONY: ci
 ci:
 	signoff run signoff/ppmd.toml --only $(CI_CHECKS)
+	$(PYTHON) -m pytest -q model
 	$(MAKE) place
 	signoff run signoff/ppmd.toml --early $(BUILD_DIR)/4_place.odb
 	$(MAKE) check-floorplan check-floorplan-test
