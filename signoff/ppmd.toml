@@ -76,3 +76,11 @@ model = ["tb/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
+
+# The placement stage swaps every flip-flop but the reset synchronizer stages for its scan twin
+# and stitches 13 chains from scan_in to scan_out, which the RTL ties low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
