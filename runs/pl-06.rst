@@ -26,3 +26,5 @@ One failing endpoint was a scan input, which should be a short hop between neigh
 Setup repair had strung 44 buffers between the register output and the next scan input, adding one a pass to shield the critical output from the scan load. The functional mode times the scan inputs too, since the kit's scan flip-flops check SI whatever SE is, so such a string costs a real endpoint and area. The placement stage now removes every buffer that feeds nothing but a scan input after each setup repair. On pl-06's database that removed 153 buffers, moved the worst slack from −102.46 to −102.69 ps, and left the worst scan input at +492 ps.
 
 The stage checks the names before it calls ``remove_buffers``: given a list that matched nothing, the command removed all 11,730 buffers of the design in a trial, as the tool notes warn.
+
+In pl-07, with the removal in the stage, each round found at most one such buffer, and no scan input was among the failing endpoints. Its worst path, from ``u_sample_window.start_ready`` to ``u_nco.basepoint``, crosses 35 cells that are nearly all SLVT, with little wire, so it is for the RTL to shorten.
