@@ -154,7 +154,7 @@ The specification changes the plan in places (the window levels, the correction 
    * - S7
      - A ``METRIC_GAIN`` write inside a symbol mixes old and new gains in that symbol.
      - low
-     - The interface states it.
+     - Each symbol takes ``METRIC_GAIN`` once, and the interface states it.
      - None.
    * - S8
      - The interface named too few causes of lane overflow, left the counter widths, the access time, out-of-range values and a request that falls during core reset unstated, and the area formula had a bracket missing.

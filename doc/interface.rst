@@ -248,7 +248,7 @@ Addresses are word addresses. Bits not listed read 0 and ignore writes. The coun
 Where accesses meet
 -------------------
 
-- A write to ``LOOP_GAIN``, ``CONTROL``, ``METRIC_GAIN`` or ``NCO_STEP`` takes effect from the next core cycle. Which symbol first uses the new value is free, because the core does not stop for the register port. A write of ``METRIC_GAIN`` or ``EQ_ENABLE`` can land inside a symbol, which then has its first slots at the old value and the rest at the new one.
+- A write to ``LOOP_GAIN``, ``CONTROL``, ``METRIC_GAIN`` or ``NCO_STEP`` takes effect from the next core cycle. Which symbol first uses the new value is free, because the core does not stop for the register port. Each symbol takes ``METRIC_GAIN`` once, and ``EQ_ENABLE`` before its slots 0 to 2 are equalized, so no symbol mixes old and new values.
 - The step is 2.0 samples after core reset, because ``NCO_STEP`` resets to that value in the same cycle. A write to ``NCO_STEP`` moves only the clamp range, and the step is pulled into the new range at the next correction. Within 0x1E1000 to 0x21EFFF every pop and position stays inside the window's range.
 - ``AM_PERIOD`` and ``FRAME_LOG2`` are taken when deskew gains lock and when the framer restarts. A write while locked takes effect at the next lock.
 - A read of a counter or of ``STEP_NOW`` while it changes returns either the old or the new value, never a mixture.

@@ -49,7 +49,7 @@ The window runs the core in whole symbols of 5 active cycles and decides at each
 - O is below 48 (the start level), or
 - O is below 72 (the preferred level) and it has not idled yet at this boundary nor at the previous boundary.
 
-The first symbol after lock, after a flush and after the alignment (see `Framer`_) starts only when the window holds at least 72 samples, whatever happened at earlier boundaries. Without that rule the window runs near the start level for several symbols after lock, and a single late word set then forces two idle cycles at one boundary.
+The first symbol after lock, after a flush and after alignment cycles (see `Framer`_) starts only when the window holds at least 72 samples, whatever happened at earlier boundaries. Without that rule the window runs near the start level for several symbols after lock, and a single late word set then forces two idle cycles at one boundary.
 
 48 samples is what a symbol reads and pops with no input at all (4 pops of at most 9 samples plus the 12 positions of the last cycle), so a started symbol never stalls. The preferred level keeps 24 samples in hand, so the 16-sample hole of a marker and the input's arrival jitter are absorbed by single idle cycles at separate boundaries. In steady state, with valid high on every lane while deskew is locked, the window therefore never idles at two consecutive boundaries, which bounds the loop latency (see `Fixed latencies`_). A valid-low word while locked keeps the lanes aligned but leaves a hole of two cycles like a marker, and several such holes close together can push the loop past its bound. Idle cycles change no state of the signal path, so the output does not depend on where they fall.
 

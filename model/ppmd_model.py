@@ -255,8 +255,11 @@ class Demodulator:
                     base += pop
                 framed = True
                 self.frame_locked = True
-                previous_decision = None
-                needed = PREFERRED_LEVEL
+
+                # alignment cycles break the tail and restart the window's levels
+                if cycles > 0:
+                    previous_decision = None
+                    needed = PREFERRED_LEVEL
                 result.alignment_cycles = cycles
                 result.first_framed = symbol + 1
             elif not framed and symbol == frame_symbols - 1:
