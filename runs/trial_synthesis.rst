@@ -25,7 +25,7 @@ The full RTL at ``SLOTS_PER_CYCLE`` = 4 was synthesized flat by the flow (``make
      - after 1eba66b
      - 57,794
      - 15,762
-     -
+     - 8,002
 
 Cells per unit in the hierarchical run:
 
