@@ -151,6 +151,24 @@ register = [x for name, (x, y) in centres.items() if name.startswith("reg_") or 
 check(min(register, default=0) >= 100 and max(register, default=1e9) <= 180, "register port",
       f"x {min(register, default=0):.0f} to {max(register, default=0):.0f} um")
 
+# lane units in the west zone, lane 0 southmost, each with its pointers and synchronizers together
+lane_centres = []
+for lane in range(4):
+    flops = [inst for inst in cells if inst.getName().startswith(f"u_lane_rx{lane}.") and inst.getMaster().isSequential()]
+    points = [((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 / dbu - core_left,
+               (inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 / dbu - core_bottom) for inst in flops]
+    centre = (sum(x for x, y in points) / max(len(points), 1), sum(y for x, y in points) / max(len(points), 1))
+    lane_centres.append(centre)
+    check(bool(points) and centre[0] < WEST_ZONE, f"lane {lane} unit", f"{len(points)} flops centred at x {centre[0]:.1f}, y {centre[1]:.1f} um")
+    pointers = [point for inst, point in zip(flops, points) if re.search(r"(write_gray|read_gray)", inst.getName())]
+    if pointers:
+        spread = max(max(x for x, y in pointers) - min(x for x, y in pointers), max(y for x, y in pointers) - min(y for x, y in pointers))
+        check(spread <= 20 and max(x for x, y in pointers) < WEST_ZONE, f"lane {lane} pointers",
+              f"{len(pointers)} pointer and synchronizer flops within {spread:.1f} um")
+    else:
+        check(False, f"lane {lane} pointers", "no Gray pointer flops found")
+check([y for x, y in lane_centres] == sorted(y for x, y in lane_centres), "lane unit order", "lane 0 southmost")
+
 # layers
 pin_layers = set()
 supply_layers = set()
