@@ -105,6 +105,8 @@ report_cell_usage -verbose -file $reports/place_cells.rpt
 
 # final checks
 check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
 check_constraints
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def
