@@ -10,5 +10,6 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | pl-04 | after e819b6b | placed | −271.5 | −277.3 | 9.8 | not kept | not routed | 17,259 (50.3%) | [pl-04](pl-04.rst) |
 | pl-05 | after f7eb538 | placed | −110.4 | −54.4 | 9.8 | 0.352 | not routed | 17,435 (50.8%) | [pl-05](pl-05.rst) |
 | pl-06 | after e0ea7a7 | placed | −102.5 | −30.8 | 9.8 | 0.323 | not routed | 17,337 (50.6%) | [pl-06](pl-06.rst) |
-| pl-07 | after 1eba66b | placed | −138.9 | −47.4 | 9.8 | 0.406 | not routed | 17,263 (50.3%) | [pl-06](pl-06.rst) |
+| pl-07 | after 1eba66b | placed | −138.9 | −47.4 | 9.8 | 0.406 | not routed | 17,263 (50.3%) | [pl-07](pl-07.rst) |
 | pl-08 | as pl-07 | stopped in legalization | −184.4 (after the first repair) | −53.6 | not reached | not kept | not routed | not placed | [pl-08](pl-08.rst) |
+| pl-09 | as pl-07 | placed, with the supply check through the grid | −138.9 | −47.4 | 9.8 | 0.406 | not routed | 17,263 (50.3%) | [pl-07](pl-07.rst) |
