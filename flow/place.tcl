@@ -27,6 +27,10 @@ write_db $build_dir/4_1_global.odb
 
 # scan chains
 source flow/scan.tcl
+
+# The scan flip-flops are on the dont-use list only to keep them out of synthesis. Let repair size
+# them among their own drives and flavors, which took the worst slack from -139 to -79 ps.
+unset_dont_use [get_lib_cells */SDFH*]
 estimate_parasitics -placement
 
 # Port buffers and electrical repair, with scan_mode free as well, so that the reset bypass nets,

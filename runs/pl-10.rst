@@ -1,0 +1,36 @@
+Run pl-10: scan flip-flops open to repair
+=========================================
+
+The scan flip-flops (SDFH) are on the flow's dont-use list together with the clock gates, so that synthesis maps no scan cell. The list stayed in force through setup repair, so repair could not resize any of the 7,990 flip-flops once the scan script had swapped them, although many critical paths start at a flip-flop with a large fanout, such as ``u_sample_window.start_ready``. pl-10 repeated pl-09's repair from its global placement with SDFH taken off the list after the swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pl-09
+     - pl-10
+   * - ``core_clk`` WNS after the first setup repair
+     - −145.3 ps
+     - −89.4 ps
+   * - after the second
+     - −141.1 ps
+     - −81.1 ps
+   * - final WNS
+     - −138.9 ps
+     - −79.2 ps
+   * - TNS
+     - −47.4 ns
+     - −6.3 ns
+   * - SDFHx1 LVT flip-flops
+     - 7,897
+     - 7,648
+   * - SLVT share of cells
+     - 17.6%
+     - 18.8%
+   * - Area with macros
+     - 17,263 µm² (50.3%)
+     - 17,274 µm² (50.3%)
+
+In pl-10, 215 flip-flops are SLVT and 74 have the x4 drive, where pl-09 had none of either. The placement stage now takes SDFH off the dont-use list after the swap. One slew violation was left after the last legalization (``wire22723/A``, 342 ps against 320 ps), and is open. The remaining setup miss of 79 ps is still in the paths that pl-07 lists, and is for the RTL.
+
+Run pl-11 then ran the committed placement stage from synthesis, in 28 minutes, and gave the same figures as pl-10. It passed the floorplan and scan check, and the bad floorplan still failed it.

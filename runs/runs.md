@@ -13,3 +13,5 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | pl-07 | after 1eba66b | placed | −138.9 | −47.4 | 9.8 | 0.406 | not routed | 17,263 (50.3%) | [pl-07](pl-07.rst) |
 | pl-08 | as pl-07 | stopped in legalization | −184.4 (after the first repair) | −53.6 | not reached | not kept | not routed | not placed | [pl-08](pl-08.rst) |
 | pl-09 | as pl-07 | placed, with the supply check through the grid | −138.9 | −47.4 | 9.8 | 0.406 | not routed | 17,263 (50.3%) | [pl-07](pl-07.rst) |
+| pl-10 | as pl-07 | placed from pl-09's global placement, scan flip-flops open to repair | −79.2 | −6.3 | 9.8 | as pl-09 | not routed | 17,274 (50.3%) | [pl-10](pl-10.rst) |
+| pl-11 | as pl-07 | placed, the committed flow from synthesis, 28 minutes | −79.2 | −6.3 | 9.8 | 0.406 | not routed | 17,274 (50.3%) | [pl-10](pl-10.rst) |
