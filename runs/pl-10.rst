@@ -31,6 +31,32 @@ The scan flip-flops (SDFH) are on the flow's dont-use list together with the clo
      - 17,263 µm² (50.3%)
      - 17,274 µm² (50.3%)
 
-In pl-10, 215 flip-flops are SLVT and 74 have the x4 drive, where pl-09 had none of either. The placement stage now takes SDFH off the dont-use list after the swap. One slew violation was left after the last legalization (``wire22723/A``, 342 ps against 320 ps), and is open. The remaining setup miss of 79 ps is still in the paths that pl-07 lists, and is for the RTL.
+In pl-10, 215 flip-flops are SLVT and 74 have the x4 drive, where pl-09 had none of either. The placement stage now takes SDFH off the dont-use list after the swap. One slew violation was left after the last legalization (``wire22723/A``, 342 ps against 320 ps), and is open. The failing endpoints fell from 1,132 to 475. Almost all of them start at the window's symbol decisions:
 
-Run pl-11 then ran the committed placement stage from synthesis, in 28 minutes, and gave the same figures as pl-10. It passed the floorplan and scan check, and the bad floorplan still failed it.
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Endpoints
+     - Worst slack (ps)
+   * - ``u_sample_window.start_ready``
+     - ``u_nco.plus_align``
+     - 42
+     - −79.2
+   * - ``u_nco.filled``
+     - ``u_nco.basepoint``
+     - 1
+     - −33.2
+   * - ``u_sample_window.align_ready``
+     - the window buffer
+     - 405
+     - −29.8
+   * - ``u_tap_estimator.taken_parity``
+     - ``u_tap_estimator.sums``
+     - 5
+     - −19.8
+
+Everything else is within 11 ps. These paths are for the RTL to shorten.
+
+Run pl-11 then ran the committed placement stage from synthesis, in 28 minutes, and gave the same figures as pl-10. It passed the floorplan and scan check, the bad floorplan still failed it, and the early sign-off run on its database passed lock, taps, constrained, exceptions and sdc.
