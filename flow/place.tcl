@@ -28,8 +28,8 @@ write_db $build_dir/4_1_global.odb
 # scan chains
 source flow/scan.tcl
 
-# The scan flip-flops are on the dont-use list only to keep them out of synthesis. Let repair size
-# them among their own drives and flavors, which took the worst slack from -139 to -79 ps.
+# Let repair size the scan flip-flops, which are on the dont-use list only to keep them out of
+# synthesis.
 unset_dont_use [get_lib_cells */SDFH*]
 estimate_parasitics -placement
 
