@@ -10,23 +10,23 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The figures come from commit 7efef9e unless a row says otherwise. Placement figures are from run pl-07 (RTL after 1eba66b), which the same flow repeated exactly on a clean checkout of 7efef9e. Placement timing uses ideal clocks at SS in the functional mode with the 5% derates and the setup uncertainties. Nothing has been routed yet, so no figure below is signed off.
+The figures come from commit eaac913 unless a row says otherwise. Placement figures are from run pl-10 (RTL after 1eba66b, flow of eaac913). Placement timing uses ideal clocks at SS in the functional mode with the 5% derates and the setup uncertainties. Nothing has been routed yet, so no figure below is signed off.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| core_clk period | 1.0 ns | worst setup slack −138.9 ps, TNS −47.4 ns at placement | pl-07 | no |
-| lane0_clk to lane3_clk | 2.0 ns | worst setup slack +1,006 ps at placement | pl-07 | at placement |
-| hk_clk | 10 ns | worst setup slack +4,971 ps at placement | pl-07 | at placement |
-| Crossing bounds (Gray bits, handshake) | 600 ps to 1.6 ns | worst +287 ps at placement | pl-07 | at placement |
+| core_clk period | 1.0 ns | worst setup slack −79.2 ps, TNS −6.3 ns at placement | pl-10 | no |
+| lane0_clk to lane3_clk | 2.0 ns | worst setup slack +1,006 ps at placement | pl-10 | at placement |
+| hk_clk | 10 ns | worst setup slack +4,971 ps at placement | pl-10 | at placement |
+| Crossing bounds (Gray bits, handshake) | 600 ps to 1.6 ns | worst +287 ps at placement | pl-10 | at placement |
 | Throughput | at most 5,025 cycles per 1,000 symbols | 5,001.2 | bench run `workload` | yes |
 | Loop latency | at most 11 cycles | RTL assertion holds in all 10 bench runs | bench | yes, in simulation |
 | Equalizer latency | at most 5 cycles | RTL assertion holds in all 10 bench runs | bench | yes, in simulation |
 | NCO phase update | one cycle | one cycle by construction (`rtl/ppmd_nco.sv`) | RTL | yes |
-| Outline | 3:2 at 52% routed | 226.8 × 151.2 µm core, 50.3% placed with macros | pl-07, floorplan check | at placement |
+| Outline | 3:2 at 52% routed | 226.8 × 151.2 µm core, 50.4% placed with macros | pl-10, floorplan check | at placement |
 | Pins and macros | plan's sides, macro row north, pins west | all pass | floorplan check | yes |
 | Scan | 13 chains, one domain each | 13 chains (8 core, 4 lane, 1 hk) | floorplan check | stitched, not yet simulated |
-| SLVT share | at most 35% of cells | 17.6% | pl-07 | at placement |
-| Instances | about 50,000 planned | 57,794 synthesized, 67,281 placed | pl-07 | no |
+| SLVT share | at most 35% of cells | 18.8% | pl-10 | at placement |
+| Instances | about 50,000 planned | 57,794 synthesized, 67,300 placed | pl-10 | no |
 | Clock trees, insertion and skew | 350 ps, 80 ps | not built yet | | open |
 | Gray-bit skew | 250 ps bit to bit, 600 ps each | constrained, not yet measured | | open |
 | IR drop | 3% per rail | not analysed yet | | open |
@@ -45,8 +45,8 @@ Closed:
 
 Open (also in signoff/pending):
 
-- Setup at placement: core_clk misses by 138.9 ps, against the goal of −50 ps at this stage. The worst paths are the NCO's next-cycle sums after the window's start decision, and the step clamp.
-- Size: 67,281 placed instances against the plan's 50,000, with 4 slots per cycle (runs/trial_synthesis.rst gives the counts and an estimate for 3).
+- Setup at placement: core_clk misses by 79.2 ps (TNS −6.3 ns), against the goal of −50 ps at this stage. The worst paths are the NCO's next-cycle sums after the window's start decision, the Farrow's second stage and the step clamp (runs/pl-07.rst lists them by unit).
+- Size: 67,300 placed instances against the plan's 50,000, with 4 slots per cycle (runs/trial_synthesis.rst gives the counts and an estimate for 3).
 - Clock trees, routing, GDS, the whole sign-off run, the scan shift simulation, the four-state simulation, the clock-tree and Gray-bit report, IR drop, coverage and the hand-off views are not done.
 - Weaknesses found so far: frame lock is not checked again after it is gained, so a channel with a strong tail into slot 16 can stay misframed until a flush; six mutants survive (see below); the lane reset and core reset runs check decided slots rather than metrics after a flush, because the specification leaves the flushed symbols open.
 
