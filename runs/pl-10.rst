@@ -59,4 +59,4 @@ In pl-10, 215 flip-flops are SLVT and 74 have the x4 drive, where pl-09 had none
 
 Everything else is within 11 ps. These paths are for the RTL to shorten.
 
-Run pl-11 then ran the committed placement stage from synthesis, in 28 minutes, and gave the same figures as pl-10. It passed the floorplan and scan check, the bad floorplan still failed it, and the early sign-off run on its database passed lock, taps, constrained, exceptions and sdc.
+Run pl-11 then ran the committed placement stage from synthesis, in 28 minutes, and gave the same figures as pl-10. It passed the floorplan and scan check, the bad floorplan still failed it, and the early sign-off run on its database passed lock, taps, constrained, exceptions and sdc. ``.ci/run`` on a clean clone of commit 1a6ac1c took 36 minutes from the package installs to the last check, exited 0, and placed the design with the same figures.
