@@ -36,7 +36,7 @@ Each domain has its own active-low reset, which you may assert asynchronously an
 Port timing
 -----------
 
-All budgets are taken from the mean clock arrival at the block's port registers.
+All budgets are taken from the mean clock arrival at the block's port registers. The block's constraints assume that a BUFx4 drives every input, clocks included, and that every output carries 10 fF. The reset inputs are bounded to 1,000 ps into their synchronizers in the functional mode, and have a 3 ns input delay in the shift mode, where the tester drives them.
 
 .. list-table::
    :header-rows: 1
@@ -70,4 +70,4 @@ The block's supply pins are the M9 straps of its mesh. Feed them from the chip g
 Test
 ----
 
-The block has 13 scan chains, each inside one clock domain: eight on ``core_clk``, one on each lane clock and one on ``hk_clk``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains invert, because the scan flip-flop has only an inverted output. Hold ``scan_mode`` at 1 during test so that the reset inputs act directly, and ``scan_en`` at 1 to shift. Both must be 0 in functional mode.
+The block has 13 scan chains, each inside one clock domain: chains 0 to 7 on ``core_clk``, chains 8 to 11 on ``lane0_clk`` to ``lane3_clk``, and chain 12 on ``hk_clk``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The scan ports have 30% of their chain clock's period outside the block in both modes. The chains invert, because the scan flip-flop has only an inverted output. Hold ``scan_mode`` at 1 during test so that the reset inputs act directly, and ``scan_en`` at 1 to shift. Both must be 0 in functional mode.

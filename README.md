@@ -48,6 +48,7 @@ Open (also in signoff/pending):
 - Setup at placement: core_clk misses by 79.2 ps (TNS −6.3 ns), against the goal of −50 ps at this stage. The worst paths are the NCO's next-cycle sums after the window's start decision, the Farrow's second stage and the step clamp (runs/pl-07.rst lists them by unit).
 - Size: 67,300 placed instances against the plan's 50,000, with 4 slots per cycle (runs/trial_synthesis.rst gives the counts and an estimate for 3).
 - Clock trees, routing, GDS, the whole sign-off run, the scan shift simulation, the four-state simulation, the clock-tree and Gray-bit report, IR drop, coverage and the hand-off views are not done.
+- Utilization grew about 11% from synthesis to placement, so clock trees and the SRAM hold buffers may take the routed design past 52%, and the 1.16 growth factor of the sizing rule may be low. The lane units sit in the west zone in lane order, each lane's pointers and synchronizers within 9 µm of each other, but not beside their own pins, because a fence beside the pins stalled legalization (runs/pl-08.rst).
 - Weaknesses found so far: frame lock is not checked again after it is gained, so a channel with a strong tail into slot 16 can stay misframed until a flush; six mutants survive (see below); the lane reset and core reset runs check decided slots rather than metrics after a flush, because the specification leaves the flushed symbols open.
 
 Surviving mutants in the run of commit 8e73857, each without a better test yet: a basepoint constant in `u_farrow3` that this interpolator never selects, the write-side capture reset in `ppmd_lane_rx` (two mutants, hidden by the restart handshake), the last-group condition in `ppmd_decision`, the raw reset path of `ppmd_reset_sync` that only `scan_mode` uses, and the second-load condition in `ppmd_reassembly`.
