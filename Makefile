@@ -38,13 +38,18 @@ define stage_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place FORCE
-all: place
+.PHONY: all synth floorplan pdn place cts groute route finish gds FORCE
+all: gds
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
+cts: $(BUILD_DIR)/5_cts.odb
+groute: $(BUILD_DIR)/6_1_grt.odb
+route: $(BUILD_DIR)/6_2_route.odb
+finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 
 # synthesis
 $(BUILD_DIR)/synth.key: $(RTL_FILES) $(wildcard design.json) flow/config.mk FORCE
@@ -76,6 +81,51 @@ $(BUILD_DIR)/place.key: $(BUILD_DIR)/pdn.key flow/place.tcl flow/scan.tcl FORCE
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.key $(BUILD_DIR)/3_pdn.odb
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/place.tcl | tee $(LOG_DIR)/4_place.log
 
+# clock trees, routing and the final database
+$(BUILD_DIR)/cts.key: $(BUILD_DIR)/place.key flow/corners.tcl flow/cts.tcl FORCE
+	$(stage_key)
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.key $(BUILD_DIR)/4_place.odb
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/cts.tcl | tee $(LOG_DIR)/5_cts.log
+
+$(BUILD_DIR)/groute.key: $(BUILD_DIR)/cts.key flow/groute.tcl FORCE
+	$(stage_key)
+
+$(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/groute.key $(BUILD_DIR)/5_cts.odb
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/groute.tcl | tee $(LOG_DIR)/6_1_grt.log
+
+$(BUILD_DIR)/route.key: $(BUILD_DIR)/groute.key flow/droute.tcl FORCE
+	$(stage_key)
+
+$(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/route.key $(BUILD_DIR)/6_1_grt.odb
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/droute.tcl | tee $(LOG_DIR)/6_2_route.log
+
+$(BUILD_DIR)/finish.key: $(BUILD_DIR)/route.key flow/finish.tcl FORCE
+	$(stage_key)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.key $(BUILD_DIR)/6_2_route.odb
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/finish.tcl | tee $(LOG_DIR)/6_final.log
+
+# Stream the GDS with the platform's layer map through the flow's own merge step. The SRAM
+# macros have no layout in the kit, so their cells are allowed to stay empty.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD_DIR)/6_final.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS) GDS_ALLOW_EMPTY='fakeram.*' do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# hand-off views: LEF, netlist, SPEF, GDS, the SDC of each mode, and a Liberty model for each
+# mode and corner, each written in a session of its own
+VIEW_MODES   := func shift
+VIEW_CORNERS := slow fast
+VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/ppmd_$(mode)_$(corner).lib))
+.PHONY: views
+views: $(VIEW_LIBS)
+
+$(BUILD_DIR)/views/ppmd_%.lib: $(BUILD_DIR)/6_final.gds flow/views.tcl constraints/ppmd_func.sdc constraints/ppmd_shift.sdc
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/views.tcl | tee $(LOG_DIR)/views_$*.log
+
 # floorplan and scan targets on the placed design
 .PHONY: check-floorplan check-floorplan-test
 check-floorplan: $(BUILD_DIR)/4_place.odb
@@ -106,6 +156,27 @@ ci:
 	$(MAKE) place
 	signoff run signoff/ppmd.toml --early $(BUILD_DIR)/4_place.odb
 	$(MAKE) check-floorplan check-floorplan-test
+
+# Full sign-off: rebuild to GDS and the views, run the sign-off command, then the project's own
+# checks. Every check runs even when an earlier one misses. A miss of an own check is open, not
+# failed, when signoff/pending lists it under the check's name.
+OWN_CHECKS ?= scan-shift four-state clock-report check-floorplan slvt
+.PHONY: signoff
+signoff: gds views
+	@mkdir -p $(LOG_DIR)
+	status=0; \
+	signoff run signoff/ppmd.toml 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check > $(LOG_DIR)/$$check.log 2>&1; then \
+	    echo "$$check passed"; \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    echo "$$check missed, open in signoff/pending (log $(LOG_DIR)/$$check.log)"; \
+	  else \
+	    echo "$$check missed (log $(LOG_DIR)/$$check.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 .PHONY: clean
 clean:

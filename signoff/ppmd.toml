@@ -1,9 +1,16 @@
 include = "signoff/ppmd.limits.toml"
 design = "design.json"
 
+# The checks of 67,000 cells take several times the stock time-outs.
+patience = 4
+
+# An earlier database can be judged with -D stage=5_cts, for the checks that need no routing.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/ppmd/synth.v"
-odb = "build/ppmd/6_final.odb"
+odb = "build/ppmd/$stage.odb"
 gds = "build/ppmd/6_final.gds"
 
 [[mode]]

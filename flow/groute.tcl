@@ -1,0 +1,59 @@
+# ppmd global routing
+
+source flow/common.tcl
+source flow/corners.tcl
+
+read_db $build_dir/5_cts.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_constraints constraints/ppmd_func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells */SDFH*]
+
+# Signals stay on M2 to M7, because M8 and M9 carry the supply mesh. M1 holds only the cells' own
+# shapes and rails. M2 loses half its capacity to the rails and pin access, M3 a third.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+file mkdir $build_dir/reports
+pin_access
+global_route -congestion_report_file $build_dir/reports/6_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair with global-route parasitics, scan enable free as in placement, and route the moved
+# cells again.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+global_route -start_incremental
+detailed_placement -max_displacement {2000 500}
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin 0
+remove_scan_strings
+repair_timing -hold -hold_margin 15 -repair_tns 100
+global_route -start_incremental
+detailed_placement -max_displacement {2000 500}
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_congestion_timing.rpt
+set_case_analysis 0 [get_ports scan_en]
+
+# ASAP7 has no antenna rules, so this only records that none are broken.
+check_antennas -report_file $build_dir/reports/6_1_antennas.rpt
+
+# reports and checks
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_stage 6_1_grt
+check_supplies
+check_constraints
+write_guides $build_dir/route.guide
+write_db $build_dir/6_1_grt.odb
