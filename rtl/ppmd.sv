@@ -265,6 +265,7 @@ module ppmd
   logic [2:0]                       cycle_index;
   logic                             advancing;
   logic                             start_ready;
+  logic                             start_ready_next;
   logic                             align_step_ready;
   logic                             symbol_parity;
   logic                             follows_in_run;
@@ -294,6 +295,7 @@ module ppmd
     .cycle_index      (cycle_index),
     .advancing        (advancing),
     .start_ready      (start_ready),
+    .start_ready_next (start_ready_next),
     .align_step_ready (align_step_ready),
     .symbol_parity    (symbol_parity),
     .follows_in_run   (follows_in_run),
@@ -308,6 +310,7 @@ module ppmd
     .nco_step             (nco_step),
     .advancing            (advancing),
     .start_ready          (start_ready),
+    .start_ready_next     (start_ready_next),
     .align_step_ready     (align_step_ready),
     .symbol_start         (symbol_start),
     .symbol_parity        (symbol_parity),

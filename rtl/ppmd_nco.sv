@@ -9,6 +9,7 @@ module ppmd_nco
   input  logic [23:0]                       nco_step,
   input  logic                              advancing,
   input  logic                              start_ready,
+  input  logic                              start_ready_next,
   input  logic                              align_step_ready,
   input  logic                              symbol_start,
   input  logic                              symbol_parity,
@@ -34,21 +35,41 @@ module ppmd_nco
 
   // hold one correction per symbol parity until the symbol two later starts
   logic [1:0]       filled;
+  logic [1:0]       filled_next;
   logic [1:0]       discarded;
   logic [1:0][19:0] phase_slot;
   logic [1:0][23:0] decrement_slot;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (correction_valid && correction_parity == 1'(p)) begin
+        filled_next[p] = 1'b1;
+      end else if (symbol_start && symbol_parity == 1'(p)) begin
+        filled_next[p] = 1'b0;
+      end else begin
+        filled_next[p] = filled[p];
+      end
+    end
+  end
+
+  // Register whether the next start takes a correction, so that the sums
+  // select on a register of their own rather than on start_ready.
+  logic take;
+  logic parity_next;
+
+  assign parity_next = symbol_parity ^ symbol_start;
 
   always_ff @(posedge core_clk) begin
     if (core_reset || flush) begin
       filled <= '0;
       discarded <= '0;
+      take <= 1'b0;
     end else begin
+      filled <= filled_next;
+      take <= start_ready_next && filled_next[parity_next];
       for (int p = 0; p < 2; p++) begin
         if (correction_valid && correction_parity == 1'(p)) begin
-          filled[p] <= 1'b1;
           discarded[p] <= correction_discarded;
-        end else if (symbol_start && symbol_parity == 1'(p)) begin
-          filled[p] <= 1'b0;
         end
       end
     end
@@ -77,27 +98,28 @@ module ppmd_nco
 
   // Advance the phase from a sum held since the previous cycle, P + 4T or
   // P + 5T for an alignment step. Only a start that takes a correction adds
-  // it here. Flush stays off this path, because it clears the phase and the
-  // window state anyway.
-  logic [23:0] plus_steps;
-  logic [23:0] plus_align;
-  logic        take;
-  logic [23:0] base;
-  logic [23:0] addend;
+  // it here. A start never falls in an alignment cycle, so the correction is
+  // added to P + 4T alone. Flush stays off this path, because it clears the
+  // phase and the window state anyway.
+  logic [23:0]               plus_steps;
+  logic [23:0]               plus_align;
+  logic [23:0]               base;
+  logic [PHASE_FRACTION-1:0] correction;
 
-  assign take = start_ready && filled[symbol_parity];
   assign base = align_step_ready ? plus_align : plus_steps;
-  assign addend = take ? 24'($signed(phase_slot[symbol_parity])) : 24'd0;
+  assign correction = phase_slot[symbol_parity];
 
   // The correction moves the integer part by the fraction's carry less its
   // sign, -1 to +1, so the pop waits only for the fraction's carry.
-  logic [PHASE_FRACTION:0] fraction_sum;
-  logic signed [1:0]       integer_step;
+  logic [PHASE_FRACTION:0] corrected_fraction;
+  logic signed [1:0]       taken_integer_step;
+  logic [3:0]              advance_taken;
   logic [3:0]              advance_integer;
 
-  assign fraction_sum = {1'b0, base[PHASE_FRACTION-1:0]} + {1'b0, addend[PHASE_FRACTION-1:0]};
-  assign integer_step = $signed({1'b0, fraction_sum[PHASE_FRACTION]}) - $signed({1'b0, addend[23]});
-  assign advance_integer = base[23:20] + 4'($signed(integer_step));
+  assign corrected_fraction = {1'b0, plus_steps[PHASE_FRACTION-1:0]} + {1'b0, correction};
+  assign taken_integer_step = $signed({1'b0, corrected_fraction[PHASE_FRACTION]}) - $signed({1'b0, correction[PHASE_FRACTION-1]});
+  assign advance_taken = plus_steps[23:20] + 4'($signed(taken_integer_step));
+  assign advance_integer = take ? advance_taken : base[23:20];
 
   // pop is the integer part less one, held at 0 in idle cycles
   assign pop_plus_one = advancing ? advance_integer : 4'd1;
@@ -111,8 +133,10 @@ module ppmd_nco
   always_comb begin
     if (restart) begin
       phase_next = '0;
+    end else if (advancing && take) begin
+      phase_next = corrected_fraction[PHASE_FRACTION-1:0];
     end else if (advancing) begin
-      phase_next = fraction_sum[PHASE_FRACTION-1:0];
+      phase_next = base[PHASE_FRACTION-1:0];
     end else begin
       phase_next = phase_fraction;
     end
@@ -135,7 +159,7 @@ module ppmd_nco
   logic [23:0] step_next;
   logic        step_clk;
 
-  assign take_step = symbol_start && filled[symbol_parity];
+  assign take_step = !flush && take;
 
   always_comb begin
     if (core_reset) begin
@@ -158,50 +182,45 @@ module ppmd_nco
     step <= step_next;
   end
 
-  // Form the next cycle's sums {1, next phase} + M from the advance operands
-  // and M, then set the integer part, so that no adder waits for the advance.
-  // Reset and flush are left out, because the window idles for several
-  // cycles after either, and the sums are formed again in every cycle.
-  logic [23:0]           next_step;
-  logic [23:0]           next_base;
-  logic [23:0]           next_addend;
-  logic signed [1:0]     next_integer_step;
-  logic [SUMS-1:0][23:0] multiple;
-  logic [SUMS-1:0][23:0] next_sum;
+  // Form the next cycle's sums {1, next phase} + M for both outcomes of the
+  // start, with the current step and with the corrected one, and select with
+  // take last. The integer part is M's plus the fraction's carry plus one, so
+  // only the phase fraction enters the adders. Reset and flush are left out,
+  // because the window idles for several cycles after either, and the sums
+  // are formed again in every cycle.
+  logic [23:0]               next_step;
+  logic [PHASE_FRACTION-1:0] plain_fraction;
+  logic [SUMS-1:0][23:0]     step_multiple;
+  logic [SUMS-1:0][23:0]     corrected_multiple;
+  logic [SUMS-1:0][23:0]     plain_sum;
+  logic [SUMS-1:0][23:0]     taken_sum;
+  logic [SUMS-1:0][23:0]     next_sum;
 
   assign next_step = take ? step_corrected : step;
-
-  always_comb begin
-    if (advancing) begin
-      next_base = base;
-      next_addend = addend;
-      next_integer_step = integer_step;
-    end else begin
-      next_base = {4'd1, phase_fraction};
-      next_addend = '0;
-      next_integer_step = '0;
-    end
-  end
+  assign plain_fraction = advancing ? base[PHASE_FRACTION-1:0] : phase_fraction;
 
   // strobes k T, midpoints k T + T / 2, then 4 T and 5 T
-  always_comb begin
+  function automatic logic [SUMS-1:0][23:0] multiples(logic [23:0] slot_step);
     for (int k = 0; k < SLOTS_PER_CYCLE; k++) begin
-      multiple[k] = 24'(k) * next_step;
-      multiple[SLOTS_PER_CYCLE + k] = 24'(k) * next_step + (next_step >> 1);
+      multiples[k] = 24'(k) * slot_step;
+      multiples[SLOTS_PER_CYCLE + k] = 24'(k) * slot_step + (slot_step >> 1);
     end
-    multiple[SUMS-2] = {next_step[21:0], 2'b00};
-    multiple[SUMS-1] = {next_step[21:0], 2'b00} + next_step;
-  end
+    multiples[SUMS-2] = {slot_step[21:0], 2'b00};
+    multiples[SUMS-1] = {slot_step[21:0], 2'b00} + slot_step;
+  endfunction
 
-  // The integer part is the total's less the advance's, plus one. The
-  // advance's is the base's moved by the late integer step, taken last.
+  assign step_multiple = multiples(step);
+  assign corrected_multiple = multiples(step_corrected);
+
   always_comb begin
     for (int i = 0; i < SUMS; i++) begin
-      logic [23:0] total;
-      logic [3:0]  fixed;
-      total = next_base + next_addend + multiple[i];
-      fixed = total[23:20] - next_base[23:20] + 4'd1;
-      next_sum[i] = {fixed - 4'($signed(next_integer_step)), total[19:0]};
+      logic [PHASE_FRACTION:0] plain_total;
+      logic [PHASE_FRACTION:0] taken_total;
+      plain_total = {1'b0, plain_fraction} + {1'b0, step_multiple[i][19:0]};
+      taken_total = {1'b0, corrected_fraction[PHASE_FRACTION-1:0]} + {1'b0, corrected_multiple[i][19:0]};
+      plain_sum[i] = {step_multiple[i][23:20] + 4'd1 + 4'(plain_total[PHASE_FRACTION]), plain_total[19:0]};
+      taken_sum[i] = {corrected_multiple[i][23:20] + 4'd1 + 4'(taken_total[PHASE_FRACTION]), taken_total[19:0]};
+      next_sum[i] = take ? taken_sum[i] : plain_sum[i];
     end
   end
 
@@ -253,6 +272,16 @@ module ppmd_nco
       step_corrected <= step_high;
     end else begin
       step_corrected <= step_difference;
+    end
+  end
+
+  // check that a start never coincides with an alignment step
+  always_ff @(posedge core_clk) begin
+    if (!restart) begin
+      assert (!(take && align_step_ready))
+        else $error("NCO takes a correction in an alignment step");
+      assert (take == (start_ready && filled[symbol_parity]))
+        else $error("NCO take register disagrees with the start");
     end
   end
 

@@ -17,6 +17,7 @@ module ppmd_sample_window
   output logic [2:0]                     cycle_index,
   output logic                           advancing,
   output logic                           start_ready,
+  output logic                           start_ready_next,
   output logic                           align_step_ready,
   output logic                           symbol_parity,
   output logic                           follows_in_run,
@@ -37,7 +38,9 @@ module ppmd_sample_window
 
   // Take this cycle's decisions from registers. They are evaluated one cycle
   // early on the next state, so that no count compare sits in front of the
-  // NCO adder and the window shift.
+  // NCO adder and the window shift. The NCO gets its own advancing and
+  // alignment step registers rather than gates on start_ready and
+  // align_ready, which drive most of the core.
   logic align_ready;
   logic align_cycle;
   logic idle;
@@ -45,8 +48,6 @@ module ppmd_sample_window
   assign symbol_start = !flush && start_ready;
   assign align_cycle = !flush && align_ready;
   assign active = running || symbol_start;
-  assign advancing = running || start_ready || align_ready;
-  assign align_step_ready = align_ready && steps_remaining != 2'd0;
   assign cycle_index = running ? running_index : 3'd0;
   assign idle = !active && !align_cycle;
   assign symbol_parity = parity;
@@ -160,6 +161,7 @@ module ppmd_sample_window
   logic              below_preferred;
   logic              below_align;
   logic              start_blocked_next;
+  logic              align_ready_next;
 
   assign filled = $signed({1'b0, count}) + (append ? 8'sd8 : 8'sd0);
   assign start_margin = filled - 8'(START_LEVEL);
@@ -171,6 +173,8 @@ module ppmd_sample_window
   assign below_align = pop_signed > align_margin;
   assign start_blocked_next = below_start
                            || (below_preferred && (first_of_run_next || (!idled_here_next && !idled_previous_next)));
+  assign start_ready_next = !running_next && align_remaining_next == 3'd0 && !start_blocked_next;
+  assign align_ready_next = !running_next && align_remaining_next != 3'd0 && !below_align;
 
   always_ff @(posedge core_clk) begin
     if (core_reset || flush) begin
@@ -186,6 +190,8 @@ module ppmd_sample_window
       in_run <= 1'b0;
       start_ready <= 1'b0;
       align_ready <= 1'b0;
+      advancing <= 1'b0;
+      align_step_ready <= 1'b0;
     end else begin
       count <= count_next;
       running <= running_next;
@@ -197,8 +203,10 @@ module ppmd_sample_window
       steps_remaining <= steps_remaining_next;
       parity <= parity_next;
       in_run <= in_run_next;
-      start_ready <= !running_next && align_remaining_next == 3'd0 && !start_blocked_next;
-      align_ready <= !running_next && align_remaining_next != 3'd0 && !below_align;
+      start_ready <= start_ready_next;
+      align_ready <= align_ready_next;
+      advancing <= running_next || start_ready_next || align_ready_next;
+      align_step_ready <= align_ready_next && steps_remaining_next != 2'd0;
     end
   end
 

@@ -87,7 +87,6 @@ module ppmd_tap_estimator
 
   // take the record of symbol j when symbol j + 2 starts
   logic take;
-  logic taken_parity;
   logic write_window;
   logic add_window;
 
@@ -103,10 +102,21 @@ module ppmd_tap_estimator
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (take) begin
-      taken_parity <= symbol_parity;
-    end
+  // Hold the taken window for the write and the add after it, so that the
+  // sums start at a register rather than at a parity select. The record of
+  // that parity is not written again until the next symbol of the parity ends.
+  logic [63:0] write_data;
+  logic        taken_clk;
+
+  ppmd_clock_gate u_taken_gate (
+    .clk         (core_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    write_data <= record_window[symbol_parity];
   end
 
   // pulse store: read the oldest window, then write the new one in its place
@@ -118,9 +128,6 @@ module ppmd_tap_estimator
   assign read_window = take && record_store[symbol_parity] && store_full;
 
   logic [3:0]       bank_enable;
-  logic [63:0]      write_data;
-
-  assign write_data = record_window[taken_parity];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
