@@ -15,3 +15,4 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | pl-09 | as pl-07 | placed, with the supply check through the grid | −138.9 | −47.4 | 9.8 | 0.406 | not routed | 17,263 (50.3%) | [pl-07](pl-07.rst) |
 | pl-10 | as pl-07 | placed from pl-09's global placement, scan flip-flops open to repair | −79.2 | −6.3 | 9.8 | as pl-09 | not routed | 17,274 (50.3%) | [pl-10](pl-10.rst) |
 | pl-11 | as pl-07 | placed, the committed flow from synthesis, 28 minutes | −79.2 | −6.3 | 9.8 | 0.406 | not routed | 17,274 (50.3%) | [pl-10](pl-10.rst) |
+| pl-12 | 3190025 | placed, flow of 842f4c3 from synthesis, 27 minutes | −11.7 | −0.036 | 9.8 | 0.099 | not routed | 17,033 (48%) | [pl-12](pl-12.rst) |
