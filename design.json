@@ -57,6 +57,7 @@
       "+test=slow",
       "+test=offsets",
       "+test=tail",
+      "+test=scintillation",
       "+test=backpressure",
       "+test=registers",
       "+test=core_reset",

@@ -33,6 +33,7 @@ class Channel:
     fade_probability: float = 0.0
     fade_low: float = 0.0
     fade_high: float = 0.0
+    scintillation: float = 0.0
 
     @property
     def slot(self):
@@ -87,6 +88,8 @@ def transmit(channel, sample_count, offset, timing, seed):
             slots[index] = rng.integers(0, 16)
         if after_late and rng.random() < channel.fade_probability:
             amplitudes[index] = rng.uniform(channel.fade_low, channel.fade_high)
+        elif channel.scintillation > 0:
+            amplitudes[index] *= np.exp(rng.normal(0.0, channel.scintillation))
         previous = slots[index]
 
     # add every pulse response to the background
@@ -176,6 +179,7 @@ class Case:
     writes: tuple = ()
     expect_store_full: bool = False
     faded: bool = False
+    timing_limit: float = 0.6
 
 
 CASES = [
@@ -188,6 +192,10 @@ CASES = [
 ] + [
     Case("tail", Channel(tail=0.30, noise=1.0, pair_bias=0.5, fade_probability=0.5, fade_low=4.0, fade_high=8.0),
          8600, 13, 0.2, 104, writes=((0x05, 8),), expect_store_full=True, faded=True),
+    # Bright pulses with KP_SHIFT 0 drive the phase correction into its clamp, and the dark
+    # background and a gain of 24 take the interpolators and metrics to both ends of their range.
+    Case("scintillation", Channel(background=3.0, scintillation=0.3), 5000, 5, 0.4, 105,
+         writes=((0x03, 0x0D00), (0x06, 24)), expect_store_full=True, timing_limit=1.5),
 ]
 
 
@@ -256,7 +264,7 @@ def write_case(case, root):
 
     # check that the case does what it is for
     first, worst, errors = match_symbols(result, transmission)
-    assert worst < 0.6, (case.name, worst)
+    assert worst < case.timing_limit, (case.name, worst)
     assert demodulator.store_full() or not case.expect_store_full, case.name
     changed = 0
     if case.faded:
