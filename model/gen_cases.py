@@ -180,6 +180,7 @@ class Case:
     expect_store_full: bool = False
     faded: bool = False
     timing_limit: float = 0.6
+    search_offset: int = None
 
 
 CASES = [
@@ -190,11 +191,16 @@ CASES = [
     Case("offset_%02d" % offset, Channel(), 1050, offset, 0.0, 200 + offset)
     for offset in (0, 1, 2, 3, 6, 9, 15, 19)
 ] + [
+    # A search of 4 symbols frames at offset 19 on a channel whose slot 0 lies at label 4, and the
+    # block stays misframed to the end because lock is not checked again.
+    Case("misframe", Channel(), 1050, 4, 0.0, 401, writes=((0x05, 2),), search_offset=19),
+] + [
     Case("tail", Channel(tail=0.30, noise=1.0, pair_bias=0.5, fade_probability=0.5, fade_low=4.0, fade_high=8.0),
          8600, 13, 0.2, 104, writes=((0x05, 8),), expect_store_full=True, faded=True),
     # Bright pulses with KP_SHIFT 0 drive the phase correction into its clamp, and the dark
     # background and a gain of 24 take the interpolators and metrics to both ends of their range.
-    Case("scintillation", Channel(background=3.0, scintillation=0.3), 5000, 5, 0.4, 105,
+    # The tail of a dim pulse in slots 13 to 15 falls below the averaged taps.
+    Case("scintillation", Channel(background=3.0, tail=0.25, scintillation=0.3), 5000, 5, 0.4, 106,
          writes=((0x03, 0x0D00), (0x06, 24)), expect_store_full=True, timing_limit=1.5),
 ]
 
@@ -237,15 +243,16 @@ def run_case(case, seed):
 
 def framed_run(case):
     """Run the model on the case channel, moving to the next seed while the framer misses the offset."""
+    wanted = case.offset if case.search_offset is None else case.search_offset
     for attempt in range(FRAME_ATTEMPTS):
         seed = case.seed + SEED_STRIDE * attempt
         transmission, demodulator, result = run_case(case, seed)
-        if result.frame_offset == case.offset:
+        if result.frame_offset == wanted:
             return seed, transmission, demodulator, result
         # The energy search can pick the wrong guard window when slot 0 held few pulses during it.
         print("case %s: seed %d framed at offset %d, not %d, so the next seed is tried"
-              % (case.name, seed, result.frame_offset, case.offset), flush=True)
-    raise RuntimeError("case %s: no seed framed at offset %d" % (case.name, case.offset))
+              % (case.name, seed, result.frame_offset, wanted), flush=True)
+    raise RuntimeError("case %s: no seed framed at offset %d" % (case.name, wanted))
 
 
 def write_lines(path, lines):
@@ -264,7 +271,10 @@ def write_case(case, root):
 
     # check that the case does what it is for
     first, worst, errors = match_symbols(result, transmission)
-    assert worst < case.timing_limit, (case.name, worst)
+    if case.search_offset is None:
+        assert worst < case.timing_limit, (case.name, worst)
+    else:
+        assert errors > len(result.symbols) // 2, (case.name, errors)
     assert demodulator.store_full() or not case.expect_store_full, case.name
     changed = 0
     if case.faded:
@@ -273,7 +283,7 @@ def write_case(case, root):
         unequalized = Demodulator(plain).run(transmission.samples, keep_trace=True)
         changed = sum(a != b for a, b in zip(decisions(result), decisions(unequalized)))
         assert changed >= 20, (case.name, changed)
-    else:
+    elif case.search_offset is None:
         assert errors == 0, (case.name, errors)
 
     print("case %s: writing the lanes" % case.name, flush=True)
