@@ -62,7 +62,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=hk_reset",
-      "+test=lane_reset"
+      "+test=lane_reset",
+      "+test=overrun"
     ]
   },
   "spec": "doc/plan.rst",
