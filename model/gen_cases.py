@@ -16,6 +16,7 @@ LEAD_IN_GAPS = 2
 PAD_WORDS = 200
 FRAME_ATTEMPTS = 10
 SEED_STRIDE = 1000
+RELOCK_SYMBOLS = 300
 END_LINE = "ffffffffff"
 FINAL_ADDRESSES = [0x00, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D, 0x0E] + list(range(0x10, 0x18))
 
@@ -181,10 +182,11 @@ class Case:
     faded: bool = False
     timing_limit: float = 0.6
     search_offset: int = None
+    relock_markers: int = 0
 
 
 CASES = [
-    Case("workload", Channel(), 16448, 7, 0.35, 101, expect_store_full=True),
+    Case("workload", Channel(), 16448, 7, 0.35, 101, expect_store_full=True, relock_markers=3),
     Case("markers", Channel(ppm=200.0), 3840, 11, -0.3, 102, writes=((0x02, 64),)),
     Case("slow", Channel(ppm=-200.0), 4800, 3, 0.25, 103),
 ] + [
@@ -303,6 +305,13 @@ def write_case(case, root):
     addresses = FINAL_ADDRESSES + sorted(address for address, _ in case.writes)
     write_lines(os.path.join(directory, "final.hex"),
                 ["%02x%08x" % (address, reads[address]) for address in addresses] + [END_LINE])
+    # symbols after a core reset that relocks on marker k, which start from reset state
+    for marker in range(1, case.relock_markers + 1):
+        start = marker * (registers.am_period - 1) * SAMPLES_PER_WORD
+        relocked = Demodulator(registers_for(case)).run(transmission.samples[start:])
+        write_lines(os.path.join(directory, "relock_%d.hex" % marker),
+                    ["%032x" % word for word in relocked.symbols[:RELOCK_SYMBOLS]])
+
     ppm = int(round(case.channel.ppm)) & 0xFFFFFFFF
     info = [len(lanes[0]), len(result.symbols), registers.am_period, first, first_marker,
             result.frame_offset, ppm, int(round(case.channel.amplitude))]
