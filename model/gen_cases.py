@@ -189,6 +189,9 @@ CASES = [
     Case("workload", Channel(), 16448, 7, 0.35, 101, expect_store_full=True, relock_markers=3),
     Case("markers", Channel(ppm=200.0), 3840, 11, -0.3, 102, writes=((0x02, 64),)),
     Case("slow", Channel(ppm=-200.0), 4800, 3, 0.25, 103),
+    # A transmitter 1,000 ppm fast outruns the marker slack, so the window fills and backs up
+    # reassembly and deskew for the second half of the case, short of an elastic buffer overflow.
+    Case("fast", Channel(ppm=1000.0), 4600, 9, 0.1, 106),
 ] + [
     Case("offset_%02d" % offset, Channel(), 1050, offset, 0.0, 200 + offset)
     for offset in (0, 1, 2, 3, 6, 9, 15, 19)
