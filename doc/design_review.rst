@@ -44,7 +44,7 @@ First review
      - A lane reset with its clock stopped restarts the buffer with a stale write pointer.
      - medium
      - Each buffer half leaves reset only after the other half has confirmed its own reset through a synchronizer.
-     - Bench run ``lane_reset``, which stops one lane clock during its reset.
+     - Bench run ``lane_reset``, which stops one lane clock during its reset, and ``overrun``, which resets the core with a lane clock stopped just after its buffer restarted.
    * - DR7
      - A core reset during a register read returns a value that no register held.
      - medium
@@ -140,7 +140,7 @@ The specification changes the plan in places (the window levels, the correction 
      - With 64 symbols of frame search and a tail into slot 16, no pulse in slot 0 makes the search pick offset 1 instead of 0, and frame lock is never checked again.
      - high
      - The search covers 256 symbols after reset. Lock is still not checked again, which is listed as open.
-     - Model test of every offset. Open: a channel with a 30% tail still misframes about one acquisition in five.
+     - Model test of every offset, and the ``misframe`` case of bench run ``offsets``, which stays misframed to its end. Open: a channel with a 30% tail still misframes about one acquisition in five.
    * - S5
      - ``NCO_STEP`` had no range, and 0x240000 lets the pop reach 10.
      - medium
@@ -149,7 +149,7 @@ The specification changes the plan in places (the window levels, the correction 
    * - S6
      - Which symbols a flush discards depends on the cycle, so the output after a flush cannot be compared bit for bit.
      - medium
-     - The specification says so, and the bench checks decided slots after a flush.
+     - The specification says so, and the bench checks decided slots after a flush. A core reset leaves no old state in use, so the symbols after its relock are compared bit for bit.
      - Bench runs ``lane_reset`` and ``core_reset``.
    * - S7
      - A ``METRIC_GAIN`` write inside a symbol mixes old and new gains in that symbol.

@@ -19,8 +19,8 @@ The figures come from commit eaac913 unless a row says otherwise. Placement figu
 | hk_clk | 10 ns | worst setup slack +4,971 ps at placement | pl-10 | at placement |
 | Crossing bounds (Gray bits, handshake) | 600 ps to 1.6 ns | worst +287 ps at placement | pl-10 | at placement |
 | Throughput | at most 5,025 cycles per 1,000 symbols | 5,001.2 | bench run `workload` | yes |
-| Loop latency | at most 11 cycles | RTL assertion holds in all 10 bench runs | bench | yes, in simulation |
-| Equalizer latency | at most 5 cycles | RTL assertion holds in all 10 bench runs | bench | yes, in simulation |
+| Loop latency | at most 11 cycles | RTL assertion holds in all 12 bench runs | bench | yes, in simulation |
+| Equalizer latency | at most 5 cycles | RTL assertion holds in all 12 bench runs | bench | yes, in simulation |
 | NCO phase update | one cycle | one cycle by construction (`rtl/ppmd_nco.sv`) | RTL | yes |
 | Outline | 3:2 at 52% routed | 226.8 × 151.2 µm core, 50.4% placed with macros | pl-10, floorplan check | at placement |
 | Pins and macros | plan's sides, macro row north, pins west | all pass | floorplan check | yes |
@@ -40,18 +40,18 @@ Closed:
 - The specification (doc/plan.rst, doc/interface.rst), the review table with the first review, a second set of cases and a review of the specification itself.
 - The bit-accurate reference model and its 26 tests, and the generated cases in tests/cases/.
 - The full-size RTL at 4 slots per cycle, every unit of the plan, with SRAMs, clock gates and synchronizers behind their wrappers.
-- The testbench: 10 runs, all passing bit for bit against the model, and `signoff run --only lock,design,bench,mutants` passes (mutants 28 of 30 and 16 of 20 caught, commit 8e73857).
+- The testbench: 12 runs, all passing against the model, reaching 100% of the RTL's lines and branches, and `signoff run --only lock,design,bench,mutants` passes (mutants 28 of 30 and 19 of 20 caught). Every run also passes on the synthesized netlist from three random starts and from all ones (runs/bench-01.rst).
 - Constraints for both modes, and the flow through placement with the floorplan, power grid, scan stitching and repair, and `signoff run --early` passing on the placed database.
 
 Open (also in signoff/pending):
 
 - Setup at placement: core_clk misses by 79.2 ps (TNS −6.3 ns), against the goal of −50 ps at this stage. The worst paths are the NCO's next-cycle sums after the window's start decision, the Farrow's second stage and the step clamp (runs/pl-07.rst lists them by unit).
 - Size: 67,300 placed instances against the plan's 50,000, with 4 slots per cycle (runs/trial_synthesis.rst gives the counts and an estimate for 3).
-- Clock trees, routing, GDS, the whole sign-off run, the scan shift simulation, the four-state simulation, the clock-tree and Gray-bit report, IR drop, coverage and the hand-off views are not done.
+- Clock trees, routing, GDS, the whole sign-off run, the gate simulation of the final netlist, the scan shift simulation, the four-state simulation, the clock-tree and Gray-bit report, IR drop and the hand-off views are not done.
 - Utilization grew about 11% from synthesis to placement, so clock trees and the SRAM hold buffers may take the routed design past 52%, and the 1.16 growth factor of the sizing rule may be low. The lane units sit in the west zone in lane order, each lane's pointers and synchronizers within 9 µm of each other, but not beside their own pins, because a fence beside the pins stalled legalization (runs/pl-08.rst).
-- Weaknesses found so far: frame lock is not checked again after it is gained, so a channel with a strong tail into slot 16 can stay misframed until a flush; six mutants survive (see below); the lane reset and core reset runs check decided slots rather than metrics after a flush, because the specification leaves the flushed symbols open.
+- Weaknesses found so far: frame lock is not checked again after it is gained, so a channel with a strong tail into slot 16 can stay misframed until a flush, and the `misframe` case shows an output that stays wrong to its end; the lane reset runs check decided slots rather than metrics after a flush, because the specification leaves the flushed symbols open; the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show.
 
-Surviving mutants in the run of commit 8e73857, each without a better test yet: a basepoint constant in `u_farrow3` that this interpolator never selects, the write-side capture reset in `ppmd_lane_rx` (two mutants, hidden by the restart handshake), the last-group condition in `ppmd_decision`, the raw reset path of `ppmd_reset_sync` that only `scan_mode` uses, and the second-load condition in `ppmd_reassembly`.
+Three mutants survive, and no legal input can expose them: a basepoint constant in `u_farrow3`, whose strobe always has basepoint 6 to 8, and the write-side capture reset in `ppmd_lane_rx` (two mutants), which the restart handshake hides. runs/bench-01.rst gives the reasons.
 
 RTL is not frozen.
 
