@@ -57,11 +57,13 @@
       "+test=slow",
       "+test=offsets",
       "+test=tail",
+      "+test=scintillation",
       "+test=backpressure",
       "+test=registers",
       "+test=core_reset",
       "+test=hk_reset",
-      "+test=lane_reset"
+      "+test=lane_reset",
+      "+test=overrun"
     ]
   },
   "spec": "doc/plan.rst",

@@ -16,6 +16,7 @@ LEAD_IN_GAPS = 2
 PAD_WORDS = 200
 FRAME_ATTEMPTS = 10
 SEED_STRIDE = 1000
+RELOCK_SYMBOLS = 300
 END_LINE = "ffffffffff"
 FINAL_ADDRESSES = [0x00, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D, 0x0E] + list(range(0x10, 0x18))
 
@@ -33,6 +34,7 @@ class Channel:
     fade_probability: float = 0.0
     fade_low: float = 0.0
     fade_high: float = 0.0
+    scintillation: float = 0.0
 
     @property
     def slot(self):
@@ -87,6 +89,8 @@ def transmit(channel, sample_count, offset, timing, seed):
             slots[index] = rng.integers(0, 16)
         if after_late and rng.random() < channel.fade_probability:
             amplitudes[index] = rng.uniform(channel.fade_low, channel.fade_high)
+        elif channel.scintillation > 0:
+            amplitudes[index] *= np.exp(rng.normal(0.0, channel.scintillation))
         previous = slots[index]
 
     # add every pulse response to the background
@@ -176,18 +180,33 @@ class Case:
     writes: tuple = ()
     expect_store_full: bool = False
     faded: bool = False
+    timing_limit: float = 0.6
+    search_offset: int = None
+    relock_markers: int = 0
 
 
 CASES = [
-    Case("workload", Channel(), 16448, 7, 0.35, 101, expect_store_full=True),
+    Case("workload", Channel(), 16448, 7, 0.35, 101, expect_store_full=True, relock_markers=3),
     Case("markers", Channel(ppm=200.0), 3840, 11, -0.3, 102, writes=((0x02, 64),)),
     Case("slow", Channel(ppm=-200.0), 4800, 3, 0.25, 103),
+    # A transmitter 1,000 ppm fast outruns the marker slack, so the window fills and backs up
+    # reassembly and deskew for the second half of the case, short of an elastic buffer overflow.
+    Case("fast", Channel(ppm=1000.0), 4600, 9, 0.1, 106),
 ] + [
     Case("offset_%02d" % offset, Channel(), 1050, offset, 0.0, 200 + offset)
     for offset in (0, 1, 2, 3, 6, 9, 15, 19)
 ] + [
+    # A search of 4 symbols frames at offset 19 on a channel whose slot 0 lies at label 4, and the
+    # block stays misframed to the end because lock is not checked again.
+    Case("misframe", Channel(), 1050, 4, 0.0, 401, writes=((0x05, 2),), search_offset=19),
+] + [
     Case("tail", Channel(tail=0.30, noise=1.0, pair_bias=0.5, fade_probability=0.5, fade_low=4.0, fade_high=8.0),
          8600, 13, 0.2, 104, writes=((0x05, 8),), expect_store_full=True, faded=True),
+    # Bright pulses with KP_SHIFT 0 drive the phase correction into its clamp, and the dark
+    # background and a gain of 24 take the interpolators and metrics to both ends of their range.
+    # The tail of a dim pulse in slots 13 to 15 falls below the averaged taps.
+    Case("scintillation", Channel(background=3.0, tail=0.25, scintillation=0.3), 5000, 5, 0.4, 106,
+         writes=((0x03, 0x0D00), (0x06, 24)), expect_store_full=True, timing_limit=1.5),
 ]
 
 
@@ -229,15 +248,16 @@ def run_case(case, seed):
 
 def framed_run(case):
     """Run the model on the case channel, moving to the next seed while the framer misses the offset."""
+    wanted = case.offset if case.search_offset is None else case.search_offset
     for attempt in range(FRAME_ATTEMPTS):
         seed = case.seed + SEED_STRIDE * attempt
         transmission, demodulator, result = run_case(case, seed)
-        if result.frame_offset == case.offset:
+        if result.frame_offset == wanted:
             return seed, transmission, demodulator, result
         # The energy search can pick the wrong guard window when slot 0 held few pulses during it.
         print("case %s: seed %d framed at offset %d, not %d, so the next seed is tried"
-              % (case.name, seed, result.frame_offset, case.offset), flush=True)
-    raise RuntimeError("case %s: no seed framed at offset %d" % (case.name, case.offset))
+              % (case.name, seed, result.frame_offset, wanted), flush=True)
+    raise RuntimeError("case %s: no seed framed at offset %d" % (case.name, wanted))
 
 
 def write_lines(path, lines):
@@ -256,7 +276,10 @@ def write_case(case, root):
 
     # check that the case does what it is for
     first, worst, errors = match_symbols(result, transmission)
-    assert worst < 0.6, (case.name, worst)
+    if case.search_offset is None:
+        assert worst < case.timing_limit, (case.name, worst)
+    else:
+        assert errors > len(result.symbols) // 2, (case.name, errors)
     assert demodulator.store_full() or not case.expect_store_full, case.name
     changed = 0
     if case.faded:
@@ -265,7 +288,7 @@ def write_case(case, root):
         unequalized = Demodulator(plain).run(transmission.samples, keep_trace=True)
         changed = sum(a != b for a, b in zip(decisions(result), decisions(unequalized)))
         assert changed >= 20, (case.name, changed)
-    else:
+    elif case.search_offset is None:
         assert errors == 0, (case.name, errors)
 
     print("case %s: writing the lanes" % case.name, flush=True)
@@ -285,6 +308,13 @@ def write_case(case, root):
     addresses = FINAL_ADDRESSES + sorted(address for address, _ in case.writes)
     write_lines(os.path.join(directory, "final.hex"),
                 ["%02x%08x" % (address, reads[address]) for address in addresses] + [END_LINE])
+    # symbols after a core reset that relocks on marker k, which start from reset state
+    for marker in range(1, case.relock_markers + 1):
+        start = marker * (registers.am_period - 1) * SAMPLES_PER_WORD
+        relocked = Demodulator(registers_for(case)).run(transmission.samples[start:])
+        write_lines(os.path.join(directory, "relock_%d.hex" % marker),
+                    ["%032x" % word for word in relocked.symbols[:RELOCK_SYMBOLS]])
+
     ppm = int(round(case.channel.ppm)) & 0xFFFFFFFF
     info = [len(lanes[0]), len(result.symbols), registers.am_period, first, first_marker,
             result.frame_offset, ppm, int(round(case.channel.amplitude))]
