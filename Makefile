@@ -148,7 +148,7 @@ image: $(BUILD_DIR)/4_place.odb
 	klayout -zz -rd def_file=$(BUILD_DIR)/4_place.def -rd out_file=$(BUILD_DIR)/reports/4_place.png -r scripts/layout_image.py
 
 # continuous integration
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci
 ci:
 	signoff run signoff/ppmd.toml --only $(CI_CHECKS)

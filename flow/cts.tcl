@@ -28,50 +28,88 @@ foreach inst [$block getInsts] {
 puts "[llength $sram_clock_pins] SRAM clock pins taken off the clock nets"
 
 # Build the trees with SLVT buffers, because the 350 ps insertion budget leaves no room for
-# LVT on the longer core_clk branches. The roots are the south-edge clock pins.
+# LVT on the longer core_clk branches. The roots are the south-edge clock pins. The builder
+# clocks the 70 gates on core_clk as macros and delays the register tree to match them. It finds
+# no layout for its dummy load cells when both corners are loaded (CTS-0118), so it goes without.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -dont_use_dummy_load
 
-# Hang each SRAM clock pin on the register tree net whose buffer is nearest to it.
-set leaf_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+# Clock each SRAM through a buffer of its own beside its clock pin, driven from the ungated
+# core_clk net three levels above the nearest register leaf. The macro then clocks near the
+# registers around it, not 40 to 80 ps after them as from the leaf net itself, which eases its
+# 50 ps hold time on the write inputs and helps the read path. The nets are found from the clock port through buffers alone, so that no
+# macro lands behind a clock gate.
+set ungated [list [[$block findBTerm core_clk] getNet]]
+for {set index 0} {$index < [llength $ungated]} {incr index} {
+  foreach iterm [[lindex $ungated $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [lsearch -exact $ungated $output] < 0} {
+        lappend ungated $output
+      }
+    }
+  }
+}
+set leaf_buffers {}
+foreach net $ungated {
   set driver ""
   set flops 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
       incr flops
     }
   }
-  if {$driver ne "" && $flops > 0 && [string match {BUF*} [[$driver getMaster] getName]]} {
-    lappend leaf_nets [list $net {*}[$driver getLocation]]
+  if {$driver ne "" && $flops > 0} {
+    lappend leaf_buffers $driver
   }
 }
+puts "[llength $ungated] ungated core_clk nets, [llength $leaf_buffers] of them clock registers"
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set count 0
 foreach pin $sram_clock_pins {
   set pin_box [$pin getBBox]
-  set x [$pin_box xCenter]
+  set x [expr {[$pin_box xMin] - 10 * $dbu}]
   set y [$pin_box yCenter]
   set best ""
   set best_distance 1e18
-  foreach entry $leaf_nets {
-    lassign $entry net buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+  foreach leaf $leaf_buffers {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "%s/clk on %s, %.1f um from its buffer" [[$pin getInst] getName] [$best getName] \
-    [expr {$best_distance / 1000.0}]]
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [[$feed getFirstOutput] getInst]
+    if {![string match {BUF*} [[$driver getMaster] getName]]} break
+    set feed [[$driver findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "%s/clk by %s from %s, beside leaf buffer %s %.1f um away" [[$pin getInst] getName] \
+    [$buffer getName] [$feed getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  incr count
 }
+global_connect
+write_db $build_dir/5_1_tree.odb
 
 # Time the trees from here on, with the port budgets taken from the mean clock arrival.
 set ::clock_tree_built 1

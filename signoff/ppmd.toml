@@ -91,3 +91,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# No register has a field above bit 23, so the top byte of a write has nowhere to go.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map has no field in bits 31 to 24, and writes there are dropped"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx*.write_gray", "u_lane_rx*.read_gray", "u_lane_rx*.read_pointer"]
+gated_by = ["u_lane_rx*.u_hold_sync.q"]
+reason = "Gray-coded buffer pointers into two-stage synchronizers, cleared on the lane side while the core holds the lane; synthesis shares the top bit of the read pointer between its Gray and binary forms"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx*.overflow_lane", "u_lane_rx*.request", "u_lane_rx*.write_ack", "u_reg_port.core_ack", "u_reg_port.request_level"]
+reason = "level flags of the lane restart handshake and of the register request and acknowledge, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_rx*.gen_word[*].stored"]
+to = ["u_lane_rx*.word"]
+reason = "elastic buffer words are read only at addresses that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_address", "u_reg_port.access_write", "u_reg_port.access_write_data"]
+reason = "the request fields are held on hk_clk while the request level is high and are used on core_clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data_held"]
+to = ["u_reg_port.reg_rdata"]
+reason = "the read data is held on core_clk before the acknowledge level rises and is taken on hk_clk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hk_rst_n", "lane*_rst_n"]
+reason = "asynchronous reset inputs, each into the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2", "u_hk_reset_sync.stage2", "u_lane_rx*.u_lane_reset_sync.stage2"]
+reason = "a domain's synchronized reset reaches another domain only through a two-stage synchronizer there"
