@@ -92,6 +92,21 @@ check-floorplan-test: $(BUILD_DIR)/4_place.odb
 	grep -q "FAIL pin side" $(BUILD_DIR)/tests/bad_floorplan.log
 	@echo "check_floorplan failed the bad floorplan as it should"
 
+# checks on a database, by default the final one
+DATABASE ?= $(BUILD_DIR)/6_final.odb
+.PHONY: slvt slvt-test
+slvt:
+	$(OPENROAD) -python -exit -no_init scripts/slvt_share.py $(DATABASE)
+
+# The share must fail against a bar of 5%.
+slvt-test:
+	@mkdir -p $(BUILD_DIR)/tests
+	if $(OPENROAD) -python -exit -no_init scripts/slvt_share.py $(DATABASE) --limit 5 \
+	    > $(BUILD_DIR)/tests/slvt.log 2>&1; then \
+	  echo "slvt_share passed a 5% bar"; exit 1; fi
+	grep -q "FAIL SLVT share" $(BUILD_DIR)/tests/slvt.log
+	@echo "slvt_share failed the 5% bar as it should"
+
 # layout picture of the placed design
 .PHONY: image
 image: $(BUILD_DIR)/4_place.odb
