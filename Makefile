@@ -92,9 +92,25 @@ check-floorplan-test: $(BUILD_DIR)/4_place.odb
 	grep -q "FAIL pin side" $(BUILD_DIR)/tests/bad_floorplan.log
 	@echo "check_floorplan failed the bad floorplan as it should"
 
-# checks on a database, by default the final one
+# four-state and SLVT checks, on the final database unless DATABASE names another
 DATABASE ?= $(BUILD_DIR)/6_final.odb
-.PHONY: slvt slvt-test
+.PHONY: four-state four-state-netlist four-state-test slvt slvt-test
+four-state:
+	$(PYTHON) scripts/four_state.py --work $(BUILD_DIR)/four_state
+
+four-state-netlist:
+	$(PYTHON) scripts/four_state.py --database $(DATABASE) --work $(BUILD_DIR)/four_state_netlist
+
+# The netlist run must fail when the core reset is never applied. It runs on the netlist
+# because Icarus does not compile the RTL.
+four-state-test:
+	@mkdir -p $(BUILD_DIR)/tests
+	if $(PYTHON) scripts/four_state.py --database $(DATABASE) --define NO_CORE_RESET \
+	    --work $(BUILD_DIR)/tests/four_state > $(BUILD_DIR)/tests/four_state.log 2>&1; then \
+	  echo "four_state passed a run without core reset"; exit 1; fi
+	grep -q "ns: sm_valid is x" $(BUILD_DIR)/tests/four_state.log
+	@echo "four_state failed the run without core reset as it should"
+
 slvt:
 	$(OPENROAD) -python -exit -no_init scripts/slvt_share.py $(DATABASE)
 
