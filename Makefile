@@ -92,9 +92,24 @@ check-floorplan-test: $(BUILD_DIR)/4_place.odb
 	grep -q "FAIL pin side" $(BUILD_DIR)/tests/bad_floorplan.log
 	@echo "check_floorplan failed the bad floorplan as it should"
 
-# four-state and SLVT checks, on the final database unless DATABASE names another
+# scan shift, four-state and SLVT checks, on the final database unless DATABASE names another
 DATABASE ?= $(BUILD_DIR)/6_final.odb
-.PHONY: four-state four-state-netlist four-state-test slvt slvt-test
+.PHONY: scan-shift scan-shift-test four-state four-state-netlist four-state-test slvt slvt-test
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(DATABASE) --work $(BUILD_DIR)/scan_shift
+
+# The shift must fail on a database with one chain cut and one scan enable left open.
+scan-shift-test:
+	@mkdir -p $(BUILD_DIR)/tests
+	DATABASE=$(DATABASE) $(OPENROAD) -exit -no_init tests/cases/bad_scan.tcl
+	if $(PYTHON) scripts/scan_shift.py $(BUILD_DIR)/tests/bad_scan.odb --work $(BUILD_DIR)/tests/bad_scan \
+	    > $(BUILD_DIR)/tests/bad_scan.log 2>&1; then \
+	  echo "scan_shift passed broken chains"; exit 1; fi
+	grep -q "FAIL chain 3 path" $(BUILD_DIR)/tests/bad_scan.log
+	grep -q "FAIL chain 3 flush" $(BUILD_DIR)/tests/bad_scan.log
+	grep -q "FAIL chain 9 flush" $(BUILD_DIR)/tests/bad_scan.log
+	@echo "scan_shift failed the broken chains as it should"
+
 four-state:
 	$(PYTHON) scripts/four_state.py --work $(BUILD_DIR)/four_state
 
