@@ -12,6 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gate_models as gates  # noqa: E402
 
 TESTBENCH = "tests/scan_shift_tb.sv"
+BUFFER = r"(BUF|HB|INV|CKINV)"
+INVERTER = r"(INV|CKINV)"
 CHAIN_CLOCKS = ["core_clk"] * 8 + ["lane0_clk", "lane1_clk", "lane2_clk", "lane3_clk", "hk_clk"]
 MAX_CYCLES = 65536
 
@@ -53,9 +55,9 @@ class Chains:
             cell, pins = self.netlist.instances[name]
             if pin == "SI" and cell.startswith("SDF"):
                 found.append(("flop", name, inverted))
-            elif pin == "A" and re.match(r"(BUF|INV|HB)", cell) and name not in seen and pins.get("Y"):
+            elif pin == "A" and re.match(BUFFER, cell) and name not in seen and pins.get("Y"):
                 seen.add(name)
-                found += self.stages(pins["Y"], inverted ^ cell.startswith("INV"), seen)
+                found += self.stages(pins["Y"], inverted ^ bool(re.match(INVERTER, cell)), seen)
         return found
 
     def trace(self, index):
@@ -94,7 +96,7 @@ class Chains:
             driver, pin = self.drivers[net]
             cell, pins = self.netlist.instances[driver]
             following = pins.get("CLK") if cell.startswith("ICG") else pins.get("A")
-            if following is None or not re.match(r"(BUF|INV|HB|ICG)", cell):
+            if following is None or not re.match(BUFFER + "|ICG", cell):
                 return None
             net = self.netlist.net(following)
         return None

@@ -12,7 +12,7 @@ proc next_flop {net} {
     if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       return $inst
     }
-    if {[regexp {^(BUF|INV|HB)} $master]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set found [next_flop [[$inst findITerm Y] getNet]]
       if {$found ne ""} {
         return $found
