@@ -68,8 +68,8 @@ try:
     with open(os.path.join(arguments.work, "iverilog.log"), "w") as handle:
         handle.write("\n".join(messages) + "\n")
 
-    # Sensitivity notes change no result in a testbench that samples on clock
-    # edges, so they are counted, and everything else is shown.
+    # The notes on constant selects only widen the sensitivity of a process,
+    # which changes no result, so they are counted, and everything else is shown.
     approximations = [line for line in messages if "sorry: constant selects in always_*" in line]
     for line in sorted(set(messages) - set(approximations), key=messages.index):
         gates.report(f"  iverilog: {line}")
