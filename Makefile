@@ -142,6 +142,52 @@ check-floorplan-test: $(BUILD_DIR)/4_place.odb
 	grep -q "FAIL pin side" $(BUILD_DIR)/tests/bad_floorplan.log
 	@echo "check_floorplan failed the bad floorplan as it should"
 
+# scan shift, four-state and SLVT checks, on the final database unless DATABASE names another
+DATABASE ?= $(BUILD_DIR)/6_final.odb
+.PHONY: scan-shift scan-shift-test four-state four-state-netlist four-state-test slvt slvt-test
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(DATABASE) --work $(BUILD_DIR)/scan_shift
+
+# The shift must fail on a database with one chain cut and one scan enable left open.
+scan-shift-test:
+	@mkdir -p $(BUILD_DIR)/tests
+	DATABASE=$(DATABASE) $(OPENROAD) -exit -no_init tests/cases/bad_scan.tcl
+	if $(PYTHON) scripts/scan_shift.py $(BUILD_DIR)/tests/bad_scan.odb --work $(BUILD_DIR)/tests/bad_scan \
+	    > $(BUILD_DIR)/tests/bad_scan.log 2>&1; then \
+	  echo "scan_shift passed broken chains"; exit 1; fi
+	grep -q "FAIL chain 3 path" $(BUILD_DIR)/tests/bad_scan.log
+	grep -q "FAIL chain 3 flush" $(BUILD_DIR)/tests/bad_scan.log
+	grep -q "FAIL chain 9 flush" $(BUILD_DIR)/tests/bad_scan.log
+	@echo "scan_shift failed the broken chains as it should"
+
+four-state:
+	$(PYTHON) scripts/four_state.py --work $(BUILD_DIR)/four_state
+
+four-state-netlist:
+	$(PYTHON) scripts/four_state.py --database $(DATABASE) --work $(BUILD_DIR)/four_state_netlist
+
+# The netlist run must fail when the core reset is never applied. It runs on the netlist
+# because Icarus does not compile the RTL.
+four-state-test:
+	@mkdir -p $(BUILD_DIR)/tests
+	if $(PYTHON) scripts/four_state.py --database $(DATABASE) --define NO_CORE_RESET \
+	    --work $(BUILD_DIR)/tests/four_state > $(BUILD_DIR)/tests/four_state.log 2>&1; then \
+	  echo "four_state passed a run without core reset"; exit 1; fi
+	grep -q "ns: sm_valid is x" $(BUILD_DIR)/tests/four_state.log
+	@echo "four_state failed the run without core reset as it should"
+
+slvt:
+	$(OPENROAD) -python -exit -no_init scripts/slvt_share.py $(DATABASE)
+
+# The share must fail against a bar of 5%.
+slvt-test:
+	@mkdir -p $(BUILD_DIR)/tests
+	if $(OPENROAD) -python -exit -no_init scripts/slvt_share.py $(DATABASE) --limit 5 \
+	    > $(BUILD_DIR)/tests/slvt.log 2>&1; then \
+	  echo "slvt_share passed a 5% bar"; exit 1; fi
+	grep -q "FAIL SLVT share" $(BUILD_DIR)/tests/slvt.log
+	@echo "slvt_share failed the 5% bar as it should"
+
 # layout picture of the placed design
 .PHONY: image
 image: $(BUILD_DIR)/4_place.odb
