@@ -206,7 +206,7 @@ ci:
 # Full sign-off: rebuild to GDS and the views, run the sign-off command, then the project's own
 # checks. Every check runs even when an earlier one misses. A miss of an own check is open, not
 # failed, when signoff/pending lists it under the check's name.
-OWN_CHECKS ?= scan-shift four-state clock-report check-floorplan slvt
+OWN_CHECKS ?= scan-shift four-state four-state-netlist clock-report check-floorplan slvt
 .PHONY: signoff
 signoff: gds views
 	@mkdir -p $(LOG_DIR)

@@ -102,8 +102,8 @@ reason = "the register map has no field in bits 31 to 24, and writes there are d
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane_rx*.write_gray", "u_lane_rx*.read_gray", "u_lane_rx*.read_pointer"]
-gated_by = ["u_lane_rx*.u_hold_sync.q"]
-reason = "Gray-coded buffer pointers into two-stage synchronizers, cleared on the lane side while the core holds the lane; synthesis shares the top bit of the read pointer between its Gray and binary forms"
+gated_by = ["u_lane_rx*.u_hold_sync.q", "u_lane_rx*.in_reset"]
+reason = "Gray-coded buffer pointers into two-stage synchronizers, cleared while the core holds the lane or the lane is in reset; synthesis shares the top bit of the read pointer between its Gray and binary forms"
 
 [[crossing]]
 scheme = "synchroniser"
