@@ -272,3 +272,18 @@ with the synthesized cell area, the scan swap of each flip-flop, and 16% for clo
 Signals route on M1 to M7. Power uses M1 and M2 rails and a mesh on M8 and M9 that carries the supply pins, with intermediate straps where the drop analysis needs them. The static drop limit is 3% per rail, with 8 mW for each 256x128 macro and 5 mW for each 256x64. SLVT is at most 35% of cells. Clock trees have at most 350 ps insertion and 80 ps skew in every domain, and the SRAM clock pins join the register tree after clock tree synthesis.
 
 The design is flat, so there is no timing across levels to check.
+
+Clock trees
+-----------
+
+Each of the six clocks has a tree of its own, rooted at its pin on the south edge. The lane clocks enter at the south-west corner and run up the west edge to their lanes, ``core_clk`` enters near the middle of the south edge, and ``hk_clk`` beside the register port. The trees use SLVT buffers (BUFx16f at the roots, BUFx12f and BUFx8 below), because LVT buffers leave no margin under the 350 ps insertion limit on the longer ``core_clk`` branches. Register sinks are clustered by 20 within 40 µm. The tree wires are estimated with M5's resistance, because the platform's default clock estimate is nearly three times what the trees get on M4 to M7.
+
+About 60% of the ``core_clk`` registers sit behind the 70 clock gates. The tree builder clocks the gates as a branch of their own and delays the ungated register branch to match it. The SRAM clock pins are taken off ``core_clk`` before the tree is built, since the builder would otherwise give the macros a branch of their own, clocked well ahead of the registers that read and write them. After the tree each macro gets a BUFx12f beside its clock pin, fed from the ungated register tree three levels above the nearest register leaf. The macros' 50 ps hold time on their inputs is then met by hold repair.
+
+Timing repair after the tree uses propagated clocks, and the SDC is read again so that the port budgets count from the mean clock arrival at the registers. Setup is repaired at SS and hold at SS and FF with a 15 ps margin. The scan enable is left free during repair, so the shift paths get hold repair as well.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing reserves half of M2 and a third of M3 for the cell rails and pin access, and a fifth of M4 to M7. Empty sites are filled with plain filler cells after detailed routing. Decap cells are left out, because their M1 shapes can break spacing to wires that are already routed. ASAP7 has no antenna rules, so antenna repair has nothing to do.
+

@@ -57,15 +57,13 @@ proc report_stage {stage} {
   utl::teeFileEnd
   set slack $reports/${stage}_slack.rpt
   report_worst_slack -max -digits 1 > $slack
-  report_tns -digits 1 >> $slack
-  foreach corner {slow fast} {
-    report_worst_slack -min -corner $corner -digits 1 >> $slack
-  }
+  report_tns -max -digits 1 >> $slack
+  report_worst_slack -min -digits 1 >> $slack
   report_tns -min -digits 1 >> $slack
-  foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk hk_clk} {
-    set paths [find_timing_paths -path_delay max -group_path_count 1 -to [get_clocks $clock]]
-    foreach path $paths {
-      puts [format "%s setup %.1f" $clock [get_property $path slack]]
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -corner $corner] 0]
+      puts [format "%s %s worst slack %.1f" $corner $delay [get_property $path slack]]
     }
   }
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \

@@ -137,9 +137,9 @@ check_placement -verbose
 global_connect
 set_case_analysis 0 [get_ports scan_en]
 
-# reports and checks
-estimate_parasitics -placement
-report_stage 5_cts
+# checks, database and reports
 check_supplies
 check_constraints
 write_db $build_dir/5_cts.odb
+estimate_parasitics -placement
+report_stage 5_cts

@@ -33,5 +33,5 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
-report_stage 6_final
 report_power > $build_dir/reports/6_final_power.rpt
+report_stage 6_final

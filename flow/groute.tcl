@@ -48,12 +48,11 @@ set_case_analysis 0 [get_ports scan_en]
 # ASAP7 has no antenna rules, so this only records that none are broken.
 check_antennas -report_file $build_dir/reports/6_1_antennas.rpt
 
-# reports and checks
+# checks, database and reports
 check_placement -verbose
 global_connect
-estimate_parasitics -global_routing
-report_stage 6_1_grt
 check_supplies
 check_constraints
-write_guides $build_dir/route.guide
 write_db $build_dir/6_1_grt.odb
+estimate_parasitics -global_routing
+report_stage 6_1_grt
