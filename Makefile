@@ -92,6 +92,30 @@ check-floorplan-test: $(BUILD_DIR)/4_place.odb
 	grep -q "FAIL pin side" $(BUILD_DIR)/tests/bad_floorplan.log
 	@echo "check_floorplan failed the bad floorplan as it should"
 
+# clock trees and Gray pointers
+CLOCK_REPORT_DB ?= $(BUILD_DIR)/6_final.odb
+CLOCK_REPORT = CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SPEF="$(CLOCK_REPORT_SPEF)" \
+	$(OPENROAD) -exit -no_init scripts/clock_report.tcl
+
+.PHONY: clock-report clock-report-test
+clock-report: $(CLOCK_REPORT_DB)
+	$(CLOCK_REPORT)
+
+# The report must fail with both skew limits at 1 ps, and on a database that does not exist.
+clock-report-test: $(CLOCK_REPORT_DB)
+	@mkdir -p $(BUILD_DIR)/tests
+	if CLOCK_SKEW_LIMIT_PS=1 GRAY_SKEW_LIMIT_PS=1 CLOCK_REPORT_FILE=$(BUILD_DIR)/tests/tight_skew.rpt \
+	    $(CLOCK_REPORT) > $(BUILD_DIR)/tests/tight_skew.log 2>&1; then \
+	  echo "clock_report passed skew limits of 1 ps"; exit 1; fi
+	grep -Eq "^core_clk +SS .* 1 FAIL$$" $(BUILD_DIR)/tests/tight_skew.rpt
+	grep -Eq "^hk_clk +FF .* 1 FAIL$$" $(BUILD_DIR)/tests/tight_skew.rpt
+	grep -Eq "^u_lane_rx3 read +FF .* 1 FAIL$$" $(BUILD_DIR)/tests/tight_skew.rpt
+	if CLOCK_REPORT_DB=$(BUILD_DIR)/tests/missing.odb CLOCK_REPORT_FILE=$(BUILD_DIR)/tests/missing.rpt \
+	    $(OPENROAD) -exit -no_init scripts/clock_report.tcl > $(BUILD_DIR)/tests/missing.log 2>&1; then \
+	  echo "clock_report passed a missing database"; exit 1; fi
+	grep -q "^FAIL database .* cannot be read" $(BUILD_DIR)/tests/missing.rpt
+	@echo "clock_report failed the tight limits and the missing database as it should"
+
 # layout picture of the placed design
 .PHONY: image
 image: $(BUILD_DIR)/4_place.odb

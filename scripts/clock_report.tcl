@@ -1,0 +1,349 @@
+# Clock tree and Gray pointer report
+
+source flow/common.tcl
+
+# Take a setting from the environment, else its default.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Print a report line and keep it for the report file.
+set report_lines {}
+proc note {line} {
+  set line [string trimright $line]
+  puts $line
+  lappend ::report_lines $line
+}
+
+proc write_report {} {
+  file mkdir [file dirname $::report_file]
+  set handle [open $::report_file w]
+  puts $handle [join $::report_lines \n]
+  close $handle
+  puts "report written to $::report_file"
+}
+
+# Stop with a failure when an input is missing, because a check that cannot run must not pass.
+proc stop {reason} {
+  note "FAIL $reason"
+  write_report
+  exit 1
+}
+
+set database [setting CLOCK_REPORT_DB $build_dir/6_final.odb]
+set spef_files [setting CLOCK_REPORT_SPEF ""]
+set report_file [setting CLOCK_REPORT_FILE $build_dir/reports/clock_report.rpt]
+note "clock tree and Gray pointer report of $database"
+
+# design
+if {![file readable $database]} {
+  stop "database $database cannot be read"
+}
+read_db $database
+
+# libraries for both corners
+source $platform_dir/liberty_suppressions.tcl
+define_corners slow fast
+set corner_names {slow SS fast FF}
+foreach {corner tag} $corner_names {
+  foreach flavor {LVT RVT SLVT} {
+    foreach group {AO_%_#_nldm_211120.lib.gz INVBUF_%_#_nldm_220122.lib.gz OA_%_#_nldm_211120.lib.gz
+      SEQ_%_#_nldm_220123.lib SIMPLE_%_#_nldm_211120.lib.gz} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $flavor # $tag] $group]
+    }
+  }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
+}
+
+# parasitics
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$spef_files ne ""} {
+  if {[llength $spef_files] == 1} {
+    lappend spef_files [lindex $spef_files 0]
+  }
+  foreach corner {slow fast} file $spef_files {
+    if {![file readable $file]} {
+      stop "SPEF $file cannot be read"
+    }
+    puts "reading $file for the $corner corner"
+    read_spef -corner $corner $file
+  }
+  set parasitics "read from [join [lsort -unique $spef_files] {, }]"
+} elseif {$routed} {
+  puts "extracting parasitics"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $build_dir/reports/clock_report.spef
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set parasitics "extracted by OpenRCX"
+} else {
+  # The design has no routing yet, so wires are estimated from placement. Clock wires get M5's
+  # resistance, because the trees are routed on M4 to M7 and the platform's clock estimate is 51 ohm/um.
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, so every figure is an estimate"
+}
+note "parasitics $parasitics"
+
+# constraints
+set ::clock_tree_built 1
+read_constraints constraints/ppmd_func.sdc
+report_worst_slack -max -digits 1
+
+# limits in ps
+set insertion_limit [setting CLOCK_INSERTION_LIMIT_PS 350]
+set skew_limit [setting CLOCK_SKEW_LIMIT_PS 80]
+set gray_delay_limit [setting GRAY_DELAY_LIMIT_PS 600]
+set gray_skew_limit [setting GRAY_SKEW_LIMIT_PS 250]
+set gray_bits [setting GRAY_POINTER_BITS 5]
+set failures 0
+
+proc verdict {value limit} {
+  if {$value <= $limit} {
+    return PASS
+  }
+  incr ::failures
+  return FAIL
+}
+
+# Late arrival in ps of the clock's rising edge at a pin at one corner, empty where none arrives.
+proc clock_arrival {pin clock corner} {
+  set latest ""
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner path_clock]} continue
+    if {$path_corner ne $corner || $path_clock ne $clock} continue
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# clock pins by domain
+set clocks {core_clk lane0_clk lane1_clk lane2_clk lane3_clk hk_clk}
+set domain_count {}
+foreach clock $clocks {
+  set register_pins($clock) {}
+  set sram_pins($clock) {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[get_property [$pin instance] is_memory]} {
+      lappend sram_pins($clock) $pin
+    } else {
+      lappend register_pins($clock) $pin
+      dict incr domain_count [get_full_name $pin]
+    }
+  }
+  puts "$clock reaches [llength $register_pins($clock)] registers and [llength $sram_pins($clock)] SRAM macros"
+}
+
+# registers outside the six domains or in two
+set outside {}
+set shared {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [$pin instance] is_memory]} continue
+  set name [get_full_name $pin]
+  if {![dict exists $domain_count $name]} {
+    lappend outside $name
+  } elseif {[dict get $domain_count $name] > 1} {
+    lappend shared $name
+  }
+}
+
+# macro clock pins on core_clk
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+
+note ""
+note "Clock trees, late arrival of the rising edge with the OCV derates (ps)"
+set format "%-14s %-6s %9s %9s %9s %6s %-6s %7s %6s %-6s"
+note [format $format sinks corner count largest mean limit result skew limit result]
+set clock_details {}
+foreach clock $clocks {
+  foreach {corner tag} $corner_names {
+    foreach kind {registers SRAM} {
+      set pins [expr {$kind eq "registers" ? $register_pins($clock) : $sram_pins($clock)}]
+      if {$kind eq "SRAM" && $clock ne "core_clk"} continue
+      set label [expr {$kind eq "registers" ? $clock : "$clock SRAM"}]
+      set arrivals {}
+      set missing 0
+      foreach pin $pins {
+        set arrival [clock_arrival $pin $clock $corner]
+        if {$arrival eq ""} {
+          incr missing
+        } else {
+          lappend arrivals [list $arrival [get_full_name $pin]]
+        }
+      }
+      set expected [expr {$kind eq "registers" ? [llength $pins] : $macro_count}]
+      if {![llength $arrivals] || $missing || [llength $arrivals] != $expected} {
+        incr failures
+        note [format "%-14s %-6s %9s FAIL %d of %d clock pins have an arrival" \
+          $label $tag [llength $arrivals] [llength $arrivals] $expected]
+        continue
+      }
+      set arrivals [lsort -real -index 0 $arrivals]
+      set smallest [lindex $arrivals 0 0]
+      set largest [lindex $arrivals end 0]
+      set sum 0.0
+      foreach entry $arrivals {
+        set sum [expr {$sum + [lindex $entry 0]}]
+      }
+      set mean [expr {$sum / [llength $arrivals]}]
+
+      # Only core_clk and the lane clocks have an insertion limit, and skew is taken over registers.
+      if {$clock eq "hk_clk"} {
+        set insertion [list - -]
+      } else {
+        set insertion [list $insertion_limit [verdict $largest $insertion_limit]]
+      }
+      if {$kind eq "registers"} {
+        set skew [list [format %.1f [expr {$largest - $smallest}]] $skew_limit \
+          [verdict [expr {$largest - $smallest}] $skew_limit]]
+      } else {
+        set skew [list - - -]
+      }
+      note [format $format $label $tag [llength $arrivals] [format %.1f $largest] [format %.1f $mean] \
+        {*}$insertion {*}$skew]
+      lappend clock_details [format "%-14s %-6s earliest %7.1f %s" $label $tag $smallest [lindex $arrivals 0 1]]
+      lappend clock_details [format "%-14s %-6s latest   %7.1f %s" $label $tag $largest [lindex $arrivals end 1]]
+    }
+  }
+}
+if {[llength $outside]} {
+  incr failures
+  note "FAIL [llength $outside] registers are reached by none of the six clocks, first [lindex $outside 0]"
+}
+if {[llength $shared]} {
+  incr failures
+  note "FAIL [llength $shared] registers are reached by two clocks, first [lindex $shared 0]"
+}
+foreach clock $clocks {
+  if {![llength $register_pins($clock)]} {
+    incr failures
+    note "FAIL $clock reaches no register"
+  }
+}
+
+# Gray pointer bits
+note ""
+note "Gray pointers, launching register clock pin to first synchronizer stage D pin (ps)"
+set format "%-18s %-6s %4s %8s %8s %6s %-6s %6s %6s %-6s"
+note [format $format bus corner bits smallest largest limit result skew limit result]
+set gray_details {}
+foreach lane {0 1 2 3} {
+  foreach {pointer synchronizer launch_clock} [list write u_write_gray_sync lane${lane}_clk \
+    read u_read_gray_sync core_clk] {
+    set bus "u_lane_rx$lane $pointer"
+
+    # first stage D pins by bit
+    set stages [get_cells -quiet u_lane_rx$lane.$synchronizer.stage1*]
+    set d_pins {}
+    foreach stage $stages {
+      if {![regexp {stage1\\?\[(\d+)\\?\]} [get_full_name $stage] -> bit]} {
+        stop "no bit index in [get_full_name $stage]"
+      }
+      foreach pin [get_pins -of_objects $stage -filter "lib_pin_name == D"] {
+        dict set d_pins $bit $pin
+      }
+    }
+    set bits [lsort -integer [dict keys $d_pins]]
+    set expected_bits {}
+    for {set bit 0} {$bit < $gray_bits} {incr bit} {
+      lappend expected_bits $bit
+    }
+    if {$bits ne $expected_bits || [llength $stages] != $gray_bits} {
+      incr failures
+      note [format "%-18s %-6s %4s FAIL %d first stages with D pins for bits {%s}, %d bits expected" \
+        $bus all [llength $stages] [llength $stages] $bits $gray_bits]
+      continue
+    }
+
+    foreach {corner tag} $corner_names {
+      set delays {}
+      foreach bit $bits {
+        set d_pin [dict get $d_pins $bit]
+        set path [lindex [find_timing_paths -from [get_clocks $launch_clock] -to $d_pin \
+          -path_delay max -corner $corner] 0]
+        if {$path eq ""} {
+          lappend gray_details [format "%-18s %-6s bit %d no path from %s" $bus $tag $bit $launch_clock]
+          continue
+        }
+        set start [get_property $path startpoint]
+        set launch ""
+        if {![$start is_top_level_port]} {
+          set start [get_pins -of_objects [$start instance] -filter is_register_clock]
+          if {[llength $start] == 1} {
+            set launch [clock_arrival $start $launch_clock $corner]
+          }
+        }
+        if {$launch eq ""} {
+          lappend gray_details [format "%-18s %-6s bit %d starts at %s, which is no register clocked by %s" \
+            $bus $tag $bit [get_full_name [get_property $path startpoint]] $launch_clock]
+          continue
+        }
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        set delay [expr {$arrival - $launch}]
+        lappend delays $delay
+        lappend gray_details [format "%-18s %-6s bit %d %7.1f from %s" $bus $tag $bit $delay [get_full_name $start]]
+      }
+      if {[llength $delays] != [llength $bits]} {
+        incr failures
+        note [format "%-18s %-6s %4d FAIL %d of %d bits have a path from %s" \
+          $bus $tag [llength $bits] [llength $delays] [llength $bits] $launch_clock]
+        continue
+      }
+      set smallest [tcl::mathfunc::min {*}$delays]
+      set largest [tcl::mathfunc::max {*}$delays]
+      set skew [expr {$largest - $smallest}]
+      note [format $format $bus $tag [llength $delays] [format %.1f $smallest] [format %.1f $largest] \
+        $gray_delay_limit [verdict $largest $gray_delay_limit] [format %.1f $skew] $gray_skew_limit \
+        [verdict $skew $gray_skew_limit]]
+    }
+  }
+}
+
+# details
+note ""
+note "Earliest and latest clock pins"
+foreach line $clock_details {
+  note $line
+}
+note ""
+note "Gray pointer bits"
+foreach line $gray_details {
+  note $line
+}
+
+note ""
+if {$failures} {
+  note "clock report: $failures FAIL"
+  write_report
+  exit 1
+}
+note "clock report: all PASS"
+write_report
