@@ -38,13 +38,13 @@ set spef_files [setting CLOCK_REPORT_SPEF ""]
 set report_file [setting CLOCK_REPORT_FILE $build_dir/reports/clock_report.rpt]
 note "clock tree and Gray pointer report of $database"
 
-# design
+# read the database
 if {![file readable $database]} {
   stop "database $database cannot be read"
 }
 read_db $database
 
-# libraries for both corners
+# read the libraries of both corners
 source $platform_dir/liberty_suppressions.tcl
 define_corners slow fast
 set corner_names {slow SS fast FF}
@@ -59,7 +59,7 @@ foreach {corner tag} $corner_names {
   read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
 }
 
-# parasitics
+# annotate parasitics
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -91,9 +91,13 @@ if {$spef_files ne ""} {
     read_spef -corner $corner $spef
   }
   set parasitics "extracted by OpenRCX"
+} elseif {[grt::have_routes]} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -global_routing
+  set parasitics "estimated from global routing, so every figure is an estimate"
 } else {
-  # The design has no routing yet, so wires are estimated from placement. Clock wires get M5's
-  # resistance, because the trees are routed on M4 to M7 and the platform's clock estimate is 51 ohm/um.
+  # Clock wires get M5's resistance, because the trees are routed on M4 to M7 and the platform's
+  # clock estimate of 51 ohm/um is far above it.
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -101,7 +105,7 @@ if {$spef_files ne ""} {
 }
 note "parasitics $parasitics"
 
-# constraints
+# read the functional constraints
 set ::clock_tree_built 1
 read_constraints constraints/ppmd_func.sdc
 report_worst_slack -max -digits 1
@@ -140,7 +144,7 @@ proc clock_arrival {pin clock corner} {
   return $latest
 }
 
-# clock pins by domain
+# sort the clock pins by domain
 set clocks {core_clk lane0_clk lane1_clk lane2_clk lane3_clk hk_clk}
 set domain_count {}
 foreach clock $clocks {
@@ -157,7 +161,7 @@ foreach clock $clocks {
   puts "$clock reaches [llength $register_pins($clock)] registers and [llength $sram_pins($clock)] SRAM macros"
 }
 
-# registers outside the six domains or in two
+# find registers outside the six domains or in two
 set outside {}
 set shared {}
 foreach pin [all_registers -clock_pins] {
@@ -170,7 +174,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-# macro clock pins on core_clk
+# count the SRAM macros
 set macro_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -178,6 +182,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# measure the clock trees
 note ""
 note "Clock trees, late arrival of the rising edge with the OCV derates (ps)"
 set format "%-14s %-6s %9s %9s %9s %6s %-6s %7s %6s %-6s"
@@ -249,7 +254,7 @@ foreach clock $clocks {
   }
 }
 
-# Gray pointer bits
+# measure the Gray pointer bits
 note ""
 note "Gray pointers, launching register clock pin to first synchronizer stage D pin (ps)"
 set format "%-18s %-6s %4s %8s %8s %6s %-6s %6s %6s %-6s"
@@ -260,7 +265,7 @@ foreach lane {0 1 2 3} {
     read u_read_gray_sync core_clk] {
     set bus "u_lane_rx$lane $pointer"
 
-    # first stage D pins by bit
+    # list the first stage D pins by bit
     set stages [get_cells -quiet u_lane_rx$lane.$synchronizer.stage1*]
     set d_pins {}
     foreach stage $stages {
@@ -327,7 +332,7 @@ foreach lane {0 1 2 3} {
   }
 }
 
-# details
+# list the details
 note ""
 note "Earliest and latest clock pins"
 foreach line $clock_details {
