@@ -184,7 +184,7 @@ foreach inst [$block getInsts] {
 
 # measure the clock trees
 note ""
-note "Clock trees, late arrival of the rising edge with the OCV derates (ps)"
+note "Clock trees, late arrivals of the rising edge with the 5% derate, skew between late arrivals (ps)"
 set format "%-14s %-6s %9s %9s %9s %6s %-6s %7s %6s %-6s"
 note [format $format sinks corner count largest mean limit result skew limit result]
 set clock_details {}
