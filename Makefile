@@ -211,10 +211,11 @@ clock-report-test: $(CLOCK_REPORT_DB)
 	grep -q "^FAIL database .* cannot be read" $(BUILD_DIR)/tests/missing.rpt
 	@echo "clock_report failed the tight limits and the missing database as it should"
 
-# layout picture of the placed design
+# layout picture, of the placed design unless IMAGE names another stage
+IMAGE ?= 4_place
 .PHONY: image
-image: $(BUILD_DIR)/4_place.odb
-	klayout -zz -rd def_file=$(BUILD_DIR)/4_place.def -rd out_file=$(BUILD_DIR)/reports/4_place.png -r scripts/layout_image.py
+image: $(BUILD_DIR)/$(IMAGE).odb
+	klayout -zz -rd def_file=$(BUILD_DIR)/$(IMAGE).def -rd out_file=$(BUILD_DIR)/reports/$(IMAGE).png -r scripts/layout_image.py
 
 # continuous integration
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -229,12 +230,13 @@ ci:
 # Full sign-off: rebuild to GDS and the views, run the sign-off command, then the project's own
 # checks. Every check runs even when an earlier one misses. A miss of an own check is open, not
 # failed, when signoff/pending lists it under the check's name.
-OWN_CHECKS ?= scan-shift four-state four-state-netlist clock-report check-floorplan slvt
+OWN_CHECKS   ?= scan-shift four-state four-state-netlist clock-report check-floorplan slvt
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds views
 	@mkdir -p $(LOG_DIR)
 	status=0; \
-	signoff run signoff/ppmd.toml 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	signoff run signoff/ppmd.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check > $(LOG_DIR)/$$check.log 2>&1; then \

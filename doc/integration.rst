@@ -26,7 +26,7 @@ Clocks
      - 100 MHz
      - asynchronous to all others
 
-The block's clock trees have at most 350 ps of insertion delay on ``core_clk`` and on each lane clock, so that you can balance ``core_clk`` with the decoder and the PHY on the core spine. Skew inside every domain is at most 80 ps.
+The block's clock trees are built for at most 350 ps of insertion delay on ``core_clk`` and on each lane clock, so that you can balance ``core_clk`` with the decoder and the PHY on the core spine, and for at most 80 ps of skew inside every domain. The README gives the figures of the latest routed run, which do not yet meet both limits on ``core_clk``.
 
 Resets
 ------

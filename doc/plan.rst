@@ -287,3 +287,10 @@ Routing
 
 Signals route on M2 to M7 and clocks on M4 to M7. Global routing reserves half of M2 and a third of M3 for the cell rails and pin access, and a fifth of M4 to M7. Empty sites are filled with plain filler cells after detailed routing. Decap cells are left out, because their M1 shapes can break spacing to wires that are already routed. ASAP7 has no antenna rules, so antenna repair has nothing to do.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3190025, whose registered NCO decisions brought placed ``core_clk`` timing within 12 ps of the period. A later RTL change needs a reason from a timing or sign-off report, a review finding or a failing test, and the commit that makes it names that reason.
+
+@@OUTLINE@@

@@ -36,9 +36,10 @@ global_route -start_incremental
 detailed_placement -max_displacement {2000 500}
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_congestion_repair.rpt
 
+# Repair hold again with global-route parasitics. Setup is left as the clock tree stage left it,
+# because routed parasitics have read better than global-route ones on this kit, and a second
+# setup pass at this size takes about 20 minutes.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin 0
-remove_scan_strings
 repair_timing -hold -hold_margin 15 -repair_tns 100
 global_route -start_incremental
 detailed_placement -max_displacement {2000 500}

@@ -10,28 +10,29 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The figures come from commit eaac913 unless a row says otherwise. Placement figures are from run pl-10 (RTL after 1eba66b, flow of eaac913). Placement timing uses ideal clocks at SS in the functional mode with the 5% derates and the setup uncertainties. Nothing has been routed yet, so no figure below is signed off.
+Figures are from run rt-01 (RTL of commit 3190025, flow of commit @@COMMIT@@), the first routed database, unless a row says otherwise. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties. @@TIMINGSOURCE@@ The design is not signed off.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| core_clk period | 1.0 ns | worst setup slack −79.2 ps, TNS −6.3 ns at placement | pl-10 | no |
-| lane0_clk to lane3_clk | 2.0 ns | worst setup slack +1,006 ps at placement | pl-10 | at placement |
-| hk_clk | 10 ns | worst setup slack +4,971 ps at placement | pl-10 | at placement |
-| Crossing bounds (Gray bits, handshake) | 600 ps to 1.6 ns | worst +287 ps at placement | pl-10 | at placement |
+| core_clk setup | 1.0 ns period | @@CORE_SETUP@@ | rt-01 | no |
+| lane0_clk to lane3_clk setup | 2.0 ns period | @@LANE_SETUP@@ | rt-01 | @@LANE_MET@@ |
+| hk_clk setup | 10 ns period | @@HK_SETUP@@ | rt-01 | @@HK_MET@@ |
+| Hold | SS and FF | @@HOLD@@ | rt-01 | @@HOLD_MET@@ |
+| Clock insertion | at most 350 ps on core_clk and each lane clock | core_clk 357.4 ps at SS, lanes at most 226 ps (after the tree, estimated parasitics) | rt-01 clock report | no on core_clk |
+| Clock skew | at most 80 ps in every domain | core_clk 89.6 ps at SS and 77.6 ps at FF, lanes at most 32 ps, hk_clk 4 ps (after the tree) | rt-01 clock report | no on core_clk |
+| Gray-bit delay and skew | each bit at most 600 ps, at most 250 ps bit to bit | at most 137 ps, at most 37 ps bit to bit (after the tree) | rt-01 clock report | yes, before routing |
 | Throughput | at most 5,025 cycles per 1,000 symbols | 5,001.2 | bench run `workload` | yes |
 | Loop latency | at most 11 cycles | RTL assertion holds in all 12 bench runs | bench | yes, in simulation |
 | Equalizer latency | at most 5 cycles | RTL assertion holds in all 12 bench runs | bench | yes, in simulation |
 | NCO phase update | one cycle | one cycle by construction (`rtl/ppmd_nco.sv`) | RTL | yes |
-| Outline | 3:2 at 52% routed | 226.8 × 151.2 µm core, 50.4% placed with macros | pl-10, floorplan check | at placement |
-| Pins and macros | plan's sides, macro row north, pins west | all pass | floorplan check | yes |
-| Scan | 13 chains, one domain each | 13 chains (8 core, 4 lane, 1 hk) | floorplan check | stitched, not yet simulated |
-| SLVT share | at most 35% of cells | 18.8% | pl-10 | at placement |
-| Instances | about 50,000 planned | 57,794 synthesized, 67,300 placed | pl-10 | no |
-| Clock trees, insertion and skew | 350 ps, 80 ps | not built yet | | open |
-| Gray-bit skew | 250 ps bit to bit, 600 ps each | constrained, not yet measured | | open |
-| IR drop | 3% per rail | not analysed yet | | open |
-| Hold | SS and FF | not meaningful before clock trees | | open |
-| DRC, LVS, antennas | clean | not routed yet | | open |
+| Outline | 3:2 at 52% routed | 226.8 × 151.2 µm core, @@UTIL@@ routed with macros | rt-01 | @@UTIL_MET@@ |
+| Pins, macros, keep-outs, chains | the plan's sides, macro row north | all items pass | floorplan check on the placed design | yes |
+| Scan | 13 chains, one domain each, each flushing | 13 chains flush in simulation (8,048 flip-flops) | scan shift on the clock tree database | yes |
+| SLVT share | at most 35% of cells | 19.3% | SLVT check on the clock tree database | yes |
+| Routing | M1 to M7 for signals, no overflow | @@ROUTING@@ | rt-01 | @@ROUTING_MET@@ |
+| IR drop | 3% per rail | @@IR@@ | @@IR_SOURCE@@ | @@IR_MET@@ |
+| DRC, LVS | no class beyond a stock block's | @@DECKS@@ | @@DECKS_SOURCE@@ | @@DECKS_MET@@ |
+| Instances | about 50,000 planned | 57,880 synthesized, 64,312 placed, @@FINAL_CELLS@@ routed | pl-12, rt-01 | no |
 
 ## Status
 
@@ -39,21 +40,20 @@ Closed:
 
 - The specification (doc/plan.rst, doc/interface.rst), the review table with the first review, a second set of cases and a review of the specification itself.
 - The bit-accurate reference model and its 26 tests, and the generated cases in tests/cases/.
-- The full-size RTL at 4 slots per cycle, every unit of the plan, with SRAMs, clock gates and synchronizers behind their wrappers.
-- The testbench: 12 runs, all passing against the model, reaching 100% of the RTL's lines and branches, and `signoff run --only lock,design,bench,mutants` passes (mutants 28 of 30 and 19 of 20 caught). Every run also passes on the synthesized netlist from three random starts and from all ones (runs/bench-01.rst).
-- Constraints for both modes, and the flow through placement with the floorplan, power grid, scan stitching and repair, and `signoff run --early` passing on the placed database.
+- The full-size RTL at 4 slots per cycle, every unit of the plan, with SRAMs, clock gates and synchronizers behind their wrappers. Four slots per cycle is the only setting that meets the specification's throughput goal of 5,025 cycles per 1,000 symbols, because three would give about 6,700.
+- The testbench: 12 runs, all passing bit for bit against the model, with 100% of the RTL's lines and branches, and mutants 28 of 30 and 19 of 20 caught (`signoff run --only lock,design,bench,coverage,mutants` at commit 8562a5b). Every run also passes on the synthesized and on the placed netlist from three random starts and from all ones.
+- Placement within 5% of the core period: −11.7 ps, TNS −36 ps at SS with ideal clocks (pl-12).
+- Structure, crossings, equivalence with the synthesized netlist and with the RTL pass sign-off on the placed database, and placement, macros and the power grid on the globally routed one.
+- The flow to GDS: clock trees, global and detailed routing, fill and streaming (rt-01), and the hand-off views target.
+- The project's own checks: the floorplan and scan check, the scan shift simulation, the four-state simulation, the clock-tree and Gray-bit report and the SLVT share, each seen to fail on a bad input.
 
-Open (also in signoff/pending):
+Open (each in signoff/pending with its figure):
 
-- Setup at placement: core_clk misses by 79.2 ps (TNS −6.3 ns), against the goal of −50 ps at this stage. The worst paths are the NCO's next-cycle sums after the window's start decision, the Farrow's second stage and the step clamp (runs/pl-07.rst lists them by unit).
-- Size: 67,300 placed instances against the plan's 50,000, with 4 slots per cycle (runs/trial_synthesis.rst gives the counts and an estimate for 3).
-- Clock trees, routing, GDS, the whole sign-off run, the gate simulation of the final netlist, the scan shift simulation, the four-state simulation, the clock-tree and Gray-bit report, IR drop and the hand-off views are not done.
-- Utilization grew about 11% from synthesis to placement, so clock trees and the SRAM hold buffers may take the routed design past 52%, and the 1.16 growth factor of the sizing rule may be low. The lane units sit in the west zone in lane order, each lane's pointers and synchronizers within 9 µm of each other, but not beside their own pins, because a fence beside the pins stalled legalization (runs/pl-08.rst).
-- Weaknesses found so far: frame lock is not checked again after it is gained, so a channel with a strong tail into slot 16 can stay misframed until a flush, and the `misframe` case shows an output that stays wrong to its end; the lane reset runs check decided slots rather than metrics after a flush, because the specification leaves the flushed symbols open; the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show.
+@@OPEN@@
 
 Three mutants survive, and no legal input can expose them: a basepoint constant in `u_farrow3`, whose strobe always has basepoint 6 to 8, and the write-side capture reset in `ppmd_lane_rx` (two mutants), which the restart handshake hides. runs/bench-01.rst gives the reasons.
 
-RTL is not frozen.
+RTL is frozen at commit 3190025 (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Building and testing
 
@@ -61,15 +61,21 @@ The test command, which `.ci/run` calls after installing what it needs, is
 
     make ci
 
-It runs `signoff run signoff/ppmd.toml --only lock,design,bench,mutants` (the testbench on the RTL against the reference model, and the mutants), the reference model's own tests, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check together with its test on a bad floorplan.
+It runs `signoff run signoff/ppmd.toml --only lock,design,bench,coverage,mutants` (the testbench on the RTL against the reference model, coverage and the mutants), the reference model's own tests, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check together with its test on a bad floorplan.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make pdn`, `make place` | the flow's stages, each restarted only when the content of its inputs changes; databases in `build/ppmd/` |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make image` | layout picture of the placed design |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `finish`, `gds` | the flow's stages, each restarted only when the content of its inputs changes; databases in `build/ppmd/` |
+| `make views` | the hand-off views in `build/ppmd/views/`: GDS, LEF, netlist, SPEF, both SDC files and a Liberty model for each mode and corner |
+| `make signoff` | rebuilds to GDS and the views, runs `signoff run signoff/ppmd.toml`, then every own check below |
+| `make check-floorplan`, `check-floorplan-test` | holds the placed design to the floorplan and scan targets, and shows the check failing on a bad floorplan |
+| `make scan-shift`, `scan-shift-test` | shifts a pattern through all 13 chains of a database (`DATABASE`, default the final one) in Icarus |
+| `make four-state`, `four-state-netlist`, `four-state-test` | the four-state reset simulation on the RTL and on a database's netlist |
+| `make clock-report`, `clock-report-test` | insertion and skew per domain and the Gray-bit delays, at SS and FF |
+| `make slvt`, `slvt-test` | the SLVT share of the standard cells |
+| `make image IMAGE=6_final` | a layout picture of a stage |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 | `python3 -m pytest model` | the reference model's tests |
 
@@ -86,10 +92,10 @@ The project needs these installed tools: the `signoff` command (the sign-off, co
 | `rtl/` | the SystemVerilog RTL, one module per file, top module `ppmd` |
 | `tb/` | the self-checking testbench `ppmd_tb` and write-correct models of the two SRAM macros |
 | `model/` | the Python reference model, the case generator and the model's tests |
-| `tests/cases/` | test inputs written by the generator |
+| `tests/` | test inputs written by the generator, bad inputs for the own checks, and the testbenches of the scan shift and four-state simulations |
 | `constraints/` | one SDC per mode, `func` and `shift` |
-| `flow/` | synthesis settings and the floorplan, power grid, scan and placement stages |
-| `scripts/` | the floorplan and scan check, and the layout picture |
+| `flow/` | synthesis settings and the floorplan, power grid, scan, placement, clock tree, routing, finishing and view stages |
+| `scripts/` | the floorplan and scan check, the scan shift and four-state simulations, the clock-tree and Gray-bit report, the SLVT share and the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the run table and a record of each run that decided something |
 | `doc/` | specification, interface, review and integration notes |
