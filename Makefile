@@ -51,8 +51,9 @@ route: $(BUILD_DIR)/6_2_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
-# synthesis
-$(BUILD_DIR)/synth.key: $(RTL_FILES) $(wildcard design.json) flow/config.mk FORCE
+# Synthesis is keyed on the RTL list and contents, not on design.json as a whole, so that a new
+# bench run does not start the flow again.
+$(BUILD_DIR)/synth.key: $(RTL_FILES) flow/config.mk FORCE
 	$(stage_key)
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.key

@@ -8,9 +8,14 @@ read_corner_libraries
 set ::clock_tree_built 1
 read_constraints constraints/ppmd_func.sdc
 
-# Fill every empty site with plain fillers. Decap cells are left out, because their M1 shapes
-# can break spacing to wires that are already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill every empty site with plain fillers of each threshold flavour, since the placer matches the
+# filler's implant to its neighbours'. Decap cells are left out, because their M1 shapes can break
+# spacing to wires that are already routed.
+set fillers {}
+foreach flavor {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies
@@ -32,6 +37,7 @@ write_verilog -remove_cells [lsort -unique $physical] $build_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
-report_power > $build_dir/reports/6_final_power.rpt
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
 report_stage 6_final
