@@ -293,4 +293,20 @@ RTL freeze
 
 The RTL is frozen at commit 3190025, whose registered NCO decisions brought placed ``core_clk`` timing within 12 ps of the period. A later RTL change needs a reason from a timing or sign-off report, a review finding or a failing test, and the commit that makes it names that reason.
 
-@@OUTLINE@@
+The routed design of run rt-01 holds 9,597 µm² of standard cells, 94 µm² of taps and 8,427 µm² of macros, 18,118 µm² in all. At 52% utilization that needs 34,843 µm² of core, which the sizing rule's 1.08 µm grid and the 3:2 aspect round to the outline below. It is the outline that the flow already builds from the frozen netlist, where the routed design fills 51.4% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Core
+     - 230.04 µm
+     - 153.36 µm
+     - 35,279 µm²
+   * - Die
+     - 236.52 µm
+     - 157.68 µm
+     - 37,295 µm²

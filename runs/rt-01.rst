@@ -54,10 +54,97 @@ With global-route parasitics, setup read -59.8 ps and hold -23.1 ps. Hold repair
 Detailed routing
 ----------------
 
-The first detailed routing ran all passes at 8 threads. Its first pass took 42 minutes and left 16,548 markers, and the second had reached 10% after 10 more minutes, which put the end of routing beyond the time left for a sign-off run. The run was stopped there. The stage now stops after the first pass (``-droute_end_iter 1``), which was repeated at 14 threads, so that the whole sign-off could run on a routed database, however dirty, and count every class of violation. The next routed run must let the later passes clear the markers.
+The first detailed routing ran all passes at 8 threads. Its first pass took 42 minutes and left 16,548 markers, and the second had reached 10% after 10 more minutes, which put the end of routing beyond the time left for a sign-off run. The run was stopped there. The stage now ends routing with ``-droute_end_iter 1``, which was taken to mean the first pass alone but runs passes 0 and 1. It was repeated at 14 threads, so that the whole sign-off could run on a routed database, however dirty, and count every class of violation. The next routed run must let the later passes clear the markers.
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 16548.
    [INFO DRT-0195] Start 1st optimization iteration.
        Completing 10% with 16548 violations.
+
+The two passes took 20 and 28 minutes at 14 threads, in 24 GB, and left 1,911 markers: 573 end-of-line keep-outs on M2, 229 spacing faults on M3, 432 rechecks, 143 end-of-line faults, 70 shorts and 90 cut-spacing faults on V3 to V5. The signal wiring is 401,878 µm, all on M2 to M7, with 677,877 vias.
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5
+   CutSpcTbl            0      0      0     67      0     21      0      2
+   EOL                  0    120     23      0     31      0      2      0
+   Metal Spacing       28     41    229      0     64      0     13      0
+   Recheck              7    240    159      0     24      0      2      0
+   Short                0     45     11      0     11      0      3      0
+   eolKeepOut           0    573     72      0    117      0      6      0
+
+Finishing
+---------
+
+The finishing stage stopped twice: the placer found no filler for the RVT and SLVT rows (``DPL-0050``) when only LVT fillers were offered, and ``read_spef`` and ``report_power`` need a corner (``STA-0103``) with two corners loaded. Fillers of all three flavours are now offered, the SPEF is read for each corner, and power is left to sign-off. With OpenRCX parasitics at SS the routed design reads:
+
+.. code-block:: text
+
+   worst slack max -47.6
+   tns max -5806.0
+   worst slack min 1.7
+   tns min 0.0
+
+Setup came out 24 ps better than at global route, as expected on this kit, but still misses by 47.6 ps. The 20 worst endpoints are the window buffer behind ``align_ready`` (``u_sample_window.buffer[276]`` and its neighbours), which lies in the west zone, far from the NCO that decides it. Twenty-eight pins break the 320 ps slew limit, the worst the scan input of ``u_symbol_buffer.bank_address[0]`` at 431 ps.
+
+Own checks on the final database
+--------------------------------
+
+.. code-block:: text
+
+   sinks          corner     count   largest      mean  limit result    skew  limit result
+   core_clk       SS          5701     332.3     284.6    350 PASS      89.7     80 FAIL
+   core_clk SRAM  SS             8     326.4     296.2    350 PASS         -      - -
+   core_clk       FF          5701     230.7     184.7    350 PASS      78.8     80 PASS
+   lane3_clk      SS           572     213.7     204.0    350 PASS      36.8     80 PASS
+   hk_clk         FF            71      91.4      84.0      - -          8.6     80 PASS
+   u_lane_rx1 write   SS        5    100.7    135.8    600 PASS     35.1    250 PASS
+
+With extracted parasitics the ``core_clk`` insertion fell to 332.3 ps, within its limit, but the skew stayed at 89.7 ps at SS. Every lane tree and every Gray bus passes at both corners. All 13 scan chains flush on the final netlist, the SLVT share is 19.2% and the floorplan and scan check passes. The four-state run of the final netlist finds ``scan_out`` unknown after every reset, because four chains end on flip-flops that no reset clears. No other output is ever unknown. The four-state run of the RTL cannot run, because Icarus rejects four constructs of the RTL. The hand-off views (GDS, LEF, netlist, SPEF, both SDC files and a Liberty model for each mode at SS and FF) were written from this database.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/ppmd.toml --record`` on the final database and GDS took 23 minutes and ended ``SIGNOFF FAIL``, with 21 checks passing, 6 not applicable and 7 failing. The run was made before the failures were listed in signoff/pending, and it wrote runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Class of violation
+   * - lock, design, bench, coverage, mutants, gatesim
+     - pass
+     - every bench run also passes on the synthesized and the final netlist
+   * - size, structure, crossings, equiv, rtl
+     - pass
+     - the final netlist equals the synthesized one and the RTL with ``scan_en`` at 0
+   * - placement, macros, grid, power, corners, parasitics, sdc, constrained, exceptions, goals
+     - pass
+     - 94.4 mW over the workload at TT, 74.6 mW of it the macros' assumed power
+   * - slack
+     - fail
+     - setup/func/SS -47.6 ps (552 endpoints, TNS -5.8 ns); setup/shift -2.63 ns on 9 endpoints from ``core_rst_n``; removal/shift -68 ps on the 12 reset synchronizer stages. Hold passes in the functional mode at every corner (+3.7 ps at FF).
+   * - clocks
+     - fail
+     - clock-pin slew 63.5 ps against 60 ps at TT on 6 pins
+   * - electrical
+     - fail
+     - 16 pins over the 320 ps slew limit at SS, 22 at FF
+   * - routing
+     - fail
+     - 1,350 router markers in 22 rules
+   * - drc
+     - fail
+     - 45 markers in 5 rules that stock blocks do not break (M4 spacing and bends, V4 and V5 spacing), in 77 of 384 windows
+   * - lvs
+     - fail
+     - 65 shorts
+   * - ir
+     - fail
+     - 5.18% on VDD and 4.10% on VSS, at the SRAM clock buffers at the top of the core
+
+The routing, DRC and LVS failures all follow from stopping the router after two passes. The shift-mode misses come from the shift SDC, which does not bound the reset wires as the functional one does. The drop is worst where the SRAM clock buffers were placed, at the top edge between the macro row's channel and the core edge, and needs a look at how the rails there reach the mesh. The setup miss is the path from the window's decisions to its buffer, which the RTL freeze leaves to placement and repair: a setup pass after global routing and a fence that keeps the window beside the NCO are the next steps.
+
+Still unchecked: the clock tree was judged by the project's report only with the SDC's derates, and the GDS was checked by the flow's deck on a fifth of its windows, as sign-off draws them.

@@ -2,37 +2,38 @@
 
 Limpkin-PPMD is the 16-PPM slot demodulator of one wavelength channel of a free-space optical ground receiver. It takes 8 GS/s ADC samples from four SerDes lanes on their own recovered 500 MHz clocks, deskews them into a 1.0 GHz core, recovers the slot timing with eight piecewise-parabolic Farrow interpolators steered by a decision-directed timing loop, subtracts the previous pulse's tail, and delivers one symbol of 16 eight-bit slot metrics every 5 core cycles on a valid/ready port. It is one flat ASAP7 block, `ppmd`, with eight SRAM macros and a register port on a 100 MHz housekeeping clock.
 
-<img src="runs/place.png" alt="Placed layout of ppmd: the eight SRAM macros in one row along the north edge, lanes on the west, soft-metric outputs on the east" width="600">
+<img src="runs/rt-01.png" alt="Routed layout of ppmd: the eight SRAM macros in one row along the north edge, M4 wiring and the M9 supply straps over the cells" width="600">
 
-Placement run pl-07: the macro row along the north edge (pulse store left, symbol buffer right), the lane units in the west zone and the output stage in the east strip.
+Routed run rt-01: the macro row along the north edge (pulse store left, symbol buffer right), the M4 wiring dense in the west zone and under the macros, and the M9 supply straps.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the chip-level notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Figures are from run rt-01 (RTL of commit 3190025, flow of commit @@COMMIT@@), the first routed database, unless a row says otherwise. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties. @@TIMINGSOURCE@@ The design is not signed off.
+Figures are from run rt-01 (RTL of commit 3190025, flow of commit ae2de7f), the first routed database, unless a row says otherwise. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties. Setup and hold come from the sign-off command's own run on the routed database (OpenRCX parasitics, every mode and corner); the per-clock setup figures of the lanes and of hk_clk come from the flow's report on the same parasitics. The whole `signoff run signoff/ppmd.toml` on rt-01 ended SIGNOFF FAIL before the open items below were listed in signoff/pending: 21 checks passed, 6 were not applicable, and routing, IR drop, DRC, LVS, slack, clocks and electrical failed. The design is not signed off.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| core_clk setup | 1.0 ns period | @@CORE_SETUP@@ | rt-01 | no |
-| lane0_clk to lane3_clk setup | 2.0 ns period | @@LANE_SETUP@@ | rt-01 | @@LANE_MET@@ |
-| hk_clk setup | 10 ns period | @@HK_SETUP@@ | rt-01 | @@HK_MET@@ |
-| Hold | SS and FF | @@HOLD@@ | rt-01 | @@HOLD_MET@@ |
-| Clock insertion | at most 350 ps on core_clk and each lane clock | core_clk 357.4 ps at SS, lanes at most 226 ps (after the tree, estimated parasitics) | rt-01 clock report | no on core_clk |
-| Clock skew | at most 80 ps in every domain | core_clk 89.6 ps at SS and 77.6 ps at FF, lanes at most 32 ps, hk_clk 4 ps (after the tree) | rt-01 clock report | no on core_clk |
-| Gray-bit delay and skew | each bit at most 600 ps, at most 250 ps bit to bit | at most 137 ps, at most 37 ps bit to bit (after the tree) | rt-01 clock report | yes, before routing |
+| core_clk setup | 1.0 ns period | worst setup slack −47.6 ps, 552 endpoints, TNS −5.8 ns | rt-01 | no |
+| lane0_clk to lane3_clk setup | 2.0 ns period | worst setup slack +909.9 ps | rt-01 | yes |
+| hk_clk setup | 10 ns period | worst setup slack +4,920 ps | rt-01 | yes |
+| Hold | SS and FF | functional mode: at least +3.7 ps at every corner; shift mode: removal −68 ps on the reset synchronizers | rt-01 sign-off | no in shift mode |
+| Clock insertion | at most 350 ps on core_clk and each lane clock | core_clk 332.3 ps at SS and 230.7 ps at FF, lanes at most 213.7 ps (with the 5% derate) | rt-01 clock report | yes |
+| Clock skew | at most 80 ps in every domain | core_clk 89.7 ps at SS and 78.8 ps at FF, lanes at most 36.8 ps, hk_clk 8.6 ps | rt-01 clock report | no on core_clk at SS |
+| Gray-bit delay and skew | each bit at most 600 ps, at most 250 ps bit to bit | every bit within 136 ps and every bus within 36 ps at SS and FF | rt-01 clock report | yes |
 | Throughput | at most 5,025 cycles per 1,000 symbols | 5,001.2 | bench run `workload` | yes |
 | Loop latency | at most 11 cycles | RTL assertion holds in all 12 bench runs | bench | yes, in simulation |
 | Equalizer latency | at most 5 cycles | RTL assertion holds in all 12 bench runs | bench | yes, in simulation |
 | NCO phase update | one cycle | one cycle by construction (`rtl/ppmd_nco.sv`) | RTL | yes |
-| Outline | 3:2 at 52% routed | 226.8 × 151.2 µm core, @@UTIL@@ routed with macros | rt-01 | @@UTIL_MET@@ |
+| Outline | 3:2 at 52% routed | 230.04 × 153.36 µm core (die 236.52 × 157.68 µm), 51.4% routed with macros | rt-01 | yes |
 | Pins, macros, keep-outs, chains | the plan's sides, macro row north | all items pass | floorplan check on the placed design | yes |
-| Scan | 13 chains, one domain each, each flushing | 13 chains flush in simulation (8,048 flip-flops) | scan shift on the clock tree database | yes |
-| SLVT share | at most 35% of cells | 19.3% | SLVT check on the clock tree database | yes |
-| Routing | M1 to M7 for signals, no overflow | @@ROUTING@@ | rt-01 | @@ROUTING_MET@@ |
-| IR drop | 3% per rail | @@IR@@ | @@IR_SOURCE@@ | @@IR_MET@@ |
-| DRC, LVS | no class beyond a stock block's | @@DECKS@@ | @@DECKS_SOURCE@@ | @@DECKS_MET@@ |
-| Instances | about 50,000 planned | 57,880 synthesized, 64,312 placed, @@FINAL_CELLS@@ routed | pl-12, rt-01 | no |
+| Scan | 13 chains, one domain each, each flushing | all 13 chains (8,048 flip-flops) flush on the final netlist | rt-01 scan shift | yes |
+| SLVT share | at most 35% of cells | 19.2% | rt-01 SLVT check | yes |
+| Routing | signals on M1 to M7, no overflow, no router marker | no global-route overflow, signals on M2 to M7, 401,878 µm of wire; detailed routing stopped after two passes with 1,911 markers | rt-01 | no |
+| IR drop | 3% per rail | 5.18% on VDD, 4.10% on VSS, at the SRAM clock buffers beside the macro row | rt-01 sign-off | no |
+| DRC, LVS | no class beyond a stock block's | 45 markers in 5 rules that stock blocks do not break; 65 shorts, from the unfinished detailed routing | rt-01 sign-off | no |
+| Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 94.4 mW over the workload at TT, 74.6 mW of it in the macros (estimate, typical-only macro views) | rt-01 sign-off | recorded |
+| Instances | about 50,000 planned | 57,880 synthesized, 64,312 placed, 75,555 routed (72,324 cells, 3,223 taps, 8 macros) | pl-12, rt-01 | no |
 
 ## Status
 
@@ -49,7 +50,15 @@ Closed:
 
 Open (each in signoff/pending with its figure):
 
-@@OPEN@@
+- Detailed routing: rt-01 stopped the router after two passes, so 1,911 router markers remain, which sign-off sees as 65 LVS shorts and 45 DRC markers in five rules. The next routed run must let the router finish.
+- Setup on core_clk: −47.6 ps at SS after routing (552 endpoints), the window buffer behind `symbol_parity` and `align_ready`. No setup repair ran after global routing, and the routed figure is 24 ps better than the global-route one.
+- Shift mode: `core_rst_n` misses setup into `u_lane_rx3.u_hold_sync` by 2.63 ns and removal at the 12 reset synchronizer stages by 68 ps, because the shift SDC lacks the functional mode's bounds on the reset wires.
+- Slew: 16 pins over 320 ps at SS (22 at FF) around the symbol buffer's address.
+- IR drop: 5.18% on VDD and 4.10% on VSS against 3%, at the top of the core beside the macro row.
+- core_clk skew: 89.7 ps at SS against 80 ps. The builder delays the ungated register branch to match the branch through the 70 clock gates only coarsely.
+- `scan_out` is unknown in functional mode after reset on the final netlist, because four chains end on flip-flops that no reset clears; the scan stage must gate `scan_out` with `scan_mode`. Icarus rejects four constructs of the RTL, so the four-state run of the RTL cannot run, and the netlist run stands in for it.
+- Size: 75,555 routed instances against the plan's estimate of 50,000, with 3,541 hold buffers among them.
+- Weaknesses found so far: frame lock is not checked again after it is gained, so a channel with a strong tail into slot 16 can stay misframed until a flush, and the `misframe` case shows an output that stays wrong to its end; the lane reset runs check decided slots rather than metrics after a flush, because the specification leaves the flushed symbols open; the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show. The lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst). The testbench and the four-state testbench instantiate the block with the same port list.
 
 Three mutants survive, and no legal input can expose them: a basepoint constant in `u_farrow3`, whose strobe always has basepoint 6 to 8, and the write-side capture reset in `ppmd_lane_rx` (two mutants), which the restart handshake hides. runs/bench-01.rst gives the reasons.
 

@@ -16,3 +16,5 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | pl-10 | as pl-07 | placed from pl-09's global placement, scan flip-flops open to repair | −79.2 | −6.3 | 9.8 | as pl-09 | not routed | 17,274 (50.3%) | [pl-10](pl-10.rst) |
 | pl-11 | as pl-07 | placed, the committed flow from synthesis, 28 minutes | −79.2 | −6.3 | 9.8 | 0.406 | not routed | 17,274 (50.3%) | [pl-10](pl-10.rst) |
 | pl-12 | 3190025 | placed, flow of 842f4c3 from synthesis, 27 minutes | −11.7 | −0.036 | 9.8 | 0.099 | not routed | 17,033 (48%) | [pl-12](pl-12.rst) |
+| pl-13 | 3190025 | placed, flow of 4bd8651, 8 threads, as the start of rt-01 | −11.7 | −0.036 | 9.8 | 0.099 | not routed | 17,033 (48%) | [pl-12](pl-12.rst) |
+| rt-01 | 3190025 | clock trees, global and detailed routing (two passes), fill, GDS, whole sign-off run, flow of ae2de7f | −47.6 | −5.8 | 1.7 | 0 (global route) | 1,911 router markers | 18,118 (51.4%) | [rt-01](rt-01.rst) |
