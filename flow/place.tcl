@@ -1,6 +1,7 @@
 # ppmd placement
 
 source flow/common.tcl
+source flow/corners.tcl
 
 read_db $build_dir/3_pdn.odb
 read_libraries
@@ -40,38 +41,6 @@ unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
-
-# Setup repair strings dozens of buffers between a register output and the scan input that it
-# also drives, one a pass, to shield the output from that load. Remove every buffer that feeds
-# nothing but a scan input after each repair. Names are checked first, because remove_buffers
-# strips every buffer in the design when given a name that matches nothing.
-proc remove_scan_strings {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set input [$inst findITerm SI]
-    if {$input eq "NULL"} continue
-    set net [$input getNet]
-    while {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
-      set buffer ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set buffer [$iterm getInst]
-        }
-      }
-      if {$buffer eq "" || ![string match {BUF*} [[$buffer getMaster] getName]]} break
-      set net [[$buffer findITerm A] getNet]
-      if {[llength [$net getBTerms]]} break
-      lappend names [$buffer getName]
-    }
-  }
-  puts "removing [llength $names] buffers that feed only scan inputs"
-  if {[llength [get_cells $names]] != [llength $names]} {
-    utl::error FLW 41 "scan input buffers not found by name"
-  }
-  if {[llength $names]} {
-    remove_buffers {*}$names
-  }
-}
 
 # setup repair at the slow corner, then again once the cells are legal
 repair_timing -setup -repair_tns 100 -setup_margin 0

@@ -101,6 +101,28 @@ Own checks on the final database
    hk_clk         FF            71      91.4      84.0      - -          8.6     80 PASS
    u_lane_rx1 write   SS        5    100.7    135.8    600 PASS     35.1    250 PASS
 
+The Gray pointers on the final database, from the launching register's clock pin to the first synchronizer stage:
+
+.. code-block:: text
+
+   bus                corner bits smallest  largest  limit result   skew  limit result
+   u_lane_rx0 write   SS        5    102.8    132.9    600 PASS     30.0    250 PASS
+   u_lane_rx0 write   FF        5     53.5     67.0    600 PASS     13.5    250 PASS
+   u_lane_rx0 read    SS        5    101.6    129.8    600 PASS     28.2    250 PASS
+   u_lane_rx0 read    FF        5     51.4     66.4    600 PASS     15.0    250 PASS
+   u_lane_rx1 write   SS        5    100.7    135.8    600 PASS     35.1    250 PASS
+   u_lane_rx1 write   FF        5     52.1     68.7    600 PASS     16.7    250 PASS
+   u_lane_rx1 read    SS        5    107.3    125.9    600 PASS     18.7    250 PASS
+   u_lane_rx1 read    FF        5     53.9     67.1    600 PASS     13.2    250 PASS
+   u_lane_rx2 write   SS        5     99.7    133.8    600 PASS     34.1    250 PASS
+   u_lane_rx2 write   FF        5     51.5     67.3    600 PASS     15.8    250 PASS
+   u_lane_rx2 read    SS        5     99.8    123.2    600 PASS     23.4    250 PASS
+   u_lane_rx2 read    FF        5     50.4     63.1    600 PASS     12.7    250 PASS
+   u_lane_rx3 write   SS        5     99.4    130.5    600 PASS     31.0    250 PASS
+   u_lane_rx3 write   FF        5     51.1     65.5    600 PASS     14.4    250 PASS
+   u_lane_rx3 read    SS        5    103.7    126.2    600 PASS     22.5    250 PASS
+   u_lane_rx3 read    FF        5     52.2     64.7    600 PASS     12.5    250 PASS
+
 With extracted parasitics the ``core_clk`` insertion fell to 332.3 ps, within its limit, but the skew stayed at 89.7 ps at SS. Every lane tree and every Gray bus passes at both corners. All 13 scan chains flush on the final netlist, the SLVT share is 19.2% and the floorplan and scan check passes. The four-state run of the final netlist finds ``scan_out`` unknown after every reset, because four chains end on flip-flops that no reset clears. No other output is ever unknown. The four-state run of the RTL cannot run, because Icarus rejects four constructs of the RTL. The hand-off views (GDS, LEF, netlist, SPEF, both SDC files and a Liberty model for each mode at SS and FF) were written from this database.
 
 Sign-off

@@ -44,8 +44,8 @@ Closed:
 - The full-size RTL at 4 slots per cycle, every unit of the plan, with SRAMs, clock gates and synchronizers behind their wrappers. Four slots per cycle is the only setting that meets the specification's throughput goal of 5,025 cycles per 1,000 symbols, because three would give about 6,700.
 - The testbench: 12 runs, all passing bit for bit against the model, with 100% of the RTL's lines and branches, and mutants 28 of 30 and 19 of 20 caught (`signoff run --only lock,design,bench,coverage,mutants` at commit 8562a5b). Every run also passes on the synthesized and on the placed netlist from three random starts and from all ones.
 - Placement within 5% of the core period: −11.7 ps, TNS −36 ps at SS with ideal clocks (pl-12).
-- Structure, crossings, equivalence with the synthesized netlist and with the RTL pass sign-off on the placed database, and placement, macros and the power grid on the globally routed one.
-- The flow to GDS: clock trees, global and detailed routing, fill and streaming (rt-01), and the hand-off views target.
+- On the routed rt-01, sign-off passes lock, design, bench, coverage, mutants, gate simulation, size, structure, crossings, equivalence with the synthesized netlist and with the RTL, placement, macros, the power grid, power, corners, parasitics, the SDC, constraints, exceptions and goals.
+- The flow to GDS: clock trees, global and detailed routing, fill and streaming (rt-01), and the hand-off views (LEF, a Liberty model per mode at SS and FF, netlist, SPEF, GDS and both SDC files), written from rt-01.
 - The project's own checks: the floorplan and scan check, the scan shift simulation, the four-state simulation, the clock-tree and Gray-bit report and the SLVT share, each seen to fail on a bad input.
 
 Open (each in signoff/pending with its figure):
