@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures are from run rt-01 (RTL of commit 3190025, flow of commit ae2de7f), the first routed database, unless a row says otherwise. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties. Setup and hold come from the sign-off command's own run on the routed database (OpenRCX parasitics, every mode and corner); the per-clock setup figures of the lanes and of hk_clk come from the flow's report on the same parasitics. The whole `signoff run signoff/ppmd.toml` on rt-01 ended SIGNOFF FAIL before the open items below were listed in signoff/pending: 21 checks passed, 6 were not applicable, and routing, IR drop, DRC, LVS, slack, clocks and electrical failed. The design is not signed off.
+Figures are from run rt-01 (RTL of commit 3190025, flow of commit ae2de7f; later commits change no flow command), the first routed database, unless a row says otherwise. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties. Setup and hold come from the sign-off command's own run on the routed database (OpenRCX parasitics, every mode and corner); the per-clock setup figures of the lanes and of hk_clk come from the flow's report on the same parasitics. The whole `signoff run signoff/ppmd.toml` on rt-01 ended SIGNOFF FAIL before the open items below were listed in signoff/pending: 21 checks passed, 6 were not applicable, and routing, IR drop, DRC, LVS, slack, clocks and electrical failed. The design is not signed off.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
