@@ -49,7 +49,7 @@ module ppmd_equalizer
 
   // subtract the tail from the first group of a symbol that follows in the run
   logic subtract;
-  logic [TAIL_SLOTS-1:0][8:0] difference;
+  logic [8:0] difference [TAIL_SLOTS];
 
   assign subtract = slot_group == 3'd0 && slot_follows;
 

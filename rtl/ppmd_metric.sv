@@ -83,7 +83,7 @@ module ppmd_metric
       end else if ($signed(scaled[k]) > 14'sd255) begin
         metric[k] = 8'd255;
       end else begin
-        metric[k] = scaled[k][7:0];
+        metric[k] = 8'(scaled[k]);
       end
     end
   end

@@ -214,21 +214,32 @@ module ppmd_nco
 
   always_comb begin
     for (int i = 0; i < SUMS; i++) begin
+      logic [23:0]             plain_multiple;
+      logic [23:0]             taken_multiple;
       logic [PHASE_FRACTION:0] plain_total;
       logic [PHASE_FRACTION:0] taken_total;
-      plain_total = {1'b0, plain_fraction} + {1'b0, step_multiple[i][19:0]};
-      taken_total = {1'b0, corrected_fraction[PHASE_FRACTION-1:0]} + {1'b0, corrected_multiple[i][19:0]};
-      plain_sum[i] = {step_multiple[i][23:20] + 4'd1 + 4'(plain_total[PHASE_FRACTION]), plain_total[19:0]};
-      taken_sum[i] = {corrected_multiple[i][23:20] + 4'd1 + 4'(taken_total[PHASE_FRACTION]), taken_total[19:0]};
+      plain_multiple = step_multiple[i];
+      taken_multiple = corrected_multiple[i];
+      plain_total = {1'b0, plain_fraction} + {1'b0, plain_multiple[19:0]};
+      taken_total = {1'b0, corrected_fraction[PHASE_FRACTION-1:0]} + {1'b0, taken_multiple[19:0]};
+      plain_sum[i] = {plain_multiple[23:20] + 4'd1 + 4'(plain_total[PHASE_FRACTION]), plain_total[19:0]};
+      taken_sum[i] = {taken_multiple[23:20] + 4'd1 + 4'(taken_total[PHASE_FRACTION]), taken_total[19:0]};
       next_sum[i] = take ? taken_sum[i] : plain_sum[i];
     end
   end
 
+  // split each interpolant sum
+  logic [2*SLOTS_PER_CYCLE-1:0][3:0] basepoint_next;
+  logic [2*SLOTS_PER_CYCLE-1:0][7:0] mu_next;
+
+  for (genvar k = 0; k < 2 * SLOTS_PER_CYCLE; k++) begin : gen_interpolant
+    assign basepoint_next[k] = next_sum[k][23:20];
+    assign mu_next[k] = next_sum[k][19:12];
+  end
+
   always_ff @(posedge core_clk) begin
-    for (int k = 0; k < 2 * SLOTS_PER_CYCLE; k++) begin
-      basepoint[k] <= next_sum[k][23:20];
-      mu[k] <= next_sum[k][19:12];
-    end
+    basepoint <= basepoint_next;
+    mu <= mu_next;
     plus_steps <= next_sum[SUMS-2];
     plus_align <= next_sum[SUMS-1];
   end

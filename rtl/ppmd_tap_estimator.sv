@@ -24,16 +24,18 @@ module ppmd_tap_estimator
   localparam int WINDOW_STRIDE = 8;
 
   // form the record of a symbol once its last group is equalized
-  logic        record_now;
-  logic [63:0] pulse_window;
+  logic         record_now;
+  logic [159:0] store_bits;
+  logic [63:0]  pulse_window;
 
   assign record_now = out_valid && out_group == 3'd4 && out_framed;
+  assign store_bits = out_store;
 
   always_comb begin
     pulse_window = '0;
     for (int d = 0; d <= 12; d++) begin
       if (decision == 4'(d)) begin
-        pulse_window = out_store[d +: WINDOW_STRIDE];
+        pulse_window = store_bits[8*d +: 8*WINDOW_STRIDE];
       end
     end
   end
@@ -237,8 +239,10 @@ module ppmd_tap_estimator
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      if (store_full && sums[j][17:10] > base) begin
-        taps[j] = sums[j][17:10] - base;
+      logic [7:0] mean;
+      mean = 8'(sums[j] >> 10);
+      if (store_full && mean > base) begin
+        taps[j] = mean - base;
       end else begin
         taps[j] = '0;
       end
