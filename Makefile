@@ -145,7 +145,7 @@ check-floorplan-test: $(BUILD_DIR)/4_place.odb
 
 # scan shift, four-state and SLVT checks, on the final database unless DATABASE names another
 DATABASE ?= $(BUILD_DIR)/6_final.odb
-.PHONY: scan-shift scan-shift-test four-state four-state-netlist four-state-test slvt slvt-test
+.PHONY: scan-shift scan-shift-test four-state four-state-netlist four-state-test four-state-rtl-test slvt slvt-test
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(DATABASE) --work $(BUILD_DIR)/scan_shift
 
@@ -167,8 +167,7 @@ four-state:
 four-state-netlist:
 	$(PYTHON) scripts/four_state.py --database $(DATABASE) --work $(BUILD_DIR)/four_state_netlist
 
-# The netlist run must fail when the core reset is never applied. It runs on the netlist
-# because Icarus does not compile the RTL.
+# The netlist run must fail when the core reset is never applied.
 four-state-test:
 	@mkdir -p $(BUILD_DIR)/tests
 	if $(PYTHON) scripts/four_state.py --database $(DATABASE) --define NO_CORE_RESET \
@@ -176,6 +175,15 @@ four-state-test:
 	  echo "four_state passed a run without core reset"; exit 1; fi
 	grep -q "ns: sm_valid is x" $(BUILD_DIR)/tests/four_state.log
 	@echo "four_state failed the run without core reset as it should"
+
+# The RTL run must fail in the same way, and needs no database.
+four-state-rtl-test:
+	@mkdir -p $(BUILD_DIR)/tests
+	if $(PYTHON) scripts/four_state.py --define NO_CORE_RESET \
+	    --work $(BUILD_DIR)/tests/four_state_rtl > $(BUILD_DIR)/tests/four_state_rtl.log 2>&1; then \
+	  echo "four_state passed an RTL run without core reset"; exit 1; fi
+	grep -q "ns: sm_valid is x" $(BUILD_DIR)/tests/four_state_rtl.log
+	@echo "four_state failed the RTL run without core reset as it should"
 
 slvt:
 	$(OPENROAD) -python -exit -no_init scripts/slvt_share.py $(DATABASE)
