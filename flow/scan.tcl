@@ -217,6 +217,7 @@ proc drop_unread {net} {
 }
 
 # stitch each chain from its scan_in port to its scan_out port
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 set index 0
 foreach chain $chains {
   set input [$block findBTerm "scan_in\[$index\]"]
@@ -237,7 +238,18 @@ foreach chain $chains {
   if {$old ne "NULL"} {
     drop_unread $old
   }
-  $output connect $net
+
+  # Gate the port with scan_mode, because chains can end on registers that no reset clears and
+  # the port would then be unknown in functional mode.
+  set last [lindex $chain end]
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$index"]
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_mode_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $gated
+  $output connect $gated
   puts "chain $index: [llength $chain] flip-flops"
   incr index
 }
