@@ -84,6 +84,14 @@ foreach reset {core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n hk_rst
   set_input_delay {*}$outside -min 0 [get_ports $reset]
 }
 
+# The tester releases every reset before it starts to shift and keeps it released. In this mode a
+# reset reaches every register of its domain through the synchronizer bypass, about 1.2 ns of
+# buffering at SS, so each reset wire is bounded to the tester's 3 ns and 2 ns inside, and has no
+# hold or removal check. The bound takes precedence over the clock-to-clock bounds below, which
+# would otherwise take the tester's budget out of one core period.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports *_rst_n]
+set_false_path -hold -from [get_ports *_rst_n]
+
 # elastic buffers
 
 foreach lane {0 1 2 3} {
