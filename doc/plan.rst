@@ -269,7 +269,7 @@ The die is a 3:2 rectangle, wider than tall, sized for 52% utilization of the ro
 
 with the synthesized cell area, the scan swap of each flip-flop, and 16% for clock trees and repair. The flow computes it from the netlist. The eight macros form one row flush with the north core edge, pins facing west, each with an 8 µm channel on its pin side: the pulse store as a 2 × 2 block at x ≈ 45 to 95 µm and the symbol buffer as a row of four at x ≈ 95 to 195 µm. The west zone (x below 45 µm) holds the four lane units (lane 0 southmost, each beside its pins), deskew, reassembly, the window and the NCO. The band under the macros holds the Farrow bank, slot assembly, equalizer, decision, detector and loop filter, the tap estimator under the pulse store, then the metric and the symbol buffer control. An east strip about 16 µm wide holds the output stage and the ``sm_*`` pins. The register port and register file sit in the south band near their pins (x ≈ 110 to 170 µm). Lane clocks enter at the south-west corner, ``core_clk`` near the middle of the south edge and ``hk_clk`` beside the register port.
 
-Signals route on M1 to M7. Power uses M1 and M2 rails and a mesh on M8 and M9 that carries the supply pins, with intermediate straps where the drop analysis needs them. The static drop limit is 3% per rail, with 8 mW for each 256x128 macro and 5 mW for each 256x64. SLVT is at most 35% of cells. Clock trees have at most 350 ps insertion and 80 ps skew in every domain, and the SRAM clock pins join the register tree after clock tree synthesis.
+Signals route on M1 to M7. Power uses M1 and M2 rails and a mesh on M8 and M9 that carries the supply pins. Between them run M5 straps every 10.8 µm, M6 every 5.4 µm and M7 every 21.6 µm. Over the macros, whose M4 supply bars carry about 75 mW of the 94 mW, M5 straps run every 2.7 µm. The static drop limit is 3% per rail, with 8 mW for each 256x128 macro and 5 mW for each 256x64. SLVT is at most 35% of cells. Clock trees have at most 350 ps insertion and 80 ps skew in every domain, and the SRAM clock pins join the register tree after clock tree synthesis.
 
 The design is flat, so there is no timing across levels to check.
 
@@ -278,7 +278,7 @@ Clock trees
 
 Each of the six clocks has a tree of its own, rooted at its pin on the south edge. The lane clocks enter at the south-west corner and run up the west edge to their lanes, ``core_clk`` enters near the middle of the south edge, and ``hk_clk`` beside the register port. The trees use SLVT buffers (BUFx16f at the roots, BUFx12f and BUFx8 below), because LVT buffers leave no margin under the 350 ps insertion limit on the longer ``core_clk`` branches. Register sinks are clustered by 20 within 40 µm. The tree wires are estimated with M5's resistance, because the platform's default clock estimate is nearly three times what the trees get on M4 to M7.
 
-About 60% of the ``core_clk`` registers sit behind the 70 clock gates. The tree builder clocks the gates as a branch of their own and delays the ungated register branch to match it. The SRAM clock pins are taken off ``core_clk`` before the tree is built, since the builder would otherwise give the macros a branch of their own, clocked well ahead of the registers that read and write them. After the tree each macro gets a BUFx12f beside its clock pin, fed from the ungated register tree three levels above the nearest register leaf. The macros' 50 ps hold time on their inputs is then met by hold repair.
+About 60% of the ``core_clk`` registers sit behind the 70 clock gates. The tree builder clocks the gates as a branch of their own and delays the ungated register branch to match it. The SRAM clock pins are taken off ``core_clk`` before the tree is built, since the builder would otherwise give the macros a branch of their own, clocked well ahead of the registers that read and write them. After the tree each macro gets a BUFx12f of its own, placed in the rows under its macro column and fed from the ungated register tree three levels above the nearest register leaf. The eight buffers switch the macros' clock pins every cycle, so they are kept apart: gathered at the top of the core they dropped the supply by 5%. The macros' 50 ps hold time on their inputs is then met by hold repair.
 
 Timing repair after the tree uses propagated clocks, and the SDC is read again so that the port budgets count from the mean clock arrival at the registers. Setup is repaired at SS and hold at SS and FF with a 15 ps margin. The scan enable is left free during repair, so the shift paths get hold repair as well.
 

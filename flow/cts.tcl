@@ -40,7 +40,7 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 
-# Clock each SRAM through a buffer of its own beside its clock pin, driven from the ungated
+# Clock each SRAM through a buffer of its own, driven from the ungated
 # core_clk net three levels above the nearest register leaf. The macro then clocks near the
 # registers around it, not 40 to 80 ps after them as from the leaf net itself, which eases its
 # 50 ps hold time on the write inputs and helps the read path. The nets are found from the clock port through buffers alone, so that no
@@ -74,12 +74,20 @@ foreach net $ungated {
 }
 puts "[llength $ungated] ungated core_clk nets, [llength $leaf_buffers] of them clock registers"
 set dbu [$block getDbUnitsPerMicron]
+
+# Place each buffer in the rows under its macro column, 6 um apart for a stacked pair. Gathered in
+# one corner at the top of the core, the eight buffers dropped the supply by 5%.
+set core_top [[$block getCoreArea] yMax]
+set macro_row_bottom $core_top
+foreach pin $sram_clock_pins {
+  set macro_row_bottom [expr {min($macro_row_bottom, [[[$pin getInst] getBBox] yMin])}]
+}
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set count 0
 foreach pin $sram_clock_pins {
-  set pin_box [$pin getBBox]
-  set x [expr {[$pin_box xMin] - 10 * $dbu}]
-  set y [$pin_box yCenter]
+  set macro_box [[$pin getInst] getBBox]
+  set x [expr {[$macro_box xMin] + ([$macro_box yMax] == $core_top ? 7 : 1) * $dbu}]
+  set y [expr {$macro_row_bottom - 3 * $dbu}]
   set best ""
   set best_distance 1e18
   foreach leaf $leaf_buffers {
