@@ -62,7 +62,7 @@ proc report_stage {stage} {
   report_tns -min -digits 1 >> $slack
   foreach corner {slow fast} {
     foreach delay {max min} {
-      set path [lindex [find_timing_paths -path_delay $delay -corner $corner] 0]
+      set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
       puts [format "%s %s worst slack %.1f" $corner $delay [get_property $path slack]]
     }
   }

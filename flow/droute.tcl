@@ -5,13 +5,8 @@ source flow/common.tcl
 read_db $build_dir/6_1_grt.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Stop after the first pass. The first full sign-off run is meant to show every class of
-# violation, and the later passes, which clear most markers, take more than an hour at this size.
-set end_iteration 1
-
 file mkdir $build_dir/reports
 detailed_route \
-  -droute_end_iter $end_iteration \
   -output_drc $build_dir/reports/6_2_route_drc.rpt \
   -output_maze $build_dir/reports/6_2_maze.log \
   -drc_report_iter_step 5 \
