@@ -33,11 +33,16 @@ foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max_rise] <= 50} continue
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
   if {[lsearch -exact {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} [get_property $driver ref_name]] >= 0} {
-    lappend upsized [get_full_name $driver]
-    replace_cell $driver BUFx16f_ASAP7_75t_SL
+    dict set upsized [get_full_name $driver] $driver
   }
 }
-puts "[llength $upsized] clock buffers upsized: $upsized"
+global_route -start_incremental
+foreach driver [dict values $upsized] {
+  replace_cell $driver BUFx16f_ASAP7_75t_SL
+}
+puts "[dict size $upsized] clock buffers upsized: [dict keys $upsized]"
+detailed_placement -max_displacement {2000 500}
+global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Delay the gated core_clk branches whose registers all clock more than 75 ps ahead of the latest
@@ -73,13 +78,21 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   }
   if {![llength $arrivals]} continue
   if {$latest - [tcl::mathfunc::min {*}$arrivals] > 75 && [tcl::mathfunc::max {*}$arrivals] + 25 < $latest} {
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets -of_objects $output] \
-      -buffer_name clock_delay_[llength $delayed] -net_name clock_delay_[llength $delayed] \
-      -location [lmap value [[sta::sta_to_db_inst $gate] getLocation] {expr {$value / 1000.0}}]
-    lappend delayed [get_full_name $gate]
+    lappend delayed $gate
   }
 }
-puts [format "latest core_clk register at %.1f ps, %d gated branches delayed: %s" $latest [llength $delayed] $delayed]
+global_route -start_incremental
+set count 0
+foreach gate $delayed {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]] \
+    -buffer_name clock_delay_$count -net_name clock_delay_$count \
+    -location [lmap value [[sta::sta_to_db_inst $gate] getLocation] {expr {$value / 1000.0}}]
+  incr count
+}
+puts [format "latest core_clk register at %.1f ps, %d gated branches delayed: %s" $latest $count [lmap gate $delayed {get_full_name $gate}]]
+detailed_placement -max_displacement {2000 500}
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # Repair with global-route parasitics, scan enable free as in placement. The margins allow for the
 # detours of detailed routing, which left 16 pins of the symbol buffer's address over the slew
