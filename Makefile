@@ -38,7 +38,7 @@ define stage_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts groute route finish gds FORCE
+.PHONY: all synth floorplan pdn place cts groute route eco finish gds FORCE
 all: gds
 
 synth: $(BUILD_DIR)/synth.v
@@ -48,6 +48,7 @@ place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
 groute: $(BUILD_DIR)/6_1_grt.odb
 route: $(BUILD_DIR)/6_2_route.odb
+eco: $(BUILD_DIR)/6_3_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -101,10 +102,17 @@ $(BUILD_DIR)/route.key: $(BUILD_DIR)/groute.key flow/droute.tcl FORCE
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/route.key $(BUILD_DIR)/6_1_grt.odb
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/droute.tcl | tee $(LOG_DIR)/6_2_route.log
 
-$(BUILD_DIR)/finish.key: $(BUILD_DIR)/route.key flow/finish.tcl FORCE
+# timing ECO on the routed design, with extracted parasitics
+$(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.key flow/eco.tcl FORCE
 	$(stage_key)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.key $(BUILD_DIR)/6_2_route.odb
+$(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/eco.key $(BUILD_DIR)/6_2_route.odb
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl | tee $(LOG_DIR)/6_3_eco.log
+
+$(BUILD_DIR)/finish.key: $(BUILD_DIR)/eco.key flow/finish.tcl FORCE
+	$(stage_key)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.key $(BUILD_DIR)/6_3_eco.odb
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/finish.tcl | tee $(LOG_DIR)/6_final.log
 
 # Stream the GDS with the platform's layer map through the flow's own merge step. The SRAM

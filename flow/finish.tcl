@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 
-read_db $build_dir/6_2_route.odb
+read_db $build_dir/6_3_eco.odb
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints constraints/ppmd_func.sdc

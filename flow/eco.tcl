@@ -1,0 +1,107 @@
+# ppmd timing ECO on the routed design
+
+source flow/common.tcl
+source flow/corners.tcl
+
+read_db $build_dir/6_2_route.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_constraints constraints/ppmd_func.sdc
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells */SDFH*]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# extracted parasitics of the routed design
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_3_eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_3_eco_before.spef
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# Note each cell's master and place, and each net's pins, so that every changed net can be routed again.
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins [$net getName] [net_pins $net]
+  }
+}
+global_route -start_incremental
+
+# Repair setup, then hold, with the scan enable free as in the earlier stages. The margins are
+# small, because extracted parasitics have read within a few ps of sign-off's.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+repair_timing -setup -repair_tns 100 -setup_margin 5
+remove_scan_strings
+repair_timing -hold -hold_margin 5 -repair_tns 100
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize with the unchanged cells locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins changed, or whose cells were resized or moved, and
+# route those nets again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+puts "[dict size $changed] nets to route again"
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_eco_congestion.rpt
+detailed_route \
+  -output_drc $build_dir/reports/6_3_eco_drc.rpt \
+  -verbose 1
+global_connect
+check_supplies
+write_db $build_dir/6_3_eco.odb
