@@ -136,6 +136,72 @@ unset_case_analysis [get_ports scan_en]
 # covers the SRAM inputs, whose typical-only view hides some of their hold need.
 detailed_placement -max_displacement {2000 500}
 estimate_parasitics -placement
+
+# Upsize the clock buffers whose registers or SRAMs see more than 50 ps at SS, because sign-off
+# holds clock pins to 60 ps at TT and the spread leaves of some gated trees came out above it
+# after routing.
+set upsized {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] <= 50} continue
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  if {[lsearch -exact {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} [get_property $driver ref_name]] >= 0} {
+    dict set upsized [get_full_name $driver] $driver
+  }
+}
+foreach driver [dict values $upsized] {
+  replace_cell $driver BUFx16f_ASAP7_75t_SL
+}
+puts "[dict size $upsized] clock buffers upsized: [dict keys $upsized]"
+detailed_placement -max_displacement {2000 500}
+estimate_parasitics -placement
+
+# Delay the gated core_clk branches whose registers all clock more than 75 ps ahead of the latest
+# register, by one buffer after the gate. The tree builder balances the 70 gated branches only
+# coarsely, and rt-01 routed with 89.7 ps of skew against 80 ps, its earliest registers all behind
+# the read gate of one symbol buffer bank.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      lappend sinks {*}[clock_sinks [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    } elseif {[get_property $load is_clock]} {
+      lappend sinks $load
+    }
+  }
+  return $sinks
+}
+set latest 0
+set core_sinks {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {
+  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  dict set core_sinks [get_full_name $pin] 1
+}
+set delayed {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  set arrivals {}
+  foreach pin [clock_sinks [get_nets -of_objects $output]] {
+    if {[dict exists $core_sinks [get_full_name $pin]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $arrivals]} continue
+  if {$latest - [tcl::mathfunc::min {*}$arrivals] > 75 && [tcl::mathfunc::max {*}$arrivals] + 25 < $latest} {
+    lappend delayed $gate
+  }
+}
+set count 0
+foreach gate $delayed {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]] \
+    -buffer_name clock_delay_$count -net_name clock_delay_$count \
+    -location [lmap value [[sta::sta_to_db_inst $gate] getLocation] {expr {$value / 1000.0}}]
+  incr count
+}
+puts [format "latest core_clk register at %.1f ps, %d gated branches delayed: %s" $latest $count [lmap gate $delayed {get_full_name $gate}]]
+detailed_placement -max_displacement {2000 500}
+estimate_parasitics -placement
+
 repair_timing -setup -repair_tns 100 -setup_margin 0
 remove_scan_strings
 repair_timing -hold -hold_margin 15 -repair_tns 100

@@ -10,6 +10,8 @@ read_constraints constraints/ppmd_func.sdc
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells */SDFH*]
 set_routing_layers -signal M2-M7 -clock M4-M7
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
 
 # extracted parasitics of the routed design
 define_process_corner -ext_model_index 0 X
@@ -41,16 +43,15 @@ foreach net [$block getNets] {
     dict set pins [$net getName] [net_pins $net]
   }
 }
-global_route -start_incremental
 
-# Repair setup, then hold, with the scan enable free as in the earlier stages. The margins are
-# small, because extracted parasitics have read within a few ps of sign-off's.
-unset_case_analysis [get_ports scan_en]
+# Repair slew, then setup in the functional mode, then hold with the scan enable free, so that
+# shift paths keep their hold repair. The margins are small, because extracted parasitics have
+# read within a few ps of sign-off's.
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -repair_tns 100 -setup_margin 5
-remove_scan_strings
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 
@@ -64,6 +65,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+global_route -start_incremental
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
