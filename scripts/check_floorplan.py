@@ -228,12 +228,46 @@ def next_stages(net, seen):
         master = inst.getMaster().getName()
         if iterm.getMTerm().getName() == "SI":
             found.append(("flop", inst))
-        elif re.match(r"(BUF|INV)", master) and inst.getName() not in seen:
+        elif (re.match(r"(BUF|INV)", master) or scan_mode_gate(inst)) and inst.getName() not in seen:
             seen.add(inst.getName())
             output = inst.findITerm("Y")
             if output.getNet() is not None:
                 found.extend(next_stages(output.getNet(), seen))
     return found
+
+
+def from_port(net, name):
+    """True when the net is the named input port's, directly or through buffers."""
+    while net is not None:
+        if any(bterm.getName() == name for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith("BUF"):
+            return False
+        net = drivers[0].findITerm("A").getNet()
+    return False
+
+
+def scan_mode_gate(inst):
+    """True for a two-input AND with one input on the scan_mode port."""
+    if not inst.getMaster().getName().startswith("AND2"):
+        return False
+    return any(iterm.isInputSignal() and from_port(iterm.getNet(), "scan_mode") for iterm in inst.getITerms())
+
+
+def port_gated(bterm):
+    """True when the port is driven, through buffers, by a scan_mode gate."""
+    net = bterm.getNet()
+    while net is not None:
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return False
+        if scan_mode_gate(drivers[0]):
+            return True
+        if not re.match(r"BUF", drivers[0].getMaster().getName()):
+            return False
+        net = drivers[0].findITerm("A").getNet()
+    return False
 
 
 flops = [inst for inst in cells if inst.getMaster().isSequential() and not inst.getMaster().getName().startswith("ICG")]
@@ -267,6 +301,9 @@ for index, expected in enumerate(CHAIN_CLOCKS):
         problem = problem or f"stops after {len(chain)} stages"
     domains = {clock_port(inst.findITerm("CLK")) for inst in chain}
     check(not problem and chain, f"chain {index} path", problem or f"{len(chain)} flops to scan_out[{index}]")
+    output = block.findBTerm(f"scan_out[{index}]")
+    check(output is not None and port_gated(output), f"chain {index} gate",
+          "scan_out driven through an AND with scan_mode" if output is not None and port_gated(output) else "scan_out not gated by scan_mode")
     check(domains == {expected}, f"chain {index} domain", " ".join(sorted(str(domain) for domain in domains)))
     names = [inst.getName() for inst in chain]
     first_stages = [position for position, name in enumerate(names) if "_sync.stage1" in name and "reset_sync." not in name]

@@ -24,4 +24,10 @@ set top [$box yMax]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] $bottom [$die xMax] $top
 
+# drive scan_out[5] from its chain's last flip-flop, around the scan_mode gate
+set gate [$block findInst scan_out_gate_5]
+set output [$block findBTerm "scan_out\[5\]"]
+$output disconnect
+$output connect [[$gate findITerm A] getNet]
+
 write_db build/ppmd/tests/bad_floorplan.odb
