@@ -280,18 +280,22 @@ Each of the six clocks has a tree of its own, rooted at its pin on the south edg
 
 About 60% of the ``core_clk`` registers sit behind the 70 clock gates. The tree builder clocks the gates as a branch of their own and delays the ungated register branch to match it. The SRAM clock pins are taken off ``core_clk`` before the tree is built, since the builder would otherwise give the macros a branch of their own, clocked well ahead of the registers that read and write them. After the tree each macro gets a BUFx12f of its own, placed in the rows under its macro column and fed from the ungated register tree three levels above the nearest register leaf. The eight buffers switch the macros' clock pins every cycle, so they are kept apart: gathered at the top of the core they dropped the supply by 5%. The macros' 50 ps hold time on their inputs is then met by hold repair.
 
+The builder balances the gated branches against each other only coarsely. After the tree, every gated branch whose registers all clock more than 75 ps ahead of the latest ``core_clk`` register gets one BUFx12f after its gate, unless that would make its own latest register the latest of the domain. Every clock buffer whose pins see more than 50 ps of slew at SS is upsized to BUFx16f, since the clock-pin limit is 60 ps at TT and a spread leaf of a gated tree reached 63 ps after routing.
+
 Timing repair after the tree uses propagated clocks, and the SDC is read again so that the port budgets count from the mean clock arrival at the registers. Setup is repaired at SS and hold at SS and FF with a 15 ps margin. The scan enable is left free during repair, so the shift paths get hold repair as well.
 
 Routing
 -------
 
-Signals route on M2 to M7 and clocks on M4 to M7. Global routing reserves half of M2 and a third of M3 for the cell rails and pin access, and a fifth of M4 to M7. Empty sites are filled with plain filler cells after detailed routing. Decap cells are left out, because their M1 shapes can break spacing to wires that are already routed. ASAP7 has no antenna rules, so antenna repair has nothing to do.
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing reserves half of M2 and a third of M3 for the cell rails and pin access, and a fifth of M4 to M7. After global routing, slew is repaired with a 25% margin and setup with a 10 ps margin, because detailed routing cost up to 50 ps of setup and left 16 slew misses in the first routed run. Detailed routing then runs until the router has no marker left or gives up.
+
+A timing ECO follows on the routed design. It extracts the parasitics with OpenRCX, whose figures matched the sign-off command's on the first routed run (worst setup slack -47.6 ps and TNS -5.8 ns in both), repairs slew, setup with a 5 ps margin and hold, legalizes only the new and resized cells, and routes again only the nets whose pins or cells changed. Empty sites are filled with plain filler cells after that. Decap cells are left out, because their M1 shapes can break spacing to wires that are already routed. ASAP7 has no antenna rules, so antenna repair has nothing to do.
 
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3190025, whose registered NCO decisions brought placed ``core_clk`` timing within 12 ps of the period. A later RTL change needs a reason from a timing or sign-off report, a review finding or a failing test, and the commit that makes it names that reason.
+The RTL is frozen at commit 3190025, whose registered NCO decisions brought placed ``core_clk`` timing within 12 ps of the period. A later RTL change needs a reason from a timing or sign-off report, a review finding or a failing test, and the commit that makes it names that reason. Commit 350f1f2 is such a change: the four-state check could not compile the RTL, because Icarus rejects a part select after a variable index into a two-dimensional packed array, so those selects are written out with the same function.
 
 The routed design of run rt-01 holds 9,597 µm² of standard cells, 94 µm² of taps and 8,427 µm² of macros, 18,118 µm² in all. At 52% utilization that needs 34,843 µm² of core, which the sizing rule's 1.08 µm grid and the 3:2 aspect round to the outline below. It is the outline that the flow already builds from the frozen netlist, where the routed design fills 51.4% of the core.
 

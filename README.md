@@ -10,14 +10,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures are from run rt-01 (RTL of commit 3190025, flow of commit ae2de7f; later commits change no flow command), the first routed database, unless a row says otherwise. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties. Setup and hold come from the sign-off command's own run on the routed database (OpenRCX parasitics, every mode and corner); the per-clock setup figures of the lanes and of hk_clk come from the flow's report on the same parasitics. The whole `signoff run signoff/ppmd.toml` on rt-01 ended SIGNOFF FAIL before the open items below were listed in signoff/pending: 21 checks passed, 6 were not applicable, and routing, IR drop, DRC, LVS, slack, clocks and electrical failed. The design is not signed off.
+Figures are from run rt-01 (RTL of commit 3190025, flow of commit ae2de7f), the first routed database, unless a row names rt-02. rt-02 is `make signoff` from a clean clone of commit f6c74a7 (RTL of commit 350f1f2), whose flow carries the fixes for rt-01's misses. It had reached detailed routing when these figures were written, so its sign-off figures do not exist yet (runs/rt-02.rst). Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties. Setup and hold come from the sign-off command's own run on the routed database (OpenRCX parasitics, every mode and corner); the per-clock setup figures of the lanes and of hk_clk come from the flow's report on the same parasitics. The whole `signoff run signoff/ppmd.toml` on rt-01 ended SIGNOFF FAIL before the open items below were listed in signoff/pending: 21 checks passed, 6 were not applicable, and routing, IR drop, DRC, LVS, slack, clocks and electrical failed. The design is not signed off.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| core_clk setup | 1.0 ns period | worst setup slack −47.6 ps, 552 endpoints, TNS −5.8 ns | rt-01 | no |
+| core_clk setup | 1.0 ns period | rt-01 routed: worst setup slack −47.6 ps, 552 endpoints, TNS −5.8 ns. rt-02 after setup repair at global route: −60.7 ps, TNS −32.3 ns (global-route parasitics) | rt-01, rt-02 | no |
 | lane0_clk to lane3_clk setup | 2.0 ns period | worst setup slack +909.9 ps | rt-01 | yes |
 | hk_clk setup | 10 ns period | worst setup slack +4,920 ps | rt-01 | yes |
-| Hold | SS and FF | functional mode: at least +3.7 ps at every corner; shift mode: removal −68 ps on the reset synchronizers | rt-01 sign-off | no in shift mode |
+| Hold | SS and FF | functional mode: at least +3.7 ps at every corner (rt-01). Shift mode: removal −68 ps on the reset synchronizers in rt-01; with the new reset bounds of the shift SDC, removal passes on rt-01's database | rt-01 sign-off, sign-off slack check on rt-01's database | yes in the functional mode, shift mode not yet measured on a new route |
 | Clock insertion | at most 350 ps on core_clk and each lane clock | core_clk 332.3 ps at SS and 230.7 ps at FF, lanes at most 213.7 ps (with the 5% derate) | rt-01 clock report | yes |
 | Clock skew | at most 80 ps in every domain | core_clk 89.7 ps at SS and 78.8 ps at FF, lanes at most 36.8 ps, hk_clk 8.6 ps | rt-01 clock report | no on core_clk at SS |
 | Gray-bit delay and skew | each bit at most 600 ps, at most 250 ps bit to bit | every bit within 136 ps and every bus within 36 ps at SS and FF | rt-01 clock report | yes |
@@ -30,10 +30,10 @@ Figures are from run rt-01 (RTL of commit 3190025, flow of commit ae2de7f; later
 | Scan | 13 chains, one domain each, each flushing | all 13 chains (8,048 flip-flops) flush on the final netlist | rt-01 scan shift | yes |
 | SLVT share | at most 35% of cells | 19.2% | rt-01 SLVT check | yes |
 | Routing | signals on M1 to M7, no overflow, no router marker | no global-route overflow, signals on M2 to M7, 401,878 µm of wire; detailed routing stopped after two passes with 1,911 markers | rt-01 | no |
-| IR drop | 3% per rail | 5.18% on VDD, 4.10% on VSS, at the SRAM clock buffers beside the macro row | rt-01 sign-off | no |
+| IR drop | 3% per rail | rt-01: 5.18% on VDD, 4.10% on VSS, at the SRAM clock buffers gathered at the top of the core. With the new grid and buffer places on a copy of rt-01's database: 1.84% on VDD, 2.03% on VSS | rt-01 sign-off, the sign-off drop script on the copy | no, until a routed run measures it |
 | DRC, LVS | no class beyond a stock block's | 45 markers in 5 rules that stock blocks do not break; 65 shorts, from the unfinished detailed routing | rt-01 sign-off | no |
 | Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 94.4 mW over the workload at TT, 74.6 mW of it in the macros (estimate, typical-only macro views) | rt-01 sign-off | recorded |
-| Instances | about 50,000 planned | 57,880 synthesized, 64,312 placed, 75,555 routed (72,324 cells, 3,223 taps, 8 macros) | pl-12, rt-01 | no |
+| Instances | about 50,000 planned | 57,880 synthesized, 64,312 placed, 75,555 routed in rt-01 (72,324 cells, 3,223 taps, 8 macros); 58,098 synthesized and 76,188 after global routing in rt-02 | pl-12, rt-01, rt-02 | no |
 
 ## Status
 
@@ -42,27 +42,25 @@ Closed:
 - The specification (doc/plan.rst, doc/interface.rst), the review table with the first review, a second set of cases and a review of the specification itself.
 - The bit-accurate reference model and its 26 tests, and the generated cases in tests/cases/.
 - The full-size RTL at 4 slots per cycle, every unit of the plan, with SRAMs, clock gates and synchronizers behind their wrappers. Four slots per cycle is the only setting that meets the specification's throughput goal of 5,025 cycles per 1,000 symbols, because three would give about 6,700.
-- The testbench: 12 runs, all passing bit for bit against the model, with 100% of the RTL's lines and branches, and mutants 28 of 30 and 19 of 20 caught (`signoff run --only lock,design,bench,coverage,mutants` at commit 8562a5b). Every run also passes on the synthesized and on the placed netlist from three random starts and from all ones.
-- Placement within 5% of the core period: −11.7 ps, TNS −36 ps at SS with ideal clocks (pl-12).
+- The testbench: 12 runs, all passing bit for bit against the model, with 100% of the RTL's lines and branches, and mutants 27 of 30 and 19 of 20 caught (`make ci` at commit e025fea). Every run also passes on the synthesized and on the placed netlist from three random starts and from all ones.
 - On the routed rt-01, sign-off passes lock, design, bench, coverage, mutants, gate simulation, size, structure, crossings, equivalence with the synthesized netlist and with the RTL, placement, macros, the power grid, power, corners, parasitics, the SDC, constraints, exceptions and goals.
-- The flow to GDS: clock trees, global and detailed routing, fill and streaming (rt-01), and the hand-off views (LEF, a Liberty model per mode at SS and FF, netlist, SPEF, GDS and both SDC files), written from rt-01.
-- The project's own checks: the floorplan and scan check, the scan shift simulation, the four-state simulation, the clock-tree and Gray-bit report and the SLVT share, each seen to fail on a bad input.
+- The flow to GDS and the hand-off views (rt-01), now with detailed routing run to the end and a timing ECO stage on the routed design.
+- The project's own checks: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray-bit report and the SLVT share, each seen to fail on a bad input.
+- The four-state simulation of the RTL runs and passes, after the selects that Icarus rejected were written out (RTL commit 350f1f2, proven equivalent module by module). The four-state run of rt-02's clock-tree netlist passes too, since every `scan_out` is now gated with `scan_mode`.
+- The shift mode's reset bounds: each reset port is bounded to 5 ns with no hold check, and removal passes on rt-01's database.
 
 Open (each in signoff/pending with its figure):
 
-- Detailed routing: rt-01 stopped the router after two passes, so 1,911 router markers remain, which sign-off sees as 65 LVS shorts and 45 DRC markers in five rules. The next routed run must let the router finish.
-- Setup on core_clk: −47.6 ps at SS after routing (552 endpoints), the window buffer behind `symbol_parity` and `align_ready`. No setup repair ran after global routing, and the routed figure is 24 ps better than the global-route one.
-- Shift mode: `core_rst_n` misses setup into `u_lane_rx3.u_hold_sync` by 2.63 ns and removal at the 12 reset synchronizer stages by 68 ps, because the shift SDC lacks the functional mode's bounds on the reset wires.
-- Slew: 16 pins over 320 ps at SS (22 at FF) around the symbol buffer's address.
-- IR drop: 5.18% on VDD and 4.10% on VSS against 3%, at the top of the core beside the macro row.
-- core_clk skew: 89.7 ps at SS against 80 ps. The builder delays the ungated register branch to match the branch through the 70 clock gates only coarsely.
-- `scan_out` is unknown in functional mode after reset on the final netlist, because four chains end on flip-flops that no reset clears; the scan stage must gate `scan_out` with `scan_mode`. Icarus rejects four constructs of the RTL, so the four-state run of the RTL cannot run, and the netlist run stands in for it.
-- Size: 75,555 routed instances against the plan's estimate of 50,000, with 3,541 hold buffers among them.
-- Weaknesses found so far: frame lock is not checked again after it is gained, so a channel with a strong tail into slot 16 can stay misframed until a flush, and the `misframe` case shows an output that stays wrong to its end; the lane reset runs check decided slots rather than metrics after a flush, because the specification leaves the flushed symbols open; the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show. The lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst). The testbench and the four-state testbench instantiate the block with the same port list.
+- A whole `make signoff` from a clean checkout has not finished. rt-02 started one at commit f6c74a7 and had reached the later passes of detailed routing when these figures were written. Its ECO, finishing, GDS, views, sign-off run and own checks remain.
+- Setup on core_clk: −47.6 ps at SS in rt-01 after routing, and −60.7 ps with global-route parasitics in rt-02 after the new setup repair there. The timing ECO on the routed design, which took rt-01's database from −47.6 to +0.1 ps before routing again, has not run on rt-02 yet.
+- IR drop, slew, clock-pin slew, router markers, DRC and LVS: each has a fix in the flow (runs/rt-02.rst), measured on rt-01's database where that was possible, and no routed rt-02 figure yet.
+- core_clk insertion and skew: rt-01 routed at 332.3 ps and 89.7 ps of skew at SS. rt-02's tree came out about 50 ps later (323 to 420 ps with placement parasitics), so the 350 ps insertion limit is likely missed, and it inserted 9,454 hold buffers against rt-01's 3,541.
+- Size: 76,188 instances after global routing in rt-02 against the plan's estimate of 50,000, with 9,698 hold buffers among them.
+- Weaknesses found so far: frame lock is not checked again after it is gained, so a channel with a strong tail into slot 16 can stay misframed until a flush, and the `misframe` case shows an output that stays wrong to its end; the lane reset runs check decided slots rather than metrics after a flush, because the specification leaves the flushed symbols open; the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show. The lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst). The testbench and the four-state testbench instantiate the block with the same port list. The early-branch delay in the clock tree stage picks branches from placement estimates, and its effect on the routed skew is not measured yet.
 
-Three mutants survive, and no legal input can expose them: a basepoint constant in `u_farrow3`, whose strobe always has basepoint 6 to 8, and the write-side capture reset in `ppmd_lane_rx` (two mutants), which the restart handshake hides. runs/bench-01.rst gives the reasons.
+Four mutants survive in the draw of `make ci` at commit e025fea, and no legal input can expose them: a basepoint constant in `u_farrow3`, whose strobe always has basepoint 6 to 8, the write-side capture reset in `ppmd_lane_rx` (two mutants), which the restart handshake hides, and bit 22 of the NCO's upper step clamp stuck at 0, which only a step of at least 0x3FF001 could show, far outside the legal range of 0x1E0000 to 0x21FFFF. The last one entered the draw with the RTL rewrite of commit 350f1f2, since the draw follows the RTL's text. runs/bench-01.rst gives the reasons for the first three.
 
-RTL is frozen at commit 3190025 (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+RTL is frozen at commit 3190025 (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a report, a review or a failing test, named in its commit. Commit 350f1f2 is the one such change so far: it writes out the selects that Icarus rejected, because the four-state check could not compile the RTL, and leaves the function unchanged.
 
 ## Building and testing
 
@@ -76,12 +74,12 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `finish`, `gds` | the flow's stages, each restarted only when the content of its inputs changes; databases in `build/ppmd/` |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `gds` | the flow's stages, each restarted only when the content of its inputs changes; databases in `build/ppmd/`. `eco` repairs timing on the routed design with extracted parasitics and routes the changed nets again |
 | `make views` | the hand-off views in `build/ppmd/views/`: GDS, LEF, netlist, SPEF, both SDC files and a Liberty model for each mode and corner |
 | `make signoff` | rebuilds to GDS and the views, runs `signoff run signoff/ppmd.toml`, then every own check below |
 | `make check-floorplan`, `check-floorplan-test` | holds the placed design to the floorplan and scan targets, and shows the check failing on a bad floorplan |
 | `make scan-shift`, `scan-shift-test` | shifts a pattern through all 13 chains of a database (`DATABASE`, default the final one) in Icarus |
-| `make four-state`, `four-state-netlist`, `four-state-test` | the four-state reset simulation on the RTL and on a database's netlist |
+| `make four-state`, `four-state-netlist`, `four-state-test`, `four-state-rtl-test` | the four-state reset simulation on the RTL and on a database's netlist, and its tests without the core reset |
 | `make clock-report`, `clock-report-test` | insertion and skew per domain and the Gray-bit delays, at SS and FF |
 | `make slvt`, `slvt-test` | the SLVT share of the standard cells |
 | `make image IMAGE=6_final` | a layout picture of a stage |
@@ -103,7 +101,7 @@ The project needs these installed tools: the `signoff` command (the sign-off, co
 | `model/` | the Python reference model, the case generator and the model's tests |
 | `tests/` | test inputs written by the generator, bad inputs for the own checks, and the testbenches of the scan shift and four-state simulations |
 | `constraints/` | one SDC per mode, `func` and `shift` |
-| `flow/` | synthesis settings and the floorplan, power grid, scan, placement, clock tree, routing, finishing and view stages |
+| `flow/` | synthesis settings and the floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing and view stages |
 | `scripts/` | the floorplan and scan check, the scan shift and four-state simulations, the clock-tree and Gray-bit report, the SLVT share and the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the run table and a record of each run that decided something |
