@@ -71,16 +71,30 @@ Global routing found no overflow, with M2 the busiest layer at 33%. Setup read -
    M4              779273        164639           21.13%             0 /  0 /  0
    Total          4511409        721437           15.99%             0 /  0 /  0
 
+.. image:: rt-02-grt.png
+   :width: 600
+   :alt: rt-02 after global routing: cells in the west zone, the band under the macro row and the east strip, the macro row along the north edge, and the M9 supply straps
+
+The picture shows the global-route database (cells and supply straps, with no signal wires yet), made by ``scripts/layout_image.py`` from its DEF.
+
 Detailed routing
 ----------------
 
-Detailed routing started at 22:15 UTC at 12 threads, with no end pass set. The first pass took about 45 minutes and left 16,866 markers (16,548 in rt-01), and the second pass took about 40 minutes.
+Detailed routing started at 22:15 UTC at 12 threads, with no end pass set. The first pass took about 45 minutes and left 16,866 markers (16,548 in rt-01). The second took 47 minutes and left 1,992 (1,911 in rt-01), mostly end-of-line keep-outs on M2 and spacing on M3, the same classes as rt-01's. The signal wiring is 423,465 µm on M2 to M7. The third pass was running, at 1,674 markers after 30% of it, when this record was written.
 
 .. code-block:: text
 
-DRTLOG
+   [INFO DRT-0199]   Number of violations = 1992.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     58      0     19      0      4      0
+   EOL                  0    135      0     19      0     18      0      1      0      0
+   Metal Spacing       30     43      0    266      0     53      0     11      0      1
+   Recheck              9    201      0    161      0     19      0      0      0      0
+   Short                0     72      2     23      0     15      0      0      0      0
+   eolKeepOut           0    669      0     72      0     88      0      3      0      0
+   [INFO DRT-0267] cpu time = 08:33:00, elapsed time = 00:46:53, memory = 23641.22 (MB), peak = 26389.63 (MB)
 
 What did not run
 ----------------
 
-The run had not finished when this record was written, so the following stages and checks of rt-02 have no figures: the end of detailed routing (DRTSTATE), the timing ECO, fill and extraction, the GDS, the hand-off views, the whole sign-off run and the own checks on the final database (scan shift, four-state netlist, clock-tree and Gray-bit report, floorplan and scan check, SLVT share). rt-01's sign-off figures stand for every check until then, with the fixes above measured only where the table says.
+The run had not finished when this record was written, so the following stages and checks of rt-02 have no figures: the end of detailed routing (the third and later passes), the timing ECO, fill and extraction, the GDS, the hand-off views, the whole sign-off run and the own checks on the final database (scan shift, four-state netlist, clock-tree and Gray-bit report, floorplan and scan check, SLVT share). rt-01's sign-off figures stand for every check until then, with the fixes above measured only where the table says.
