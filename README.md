@@ -29,7 +29,7 @@ Figures are from run rt-01 (RTL of commit 3190025, flow of commit ae2de7f), the 
 | Pins, macros, keep-outs, chains | the plan's sides, macro row north | all items pass | floorplan check on the placed design | yes |
 | Scan | 13 chains, one domain each, each flushing | all 13 chains (8,048 flip-flops) flush on the final netlist | rt-01 scan shift | yes |
 | SLVT share | at most 35% of cells | 19.2% | rt-01 SLVT check | yes |
-| Routing | signals on M1 to M7, no overflow, no router marker | no global-route overflow, signals on M2 to M7, 401,878 µm of wire; detailed routing stopped after two passes with 1,911 markers | rt-01 | no |
+| Routing | signals on M1 to M7, no overflow, no router marker | rt-01: no global-route overflow, signals on M2 to M7, 401,878 µm of wire, detailed routing stopped after two passes with 1,911 markers. rt-02: no overflow, 1,992 markers after two passes with the router left to run on, 423,465 µm of wire | rt-01, rt-02 | no |
 | IR drop | 3% per rail | rt-01: 5.18% on VDD, 4.10% on VSS, at the SRAM clock buffers gathered at the top of the core. With the new grid and buffer places on a copy of rt-01's database: 1.84% on VDD, 2.03% on VSS | rt-01 sign-off, the sign-off drop script on the copy | no, until a routed run measures it |
 | DRC, LVS | no class beyond a stock block's | 45 markers in 5 rules that stock blocks do not break; 65 shorts, from the unfinished detailed routing | rt-01 sign-off | no |
 | Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 94.4 mW over the workload at TT, 74.6 mW of it in the macros (estimate, typical-only macro views) | rt-01 sign-off | recorded |
