@@ -80,7 +80,7 @@ The picture shows the global-route database (cells and supply straps, with no si
 Detailed routing
 ----------------
 
-Detailed routing started at 22:15 UTC at 12 threads, with no end pass set. The first pass took about 45 minutes and left 16,866 markers (16,548 in rt-01). The second took 47 minutes and left 1,992 (1,911 in rt-01), mostly end-of-line keep-outs on M2 and spacing on M3, the same classes as rt-01's. The signal wiring is 423,465 µm on M2 to M7. The third pass was running, at 1,674 markers after 30% of it, when this record was written.
+Detailed routing started at 22:15 UTC at 12 threads, with no end pass set. The first pass took about 45 minutes and left 16,866 markers (16,548 in rt-01). The second took 47 minutes and left 1,992 (1,911 in rt-01), mostly end-of-line keep-outs on M2 and spacing on M3, the same classes as rt-01's. The signal wiring is 423,465 µm on M2 to M7. The third pass took about 28 minutes and left 1,339 markers, and the fourth was running when this record was written.
 
 .. code-block:: text
 
@@ -97,4 +97,4 @@ Detailed routing started at 22:15 UTC at 12 threads, with no end pass set. The f
 What did not run
 ----------------
 
-The run had not finished when this record was written, so the following stages and checks of rt-02 have no figures: the end of detailed routing (the third and later passes), the timing ECO, fill and extraction, the GDS, the hand-off views, the whole sign-off run and the own checks on the final database (scan shift, four-state netlist, clock-tree and Gray-bit report, floorplan and scan check, SLVT share). rt-01's sign-off figures stand for every check until then, with the fixes above measured only where the table says.
+The run had not finished when this record was written, so the following stages and checks of rt-02 have no figures: the end of detailed routing (the fourth and later passes), the timing ECO, fill and extraction, the GDS, the hand-off views, the whole sign-off run and the own checks on the final database (scan shift, four-state netlist, clock-tree and Gray-bit report, floorplan and scan check, SLVT share). rt-01's sign-off figures stand for every check until then, with the fixes above measured only where the table says.

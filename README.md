@@ -29,7 +29,7 @@ Figures are from run rt-01 (RTL of commit 3190025, flow of commit ae2de7f), the 
 | Pins, macros, keep-outs, chains | the plan's sides, macro row north | all items pass | floorplan check on the placed design | yes |
 | Scan | 13 chains, one domain each, each flushing | all 13 chains (8,048 flip-flops) flush on the final netlist | rt-01 scan shift | yes |
 | SLVT share | at most 35% of cells | 19.2% | rt-01 SLVT check | yes |
-| Routing | signals on M1 to M7, no overflow, no router marker | rt-01: no global-route overflow, signals on M2 to M7, 401,878 µm of wire, detailed routing stopped after two passes with 1,911 markers. rt-02: no overflow, 1,992 markers after two passes with the router left to run on, 423,465 µm of wire | rt-01, rt-02 | no |
+| Routing | signals on M1 to M7, no overflow, no router marker | rt-01: no global-route overflow, signals on M2 to M7, 401,878 µm of wire, detailed routing stopped after two passes with 1,911 markers. rt-02: no overflow, 1,992 markers after two passes and 1,339 after three with the router left to run on, 423,465 µm of wire after two | rt-01, rt-02 | no |
 | IR drop | 3% per rail | rt-01: 5.18% on VDD, 4.10% on VSS, at the SRAM clock buffers gathered at the top of the core. With the new grid and buffer places on a copy of rt-01's database: 1.84% on VDD, 2.03% on VSS | rt-01 sign-off, the sign-off drop script on the copy | no, until a routed run measures it |
 | DRC, LVS | no class beyond a stock block's | 45 markers in 5 rules that stock blocks do not break; 65 shorts, from the unfinished detailed routing | rt-01 sign-off | no |
 | Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 94.4 mW over the workload at TT, 74.6 mW of it in the macros (estimate, typical-only macro views) | rt-01 sign-off | recorded |
@@ -51,7 +51,7 @@ Closed:
 
 Open (each in signoff/pending with its figure):
 
-- A whole `make signoff` from a clean checkout has not finished. rt-02 started one at commit f6c74a7 and had reached the later passes of detailed routing when these figures were written. Its ECO, finishing, GDS, views, sign-off run and own checks remain.
+- A whole `make signoff` from a clean checkout has not finished. rt-02 started one at commit f6c74a7 and was in the fourth pass of detailed routing, with 1,339 markers after the third, when these figures were written. Its ECO, finishing, GDS, views, sign-off run and own checks remain.
 - Setup on core_clk: −47.6 ps at SS in rt-01 after routing, and −60.7 ps with global-route parasitics in rt-02 after the new setup repair there. The timing ECO on the routed design, which took rt-01's database from −47.6 to +0.1 ps before routing again, has not run on rt-02 yet.
 - IR drop, slew, clock-pin slew, router markers, DRC and LVS: each has a fix in the flow (runs/rt-02.rst), measured on rt-01's database where that was possible, and no routed rt-02 figure yet.
 - core_clk insertion and skew: rt-01 routed at 332.3 ps and 89.7 ps of skew at SS. rt-02's tree came out about 50 ps later (323 to 420 ps with placement parasitics), so the 350 ps insertion limit is likely missed, and it inserted 9,454 hold buffers against rt-01's 3,541.
