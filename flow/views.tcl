@@ -21,11 +21,29 @@ read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 
 set ::clock_tree_built 1
-read_sdc constraints/ppmd_$mode.sdc
+# Read the mode's SDC without its set_driving_cell lines: the model would count that driver into
+# every arc, and the integrator's own driver adds it again. A
+# driving cell also takes precedence over set_input_transition, so the line has to go, not be
+# overridden. The ports are then driven ideally.
+set sdc_in [open constraints/ppmd_$mode.sdc]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set view_sdc $build_dir/view_${mode}_${corner}.sdc
+set sdc_out [open $view_sdc w]
+set dropped 0
+foreach line [split $sdc_text "\n"] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    incr dropped
+    continue
+  }
+  puts $sdc_out $line
+}
+close $sdc_out
+if {$dropped == 0} {
+  error "views: no set_driving_cell line found in constraints/ppmd_$mode.sdc; check the filter"
+}
+read_sdc $view_sdc
 read_spef $build_dir/6_final.spef
-
-# Drive the ports ideally in the model, because the SDC's driving cell would be counted into
-# every arc, and the integrator's own driver adds it again.
 set_input_transition 0 [all_inputs]
 
 write_timing_model -library_name ppmd_${mode}_$corner -cell_name ppmd $views/ppmd_${mode}_$corner.lib
