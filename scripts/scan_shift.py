@@ -58,7 +58,29 @@ class Chains:
             elif pin == "A" and re.match(BUFFER, cell) and name not in seen and pins.get("Y"):
                 seen.add(name)
                 found += self.stages(pins["Y"], inverted ^ bool(re.match(INVERTER, cell)), seen)
+            elif self.scan_mode_gate(cell, pins, pin) and name not in seen:
+                seen.add(name)
+                found += self.stages(pins["Y"], inverted, seen)
         return found
+
+    def scan_mode_gate(self, cell, pins, pin):
+        """True for a two-input AND, entered on one input, whose other input comes from the
+        scan_mode port through buffers only. Every scan_out is gated so in the scan stage, and
+        the shift runs with scan_mode high, so the gate passes the chain unchanged."""
+        if not re.match(r"AND2x", cell) or pin not in ("A", "B") or not pins.get("Y"):
+            return False
+        net = self.netlist.net(pins.get("B" if pin == "A" else "A", ""))
+        for _ in range(50):
+            if self.port_nets.get(net) == "scan_mode":
+                return True
+            if net not in self.drivers:
+                return False
+            driver, _pin = self.drivers[net]
+            driver_cell, driver_pins = self.netlist.instances[driver]
+            if not re.match(BUFFER, driver_cell) or re.match(INVERTER, driver_cell):
+                return False
+            net = self.netlist.net(driver_pins.get("A", ""))
+        return False
 
     def trace(self, index):
         """Follow chain index from its scan_in port to its scan_out port."""
