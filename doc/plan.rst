@@ -289,7 +289,7 @@ Routing
 
 Signals route on M2 to M7 and clocks on M4 to M7. Global routing reserves half of M2 and a third of M3 for the cell rails and pin access, and a fifth of M4 to M7. After global routing, slew is repaired with a 25% margin and setup with a 10 ps margin, because detailed routing cost up to 50 ps of setup and left 16 slew misses in the first routed run. Detailed routing then runs until the router has no marker left or gives up.
 
-A timing ECO follows on the routed design. It extracts the parasitics with OpenRCX, whose figures matched the sign-off command's on the first routed run (worst setup slack -47.6 ps and TNS -5.8 ns in both), repairs slew, setup with a 5 ps margin and hold, legalizes only the new and resized cells, and routes again only the nets whose pins or cells changed. Empty sites are filled with plain filler cells after that. Decap cells are left out, because their M1 shapes can break spacing to wires that are already routed. ASAP7 has no antenna rules, so antenna repair has nothing to do.
+A timing ECO follows on the routed design. It extracts the parasitics with OpenRCX, whose figures matched the sign-off command's on the first routed run (worst setup slack -47.6 ps and TNS -5.8 ns in both), repairs slew, setup with a 5 ps margin and hold, legalizes only the new and resized cells, and routes again only the nets whose pins or cells changed. On the second routed run (rt-02) this stage did not converge: its setup repair reached -1.2 ps, but in the first pass of its routing the router's count rose past a million markers, and the stage was stopped. Its hold repair also ran on wire-load models for the changed nets (EST-0027). Both are open, and the stage is kept in the flow so that its fault is not hidden. Empty sites are filled with plain filler cells after that. Decap cells are left out, because their M1 shapes can break spacing to wires that are already routed. ASAP7 has no antenna rules, so antenna repair has nothing to do.
 
 
 RTL freeze

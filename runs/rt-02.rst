@@ -3,6 +3,8 @@ Run rt-02: the flow from a clean checkout
 
 rt-02 is ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a fresh clone of commit f6c74a7, with an empty build folder. It takes the RTL of commit 350f1f2 (the frozen RTL with the selects that Icarus rejected written out, and the same function) through every stage. The fixes it carries each answer a miss of rt-01.
 
+The run went in two parts. The first built synthesis, placement, the clock trees and global routing on 20 December, and a session stop ended it in the fourth pass of detailed routing. The clone was then moved to commit a43b3d3, whose changes since f6c74a7 touch only the floorplan and scan check, its bad-input case, the hand-off views script and documents. Every stage key up to global routing hashed to the same value, so the same make command started again at detailed routing, which ran from its beginning. The figures from detailed routing on are from that second part, at 12 threads as before.
+
 Fixes since rt-01
 -----------------
 
@@ -80,19 +82,161 @@ The picture shows the global-route database (cells and supply straps, with no si
 Detailed routing
 ----------------
 
-Detailed routing started at 22:15 UTC at 12 threads, with no end pass set. The first pass took about 45 minutes and left 16,866 markers (16,548 in rt-01). The second took 47 minutes and left 1,992 (1,911 in rt-01), mostly end-of-line keep-outs on M2 and spacing on M3, the same classes as rt-01's. The signal wiring is 423,465 µm on M2 to M7. The third pass took about 28 minutes and left 1,339 markers, and the fourth was running when this record was written.
+Detailed routing ran to its end at 12 threads in 2 h 21 min, with a peak of 27.3 GB. The passes repeated the first part's counts exactly (16,866, 1,992 and 1,339 markers after the first three), which shows the stage repeats at a fixed thread count. The fourth pass left 34 and the fifth 6, and the router's last 60 passes could not clear two spacing faults on M4. A first start of the resumed stage was killed by the kernel's out-of-memory killer at 60% of the second pass, while a second routing job of 23 GB shared the machine; the stage was started again alone.
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 1992.
-   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
-   CutSpcTbl            0      0      0      0     58      0     19      0      4      0
-   EOL                  0    135      0     19      0     18      0      1      0      0
-   Metal Spacing       30     43      0    266      0     53      0     11      0      1
-   Recheck              9    201      0    161      0     19      0      0      0      0
-   Short                0     72      2     23      0     15      0      0      0      0
-   eolKeepOut           0    669      0     72      0     88      0      3      0      0
-   [INFO DRT-0267] cpu time = 08:33:00, elapsed time = 00:46:53, memory = 23641.22 (MB), peak = 26389.63 (MB)
+   [INFO DRT-0199]   Number of violations = 16866.   (pass 0, 28 min)
+   [INFO DRT-0199]   Number of violations = 1992.    (pass 1, 41 min)
+   [INFO DRT-0199]   Number of violations = 1339.    (pass 2, 26 min)
+   [INFO DRT-0199]   Number of violations = 34.      (pass 3, 14 min)
+   [INFO DRT-0199]   Number of violations = 6.       (pass 4, 5 min)
+   [INFO DRT-0199]   Number of violations = 2.       (passes 6 to 63)
+   Viol/Layer          M4
+   Metal Spacing        2
+   Total wire length = 423265 um.   M2 87741, M3 135086, M4 108043, M5 32660, M6 55808, M7 3924
+   Total number of vias = 690576.
+   [INFO ANT-0002] Found 0 net violations.
+
+The two faults are of one kind, at two places. The pulse store's four macros stand as two stacks that abut: ``store1`` directly on ``store0`` and ``store3`` on ``store2``, with the seam at y = 113.52 µm. Data pin 0 of the upper macro is the lowest pin of its west edge, and its M4 wire ends within spacing of the obstruction of the macro below (at x = 56.27 and 81.00 µm, on the seam). A gap between the two macros of each stack would remove the class; it is a floorplan change for the next run, and has not been made or measured.
+
+Timing ECO
+----------
+
+The ECO stage read the routed database, extracted it with OpenRCX and read the parasitics for both corners. Detailed routing had improved setup from -60.7 ps at global route to -39.0 ps (TNS -4.9 ns), and hold read +7.0 ps. Slew repair buffered 4 nets. Setup repair with a 5 ps margin in the functional mode resized 202 cells (127 of them to a faster Vt), swapped pins on 107 and cloned 5, and ended at -1.2 ps on 17 endpoints (TNS -2.1 ps) before routing again, the worst at ``u_sample_window.buffer[454]``. Hold repair found nothing to do, but it ran with ``EST-0027`` (no estimated parasitics, wire-load models used), so the nets that setup repair had changed were judged without their wires; this is a weakness of the stage. Legalization, with every unchanged cell locked, handled 187 cells and moved one by at most 41.8 µm, and 708 nets lost their wires to be routed again.
+
+The ECO's routing did not converge. In its first pass the router's running count went from 0 markers at 20% of the die to 699,956 at 30% and 1,113,602 at 60%, against 16,866 for the whole first pass of the full route, and the stage was stopped at 70% of that pass, 35 minutes in, because the later passes could not end in the time left. A trial of the same stage on rt-01's database had reached only 20% of that pass, also with 0 markers, when it was stopped to free memory, so it does not show whether the jump is particular to rt-02. The cause has not been found. The ECO stage therefore gives no figures for rt-02, and its output was not used.
+
+
+.. code-block:: text
+
+   worst slack max -39.0
+   tns max -4911.9
+   worst slack min 7.0
+   [INFO RSZ-0094] Found 749 endpoints with setup violations.
+       final |       0 |     202 |        0 |      5 |   107 |    +0.0% |   -1.238 |   -37113.1 |       -2.1 |     17 | u_sample_window.buffer\[454\]$_DFF_P_/D
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   [INFO RSZ-0033] No hold violations found.
+   708 nets to route again
+       Completing 20% with 0 violations.
+       Completing 30% with 699956 violations.
+       Completing 60% with 1113602 violations.
+
+rt-02b: sign-off of the routed database without the ECO
+--------------------------------------------------------
+
+So that the whole sign-off could run on rt-02's routing, the routed database was finished without the ECO: a copy of the same checkout (commit a43b3d3) took rt-02's stage outputs up to detailed routing, with ``6_2_route.odb`` copied in as the ECO stage's output, and ``make signoff NUM_CORES=3 SIGNOFF_FLAGS=--record`` then ran finishing (fill, OpenRCX extraction, 52% utilization), the GDS, the four hand-off views, the sign-off command and the own checks. This is rt-02b. It is not the committed flow's sequence, which puts the ECO between routing and finishing.
+
+The whole ``signoff run signoff/ppmd.toml --record`` took 29 minutes and ended ``SIGNOFF FAIL``: 20 checks passed, routing, slack, clocks and electrical are open in signoff/pending, and IR, DRC and LVS failed only because their pending rows from rt-01 no longer had anything to cover (the rows are now removed). ``lock`` was not applicable, because the copy had no lock to compare with; it passes in the project's own checkout (``make ci``). runs/signoff.csv is from this run.
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed   (0 shorts, 0 of 73,929 nets open; only the stale pending row failed)
+   OPEN  electrical   6 of 13 items passed
+   OPEN  slack        39 of 42 items passed
+   FAIL  ir           2 of 3 items passed   (VDD 1.84%, VSS 2.03%; only the stale pending row failed)
+   FAIL  drc          3 of 4 items passed   (0 judged markers; only the stale pending row failed)
+   OPEN  clocks       38 of 40 items passed
+   OPEN  routing      5 of 6 items passed
+   SIGNOFF FAIL ppmd (not signed off): 20 passed; failed: ir, drc, lvs; open: routing, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Worst slack by mode and corner (ps), from the sign-off run
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - -39.0 (564 of 17,091 endpoints, TNS -4.9 ns)
+     - +18.2
+   * - func
+     - TT
+     - +184.6
+     - +9.1
+   * - func
+     - FF
+     - +247.8
+     - -1.2 (2 endpoints, ``sm_ready`` to ``u_output_stage.in_ready``)
+   * - shift
+     - SS
+     - +278.7
+     - +18.2
+   * - shift
+     - TT
+     - +491.5
+     - +9.1
+   * - shift
+     - FF
+     - +519.3
+     - -1.2 (the same 2 endpoints)
+
+The worst setup path runs from ``u_tap_estimator.window_count[8]`` to ``u_tap_estimator.sums[35]``; rt-01's was the window buffer. The shift mode's reset bounds now hold: setup in shift mode passes at every corner, and recovery is at least 1.64 ns. The hold miss of 1.2 ps is an input port, ``sm_ready``, whose budget starts at 0 ns, into a register of the output stage.
+
+Classes of violation still open, counted by the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Class
+     - Count and worst
+   * - slack
+     - setup, func, SS
+     - 564 endpoints, -39.0 ps, TNS -4.9 ns
+   * - slack
+     - hold at an input port, FF, both modes
+     - 2 endpoints, -1.2 ps
+   * - electrical
+     - data-pin slew over 320 ps
+     - 4 pins at SS, 3 at TT, 1 at FF, in both modes; worst ``u_symbol_buffer.bank_address[2]`` D at 411 ps (SS)
+   * - electrical
+     - port_buffers
+     - 13 ``scan_out`` ports driven straight by their ``scan_mode`` AND gates
+   * - clocks
+     - clock-pin slew at TT over 60 ps
+     - 24 of 8,060 pins in both modes, worst ``u_metric.symbol_data[20]`` at 200.3 ps; the cause is not yet traced
+   * - routing
+     - M4 metal spacing
+     - 2, at the seams of the abutted pulse-store macros
+
+Against rt-01 the run closed IR drop (5.18% to 1.84% on VDD, 4.10% to 2.03% on VSS, worst now inside ``u_tap_estimator.store1``'s footprint rather than at the gathered clock buffers), LVS (65 shorts to none), the judged DRC rules (45 markers to none; the deck ran on 77 of 384 windows, and 24,368 markers lie in 20 rules that stock blocks break too), shift-mode setup and removal, and router markers (1,350 to 2). It worsened clock-pin slew (6 pins at 63.5 ps to 24 at 200.3 ps) and added the port_buffers class with the ``scan_out`` gates. Power over the workload at TT is 94.9 mW, 74.7 mW of it the macros' assumed power, with 1.4 mW of leakage and 4.9 mW in the clock network. 58,090 synthesized cells, cell area 9,703.5 µm² without macros, wire 423,265 µm.
+
+.. image:: rt-02.png
+   :width: 600
+   :alt: rt-02b, the finished routed database: the macro block in the upper middle, the cells of the west zone, the band below the macros and the east strip, the wiring and the M9 straps
+
+The picture is the finished database of rt-02b, made by ``make image IMAGE=6_final`` (``scripts/layout_image.py``) from its DEF.
+
+Own checks on rt-02b
+--------------------
+
+The clock-tree and Gray-bit report on the finished database (OpenRCX parasitics, 5% derate):
+
+.. code-block:: text
+
+   sinks          corner     count   largest      mean  limit result    skew  limit result
+   core_clk       SS          5701     396.6     352.3    350 FAIL      84.9     80 FAIL
+   core_clk SRAM  SS             8     355.0     342.0    350 FAIL         -      - -
+   core_clk       FF          5701     288.5     231.0    350 PASS      89.8     80 FAIL
+   lane3_clk      SS           572     217.0     206.5    350 PASS      38.6     80 PASS
+   hk_clk         FF            71      90.2      84.6      - -          6.9     80 PASS
+   u_lane_rx1 write   SS        5    100.7    135.8    600 PASS     35.1    250 PASS
+   core_clk       SS     earliest   311.7 u_symbol_buffer.write_data[29]$_DFF_P_/CLK
+   core_clk       SS     latest     396.6 u_metric.symbol_data[20]$_DFF_P_/CLK
+
+The ``core_clk`` tree misses insertion at SS by 46.6 ps and skew at both corners. Its latest pin, ``u_metric.symbol_data[20]``, is the sign-off's worst clock-pin slew too (200.3 ps at TT), so one slow leaf branch of the metric unit sets both figures; the tree was not traced further in this run. The lane trees reach at most 217.0 ps with at most 38.6 ps of skew, ``hk_clk`` 140.6 ps with 6.9 ps, and every Gray bit of the eight buses reaches its first synchronizer stage within 135.8 ps at SS, at most 35.1 ps from the other bits of its bus.
+
+The scan shift simulation of commit a43b3d3, which ``make signoff`` ran, stopped each chain's path at its last flip-flop, because it did not follow the AND gate with ``scan_mode`` that now drives every ``scan_out``. The script now follows a two-input AND whose other input comes from ``scan_mode`` through buffers. Run on rt-02b's database, it traces all 13 chains and flushes every one:
+
+.. code-block:: text
+
+   pass chain 0 path: 712 flip-flops on core_clk, 712 inversions to scan_out[0]
+   pass chain 12 path: 69 flip-flops on hk_clk, 69 inversions to scan_out[12]
+   pass scan flip-flops on chains: 8048 of 8048
+   pass chain 12 flush: pattern inverted at scan_out[12] after 69 cycles, 1421 bits compared
+   every chain flushed, 13 chains and 8048 flip-flops
 
 What did not run
 ----------------
