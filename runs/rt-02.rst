@@ -238,7 +238,17 @@ The scan shift simulation of commit a43b3d3, which ``make signoff`` ran, stopped
    pass chain 12 flush: pattern inverted at scan_out[12] after 69 cycles, 1421 bits compared
    every chain flushed, 13 chains and 8048 flip-flops
 
+On the broken-chain case (``tests/cases/bad_scan.tcl`` on the same database, one scan input cut and one scan enable left open) the new script still fails as ``make scan-shift-test`` expects:
+
+.. code-block:: text
+
+   FAIL 4 scan checks: chain 3 path, scan flip-flops on chains, chain 3 flush, chain 9 flush
+
 What did not run
 ----------------
 
-The run had not finished when this record was written, so the following stages and checks of rt-02 have no figures: the end of detailed routing (the fourth and later passes), the timing ECO, fill and extraction, the GDS, the hand-off views, the whole sign-off run and the own checks on the final database (scan shift, four-state netlist, clock-tree and Gray-bit report, floorplan and scan check, SLVT share). rt-01's sign-off figures stand for every check until then, with the fixes above measured only where the table says.
+- The timing ECO stage of rt-02 was stopped in the first pass of its routing, so rt-02 did not reach fill, the GDS, the views or the sign-off run through the committed sequence, and the ECO's setup repair (-1.2 ps before routing) was not measured by sign-off.
+- rt-02b's figures are those of the routed database without the ECO. The lane and ``hk_clk`` per-clock setup figures were not taken from it; the README keeps rt-01's.
+- The gap between the stacked pulse-store macros, the cause of the clock-pin slew at ``u_metric.symbol_data[20]``, the slew on the symbol buffer's bank address, the ``sm_ready`` hold miss and a buffer behind each ``scan_out`` gate have no fix in this run.
+- The sign-off's DRC deck ran on 77 of the die's 384 windows, as it draws them; the other windows were not checked.
+- ``lock`` was not compared in rt-02b's copy of the checkout, which has no lock beside it.
