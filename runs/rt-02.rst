@@ -244,6 +244,8 @@ On the broken-chain case (``tests/cases/bad_scan.tcl`` on the same database, one
 
    FAIL 4 scan checks: chain 3 path, scan flip-flops on chains, chain 3 flush, chain 9 flush
 
+The own checks of ``make signoff`` on rt-02b: the four-state simulation of the RTL and of the final netlist, the floorplan and scan check and the SLVT share (22.3%, 16,259 of 72,957 cells, limit 35%) passed; the clock-tree report missed, open in signoff/pending; the scan shift of commit a43b3d3 missed as described above, and the run ended with ``make`` reporting that miss.
+
 What did not run
 ----------------
 

@@ -27,8 +27,8 @@ Figures are from run rt-02b unless a row names rt-01. rt-02 is `make signoff NUM
 | NCO phase update | one cycle | one cycle by construction (`rtl/ppmd_nco.sv`) | RTL | yes |
 | Outline | 3:2 at 52% routed | 230.04 × 153.36 µm core (die 236.52 × 157.68 µm), 51.4% routed with macros | rt-01 | yes |
 | Pins, macros, keep-outs, chains | the plan's sides, macro row north | all items pass | floorplan check on the placed design | yes |
-| Scan | 13 chains, one domain each, each flushing | all 13 chains (8,048 flip-flops) flush on the final netlist | rt-01 scan shift | yes |
-| SLVT share | at most 35% of cells | 19.2% | rt-01 SLVT check | yes |
+| Scan | 13 chains, one domain each, each flushing | all 13 chains (8,048 flip-flops) trace and flush on the final netlist with the scan shift script of commit d20380d; the script of a43b3d3, which `make signoff` ran, stopped every path at the `scan_out` gate | rt-02b scan shift | yes, with the new script |
+| SLVT share | at most 35% of cells | 22.3% (16,259 of 72,957 cells) | rt-02b SLVT check | yes |
 | Routing | signals on M1 to M7, no overflow, no router marker | no global-route overflow; detailed routing ran to its end with 2 markers (M4 spacing at the seams of the abutted pulse-store macros); signals on M2 to M7, 423,265 µm of wire, 690,576 vias; no antenna violation | rt-02, rt-02b sign-off | no, 2 markers |
 | IR drop | 3% per rail | 1.84% on VDD, 2.03% on VSS (rt-01: 5.18% and 4.10%) | rt-02b sign-off | yes |
 | DRC, LVS | no class beyond a stock block's | no judged DRC marker in the 77 of 384 windows the deck ran on; 0 shorts and 0 of 73,929 nets open (rt-01: 45 markers, 65 shorts) | rt-02b sign-off | yes, on the windows checked |
@@ -46,6 +46,7 @@ Closed:
 - On the routed rt-02b, sign-off passes design, bench, coverage, mutants, gate simulation, size, structure, crossings, equivalence with the synthesized netlist and with the RTL, placement, macros, the power grid, power, corners, parasitics, the SDC, constraints, exceptions and goals, and IR drop, DRC on the windows checked and LVS have nothing left to fail. lock passes in the project's checkout (`make ci`).
 - The flow to GDS and the hand-off views, with detailed routing run to the end (rt-02: 2 markers). The views are written one corner a session and without the SDC's driving cell.
 - The project's own checks: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray-bit report and the SLVT share, each seen to fail on a bad input.
+- On rt-02b, the four-state simulation of the RTL and of the final netlist, the floorplan and scan check and the SLVT share pass; the scan shift passes with the script of commit d20380d.
 - The four-state simulation of the RTL runs and passes, after the selects that Icarus rejected were written out (RTL commit 350f1f2, proven equivalent module by module). The four-state run of rt-02's clock-tree netlist passes too, since every `scan_out` is now gated with `scan_mode`.
 - The shift mode's reset bounds: each reset port is bounded to 5 ns with no hold check, and removal passes on rt-01's database.
 
