@@ -3,7 +3,7 @@ Run rt-02: the flow from a clean checkout
 
 rt-02 is ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a fresh clone of commit f6c74a7, with an empty build folder. It takes the RTL of commit 350f1f2 (the frozen RTL with the selects that Icarus rejected written out, and the same function) through every stage. The fixes it carries each answer a miss of rt-01.
 
-The run went in two parts. The first built synthesis, placement, the clock trees and global routing on 20 December, and a session stop ended it in the fourth pass of detailed routing. The clone was then moved to commit a43b3d3, whose changes since f6c74a7 touch only the floorplan and scan check, its bad-input case, the hand-off views script and documents. Every stage key up to global routing hashed to the same value, so the same make command started again at detailed routing, which ran from its beginning. The figures from detailed routing on are from that second part, at 12 threads as before.
+The run went in two parts. The first built synthesis, placement, the clock trees and global routing on 20 December, and a stop of all jobs on the machine ended it in the fourth pass of detailed routing. The clone was then moved to commit a43b3d3, whose changes since f6c74a7 touch only the floorplan and scan check, its bad-input case and its line in the Makefile, the hand-off views script and documents. Every stage key up to global routing hashed to the same value, so the same make command started again at detailed routing, which ran from its beginning. The figures from detailed routing on are from that second part, at 12 threads as before.
 
 Fixes since rt-01
 -----------------
