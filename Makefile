@@ -103,7 +103,7 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/route.key $(BUILD_DIR)/6_1_grt.odb
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/droute.tcl | tee $(LOG_DIR)/6_2_route.log
 
 # timing ECO on the routed design, with extracted parasitics
-$(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.key flow/eco.tcl FORCE
+$(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.key flow/eco.tcl flow/eco_edits.tcl FORCE
 	$(stage_key)
 
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/eco.key $(BUILD_DIR)/6_2_route.odb

@@ -6,20 +6,23 @@ source flow/corners.tcl
 read_db $build_dir/6_2_route.odb
 read_corner_libraries
 set ::clock_tree_built 1
-read_constraints constraints/ppmd_func.sdc
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells */SDFH*]
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# extracted parasitics of the routed design
+# Extracted parasitics of the routed design, read before the constraints: their port delays are
+# taken at the registers' mean clock arrival, which the SDC measures as it is read. Read before
+# extraction, it picked another reference register, and the stage saw +7.5 ps of hold on
+# sm_ready where the sign-off of rt-02b reads -1.2 ps at FF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_3_eco_before.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_3_eco_before.spef
 }
+read_constraints constraints/ppmd_func.sdc
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -44,9 +47,15 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair slew, then setup in the functional mode, then hold with the scan enable free, so that
-# shift paths keep their hold repair. The margins are small, because extracted parasitics have
-# read within a few ps of sign-off's.
+# Split the long clock leaves and buffer the scan outputs, then repair slew, then setup in the
+# functional mode, then hold with the scan enable free, so that shift paths keep their hold
+# repair. The margins are small, because extracted parasitics have read within a few ps of
+# sign-off's. Incremental global routing starts first, so that it sees every change and gives
+# each changed net a new guide.
+global_route -start_incremental
+source flow/eco_edits.tcl
+split_long_clock_leaves
+buffer_scan_outputs
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
@@ -65,15 +74,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_route -start_incremental
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Take the wires off every net whose pins changed, or whose cells were resized or moved, and
-# route those nets again.
+# Count the nets whose pins changed, or whose cells were resized or moved.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -94,16 +101,27 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-puts "[dict size $changed] nets to route again"
-foreach net [dict values $changed] {
-  if {[$net getWire] ne "NULL"} {
+puts "[dict size $changed] nets changed"
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_eco_congestion.rpt
+
+# Route every signal net again from its guide. The detailed router does not route only the
+# changed nets of a routed design: in rt-02 it routed every net again over the old wires of the
+# unchanged ones, and its first pass rose past a million markers; on the routed database alone
+# it stopped with DRT-1231 on a pin that no change had touched. Its wires are therefore taken off
+# every net, and the guides, updated for the changed nets, are kept.
+set wired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr wired
   }
 }
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_eco_congestion.rpt
+puts "wires taken off $wired nets"
 detailed_route \
   -output_drc $build_dir/reports/6_3_eco_drc.rpt \
+  -drc_report_iter_step 5 \
   -verbose 1
+check_antennas -report_file $build_dir/reports/6_3_eco_antennas.rpt
 global_connect
 check_supplies
 write_db $build_dir/6_3_eco.odb
