@@ -20,3 +20,4 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | rt-01 | 3190025 | clock trees, global and detailed routing (two passes), fill, GDS, whole sign-off run, flow of ae2de7f | −47.6 | −5.8 | 1.7 | 0 (global route) | 1,911 router markers | 18,118 (51.4%) | [rt-01](rt-01.rst) |
 | rt-02 | 350f1f2 | `make signoff` from a clean clone of f6c74a7 at 12 threads, resumed at detailed routing at a43b3d3: placement, clock trees, global and detailed routing to the end; the timing ECO did not converge and was stopped | −39.0 (routed, before the ECO) | −4.9 | 7.0 (routed, before the ECO) | 0 (global route) | 2 router markers | 18,224 (52%) | [rt-02](rt-02.rst) |
 | rt-02b | 350f1f2 | rt-02's routed database finished without the ECO at a43b3d3: fill, extraction, GDS, views, whole sign-off run (SIGNOFF FAIL, 20 passed, 4 open) and own checks | −39.0 (sign-off) | −4.9 | −1.2 at FF (sign-off) | 0 (global route) | 2 router markers, no judged DRC marker, 0 shorts | 18,224 (52%) | [rt-02](rt-02.rst) |
+| rt-03 | 350f1f2 | `make signoff` at 3962be4 in rt-02's clone, stages to detailed routing kept by equal keys: timing ECO with a full second route (2 markers), fill, GDS, views, whole sign-off run (SIGNOFF FAIL, 24 passed, 3 open, clocks failed only on a stale pending row) and own checks | −50.0 (sign-off) | −13.6 | −13.0 at FF (sign-off) | 0 (global route) | 2 router markers, no judged DRC marker, 0 shorts | 18,243 (51.7%) | [rt-03](rt-03.rst) |
