@@ -105,7 +105,7 @@ Timing ECO
 
 The ECO stage read the routed database, extracted it with OpenRCX and read the parasitics for both corners. Detailed routing had improved setup from -60.7 ps at global route to -39.0 ps (TNS -4.9 ns), and hold read +7.0 ps. Slew repair buffered 4 nets. Setup repair with a 5 ps margin in the functional mode resized 202 cells (127 of them to a faster Vt), swapped pins on 107 and cloned 5, and ended at -1.2 ps on 17 endpoints (TNS -2.1 ps) before routing again, the worst at ``u_sample_window.buffer[454]``. Hold repair found nothing to do, but it ran with ``EST-0027`` (no estimated parasitics, wire-load models used), so the nets that setup repair had changed were judged without their wires; this is a weakness of the stage. Legalization, with every unchanged cell locked, handled 187 cells and moved one by at most 41.8 µm, and 708 nets lost their wires to be routed again.
 
-The ECO's routing did not converge. In its first pass the router's running count went from 0 markers at 20% of the die to 699,956 at 30% and 1,113,602 at 60%, against 16,866 for the whole first pass of the full route, and the stage was stopped at 70% of that pass, 35 minutes in, because the later passes could not end in the time left. A trial of the same stage on rt-01's database had reached only 20% of that pass, also with 0 markers, when it was stopped to free memory, so it does not show whether the jump is particular to rt-02. The cause has not been found. The ECO stage therefore gives no figures for rt-02, and its output was not used.
+The ECO's routing did not converge. In its first pass the router's running count went from 0 markers at 20% of the die to 699,956 at 30% and 1,113,602 at 60%, against 16,866 for the whole first pass of the full route, and the stage was stopped at 70% of that pass, 35 minutes in, because the later passes could not end in the time left. A trial of the same stage on rt-01's database had reached only 20% of that pass, also with 0 markers, when it was stopped to free memory, so it does not show whether the jump is particular to rt-02. The cause was not found in this run; runs/rt-03.rst gives it, as found afterwards. The ECO stage therefore gives no figures for rt-02, and its output was not used.
 
 
 .. code-block:: text

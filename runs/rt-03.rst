@@ -1,7 +1,7 @@
 Run rt-03: make signoff through the timing ECO
 =============================================
 
-rt-03 is ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` at commit 3962be4, in the clone in which rt-02 ran (runs/rt-02.rst). That clone started empty at commit f6c74a7, and rt-02 built synthesis, placement, the clock trees, global routing and detailed routing in it. Commit 3962be4 changes only the timing ECO stage (``flow/eco.tcl``, the new ``flow/eco_edits.tcl`` and the ECO stage's key in the Makefile) and documents against a43b3d3. Every stage key up to detailed routing hashed to the same value, so make kept rt-02's databases to ``6_2_route.odb`` and ran the ECO, finishing, the GDS, the four views, the whole sign-off run and the own checks. This is the first run in which the committed ``make signoff`` sequence ran to its end. It took 4 h 12 min from the start of the ECO stage to the end of the own checks, at 12 threads.
+rt-03 is ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` at commit 3962be4, in the clone in which rt-02 ran (runs/rt-02.rst). That clone started empty at commit f6c74a7, and rt-02 built synthesis, placement, the clock trees, global routing and detailed routing in it. Against a43b3d3, at which rt-02's routing ran, commit 3962be4 changes the timing ECO stage (``flow/eco.tcl``, the new ``flow/eco_edits.tcl`` and the ECO stage's key in the Makefile), the scan shift script, which runs after the flow, and documents. Every stage key up to detailed routing hashed to the same value, so make kept rt-02's databases to ``6_2_route.odb`` and ran the ECO, finishing, the GDS, the four views, the whole sign-off run and the own checks. This is the first run in which the committed ``make signoff`` sequence ran to its end. It took 4 h 12 min from the start of the ECO stage to the end of the own checks, at 12 threads.
 
 Why the ECO of rt-02 did not converge
 -------------------------------------
@@ -9,7 +9,7 @@ Why the ECO of rt-02 did not converge
 Two faults were found, both in ``flow/eco.tcl`` as rt-02 ran it.
 
 - The stage started incremental global routing after its repairs, so global routing saw none of the changes and kept the old guides.
-- The detailed router does not route only the changed nets of a routed design. Its track assignment in rt-02's ECO handled the same 308,344 vertical and 217,930 horizontal wires as the full route, so it routed every net again, over the wires that the unchanged nets kept. This gave the million markers. A trial on rt-02's routed database with no change at all stopped 10 minutes into the first pass with ``DRT-1231`` (a pin with no access point, on a scan enable that no change had touched), and its memory had grown to 20 GB at 20% of the die against 15 GB in the full route.
+- The detailed router does not route only the changed nets of a routed design. Its track assignment in rt-02's ECO handled as many wires as the full route (308,344 vertical and 217,930 horizontal, against 308,314 and 217,925), so it routed every net again, over the wires that the unchanged nets kept. This gave the million markers. A trial on rt-02's routed database with no change at all stopped in its first pass with ``DRT-1231`` (a pin with no access point, on a scan enable that no change had touched), and its memory had grown to 20 GB at 20% of the die against 15 GB in the full route.
 
 The stage now starts incremental global routing before the edits and, after legalization, takes the wires off every signal net, keeping the guides. It then routes the whole design again. It also reads the constraints only once the extracted parasitics are loaded. The SDC measures the port budgets from the registers' mean clock arrival as it is read, and read before extraction it picked another reference register: hold read +7.0 ps in rt-02's ECO and +0.6 ps now, against -1.2 ps at FF in rt-02b's sign-off.
 
