@@ -157,7 +157,7 @@ Resets at the port:
 Registers
 ---------
 
-Addresses are word addresses. Bits not listed read 0 and ignore writes. The counters are 32 bits wide. A value outside a register's stated range is stored as written, and the block's behaviour with it is not specified.
+Addresses are word addresses. Bits not listed read 0 and ignore writes. ``SYMBOL_COUNT``, ``DROP_COUNT`` and ``LOCK_LOSS_COUNT`` are 32 bits wide and wrap. ``FRAME_LOSS`` is 16 bits wide and stops at 0xFFFF. Only a core reset clears a counter. A value outside a register's stated range is stored as written, and the block's behaviour with it is not specified.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ Addresses are word addresses. Bits not listed read 0 and ignore writes. The coun
      - ``FRAME_LOG2``
      - RW
      - 8
-     - bits 3:0, symbols of frame search as a power of two, 1 to 10 (8 or more for a reliable offset)
+     - bits 3:0, symbols of the frame search after each restart as a power of two, 1 to 10 (8 or more for a reliable first lock, since the lock check corrects a wrong one only after 256 framed symbols)
    * - 0x06
      - ``METRIC_GAIN``
      - RW
@@ -231,12 +231,17 @@ Addresses are word addresses. Bits not listed read 0 and ignore writes. The coun
      - ``FRAME_OFFSET``
      - RO
      - 0
-     - bits 4:0, frame offset of the last frame lock
+     - bits 4:0, frame offset of the last frame lock, in the labels in force before that lock (after a drop by the lock check, the offset o' against the dropped lock)
    * - 0x0E
      - ``BASELINE``
      - RO
      - 0
      - bits 15:0, background level B with 8 fraction bits
+   * - 0x0F
+     - ``FRAME_LOSS``
+     - RO
+     - 0
+     - bits 15:0, frame locks dropped by the lock check, stops at 0xFFFF
    * - 0x10 to 0x17
      - ``TAP0`` to ``TAP7``
      - RO

@@ -91,11 +91,139 @@ The strobes of cycle c (0 to 4) of a symbol carry the labels 4c to 4c + 3, and m
 Framer
 ~~~~~~
 
-After every (re)start the framer adds the strobe of each label, before equalization, into 20 energy sums over the first 2\ :sup:`FRAME_LOG2` symbols (``FRAME_LOG2`` is a register, 8 after reset). With 64 symbols the search picks a wrong offset in about 7% of acquisitions on the nominal channel, because slot 0 or slot 15 can go without a pulse, and with 256 symbols the model found none in 300. It then takes the window of four cyclically consecutive labels g to g + 3 (mod 20) with the smallest sum, the lowest g on a tie, and sets the frame offset o = (g + 4) mod 20, which is the label of the true slot 0.
+The framer finds the guard slots from slot hits. The hit of a symbol is the label of its largest strobe among all 20, taken before equalization, with the lowest label on a tie. A pulse always stands above its own tail, and in a framed symbol the guard slots follow the data slots of the same symbol, so a guard label holds a hit only when the strobes sit about half a slot off the pulses. A window of four labels collects about one hit in 16 symbols for each data slot that it contains. Energy sums would not do, because a 30% tail puts enough energy into guard slot 16 to misframe about one acquisition in five.
 
-Let f be the last accumulated symbol. Symbols f + 1 and f + 2 run as usual, and their timing corrections are discarded. After symbol f + 2 the window runs A alignment cycles, then symbol f + 3 starts framed. With q = o div 4 and r = o mod 4, A = q if q ≥ r, else q + 5, and the first r alignment cycles add one more step. The alignment skips 4A + r ≡ o (mod 20) slots, so slot 0 of every later symbol falls on strobe 0. An alignment cycle runs when the window holds at least 24 samples and idles otherwise. Alignment cycles produce no slots.
+Before frame lock the 20 labels can span the guard slots of one symbol and the data slots of the next. A guard slot then takes the hit when the pulse after it is faded below the tail before it, which is what misframes the search on the channel of the ``tail`` case (see `Model study`_). The lock check corrects such a lock.
 
-Frame lock holds until a flush or a core reset, and the guard energy is not checked again after lock. A wrong offset therefore stays until the next flush. With the default 256 symbols the model found no wrong offset on the nominal channel, but a strong tail (30% of the pulse) still misframes about one acquisition in five, because the tail puts energy into guard slot 16. The offset is readable in ``FRAME_OFFSET``.
+The framer keeps 20 window counts H\ :sub:`0` to H\ :sub:`19`, each 11 bits wide. H\ :sub:`g` is the number of hits on labels g to g + 3 (mod 20) since the count started, so a hit on label L adds 1 to the four windows L − 3 to L (mod 20). The first symbol of a count loads the counts with its own hit instead of adding it. One comparison tree finds the window g\ :sub:`min` with the smallest count, the lowest g on a tie. The search and the lock check below share the counts and the tree.
+
+Search
+^^^^^^
+
+After every restart (core reset or flush) the framer counts the hits of the first 2\ :sup:`FRAME_LOG2` symbols. ``FRAME_LOG2`` is a register, 8 after reset, and its value is taken at the restart. The frame offset is then o = (g\ :sub:`min` + 4) mod 20, which is the label of slot 0.
+
+Let f be the last counted symbol. Symbols f + 1 and f + 2 run as usual, and their timing corrections are discarded. After symbol f + 2 the window runs A alignment cycles, then symbol f + 3 starts framed and frame lock begins. With q = o div 4 and r = o mod 4, A = q if q ≥ r, else q + 5, and the first r alignment cycles add one more step. The alignment skips 4A + r ≡ o (mod 20) slots, so slot 0 of every later symbol falls on strobe 0. An alignment cycle runs when the window holds at least 24 samples and idles otherwise. Alignment cycles produce no slots. The offset is readable in ``FRAME_OFFSET``.
+
+Lock check
+^^^^^^^^^^
+
+While frame lock holds, the framer counts the hits of the framed symbols in back-to-back intervals of 256 symbols. The first interval of a lock starts with its first framed symbol. Let e be the last symbol of an interval. The check drops lock when
+
+   H\ :sub:`16` ≥ H\ :sub:`gmin` + 5,
+
+that is, when some other window holds at least 5 fewer hits than the locked guard window (labels 16 to 19). Otherwise lock holds and the next interval starts with symbol e + 1. The interval length is fixed and does not follow ``FRAME_LOG2``.
+
+A correct lock has no data slot in its guard window and at least one in every other window, so over 256 symbols its guard window holds almost no hits and every other window about 16 or more. A lock that is wrong by one label has a data slot in its guard window, which collects about 16 hits, while the true guard window collects almost none. The margin of 5 hits keeps a correct lock in place if a few pulses are sampled off while the loop acquires, and it still catches a one-label error in all but about 3 × 10\ :sup:`-4` of checks (the binomial probability of at most 4 hits in 256 symbols at 1/16).
+
+Drop and new lock
+^^^^^^^^^^^^^^^^^
+
+A drop after symbol e goes through these steps, counted in symbols.
+
+#. ``FRAME_LOSS`` counts the drop, and ``STATUS`` bit 1 falls, before symbol e + 3 starts.
+#. Symbols e + 1 and e + 2 stay framed with the old offset. They are written, they give records and their corrections are applied, because they start before the check result is known.
+#. The counts of the interval serve as the new search. The new offset is o' = (g\ :sub:`min` + 4) mod 20, in the labels of the lock that was dropped, and it is never 0.
+#. Symbols e + 3 and e + 4 run unframed, like f + 1 and f + 2 after a search. Neither is written or gives a record, and their corrections are discarded.
+#. After symbol e + 4 the window runs the alignment cycles for o', with A and r formed from o' as in the search. Symbol e + 5 starts framed with the new labels, a new lock and its first interval begin, ``STATUS`` bit 1 rises and ``FRAME_OFFSET`` takes o'.
+
+Nothing else is reset by a drop. The window keeps its samples, the NCO keeps its phase and step, and the taps, the pulse store and the background level keep their values. As after every alignment, the equalizer does not subtract the tail of symbol e + 4 from symbol e + 5. The window is not emptied, because the number of samples that it holds at a symbol boundary depends on when the lane words arrived. With the window kept, the output across a drop follows from the sample stream alone, and the model predicts it bit for bit.
+
+Recovery bound
+^^^^^^^^^^^^^^
+
+A wrong lock that its first check catches delivers 258 symbols with the wrong offset (its first interval, then e + 1 and e + 2). The first symbol with the new offset starts 260 symbols after the first symbol of the wrong lock, plus at most 7 alignment cycles. This is the recovery bound. It holds whenever the wrong guard window collects at least 5 more hits than the best window in the first interval, and every check that misses adds 256 symbols. A short search (``FRAME_LOG2`` below 8) locks wrongly more often, and the check corrects it within the same bound.
+
+Model study
+^^^^^^^^^^^
+
+``python3 model/frame_study.py`` runs the reference model on acquisitions with a random frame offset and a random timing offset of up to half a sample, in 4 processes (about 40 s). It reports, per channel, the first locks that were wrong, the drops, the drops of a correct lock, and the longest time from the first misframed symbol to the next correctly framed one. It fails if a correct lock is dropped or a misframed stretch outlasts 260 symbols. The columns on the right give the hit counts of the whole check intervals of correct locks, the most in the guard window and the fewest in any other window. The figures below are from that command on the present model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Acquisitions
+     - Search (symbols)
+     - Wrong first locks
+     - Drops
+     - Correct locks dropped
+     - Longest recovery (symbols)
+     - Guard window hits, most
+     - Other window hits, fewest
+   * - 30% tail
+     - 100
+     - 256
+     - 0
+     - 0
+     - 0
+     - none needed
+     - 0
+     - 6
+   * - 30% tail
+     - 100
+     - 4
+     - 92
+     - 92
+     - 0
+     - 260
+     - 0
+     - 5
+   * - nominal
+     - 100
+     - 256
+     - 0
+     - 0
+     - 0
+     - none needed
+     - 0
+     - 6
+   * - nominal
+     - 100
+     - 4
+     - 82
+     - 82
+     - 0
+     - 260
+     - 0
+     - 6
+   * - slow (−200 ppm)
+     - 25
+     - 256
+     - 0
+     - 0
+     - 0
+     - none needed
+     - 0
+     - 6
+   * - fast (+200 ppm)
+     - 25
+     - 256
+     - 0
+     - 0
+     - 0
+     - none needed
+     - 0
+     - 5
+   * - ``tail`` case channel
+     - 25
+     - 256
+     - 3
+     - 3
+     - 0
+     - 260
+     - 0
+     - 6
+   * - scintillation (``KP_SHIFT`` = 0)
+     - 25
+     - 256
+     - 0
+     - 0
+     - 0
+     - none needed
+     - 0
+     - 5
+
+The channels are those of the test cases, which the README of the cases describes. The nominal channel has a 12% tail, and the 30% tail channel differs from it only in the tail. The scintillation channel runs with ``KP_SHIFT`` = 0 and ``METRIC_GAIN`` = 24. Every wrong lock was dropped at its first check and every new lock was correct, so each recovery took exactly the bound. The guard window of a correct lock never held a hit, and every other window held at least 5, so a correct lock would need at least 10 guard hits in one interval to be dropped. Over the check intervals of wrong locks the guard window held at least 9 hits more than the best window, against the margin of 5. The figures rest on the model alone, and the study covers these channels only.
 
 Equalizer and decision
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -127,14 +255,14 @@ A positive e means that the strobes are late. The loop filter is proportional-in
    ci = -floor(e*16 / 2**KI_SHIFT)
    T' = clamp(T + ci, NCO_STEP - 4096, NCO_STEP + 4095)
 
-Symbol j's correction is applied in the first active cycle of symbol j + 2: that cycle's Q includes C = cp, and the step register takes T' at the end of that cycle, so symbol j + 2's cycles 1 to 4 use T'. This happens for every symbol from the third of a run on. Corrections of symbols that are discarded (flushed, or the two before alignment) and of all symbols while ``LOOP_ENABLE`` is clear have cp = ci = 0, and the step still passes through the clamp. The step is readable in ``STEP_NOW``.
+Symbol j's correction is applied in the first active cycle of symbol j + 2: that cycle's Q includes C = cp, and the step register takes T' at the end of that cycle, so symbol j + 2's cycles 1 to 4 use T'. This happens for every symbol from the third of a run on. The corrections of the two symbols before every alignment (f + 1 and f + 2 after a search, e + 3 and e + 4 after a drop, see `Framer`_) and of all symbols while ``LOOP_ENABLE`` is clear have cp = ci = 0, and the step still passes through the clamp. Corrections that are still pending at a flush are never applied. The step is readable in ``STEP_NOW``.
 
 The gains after reset are ``KP_SHIFT`` = 3 and ``KI_SHIFT`` = 13. The detector gain is about 59,000 per sample for a 150 LSB pulse, so the proportional gain is 59,000 × 16 / 2\ :sup:`3` / 2\ :sup:`20` = 0.11 of the error per symbol, the integral gain 20 × 59,000 × 16 / 2\ :sup:`13` / 2\ :sup:`20` = 0.0022, and the damping factor 0.11 / (2 √0.0022) = 1.2. The loop stays stable with the two-symbol delay for pulses up to about 235 LSB, since the detector gain grows with the square of the amplitude.
 
 Tap estimator
 ~~~~~~~~~~~~~
 
-Every framed symbol j gives a record: its decided slot d, its equalized strobes, and s\ :sub:`19`. The estimators take symbol j's record when symbol j + 2 starts. The taps, the background level and the metric offset that symbol m uses are those in force when symbol m starts, before symbol m − 2's record is taken, so they include the records of symbols up to m − 3. A record that has not been taken when the core is flushed is discarded.
+Every framed symbol j gives a record: its decided slot d, its equalized strobes, and s\ :sub:`19`. The estimators take symbol j's record when symbol j + 2 starts. The taps, the background level and the metric offset that symbol m uses are those in force when symbol m starts, before symbol m − 2's record is taken, so they include the records of symbols up to m − 3. A record that has not been taken when the core is flushed (those of the last two symbols that started) is discarded.
 
 The pulse window of a record is its eight equalized strobes y\ :sub:`d` to y\ :sub:`d+7`. It is stored only when d is at most 12, so that it lies inside its own symbol and holds no other pulse. Windows go to the pulse store in order: window w is written to bank w[9:8], row w[7:0], as eight bytes with y\ :sub:`d` in bits 7:0. Before writing, the oldest window at that address is read. Eight sums of 18 bits are kept: each stored window adds its bytes, and once 1,024 windows have been written (the store is full) each store also subtracts the window that it overwrites. The memories power up unknown, so nothing is read into the sums before the store is full.
 
@@ -151,7 +279,7 @@ For each data slot k of symbol m,
 
    metric\ :sub:`k` = clamp(floor((y\ :sub:`k` − base) · ``METRIC_GAIN`` / 16), 0, 255),
 
-with the base in force for symbol m. ``METRIC_GAIN`` is 16 after reset, which gives the equalized strobe above the background. The 16 metrics form one 128-bit symbol with slot k in bits 8k + 7 to 8k. A framed symbol is written to the symbol buffer only if no flush has happened since it started.
+with the base in force for symbol m. ``METRIC_GAIN`` is 16 after reset, which gives the equalized strobe above the background. The 16 metrics form one 128-bit symbol with slot k in bits 8k + 7 to 8k. Every framed symbol that starts is written to the symbol buffer, including those that run while deskew loses lock (see `Loss of lock`_).
 
 Symbol buffer and output
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,7 +289,18 @@ The symbol buffer is a FIFO of 1,024 symbols in four ``fakeram_256x128`` macros:
 Loss of lock
 ~~~~~~~~~~~~
 
-When deskew loses lock (a lane reset or a marker missing), the core is flushed: the window empties, symbols in flight and records not yet taken are discarded, the framer drops lock and starts accumulating again, and no symbol is written until it has locked again. The step T, the taps, the pulse store and the background level keep their values, so the loop resumes near its old rate. Symbols already in the symbol buffer are delivered. Which symbols in flight a flush discards, and whether the last record before it has been taken, depends on where the flush falls in the cycle, so the output after a flush is not predictable bit for bit. The testbench therefore checks the decided slots after a flush, not the metrics.
+When deskew loses lock (a lane reset or a missing marker), the core first completes the symbols that it has started and is then flushed.
+
+#. Within one cycle of the loss the window stops starting symbols and alignment cycles.
+#. Every symbol that has started runs to its end, since the window starts a symbol only when it holds all of its samples. Its strobes go through the pipeline as usual, and a framed symbol is written to the symbol buffer. Its correction and its record are formed but never used, because no later symbol starts.
+#. Once the last of these symbols has been written, the core is flushed. The window, reassembly and the pipeline empty, the pending records and corrections (those of the last two symbols that started) are discarded, the framer drops lock and restarts its search, and the equalizer forgets the last decision.
+#. Deskew does not gain lock again before the flush. Until then it searches as usual.
+
+The step T, the tap sums, the pulse store and its write count, the background level, ``FRAME_OFFSET`` and the counters keep their values, so the loop resumes near its old rate. When deskew locks again, the window fills from sample 0 of the new lock, the NCO phase is 1.0, the first symbol waits for the preferred level and the framer searches with the ``FRAME_LOG2`` then in force. The samples that no started symbol used are lost, with those in reassembly and in the elastic buffers.
+
+The state that the next lock starts from is therefore the state after the last symbol that started, without the records and corrections of the last two symbols. That is exactly the state of the model when its sample stream ends after that symbol, and the model continues from it on the stream that follows the marker of the new lock.
+
+To compare the output after a flush with the model, you need the last symbol that started. It is given by W, the number of symbols written since core reset and before the flush, as long as frame lock held when deskew lost lock and no symbol was dropped for a full buffer. ``SYMBOL_COUNT`` reads W from the time that ``STATUS`` shows deskew locked again until the new lock writes its first symbol, at least 2\ :sup:`FRAME_LOG2` + 2 symbols later. The ``lane_reset`` case gives the expected symbols and final registers for every W that its lane reset can produce, and the marker on which deskew must lock again (see the README of the cases). A flush during a search, an alignment or the two unframed symbols of a drop leaves W without a unique last symbol, and the step it keeps is then unknown to the testbench. After such a flush the testbench checks the decided slots only.
 
 Fixed latencies
 ---------------

@@ -7,7 +7,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from ppmd_model import Demodulator, Registers
+from ppmd_model import CHECK_SYMBOLS, START_LEVEL, Demodulator, Registers
 
 SAMPLES_PER_WORD = 16
 MARKER = 0xA55AC300
@@ -18,7 +18,10 @@ FRAME_ATTEMPTS = 10
 SEED_STRIDE = 1000
 RELOCK_SYMBOLS = 300
 END_LINE = "ffffffffff"
-FINAL_ADDRESSES = [0x00, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D, 0x0E] + list(range(0x10, 0x18))
+FINAL_ADDRESSES = [0x00, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D, 0x0E, 0x0F] + list(range(0x10, 0x18))
+RECOVERED_WITHIN = CHECK_SYMBOLS + 2
+RELOCK_MARGIN_WORDS = 16
+RESET_LAG_WORDS = 28
 
 
 @dataclass
@@ -170,6 +173,13 @@ def lane_files(samples, am_period, seed):
 
 
 @dataclass
+class LaneReset:
+    lane: int
+    word: int
+    cycles: int
+
+
+@dataclass
 class Case:
     name: str
     channel: Channel
@@ -183,6 +193,7 @@ class Case:
     timing_limit: float = 0.6
     search_offset: int = None
     relock_markers: int = 0
+    lane_reset: LaneReset = None
 
 
 CASES = [
@@ -196,9 +207,12 @@ CASES = [
     Case("offset_%02d" % offset, Channel(), 1050, offset, 0.0, 200 + offset)
     for offset in (0, 1, 2, 3, 6, 9, 15, 19)
 ] + [
-    # A search of 4 symbols frames at offset 19 on a channel whose slot 0 lies at label 4, and the
-    # block stays misframed to the end because lock is not checked again.
-    Case("misframe", Channel(), 1050, 4, 0.0, 401, writes=((0x05, 2),), search_offset=19),
+    # A search of 4 symbols frames at offset 10 on a channel whose slot 0 lies at label 19. The lock
+    # check drops that lock after its first 256 symbols and locks again from the interval's hits.
+    Case("misframe", Channel(), 1600, 19, 0.0, 401, writes=((0x05, 2),), search_offset=10),
+    # Lane 1 is reset about 100 words before marker 16, with the store full and the step off nominal.
+    Case("lane_reset", Channel(ppm=200.0), 5520, 12, -0.2, 501, writes=((0x02, 256),),
+         expect_store_full=True, lane_reset=LaneReset(lane=1, word=3996, cycles=20)),
 ] + [
     Case("tail", Channel(tail=0.30, noise=1.0, pair_bias=0.5, fade_probability=0.5, fade_low=4.0, fade_high=8.0),
          8600, 13, 0.2, 104, writes=((0x05, 8),), expect_store_full=True, faded=True),
@@ -223,16 +237,16 @@ def data_words(case):
     return case.stream_words - markers
 
 
-def match_symbols(result, transmission):
-    """Map every framed symbol to its transmitted symbol and count the decision errors."""
-    framed = [entry for entry in result.trace if entry.framed]
+def match_symbols(result, transmission, first_output=0, last_output=None, sample_offset=0):
+    """Map the framed symbols of one lock to their transmitted symbols and count the decision errors."""
+    framed = [entry for entry in result.trace if entry.framed][first_output:last_output]
     period = 20 * transmission.slot
-    first = int(round((framed[0].position - transmission.first_centre) / period))
+    first = int(round((framed[0].position + sample_offset - transmission.first_centre) / period))
     worst = 0.0
     errors = 0
     for number, entry in enumerate(framed):
         centre = transmission.slot_centre(first + number)
-        worst = max(worst, abs(entry.position - centre))
+        worst = max(worst, abs(entry.position + sample_offset - centre))
         if entry.decision != transmission.slots[first + number]:
             errors += 1
     return first, worst, errors
@@ -269,17 +283,104 @@ def decisions(result):
     return [entry.decision for entry in result.trace if entry.framed]
 
 
+def first_marker_line(lane_words, lane):
+    return lane_words.index((1 << 32) | MARKER | lane)
+
+
+def data_words_before(word, am_period):
+    """Data words ahead of stream word `word`, which is not a marker."""
+    return word - ((word - 1) // am_period + 1)
+
+
+def final_reads(demodulator, case):
+    reads = demodulator.registers_read()
+    reads.update(dict(case.writes))
+    addresses = FINAL_ADDRESSES + sorted(address for address, _ in case.writes)
+    return [(address, reads[address]) for address in addresses]
+
+
+def register_lines(reads):
+    return ["%02x%08x" % (address, value) for address, value in reads] + [END_LINE]
+
+
+def write_flush_files(case, directory, transmission, lanes, full):
+    """Write the output and registers expected after a lane reset, for every flush point it can give."""
+    registers = registers_for(case)
+    am_period = registers.am_period
+    reset = case.lane_reset
+    reset_line = first_marker_line(lanes[reset.lane], reset.lane) + reset.word
+    marker = -(-(reset.word + reset.cycles + RELOCK_MARGIN_WORDS) // am_period)
+    marker_line = first_marker_line(lanes[0], 0) + marker * am_period
+    restart = marker * (am_period - 1) * SAMPLES_PER_WORD
+    delivered = data_words_before(reset.word, am_period) * SAMPLES_PER_WORD
+
+    # The core lags the lanes by the elastic buffers, reassembly and the window, so the last symbol
+    # that starts before the loss lies somewhere in this range of the uninterrupted run.
+    candidates = [entry.index + 1 for entry in full.trace
+                  if delivered - SAMPLES_PER_WORD * RESET_LAG_WORDS <= entry.position <= delivered - START_LEVEL]
+    assert all(full.trace[started - 1].framed and not full.trace[started - 1].discarded
+               for started in candidates), case.name
+
+    reset_state = Demodulator(registers).run(transmission.samples[restart:]).symbols
+    written = []
+    continuations = set()
+    shared = None
+    for started in candidates:
+        demodulator = Demodulator(registers_for(case))
+        before = demodulator.run(transmission.samples, limit=started)
+        count = demodulator.symbol_count
+        assert before.symbols == full.symbols[:count], (case.name, count)
+        demodulator.flush()
+        after = demodulator.run(transmission.samples[restart:], keep_trace=True)
+
+        # check that the new lock decides right and depends on the state the flush kept
+        first, worst, errors = match_symbols(after, transmission, sample_offset=restart)
+        assert worst < case.timing_limit and errors == 0, (case.name, count, worst, errors)
+        assert not after.drops and demodulator.store_full(), (case.name, count)
+        assert after.symbols != reset_state, (case.name, count)
+        continuations.add(tuple(after.symbols))
+        reads = final_reads(demodulator, case)
+        if shared is None:
+            shared = (first, after.frame_offset, reads)
+        assert shared[:2] == (first, after.frame_offset), (case.name, count)
+        shared = (first, after.frame_offset, [read for read in shared[2] if read in reads])
+
+        write_lines(os.path.join(directory, "flush_%d.hex" % count), ["%032x" % word for word in after.symbols])
+        write_lines(os.path.join(directory, "final_%d.hex" % count), register_lines(reads))
+        written.append(count)
+        print("case %s: flush after %d written symbols, %d symbols after the relock on marker %d, step 0x%06x"
+              % (case.name, count, len(after.symbols), marker, demodulator.step), flush=True)
+    assert written == list(range(written[0], written[-1] + 1)), written
+    assert len(continuations) > 1, case.name
+
+    # registers that read the same after every flush point
+    write_lines(os.path.join(directory, "final.hex"), register_lines(shared[2]))
+    extra = [reset.lane, reset_line, reset.cycles, marker_line, written[0], written[-1], shared[0]]
+    return extra, written[-1], shared[1]
+
+
 def write_case(case, root):
     print("case %s: running the model" % case.name, flush=True)
     seed, transmission, demodulator, result = framed_run(case)
     registers = registers_for(case)
 
     # check that the case does what it is for
-    first, worst, errors = match_symbols(result, transmission)
+    extra = []
     if case.search_offset is None:
+        first, worst, errors = match_symbols(result, transmission)
         assert worst < case.timing_limit, (case.name, worst)
+        assert not result.drops, (case.name, result.drops)
     else:
-        assert errors > len(result.symbols) // 2, (case.name, errors)
+        assert len(result.drops) == 1, (case.name, result.drops)
+        recovered = result.locks[1].first_output
+        assert recovered <= RECOVERED_WITHIN, (case.name, recovered)
+        first, _, errors = match_symbols(result, transmission, last_output=recovered)
+        assert errors > recovered // 2, (case.name, errors)
+        recovered_first, worst, recovered_errors = match_symbols(result, transmission, recovered)
+        assert worst < case.timing_limit and recovered_errors == 0, (case.name, worst, recovered_errors)
+        extra = [recovered, recovered_first]
+        print("case %s: lock dropped after symbol %d, new lock at offset %d from expected symbol %d on"
+              % (case.name, result.drops[0], result.locks[1].offset, recovered), flush=True)
     assert demodulator.store_full() or not case.expect_store_full, case.name
     changed = 0
     if case.faded:
@@ -299,15 +400,17 @@ def write_case(case, root):
         write_lines(os.path.join(directory, "lane%d.hex" % lane), ["%09x" % word for word in lanes[lane]])
 
     # expected output and register files
-    write_lines(os.path.join(directory, "expected.hex"), ["%032x" % word for word in result.symbols])
+    expected = len(result.symbols)
+    offset = demodulator.frame_offset
+    if case.lane_reset is not None:
+        extra, expected, offset = write_flush_files(case, directory, transmission, lanes, result)
+    else:
+        write_lines(os.path.join(directory, "final.hex"), register_lines(final_reads(demodulator, case)))
+    write_lines(os.path.join(directory, "expected.hex"), ["%032x" % word for word in result.symbols[:expected]])
     write_lines(os.path.join(directory, "symbols.hex"), ["%x" % slot for slot in transmission.slots])
     write_lines(os.path.join(directory, "setup.hex"),
                 ["%02x%08x" % (address, value) for address, value in case.writes] + [END_LINE])
-    reads = demodulator.registers_read()
-    reads.update(dict(case.writes))
-    addresses = FINAL_ADDRESSES + sorted(address for address, _ in case.writes)
-    write_lines(os.path.join(directory, "final.hex"),
-                ["%02x%08x" % (address, reads[address]) for address in addresses] + [END_LINE])
+
     # symbols after a core reset that relocks on marker k, which start from reset state
     for marker in range(1, case.relock_markers + 1):
         start = marker * (registers.am_period - 1) * SAMPLES_PER_WORD
@@ -316,15 +419,14 @@ def write_case(case, root):
                     ["%032x" % word for word in relocked.symbols[:RELOCK_SYMBOLS]])
 
     ppm = int(round(case.channel.ppm)) & 0xFFFFFFFF
-    info = [len(lanes[0]), len(result.symbols), registers.am_period, first, first_marker,
-            result.frame_offset, ppm, int(round(case.channel.amplitude))]
+    info = [len(lanes[0]), expected, registers.am_period, first, first_marker,
+            offset, ppm, int(round(case.channel.amplitude))] + extra
     write_lines(os.path.join(directory, "info.hex"), ["%08x" % value for value in info])
 
     print("case %s: seed %d, %d lane words, %d stream words, %d expected symbols from symbol %d, "
-          "offset %d, %d decision errors, %d changed by the equalizer, store %s, step 0x%06x"
-          % (case.name, seed, len(lanes[0]), stream_length, len(result.symbols), first,
-             result.frame_offset, errors, changed, "full" if demodulator.store_full() else "filling",
-             demodulator.step), flush=True)
+          "offset %d, %d decision errors, %d changed by the equalizer, %d frame lock drops, store %s, step 0x%06x"
+          % (case.name, seed, len(lanes[0]), stream_length, expected, first, offset, errors, changed,
+             demodulator.frame_loss, "full" if demodulator.store_full() else "filling", demodulator.step), flush=True)
 
 
 def main():

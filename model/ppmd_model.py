@@ -10,6 +10,10 @@ STORE_WINDOWS = 1024
 START_LEVEL = 48
 PREFERRED_LEVEL = 72
 ALIGN_LEVEL = 24
+CHECK_SYMBOLS = 256
+CHECK_MARGIN = 5
+GUARD_WINDOW = 16
+FRAME_LOSS_LIMIT = 0xFFFF
 
 
 @dataclass
@@ -50,6 +54,16 @@ class SymbolTrace:
     decision: int
     error: int
     step: int
+    hit: int
+    discarded: bool
+
+
+@dataclass
+class Lock:
+    first_symbol: int
+    offset: int
+    first_output: int
+    alignment_cycles: int
 
 
 @dataclass
@@ -58,6 +72,9 @@ class RunResult:
     frame_offset: int = None
     first_framed: int = None
     alignment_cycles: int = 0
+    started: int = 0
+    locks: list = field(default_factory=list)
+    drops: list = field(default_factory=list)
     trace: list = field(default_factory=list)
 
 
@@ -78,6 +95,20 @@ def clamp(value, low, high):
     return min(max(value, low), high)
 
 
+def window_counts(hits):
+    return [sum(hits[(g + i) % SLOTS] for i in range(4)) for g in range(SLOTS)]
+
+
+def frame_offset(counts):
+    """Offset of slot 0 from the smallest window count, the lowest window on a tie."""
+    return (counts.index(min(counts)) + 4) % SLOTS
+
+
+def alignment_cycles(offset):
+    quotient, remainder = divmod(offset, 4)
+    return quotient if quotient >= remainder else quotient + 5
+
+
 class Demodulator:
 
     def __init__(self, registers=None):
@@ -90,6 +121,8 @@ class Demodulator:
         self.symbol_count = 0
         self.frame_offset = 0
         self.frame_locked = False
+        self.frame_loss = 0
+        self.lock_loss = 0
 
     # estimator state as read at the register port
 
@@ -132,16 +165,23 @@ class Demodulator:
             0x08: status,
             0x09: self.symbol_count & 0xFFFFFFFF,
             0x0A: 0,
-            0x0B: 0,
+            0x0B: self.lock_loss,
             0x0C: self.step,
             0x0D: self.frame_offset,
             0x0E: self.baseline,
+            0x0F: self.frame_loss,
         }
         for index, tap in enumerate(self.taps()):
             values[0x10 + index] = tap
         return values
 
-    def run(self, samples, keep_trace=False):
+    def flush(self):
+        """Drop frame lock after a loss of deskew lock, keeping the step and the estimators."""
+        self.frame_locked = False
+        self.lock_loss += 1
+
+    def run(self, samples, keep_trace=False, limit=None):
+        """Run one deskew lock on its sample stream, starting at most `limit` symbols."""
         regs = self.registers
         self.frame_locked = False
         window = [int(value) for value in samples]
@@ -150,9 +190,15 @@ class Demodulator:
         phase = ONE
         result = RunResult()
 
-        frame_symbols = 1 << regs.frame_log2
-        energy = [0] * SLOTS
+        # the search counts the first symbols of the run, the lock check every interval after a lock
+        count_start = 0
+        count_length = 1 << regs.frame_log2
+        searching = True
+        hits = [0] * SLOTS
         framed = False
+        unframe_at = None
+        align_after = None
+        align_offset = 0
         discarded = set()
         corrections = {}
         records = {}
@@ -161,8 +207,10 @@ class Demodulator:
 
         # the first symbol of a run and after the alignment waits for the preferred level
         needed = PREFERRED_LEVEL
-        while total - base >= needed:
+        while total - base >= needed and (limit is None or symbol < limit):
             needed = START_LEVEL
+            if symbol == unframe_at:
+                framed = False
 
             # take the estimator state for this symbol, then the record of symbol - 2
             taps = self.taps()
@@ -190,11 +238,13 @@ class Demodulator:
                 if cycle == 0 and correction is not None:
                     self.step = clamp(self.step + correction[1],
                                       regs.nco_step - 4096, regs.nco_step + 4095)
+            result.started = symbol + 1
 
-            # add the frame search energy
-            if not framed and symbol < frame_symbols:
-                for label in range(SLOTS):
-                    energy[label] += strobes[label]
+            # count the hit, the label of the largest raw strobe
+            hit = strobes.index(max(strobes))
+            if symbol == count_start:
+                hits = [0] * SLOTS
+            hits[hit] += 1
 
             # subtract the previous pulse tail
             equalized = list(strobes)
@@ -239,13 +289,36 @@ class Demodulator:
                 records[symbol] = (decision, equalized, strobes[19])
             if keep_trace:
                 result.trace.append(SymbolTrace(symbol, framed, position, strobes, equalized,
-                                                decision, error, self.step))
+                                                decision, error, self.step, hit, symbol in discarded))
             previous_decision = decision
 
-            # lock the frame after the search and align to slot 0
-            if not framed and symbol == frame_symbols + 1:
-                quotient, remainder = divmod(self.frame_offset, 4)
-                cycles = quotient if quotient >= remainder else quotient + 5
+            # end the search or the check interval
+            if count_start is not None and symbol == count_start + count_length - 1:
+                counts = window_counts(hits)
+                if searching:
+                    align_offset = frame_offset(counts)
+                    align_after = symbol + 2
+                    discarded = {symbol + 1, symbol + 2}
+                    if result.frame_offset is None:
+                        result.frame_offset = align_offset
+                    count_start = None
+                elif counts[GUARD_WINDOW] >= min(counts) + CHECK_MARGIN:
+                    # Symbols e + 1 and e + 2 stay framed, because they start before the result is known.
+                    self.frame_loss = min(self.frame_loss + 1, FRAME_LOSS_LIMIT)
+                    self.frame_locked = False
+                    result.drops.append(symbol)
+                    align_offset = frame_offset(counts)
+                    align_after = symbol + 4
+                    unframe_at = symbol + 3
+                    discarded = {symbol + 3, symbol + 4}
+                    count_start = None
+                else:
+                    count_start = symbol + 1
+
+            # align to slot 0 and lock
+            if symbol == align_after:
+                cycles = alignment_cycles(align_offset)
+                remainder = align_offset % 4
                 for cycle in range(cycles):
                     if total - base < ALIGN_LEVEL:
                         return result
@@ -255,19 +328,20 @@ class Demodulator:
                     base += pop
                 framed = True
                 self.frame_locked = True
+                self.frame_offset = align_offset
+                searching = False
+                count_start = symbol + 1
+                count_length = CHECK_SYMBOLS
+                align_after = None
+                result.locks.append(Lock(symbol + 1, align_offset, len(result.symbols), cycles))
 
                 # alignment cycles break the tail and restart the window's levels
                 if cycles > 0:
                     previous_decision = None
                     needed = PREFERRED_LEVEL
-                result.alignment_cycles = cycles
-                result.first_framed = symbol + 1
-            elif not framed and symbol == frame_symbols - 1:
-                sums = [sum(energy[(g + i) % SLOTS] for i in range(4)) for g in range(SLOTS)]
-                guard = sums.index(min(sums))
-                self.frame_offset = (guard + 4) % SLOTS
-                result.frame_offset = self.frame_offset
-                discarded = {symbol + 1, symbol + 2}
+                if result.first_framed is None:
+                    result.alignment_cycles = cycles
+                    result.first_framed = symbol + 1
 
             symbol += 1
 

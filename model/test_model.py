@@ -3,8 +3,10 @@
 import numpy as np
 import pytest
 
+from frame_study import RECOVERY_BOUND, Study
+from frame_study import acquisition as frame_acquisition
 from gen_cases import Channel, match_symbols, transmit
-from ppmd_model import Demodulator, Registers, interpolate
+from ppmd_model import CHECK_SYMBOLS, START_LEVEL, Demodulator, Registers, interpolate
 
 NOMINAL_STEP = 0x200000
 
@@ -130,3 +132,84 @@ def test_framer_finds_offset(offset):
     assert result.alignment_cycles == (quotient if quotient >= remainder else quotient + 5)
     assert worst < 0.3
     assert errors == 0
+
+
+@pytest.mark.parametrize("offset", range(20))
+def test_framer_finds_offset_with_tail(offset):
+    # A 30% tail never holds the largest strobe, so the hit search is not pulled towards slot 16.
+    channel = Channel(tail=0.30)
+    transmission, demodulator, result = run(channel, 320, offset, 0.2, 500 + offset)
+    first, worst, errors = match_symbols(result, transmission)
+    print("framer: 30%% tail, offset %d found %d, %d decision errors" % (offset, result.frame_offset, errors))
+    assert result.frame_offset == offset
+    assert errors == 0
+
+
+def test_lock_check_keeps_correct_lock():
+    channel = Channel(tail=0.30)
+    print("lock check: running 1,400 symbols with a 30% tail")
+    transmission, demodulator, result = run(channel, 1400, 11, -0.3, 21)
+    checks = (result.started - result.first_framed) // CHECK_SYMBOLS
+    print("lock check: %d checks, %d drops" % (checks, len(result.drops)))
+    assert checks >= 4
+    assert result.frame_offset == 11
+    assert result.drops == []
+    assert demodulator.frame_loss == 0
+
+
+def test_lock_check_recovers_misframe():
+    channel = Channel()
+    print("lock check: a 4-symbol search on a channel whose slot 0 lies at label 19")
+    transmission, demodulator, result = run(channel, 700, 19, 0.0, 401, frame_log2=2)
+    wrong, recovered = result.locks[0], result.locks[1]
+    first, worst, errors = match_symbols(result, transmission, recovered.first_output)
+    print("lock check: first lock at offset %d, dropped after symbol %d, new lock at offset %d from symbol %d, "
+          "%d decision errors after it" % (wrong.offset, result.drops[0], recovered.offset,
+                                          recovered.first_symbol, errors))
+    assert wrong.offset != 19
+    assert result.drops == [wrong.first_symbol + CHECK_SYMBOLS - 1]
+    assert recovered.first_symbol - wrong.first_symbol == RECOVERY_BOUND
+    assert recovered.first_output == CHECK_SYMBOLS + 2
+    assert (wrong.offset + recovered.offset) % 20 == 19
+    assert demodulator.frame_loss == 1
+    assert errors == 0
+
+
+def test_short_searches_recover_within_bound():
+    study = Study("tail 30%, 4-symbol search", Channel(tail=0.30), 71000, 8, 700, frame_log2=2)
+    print("lock check: %d acquisitions with a 30%% tail and a 4-symbol search" % study.runs)
+    outcomes = [frame_acquisition((study, number)) for number in range(study.runs)]
+    recoveries = [value for outcome in outcomes for value in outcome["recoveries"]]
+    print("lock check: %d wrong first locks, recoveries %s" % (sum(o["first_wrong"] for o in outcomes), recoveries))
+    assert recoveries
+    assert max(recoveries) <= RECOVERY_BOUND
+    assert sum(outcome["stays"] + outcome["false_drops"] for outcome in outcomes) == 0
+
+
+def test_flush_keeps_state_of_truncated_stream():
+    # A flush after symbol S leaves the state that the model has when the stream ends after S.
+    channel = Channel(ppm=200.0)
+    transmission, full_model, full = run(channel, 2400, 6, 0.1, 31)
+    started = full.first_framed + 1300
+    truncated = int(full.trace[started].position) - 1 + START_LEVEL - 1
+    limited = Demodulator(Registers())
+    by_limit = limited.run(transmission.samples, limit=started)
+    ended = Demodulator(Registers())
+    by_end = ended.run(transmission.samples[:truncated])
+    print("flush: stopped after symbol %d, stream cut at sample %d, %d and %d symbols written"
+          % (started, truncated, len(by_limit.symbols), len(by_end.symbols)))
+    assert by_limit.started == by_end.started == started
+    assert by_limit.symbols == by_end.symbols == full.symbols[:len(by_limit.symbols)]
+    for name in ("step", "sums", "windows_written", "baseline", "symbol_count"):
+        assert getattr(limited, name) == getattr(ended, name), name
+    assert limited.store_full()
+
+    # the next lock starts from the kept state, not from reset
+    limited.flush()
+    restart = truncated + 64 * 16
+    after = limited.run(transmission.samples[restart:])
+    fresh = Demodulator(Registers()).run(transmission.samples[restart:])
+    print("flush: %d symbols after the relock, %d differ from a run from reset"
+          % (len(after.symbols), sum(a != b for a, b in zip(after.symbols, fresh.symbols))))
+    assert limited.registers_read()[0x0B] == 1
+    assert after.symbols != fresh.symbols
