@@ -140,8 +140,8 @@ $(BUILD_DIR)/views/ppmd_%.lib: $(BUILD_DIR)/6_final.gds flow/views.tcl constrain
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py $<
 
-# The check must fail on a placed design with one macro turned, one lane pin moved east and one
-# scan_out taken around its scan_mode gate.
+# The check must fail on a placed design with one macro turned, one pulse-store stack closed, one
+# lane pin moved east and one scan_out taken around its scan_mode gate.
 check-floorplan-test: $(BUILD_DIR)/4_place.odb
 	@mkdir -p $(BUILD_DIR)/tests
 	$(OPENROAD) -exit -no_init tests/cases/bad_floorplan.tcl
@@ -150,6 +150,7 @@ check-floorplan-test: $(BUILD_DIR)/4_place.odb
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	grep -q "FAIL macro orientation" $(BUILD_DIR)/tests/bad_floorplan.log
 	grep -q "FAIL pin side" $(BUILD_DIR)/tests/bad_floorplan.log
+	grep -q "FAIL stack gap" $(BUILD_DIR)/tests/bad_floorplan.log
 	grep -q "FAIL chain 5 gate" $(BUILD_DIR)/tests/bad_floorplan.log
 	@echo "check_floorplan failed the bad floorplan as it should"
 

@@ -83,6 +83,11 @@ set symbol_buffer [lsort -command by_name $symbol_buffer]
 # and on the site grid. The pulse store is 2 x 2 from x = 45 um, and the symbol buffer follows in a row of four.
 set west_zone 45.0
 set channel 8.0
+
+# Leave four rows between the two macros of each pulse-store stack. The lowest data pin of the
+# upper macro sits 48 nm above its edge, and with the macros abutted its wire met the lower
+# macro's edge in an M4 spacing fault that detailed routing could not clear (rt-02, rt-03).
+set stack_gap [expr {4 * double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
 proc on_site {x} {
   return [expr {$::core_left + ceil(($x - $::core_left) / $::site_width - 1e-6) * $::site_width}]
@@ -93,7 +98,7 @@ foreach {south north} $pulse_store {
   set width [expr {double([[$north getMaster] getWidth]) / $dbu}]
   set height [expr {double([[$north getMaster] getHeight]) / $dbu}]
   place_macro -macro_name [$north getName] -orientation R0 -location [list $x [expr {$core_top - $height}]]
-  place_macro -macro_name [$south getName] -orientation R0 -location [list $x [expr {$core_top - 2 * $height}]]
+  place_macro -macro_name [$south getName] -orientation R0 -location [list $x [expr {$core_top - 2 * $height - $stack_gap}]]
   set x [expr {$x + $width}]
 }
 foreach inst $symbol_buffer {

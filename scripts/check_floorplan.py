@@ -73,7 +73,7 @@ for inst in macros:
         off_grid.append(name)
     if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
         loose.append(name)
-    stacked = any(other.getBBox().yMin() == box.yMax() and other.getBBox().xMin() == box.xMin() for other in macros)
+    stacked = any(other.getBBox().yMin() > box.yMax() and other.getBBox().xMin() == box.xMin() for other in macros)
     if box.yMax() != core.yMax() and not stacked:
         sunk.append(name)
 check(not turned, "macro orientation", ", ".join(turned) or "all R0, pins facing west")
@@ -82,6 +82,15 @@ check(not off_grid, "macros on site grid", " ".join(off_grid) or "all")
 check(not loose, "macros fixed", " ".join(loose) or "all")
 check(not sunk, "macro row flush north", " ".join(sunk) or "one row under the north core edge")
 pulse_store = [inst.getBBox() for inst in by_master.get("fakeram_256x64", [])]
+# stacks: the two pulse-store macros of a column keep a gap for the upper macro's lowest pins
+row_height = block.getRows()[0].getSite().getHeight()
+gaps = []
+for box in pulse_store:
+    for other in pulse_store:
+        if other.xMin() == box.xMin() and other.yMin() >= box.yMax():
+            gaps.append((other.yMin() - box.yMax()) / dbu)
+check(len(gaps) == 2 and min(gaps) >= 4 * row_height / dbu - 1e-6, "stack gap",
+      ", ".join(f"{gap:.2f} um" for gap in gaps) + f" between stacked macros, at least {4 * row_height / dbu:.2f} um")
 symbol_buffer = [inst.getBBox() for inst in by_master.get("fakeram_256x128", [])]
 if pulse_store and symbol_buffer:
     store_west = min(box.xMin() for box in pulse_store) / dbu - core_left

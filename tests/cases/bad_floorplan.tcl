@@ -13,6 +13,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# close the gap of one pulse-store stack
+set stores {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend stores $inst
+  }
+}
+foreach lower $stores {
+  foreach upper $stores {
+    set lower_box [$lower getBBox]
+    set upper_box [$upper getBBox]
+    if {[$upper_box xMin] == [$lower_box xMin] && [$upper_box yMin] > [$lower_box yMax] && ![info exists closed]} {
+      $lower setPlacementStatus PLACED
+      $lower setLocation [$lower_box xMin] [expr {[$upper_box yMin] - ([$lower_box yMax] - [$lower_box yMin])}]
+      $lower setPlacementStatus FIRM
+      set closed 1
+    }
+  }
+}
+
 # move one lane data pin to the east edge
 set die [$block getDieArea]
 set pin [lindex [[$block findBTerm "lane0_data\[0\]"] getBPins] 0]
