@@ -161,3 +161,50 @@ The specification changes the plan in places (the window levels, the correction 
      - low
      - Each is stated.
      - Bench runs ``registers``, ``core_reset`` and ``lane_reset``.
+
+Review of the frame lock check
+------------------------------
+
+The framer now searches on slot hits, checks lock every 256 framed symbols and drops a wrong lock, and a flush is meant to be predictable bit for bit. This change was reviewed with only the requirements, the specification and the reference model. Every figure below comes from the reference model on the channel of ``model/gen_cases.py`` with the seeds given. Where a case forces the first offset, shifts the stream or changes the margin, that was done in the run without changing the model's files. The RTL and the testbench were not read, and no bench or sign-off run was made. The fix column gives what the specification now carries. The figures in it come from the model with the fix, and the model study (``python3 model/frame_study.py``) now draws the timing offset over ±1 sample and forces both one-label errors on every channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - A lock one label late (strobe 0 on slot 1) has slot 0 of the next symbol in its guard window. That strobe takes the hit only when it beats the symbol's own pulse, so the guard window collects about 8.7 hits per interval and not 16. With the margin of 5 the first check keeps such a lock in 34 of 400 acquisitions of the nominal channel (first offset forced one label late, seeds 61000 to 61399), and the frame stays wrong for up to 772 symbols. The rate is 13.0% at 30 LSB pulses, 9.0% with a scintillation of 0.5, 6.5% at +200 ppm and 2.5% with a 30% tail (200 acquisitions each, seeds 60000 to 60199). A lock one label early is always caught (0 of 200, 16.0 hits on average). An unforced 4-symbol search shows the same fault (nominal channel, seed 90072, timing offset +0.17 sample). Its first check reads 3 guard hits against 0, and the frame is wrong for 516 symbols. Run with 400 acquisitions instead of 100, the model study itself finds wrong-lock intervals whose guard window holds only 5 hits more than the best window, where the specification gives at least 9.
+     - high
+     - The check drops lock when H\ :sub:`16` ≥ H\ :sub:`gmin` + 1, the smallest margin. A correct lock is held by its data-slot windows (never fewer than 5 hits in the study), so the margin buys it nothing. With the margin of 1, none of the 400 forced late locks of seeds 61000 to 61399 was kept (least excess 2), and no correct lock was dropped in the 240 acquisitions of seeds 96000 to 96059 or in 600 more on ten further channels at ±1 sample. The margin of 2 also kept none of the 400, and the margin of 3 kept 5. The specification now gives about 9 hits for a late lock and 16 for an early one, and a miss rate from the study counts (1 of 1,674 forced wrong locks in the supported range, a late lock at 45 LSB). Open: an early lock on the ``tail`` case channel is kept by 55 of 100 first checks, and a late lock with 235 LSB pulse tops at full scale by 4 of 98. Both lie outside the supported range and stay in the study as known misses.
+     - Model study rows with the first lock forced one label late and early on every channel, which fail when a check keeps a misframed interval (three rows fail, as listed in the specification). The ``misframe`` case is nine labels off and does not cover this.
+   * - F2
+     - The specification states no pulse amplitude for which lock and the recovery bound hold. With the reset loop gains and 30 LSB pulses (symbol error rate 7 × 10\ :sup:`-4` on correctly framed symbols), 18 of 100 acquisitions stay misframed past 260 symbols, the longest for 744 (timing offsets over ±1 sample, seeds 95000 to 95099). The loop slips in lock. In seed 91001 the step wanders to +550 (262 ppm) and strobe 0 drifts by two slots over 1,000 symbols. At 20 LSB, 16 of 40 acquisitions fail even with offsets of ±0.5 sample. The model study draws the timing offset over ±0.5 sample only, which is half of a label, and has no channel below 150 LSB, so it shows none of this (30 LSB at ±0.5 sample gave 0 of 40).
+     - medium
+     - The block is specified for pulse amplitudes of 45 to 235 LSB above the background at the reset gains, with the background plus the amplitude at most 235 LSB, and the interface states this as a limit on the input. The loop gains are unchanged, and no ``LOOP_GAIN`` setting for weaker pulses is specified. With the margin of 1, 30 LSB pulses still left 16 of 100 acquisitions misframed past 260 symbols (seeds 95000 to 95099), and 45 LSB pulses none.
+     - Model study rows at 45 LSB (50 acquisitions from the search, 200 forced) and at 220 LSB on a background of 15 LSB, all with offsets over ±1 sample. Open: no bench case runs at 45 LSB.
+   * - F3
+     - The recovery bound covers a wrong first lock only. A slip of one slot while locked splits the hits of its interval between two windows, and the check then often lets that interval pass. A one-slot shift of the stream inside the second check interval (2 samples removed or repeated, nominal channel, 12 seeds from 80000 for each point) leaves the frame wrong for 260 symbols when it falls at the start of the interval, 388 when it falls in the middle and 452 when it falls 64 symbols in. A late slip at the start of an interval that its check also missed (F1) stayed for 516. The PHY loses no samples, so the shift stands in for a slip of the loop as in F2.
+     - medium
+     - The recovery bound section gives, next to the 260 symbols for a wrong first lock, 2 × 256 + 4 = 516 symbols for a slip in lock when the first whole interval after the slip catches it. The intervals stay back to back.
+     - Model test ``test_slip_in_lock_recovers_within_bound``, which removes or repeats one slot of samples at 1, 64, 128 and 250 symbols into the second interval and recovers in 132 to 452 symbols. It failed when held to 260 symbols.
+   * - F4
+     - "Search" takes ``FRAME_LOG2`` at the restart, which it defines as a core reset or a flush. "Loss of lock" uses the value in force when deskew locks again, and the interface takes it when deskew gains lock and when the framer restarts. The ``misframe`` case writes ``FRAME_LOG2`` = 2 after the core reset. If the value is taken at the reset, the search runs 256 symbols and locks correctly at offset 19 without a drop, and none of the first 380 symbols equals the expected file (seed 401). A write during a search, or between a flush and the next deskew lock, can be read both ways too.
+     - medium
+     - The model takes ``FRAME_LOG2`` at the start of each deskew lock only, and the specification and the interface now say so. The value is taken in the cycle in which deskew gains lock and sets the length of the search that starts then. A write at any other time takes effect at the next deskew lock, and a drop by the lock check does not read it. The ``misframe`` case, which writes 2 before deskew locks, is unchanged.
+     - Open: no bench run writes ``FRAME_LOG2`` during a search or while locked.
+   * - F5
+     - The specification changes ``FRAME_OFFSET`` and raises ``STATUS`` bit 1 when symbol e + 5 (or f + 3) starts, and a loss of deskew lock stops the alignment cycles. The model sets both in the alignment after symbol e + 4. With e + 4 the last symbol to start before a flush, the model reads ``FRAME_OFFSET`` 9 where the text gives 10 (the model test's misframe channel, seed 401, drop after symbol 261). Whether ``FRAME_LOSS`` counts a drop whose symbol e is the last to start is not stated, and the model counts it. A flush after e + 2 gives the same W (258) as one after e + 3 or e + 4, yet the list of flushes without a unique last symbol leaves it out.
+     - low
+     - The specification follows the model. ``FRAME_LOSS`` counts the drop and ``STATUS`` bit 1 falls after the hit of symbol e is counted, and a read before e + 3 starts returns the old or the new value. ``STATUS`` bit 1 rises and ``FRAME_OFFSET`` takes o' when the alignment cycles after e + 4 end, and a loss of deskew lock that stops them leaves both unchanged. A drop whose symbol e is the last to start before a flush is counted. A flush after e + 2 joins e + 3 and e + 4 in the list of flushes without a unique last symbol, because all three give the same W and different steps.
+     - Model test ``test_flush_around_drop``, which flushes after each symbol from e to e + 5 of the misframe channel and reads ``SYMBOL_COUNT`` (256, 257, 258, 258, 258, 259), ``FRAME_LOSS`` (1 in every case), ``FRAME_OFFSET`` (10 up to e + 3, then 9) and ``STATUS`` bit 1. It failed when ``FRAME_OFFSET`` was expected to change only at e + 5.
+   * - F6
+     - Every framed symbol of a wrong lock gives a record. In a lock one label late, s\ :sub:`19` is slot 0 of the next symbol, so the background level takes a pulse in about 1 of 16 records. With the first offset forced one label late (nominal channel, seed 60001), the base rises from 20 to 33 LSB by symbol 400, is 28 at the drop after symbol 513, 24 at symbol 600 and 21 at symbol 700. The metrics of the first 180 correctly framed symbols are therefore up to 8 LSB low.
+     - low
+     - The specification states the effect. A lock one label late raises the background level while it lasts, a lock one label early does not, and after the new lock the excess decays with the level's time constant of 64 records (about 85 symbols). The base reads 29 against 19 at the drop, 23 against 20 after 100 symbols of the new lock and 21 against 20 after 200 (seed 60001), so the metrics of about the first 200 correctly framed symbols are low. Records are not held back during a first interval.
+     - Model test ``test_background_after_late_lock``, which holds the base at least 5 LSB high at the drop and within 1 LSB of the correct lock 200 symbols after the new lock. It failed on an early lock, which raises no excess.
+
+These were checked and found sound with the margin of 5, and were not run again with the margin of 1. No correct lock was dropped in any run above, which covered timing offsets over ±1 sample on the nominal channel, ±200 ppm, tails of up to 70%, a tail of 6 slots, scintillation of up to 1.0, a background of 150 LSB and pulses down to 15 LSB. With ``FRAME_LOG2`` = 1, 97 of 100 first locks were wrong and every one was dropped at its first check and recovered in 260 symbols (seeds 93000 to 93099). With ``FRAME_LOG2`` = 10 at +200 ppm, none of 60 first locks was wrong, and the 11-bit counts hold the 1,024 hits of that search. Across a drop, the corrections of e + 1 and e + 2 are applied in e + 3 and e + 4 with no alignment cycle between, and those of e + 3 and e + 4 are zero. Because o' is never 0, every drop has at least one alignment cycle and e + 5 waits for 72 samples, so the loop and equalizer bounds hold across a drop as they do after a search. The check adds no idle cycle, so the throughput in lock is unchanged. Back-pressure on ``sm_ready`` and a full symbol buffer do not reach the framer, and a core reset during a drop clears ``FRAME_LOSS`` and restarts the search like any other core reset.

@@ -125,6 +125,8 @@ Lane input
 
 Each lane writes the word on ``laneN_data`` at a rising edge of ``laneN_clk`` when ``laneN_valid`` is high. Words with valid low are ignored. Words are also ignored from the assertion of ``laneN_rst_n`` or ``core_rst_n`` until the lane's buffer has restarted, which takes a few lane and core cycles after the later of the two resets ends, so a word in the first lane cycle after ``laneN_rst_n`` rises is never written. The lanes carry one stream: stream word w of lane N holds samples 16w + 4N to 16w + 4N + 3. The skew between lanes may be up to 8 words. Before lock, words with valid low may appear anywhere. While deskew is locked, valid must stay high on every lane, because the PHY delivers the ADC stream without gaps. A valid-low word in lock keeps the lanes aligned, but leaves a hole that can push the timing loop past its 11-cycle bound. A marker word (``32'hA55AC300 | N`` on lane N) must appear on all four lanes at the same stream position once every ``AM_PERIOD`` words. The lane clocks must run at exactly half the core frequency on average. Their phase may wander against ``core_clk`` and against each other.
 
+The block is specified for pulse amplitudes of 45 to 235 LSB above the background at the reset ``LOOP_GAIN``, with the background plus the amplitude at most 235 LSB. Weaker pulses let the timing loop slip in lock, and pulse tops at full scale hide a frame lock one label late from the lock check, so frame lock and its recovery bounds are not specified outside that range.
+
 A word that arrives while the lane's 16-word elastic buffer is full is lost and sets the lane's bit in ``STATUS.LANE_OVERFLOW``. In lock that happens when the input outruns the core: a lane clock that runs fast, a skew beyond the buffer, or a transmitter that is faster than nominal by more than the marker slack (244 ppm at the default period). The next marker check then ends lock. In search it also happens on the lanes that hold their marker while another lane is in reset or has no clock, and deskew then searches again.
 
 Output
@@ -196,7 +198,7 @@ Addresses are word addresses. Bits not listed read 0 and ignore writes. ``SYMBOL
      - ``FRAME_LOG2``
      - RW
      - 8
-     - bits 3:0, symbols of the frame search after each restart as a power of two, 1 to 10 (8 or more for a reliable first lock, since the lock check corrects a wrong one only after 256 framed symbols)
+     - bits 3:0, symbols of the frame search after each deskew lock as a power of two, 1 to 10 (8 or more for a reliable first lock, since the lock check corrects a wrong one only after 256 framed symbols)
    * - 0x06
      - ``METRIC_GAIN``
      - RW
@@ -231,7 +233,7 @@ Addresses are word addresses. Bits not listed read 0 and ignore writes. ``SYMBOL
      - ``FRAME_OFFSET``
      - RO
      - 0
-     - bits 4:0, frame offset of the last frame lock, in the labels in force before that lock (after a drop by the lock check, the offset o' against the dropped lock)
+     - bits 4:0, frame offset of the last frame lock, in the labels in force before that lock (after a drop by the lock check, the offset o' against the dropped lock), taken when the lock's alignment cycles end
    * - 0x0E
      - ``BASELINE``
      - RO
@@ -255,7 +257,8 @@ Where accesses meet
 
 - A write to ``LOOP_GAIN``, ``CONTROL``, ``METRIC_GAIN`` or ``NCO_STEP`` takes effect from the next core cycle. Which symbol first uses the new value is free, because the core does not stop for the register port. Each symbol takes ``METRIC_GAIN`` once, and ``EQ_ENABLE`` before its slots 0 to 2 are equalized, so no symbol mixes old and new values.
 - The step is 2.0 samples after core reset, because ``NCO_STEP`` resets to that value in the same cycle. A write to ``NCO_STEP`` moves only the clamp range, and the step is pulled into the new range at the next correction. Within 0x1E1000 to 0x21EFFF every pop and position stays inside the window's range.
-- ``AM_PERIOD`` and ``FRAME_LOG2`` are taken when deskew gains lock and when the framer restarts. A write while locked takes effect at the next lock.
+- ``AM_PERIOD`` and ``FRAME_LOG2`` are taken in the cycle in which deskew gains lock. A write at any other time, including during a frame search and between a flush and the next deskew lock, takes effect at the next deskew lock. A drop by the lock check does not read ``FRAME_LOG2``.
+- Around a drop by the lock check after symbol e, a read of ``STATUS`` bit 1 or ``FRAME_LOSS`` between the end of symbol e and the start of symbol e + 3 returns the old or the new value. ``STATUS`` bit 1 rises again and ``FRAME_OFFSET`` changes when the alignment cycles after symbol e + 4 end. A drop whose symbol e is the last to start before a flush is still counted in ``FRAME_LOSS``.
 - A read of a counter or of ``STEP_NOW`` while it changes returns either the old or the new value, never a mixture.
 - The symbol buffer's write and the output's read can meet on one bank. The write goes first and the read waits one cycle, which does not change the order of symbols.
 - ``sm_ready`` against a full buffer: the buffer holds 1,024 symbols in its macros and up to two more in the output stage. A symbol leaves the macros when the output stage has room for it. A symbol that arrives while the macros hold 1,024 is dropped, even if a read in the same cycle frees a row, so with ``sm_ready`` low the block keeps exactly 1,026 symbols.

@@ -93,52 +93,58 @@ Framer
 
 The framer finds the guard slots from slot hits. The hit of a symbol is the label of its largest strobe among all 20, taken before equalization, with the lowest label on a tie. A pulse always stands above its own tail, and in a framed symbol the guard slots follow the data slots of the same symbol, so a guard label holds a hit only when the strobes sit about half a slot off the pulses. A window of four labels collects about one hit in 16 symbols for each data slot that it contains. Energy sums would not do, because a 30% tail puts enough energy into guard slot 16 to misframe about one acquisition in five.
 
-Before frame lock the 20 labels can span the guard slots of one symbol and the data slots of the next. A guard slot then takes the hit when the pulse after it is faded below the tail before it, which is what misframes the search on the channel of the ``tail`` case (see `Model study`_). The lock check corrects such a lock.
+Before frame lock the 20 labels can span the guard slots of one symbol and the data slots of the next. A guard slot then takes the hit when the pulse after it is faded below the tail before it, which is what misframes the search on the channel of the ``tail`` case (see `Model study`_). The lock check corrects such a lock, but on that channel only by chance, because the true guard window of a lock one label early collects about as many hits as the locked one.
 
 The framer keeps 20 window counts H\ :sub:`0` to H\ :sub:`19`, each 11 bits wide. H\ :sub:`g` is the number of hits on labels g to g + 3 (mod 20) since the count started, so a hit on label L adds 1 to the four windows L − 3 to L (mod 20). The first symbol of a count loads the counts with its own hit instead of adding it. One comparison tree finds the window g\ :sub:`min` with the smallest count, the lowest g on a tie. The search and the lock check below share the counts and the tree.
 
 Search
 ^^^^^^
 
-After every restart (core reset or flush) the framer counts the hits of the first 2\ :sup:`FRAME_LOG2` symbols. ``FRAME_LOG2`` is a register, 8 after reset, and its value is taken at the restart. The frame offset is then o = (g\ :sub:`min` + 4) mod 20, which is the label of slot 0.
+When deskew gains lock, the framer counts the hits of the first 2\ :sup:`FRAME_LOG2` symbols. ``FRAME_LOG2`` is a register, 8 after reset. It is taken in the cycle in which deskew gains lock and sets the length of the search that starts then. A write at any other time, during a search, while framed or between a flush and the next deskew lock, takes effect at the next deskew lock. The frame offset is then o = (g\ :sub:`min` + 4) mod 20, which is the label of slot 0.
 
-Let f be the last counted symbol. Symbols f + 1 and f + 2 run as usual, and their timing corrections are discarded. After symbol f + 2 the window runs A alignment cycles, then symbol f + 3 starts framed and frame lock begins. With q = o div 4 and r = o mod 4, A = q if q ≥ r, else q + 5, and the first r alignment cycles add one more step. The alignment skips 4A + r ≡ o (mod 20) slots, so slot 0 of every later symbol falls on strobe 0. An alignment cycle runs when the window holds at least 24 samples and idles otherwise. Alignment cycles produce no slots. The offset is readable in ``FRAME_OFFSET``.
+Let f be the last counted symbol. Symbols f + 1 and f + 2 run as usual, and their timing corrections are discarded. After symbol f + 2 the window runs A alignment cycles, then symbol f + 3 starts framed and frame lock begins. With q = o div 4 and r = o mod 4, A = q if q ≥ r, else q + 5, and the first r alignment cycles add one more step. The alignment skips 4A + r ≡ o (mod 20) slots, so slot 0 of every later symbol falls on strobe 0. An alignment cycle runs when the window holds at least 24 samples and idles otherwise. Alignment cycles produce no slots. When the last alignment cycle ends (right after symbol f + 2 when A is 0), ``STATUS`` bit 1 rises and ``FRAME_OFFSET`` takes o.
 
 Lock check
 ^^^^^^^^^^
 
 While frame lock holds, the framer counts the hits of the framed symbols in back-to-back intervals of 256 symbols. The first interval of a lock starts with its first framed symbol. Let e be the last symbol of an interval. The check drops lock when
 
-   H\ :sub:`16` ≥ H\ :sub:`gmin` + 5,
+   H\ :sub:`16` ≥ H\ :sub:`gmin` + 1,
 
-that is, when some other window holds at least 5 fewer hits than the locked guard window (labels 16 to 19). Otherwise lock holds and the next interval starts with symbol e + 1. The interval length is fixed and does not follow ``FRAME_LOG2``.
+that is, when some window holds fewer hits than the locked guard window (labels 16 to 19). A tie with the smallest window keeps lock. Otherwise lock holds and the next interval starts with symbol e + 1. The interval length is fixed and does not follow ``FRAME_LOG2``.
 
-A correct lock has no data slot in its guard window and at least one in every other window, so over 256 symbols its guard window holds almost no hits and every other window about 16 or more. A lock that is wrong by one label has a data slot in its guard window, which collects about 16 hits, while the true guard window collects almost none. The margin of 5 hits keeps a correct lock in place if a few pulses are sampled off while the loop acquires, and it still catches a one-label error in all but about 3 × 10\ :sup:`-4` of checks (the binomial probability of at most 4 hits in 256 symbols at 1/16).
+A correct lock has no data slot in its guard window and at least one in every other window, so over 256 symbols its guard window holds almost no hits and every other window about 16 or more. A correct lock is therefore kept by the data-slot windows and not by the margin. Its guard window would need more hits than the emptiest of them, which never held fewer than 5 in the model study.
+
+A lock one label early has data slot 15 in its guard window, which collects about 16 hits. A lock one label late has only slot 0 of the next symbol there. That strobe takes the hit only when the next pulse is in slot 0 and stands above the symbol's own pulse, so the window collects about 9 hits, and the true guard window almost none. Over the forced one-label locks of the model study, the locked guard window held on average 8.6 hits more than the emptiest window for a late lock and 15.9 for an early one on the nominal channel, and at least 2 and 6. The model gives the chance that a check misses a one-label error only as a count. Within the supported amplitude range (see `Timing error detector and loop filter`_) one of 1,674 wrong forced locks survived its first check, a late lock at 45 LSB (1 of 98 at that amplitude). You should therefore expect a check to miss a late lock in about 1% of checks at 45 LSB and in well under 1% at the nominal 150 LSB (none of 392). Every later check has the same chance again.
 
 Drop and new lock
 ^^^^^^^^^^^^^^^^^
 
 A drop after symbol e goes through these steps, counted in symbols.
 
-#. ``FRAME_LOSS`` counts the drop, and ``STATUS`` bit 1 falls, before symbol e + 3 starts.
+#. ``FRAME_LOSS`` counts the drop and ``STATUS`` bit 1 falls after the hit of symbol e is counted and before symbol e + 3 starts. A read in that time returns the old or the new value. The drop is counted even when e is the last symbol to start before a flush, because e runs to its end and its check is made.
 #. Symbols e + 1 and e + 2 stay framed with the old offset. They are written, they give records and their corrections are applied, because they start before the check result is known.
 #. The counts of the interval serve as the new search. The new offset is o' = (g\ :sub:`min` + 4) mod 20, in the labels of the lock that was dropped, and it is never 0.
 #. Symbols e + 3 and e + 4 run unframed, like f + 1 and f + 2 after a search. Neither is written or gives a record, and their corrections are discarded.
-#. After symbol e + 4 the window runs the alignment cycles for o', with A and r formed from o' as in the search. Symbol e + 5 starts framed with the new labels, a new lock and its first interval begin, ``STATUS`` bit 1 rises and ``FRAME_OFFSET`` takes o'.
+#. After symbol e + 4 the window runs the alignment cycles for o', with A and r formed from o' as in the search. When the last of them ends, ``STATUS`` bit 1 rises and ``FRAME_OFFSET`` takes o'. Symbol e + 5 then starts framed with the new labels, and a new lock and its first interval begin with it. A loss of deskew lock that stops these alignment cycles leaves both registers as the drop left them.
 
 Nothing else is reset by a drop. The window keeps its samples, the NCO keeps its phase and step, and the taps, the pulse store and the background level keep their values. As after every alignment, the equalizer does not subtract the tail of symbol e + 4 from symbol e + 5. The window is not emptied, because the number of samples that it holds at a symbol boundary depends on when the lane words arrived. With the window kept, the output across a drop follows from the sample stream alone, and the model predicts it bit for bit.
+
+Every framed symbol of a wrong lock gives a record. In a lock one label late, s\ :sub:`19` is slot 0 of the next symbol, so about one record in 16 brings a pulse into the background level. A lock one label early reads guard slot 18 there and leaves the level alone. With the first lock forced one label late (nominal channel, seed 60001, model test ``test_background_after_late_lock``), the base is 29 LSB at the drop after symbol 513 against 19 for the correct lock, 23 against 20 one hundred symbols after the new lock and 21 against 20 two hundred symbols after it. The level decays with its time constant of 64 records, about 85 symbols. Until it has settled, the metrics are low by the excess times ``METRIC_GAIN`` / 16, and once the store is full the taps are low by the excess. Note that the metrics of the first 200 or so correctly framed symbols after a late lock are affected.
 
 Recovery bound
 ^^^^^^^^^^^^^^
 
-A wrong lock that its first check catches delivers 258 symbols with the wrong offset (its first interval, then e + 1 and e + 2). The first symbol with the new offset starts 260 symbols after the first symbol of the wrong lock, plus at most 7 alignment cycles. This is the recovery bound. It holds whenever the wrong guard window collects at least 5 more hits than the best window in the first interval, and every check that misses adds 256 symbols. A short search (``FRAME_LOG2`` below 8) locks wrongly more often, and the check corrects it within the same bound.
+A wrong lock that its first check catches delivers 258 symbols with the wrong offset (its first interval, then e + 1 and e + 2). The first symbol with the new offset starts 260 symbols after the first symbol of the wrong lock, plus at most 7 alignment cycles. This is the recovery bound for a wrong first lock. Every check that misses adds 256 symbols. A short search (``FRAME_LOG2`` below 8) locks wrongly more often, and the check corrects it within the same bound.
+
+A slip of one slot while locked splits the hits of its interval between two windows, and the check of that interval may let it pass. The first whole interval after the slip is checked like a wrong first lock. With back-to-back intervals the frame is therefore wrong for at most 2 × 256 + 4 = 516 symbols from the first misframed symbol to the first symbol of the new lock, plus at most 7 alignment cycles, when that check catches it. A slip that falls on the first symbol of an interval recovers within 260. The model test ``test_slip_in_lock_recovers_within_bound`` removes or repeats one slot of samples at four points of an interval and recovers in 132 to 452 symbols.
 
 Model study
 ^^^^^^^^^^^
 
-``python3 model/frame_study.py`` runs the reference model on acquisitions with a random frame offset and a random timing offset of up to half a sample, in 4 processes (about 40 s). It reports, per channel, the first locks that were wrong, the drops, the drops of a correct lock, and the longest time from the first misframed symbol to the next correctly framed one. It fails if a correct lock is dropped or a misframed stretch outlasts 260 symbols. The columns on the right give the hit counts of the whole check intervals of correct locks, the most in the guard window and the fewest in any other window. The figures below are from that command on the present model.
+``python3 model/frame_study.py`` runs the reference model in 4 processes (about 2 minutes) on acquisitions with a random frame offset and a random timing offset over ±1 sample, which is half a slot either way. On every channel it runs acquisitions whose first lock comes from the search, and acquisitions whose first lock is forced one label late and one label early. It reports, per row, the first locks that were wrong, the drops, the drops of a correct lock, the wholly misframed check intervals that their check kept, and the longest time from the first misframed symbol to the next correctly framed one. It fails if a correct lock is dropped, a misframed interval is kept or a misframed stretch outlasts 260 symbols. The figures below are from that command on the present model.
 
-.. list-table::
+.. list-table:: Acquisitions with the first lock from the search
    :header-rows: 1
 
    * - Channel
@@ -180,8 +186,8 @@ Model study
    * - nominal
      - 100
      - 4
-     - 82
-     - 82
+     - 84
+     - 84
      - 0
      - 260
      - 0
@@ -219,11 +225,202 @@ Model study
      - 0
      - 0
      - 0
-     - none needed
+     - 1
      - 0
      - 5
+   * - 45 LSB pulses
+     - 50
+     - 256
+     - 0
+     - 0
+     - 0
+     - none needed
+     - 0
+     - 7
+   * - 220 LSB pulses, background 15 LSB
+     - 25
+     - 256
+     - 0
+     - 0
+     - 0
+     - none needed
+     - 0
+     - 8
+   * - 235 LSB pulses, background 15 LSB
+     - 25
+     - 256
+     - 0
+     - 0
+     - 0
+     - none needed
+     - 0
+     - 6
 
-The channels are those of the test cases, which the README of the cases describes. The nominal channel has a 12% tail, and the 30% tail channel differs from it only in the tail. The scintillation channel runs with ``KP_SHIFT`` = 0 and ``METRIC_GAIN`` = 24. Every wrong lock was dropped at its first check and every new lock was correct, so each recovery took exactly the bound. The guard window of a correct lock never held a hit, and every other window held at least 5, so a correct lock would need at least 10 guard hits in one interval to be dropped. Over the check intervals of wrong locks the guard window held at least 9 hits more than the best window, against the margin of 5. The figures rest on the model alone, and the study covers these channels only.
+.. list-table:: Acquisitions with the first lock forced one label off
+   :header-rows: 1
+
+   * - Channel
+     - First lock
+     - Acquisitions
+     - Wrong first locks
+     - Kept by their first check
+     - Guard window excess, mean
+     - Guard window excess, least
+     - Longest recovery (symbols)
+   * - 30% tail
+     - late
+     - 100
+     - 92
+     - 0
+     - 9.1
+     - 3
+     - 260
+   * - 30% tail
+     - early
+     - 100
+     - 100
+     - 0
+     - 16.2
+     - 5
+     - 260
+   * - nominal
+     - late
+     - 400
+     - 392
+     - 0
+     - 8.6
+     - 2
+     - 260
+   * - nominal
+     - early
+     - 100
+     - 100
+     - 0
+     - 15.9
+     - 6
+     - 260
+   * - slow (−200 ppm)
+     - late
+     - 100
+     - 99
+     - 0
+     - 8.8
+     - 1
+     - 260
+   * - slow (−200 ppm)
+     - early
+     - 100
+     - 100
+     - 0
+     - 16.0
+     - 7
+     - 260
+   * - fast (+200 ppm)
+     - late
+     - 100
+     - 100
+     - 0
+     - 8.9
+     - 3
+     - 260
+   * - fast (+200 ppm)
+     - early
+     - 100
+     - 100
+     - 0
+     - 16.4
+     - 8
+     - 260
+   * - ``tail`` case channel
+     - late
+     - 100
+     - 94
+     - 0
+     - 12.8
+     - 6
+     - 260
+   * - ``tail`` case channel
+     - early
+     - 100
+     - 100
+     - 55
+     - 2.9
+     - 0
+     - 516, and 38 past 260
+   * - scintillation (``KP_SHIFT`` = 0)
+     - late
+     - 100
+     - 95
+     - 0
+     - 8.7
+     - 3
+     - 260
+   * - scintillation (``KP_SHIFT`` = 0)
+     - early
+     - 100
+     - 100
+     - 0
+     - 16.3
+     - 7
+     - 260
+   * - 45 LSB pulses
+     - late
+     - 100
+     - 98
+     - 1
+     - 7.7
+     - 0
+     - 516
+   * - 45 LSB pulses
+     - early
+     - 100
+     - 100
+     - 0
+     - 16.6
+     - 8
+     - 260
+   * - 220 LSB pulses, background 15 LSB
+     - late
+     - 100
+     - 98
+     - 0
+     - 8.8
+     - 2
+     - 260
+   * - 220 LSB pulses, background 15 LSB
+     - early
+     - 100
+     - 100
+     - 0
+     - 17.2
+     - 7
+     - 260
+   * - 235 LSB pulses, background 15 LSB
+     - late
+     - 100
+     - 98
+     - 4
+     - 5.0
+     - 0
+     - 516
+   * - 235 LSB pulses, background 15 LSB
+     - early
+     - 100
+     - 100
+     - 0
+     - 17.3
+     - 9
+     - 260
+
+The channels are those of the test cases, which the README of the cases describes, and the amplitude rows differ from the nominal channel only in the pulse and the background. The nominal channel has a 12% tail, and the 30% tail channel differs from it only in the tail. The scintillation channel runs with ``KP_SHIFT`` = 0 and ``METRIC_GAIN`` = 24. A forced first lock is correct in a few acquisitions, because a timing offset near half a slot makes the neighbouring label as good as the true one, and such locks were kept. The guard window excess is H\ :sub:`16` − H\ :sub:`gmin` over the wholly misframed intervals, against the margin of 1. The longest recovery of 1 symbol in the scintillation row is a single symbol that the timing offset put half a slot off while the loop acquired. No correct lock was dropped in any row.
+
+The study fails in three rows, which stay in it as known misses:
+
+- The ``tail`` case channel with an early lock. Its faded pulses (4 to 8 LSB, after a third of the pulses in slots 13 to 15) let the tail in the true guard slot 19 take the hit, so the true guard window collects about as many hits as the locked one, and 55 of 100 first checks kept the lock. This channel lies outside the supported amplitude range.
+- 45 LSB pulses with a late lock. One of 98 late locks held no more guard hits than the emptiest window, and its second check dropped it at 516 symbols.
+- 235 LSB pulses on a background of 15 LSB with a late lock. The pulse tops reach 255, the tied strobes go to the lowest label, and slot 0 of the next symbol then rarely takes the hit, so 4 of 98 late locks survived their first check. The same check on 220 LSB pulses kept none, which is why the supported range limits the peak to 235 LSB.
+
+The figures rest on the model alone, and the study covers these channels only.
 
 Equalizer and decision
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -258,6 +455,8 @@ A positive e means that the strobes are late. The loop filter is proportional-in
 Symbol j's correction is applied in the first active cycle of symbol j + 2: that cycle's Q includes C = cp, and the step register takes T' at the end of that cycle, so symbol j + 2's cycles 1 to 4 use T'. This happens for every symbol from the third of a run on. The corrections of the two symbols before every alignment (f + 1 and f + 2 after a search, e + 3 and e + 4 after a drop, see `Framer`_) and of all symbols while ``LOOP_ENABLE`` is clear have cp = ci = 0, and the step still passes through the clamp. Corrections that are still pending at a flush are never applied. The step is readable in ``STEP_NOW``.
 
 The gains after reset are ``KP_SHIFT`` = 3 and ``KI_SHIFT`` = 13. The detector gain is about 59,000 per sample for a 150 LSB pulse, so the proportional gain is 59,000 × 16 / 2\ :sup:`3` / 2\ :sup:`20` = 0.11 of the error per symbol, the integral gain 20 × 59,000 × 16 / 2\ :sup:`13` / 2\ :sup:`20` = 0.0022, and the damping factor 0.11 / (2 √0.0022) = 1.2. The loop stays stable with the two-symbol delay for pulses up to about 235 LSB, since the detector gain grows with the square of the amplitude.
+
+At these gains the block is specified for pulse amplitudes of 45 to 235 LSB above the background, with the background plus the amplitude at most 235 LSB. Frame lock, the lock check figures and the recovery bounds hold only in that range. Below it the detector gain is too small for the loop to hold the strobes on the pulses, and the loop slips in lock. With 30 LSB pulses and timing offsets over ±1 sample, 16 of 100 acquisitions of the model stayed misframed past 260 symbols (nominal channel otherwise, seeds 95000 to 95099), while 45 LSB pulses gave none. Pulse tops at full scale tie their strobes, which hides a lock one label late from the lock check (see `Model study`_). The loop gains are not changed for weaker pulses, and a ``LOOP_GAIN`` setting for them is not specified.
 
 Tap estimator
 ~~~~~~~~~~~~~
@@ -296,11 +495,11 @@ When deskew loses lock (a lane reset or a missing marker), the core first comple
 #. Once the last of these symbols has been written, the core is flushed. The window, reassembly and the pipeline empty, the pending records and corrections (those of the last two symbols that started) are discarded, the framer drops lock and restarts its search, and the equalizer forgets the last decision.
 #. Deskew does not gain lock again before the flush. Until then it searches as usual.
 
-The step T, the tap sums, the pulse store and its write count, the background level, ``FRAME_OFFSET`` and the counters keep their values, so the loop resumes near its old rate. When deskew locks again, the window fills from sample 0 of the new lock, the NCO phase is 1.0, the first symbol waits for the preferred level and the framer searches with the ``FRAME_LOG2`` then in force. The samples that no started symbol used are lost, with those in reassembly and in the elastic buffers.
+The step T, the tap sums, the pulse store and its write count, the background level, ``FRAME_OFFSET`` and the counters keep their values, so the loop resumes near its old rate. When deskew locks again, the window fills from sample 0 of the new lock, the NCO phase is 1.0, the first symbol waits for the preferred level and the framer searches with the ``FRAME_LOG2`` taken in that cycle. The samples that no started symbol used are lost, with those in reassembly and in the elastic buffers.
 
 The state that the next lock starts from is therefore the state after the last symbol that started, without the records and corrections of the last two symbols. That is exactly the state of the model when its sample stream ends after that symbol, and the model continues from it on the stream that follows the marker of the new lock.
 
-To compare the output after a flush with the model, you need the last symbol that started. It is given by W, the number of symbols written since core reset and before the flush, as long as frame lock held when deskew lost lock and no symbol was dropped for a full buffer. ``SYMBOL_COUNT`` reads W from the time that ``STATUS`` shows deskew locked again until the new lock writes its first symbol, at least 2\ :sup:`FRAME_LOG2` + 2 symbols later. The ``lane_reset`` case gives the expected symbols and final registers for every W that its lane reset can produce, and the marker on which deskew must lock again (see the README of the cases). A flush during a search, an alignment or the two unframed symbols of a drop leaves W without a unique last symbol, and the step it keeps is then unknown to the testbench. After such a flush the testbench checks the decided slots only.
+To compare the output after a flush with the model, you need the last symbol that started. It is given by W, the number of symbols written since core reset and before the flush, as long as frame lock held when deskew lost lock and no symbol was dropped for a full buffer. ``SYMBOL_COUNT`` reads W from the time that ``STATUS`` shows deskew locked again until the new lock writes its first symbol, at least 2\ :sup:`FRAME_LOG2` + 2 symbols later. The ``lane_reset`` case gives the expected symbols and final registers for every W that its lane reset can produce, and the marker on which deskew must lock again (see the README of the cases). A flush during a search or an alignment leaves W without a unique last symbol, and so does a flush after symbol e + 2, e + 3 or e + 4 of a drop, which all give the same W. The step that such a flush keeps, and after e + 4 also ``FRAME_OFFSET``, are then unknown to the testbench. After such a flush the testbench checks the decided slots only.
 
 Fixed latencies
 ---------------
@@ -406,20 +605,52 @@ The die is a 3:2 rectangle, wider than tall, sized for 52% utilization of the ro
 
    A = ((A\ :sub:`cells` + 0.073 µm² × N\ :sub:`flops`) × 1.16 + A\ :sub:`macros`) / 0.52,
 
-with the synthesized cell area, the scan swap of each flip-flop, and 16% for clock trees and repair. The flow computes it from the netlist. The eight macros form one row flush with the north core edge, pins facing west, each with an 8 µm channel on its pin side: the pulse store as a 2 × 2 block at x ≈ 45 to 95 µm and the symbol buffer as a row of four at x ≈ 95 to 195 µm. The west zone (x below 45 µm) holds the four lane units (lane 0 southmost, each beside its pins), deskew, reassembly, the window and the NCO. The band under the macros holds the Farrow bank, slot assembly, equalizer, decision, detector and loop filter, the tap estimator under the pulse store, then the metric and the symbol buffer control. An east strip about 16 µm wide holds the output stage and the ``sm_*`` pins. The register port and register file sit in the south band near their pins (x ≈ 110 to 170 µm). Lane clocks enter at the south-west corner, ``core_clk`` near the middle of the south edge and ``hk_clk`` beside the register port.
+with the synthesized cell area, the scan swap of each flip-flop, and 16% for clock trees and repair. The flow computes it from the netlist. The eight macros form one row flush with the north core edge, pins facing west, each with an 8 µm channel on its pin side: the pulse store as a 2 × 2 block at x ≈ 45 to 95 µm, its two stacked macros in each column four rows (1.08 µm) apart so that the wires into the upper macro's lowest pins stay off the lower macro's edge, and the symbol buffer as a row of four at x ≈ 95 to 195 µm. The west zone (x below 45 µm) holds the four lane units (lane 0 southmost, each beside its pins), deskew, reassembly, the window and the NCO. The band under the macros holds the Farrow bank, slot assembly, equalizer, decision, detector and loop filter, the tap estimator under the pulse store, then the metric and the symbol buffer control. An east strip about 16 µm wide holds the output stage and the ``sm_*`` pins. The register port and register file sit in the south band near their pins (x ≈ 110 to 170 µm). Lane clocks enter at the south-west corner, ``core_clk`` near the middle of the south edge and ``hk_clk`` beside the register port.
 
-Signals route on M1 to M7. Power uses M1 and M2 rails and a mesh on M8 and M9 that carries the supply pins. Between them run M5 straps every 10.8 µm, M6 every 5.4 µm and M7 every 21.6 µm. Over the macros, whose M4 supply bars carry about 75 mW of the 94 mW, M5 straps run every 2.7 µm. The static drop limit is 3% per rail, with 8 mW for each 256x128 macro and 5 mW for each 256x64. SLVT is at most 35% of cells. Clock trees have at most 350 ps insertion and 80 ps skew in every domain, and the SRAM clock pins join the register tree after clock tree synthesis.
+Signals route on M1 to M7. Power uses M1 and M2 rails and a mesh on M8 and M9 that carries the supply pins. Between them run M5 straps every 10.8 µm, M6 every 5.4 µm and M7 every 21.6 µm. Over the macros, whose M4 supply bars carry about 75 mW of the 94 mW, M5 straps run every 2.7 µm. The static drop limit is 3% per rail, with 8 mW for each 256x128 macro and 5 mW for each 256x64. SLVT is at most 35% of cells. Clock trees have at most 350 ps insertion and 80 ps skew in every domain, and the SRAM clock pins are clocked at a planned arrival (see `Clock trees`_).
 
 The design is flat, so there is no timing across levels to check.
 
 Clock trees
 -----------
 
-Each of the six clocks has a tree of its own, rooted at its pin on the south edge. The lane clocks enter at the south-west corner and run up the west edge to their lanes, ``core_clk`` enters near the middle of the south edge, and ``hk_clk`` beside the register port. The trees use SLVT buffers (BUFx16f at the roots, BUFx12f and BUFx8 below), because LVT buffers leave no margin under the 350 ps insertion limit on the longer ``core_clk`` branches. Register sinks are clustered by 20 within 40 µm. The tree wires are estimated with M5's resistance, because the platform's default clock estimate is nearly three times what the trees get on M4 to M7.
+Each of the six clocks has a tree of its own, rooted at its pin on the south edge. The lane clocks enter at the south-west corner and run up the west edge to their lanes, ``core_clk`` enters near the middle of the south edge, and ``hk_clk`` beside the register port. The trees use SLVT buffers (BUFx16f at the roots, BUFx12f and BUFx8 below), because LVT buffers leave no margin under the 350 ps insertion limit on the longer ``core_clk`` branches. They are routed on M4 to M7, and their wires are estimated with M5's resistance, because the platform's default clock estimate is nearly three times what the trees get there.
 
-About 60% of the ``core_clk`` registers sit behind the 70 clock gates. The tree builder clocks the gates as a branch of their own and delays the ungated register branch to match it. The SRAM clock pins are taken off ``core_clk`` before the tree is built, since the builder would otherwise give the macros a branch of their own, clocked well ahead of the registers that read and write them. After the tree each macro gets a BUFx12f of its own, placed in the rows under its macro column and fed from the ungated register tree three levels above the nearest register leaf. The eight buffers switch the macros' clock pins every cycle, so they are kept apart: gathered at the top of the core they dropped the supply by 5%. The macros' 50 ps hold time on their inputs is then met by hold repair.
+The ``core_clk`` tree is planned as follows.
 
-The builder balances the gated branches against each other only coarsely. After the tree, every gated branch whose registers all clock more than 75 ps ahead of the latest ``core_clk`` register gets one BUFx12f after its gate, unless that would make its own latest register the latest of the domain. Every clock buffer whose pins see more than 50 ps of slew at SS is upsized to BUFx16f, since the clock-pin limit is 60 ps at TT and a spread leaf of a gated tree reached 63 ps after routing.
+- The root buffer sits at the pin, and a trunk of two BUFx16f runs north to the centre of the core, from where an H-tree of five levels (BUFx16f and BUFx12f) spreads over the west zone, the band and the east strip.
+- Leaf buffers (BUFx8) each drive up to 20 registers within 40 µm.
+- Every clock gate drives one compact group of registers. Before the tree is built, a gate whose registers spread over more than 45 µm (half perimeter) is cloned into one gate per group, each group formed by halving the registers across the longer side of their box until it fits, and each clone is placed at the centre of its group. Every gate is then sized to its registers in SLVT: ICGx2 up to 16 registers, ICGx3 up to 48 and ICGx4 above. The tree builder times each gated branch and delays the other branches to match the slowest, so a single spread gate would set the insertion of the whole domain.
+- A low buffer that the builder left far from every load it drives, because its branch point fell on a macro, is moved to the centre of its loads.
+- The SRAM clock pins are taken off the tree while it is built. Each macro is then clocked through a BUFx12f of its own, in the rows under its column, fed from the ungated tree at the tap that brings its clock pin nearest a planned arrival 30 ps ahead of the mean register. The lead lets a register's clock-to-output delay cover most of the macros' 50 ps hold on their write inputs, so those pins need few hold buffers, and the read paths gain the same 30 ps. Write setup pays for it, and the write paths are short register-to-pin paths with room to spare.
+- A register clock pin still more than 50 µm from its leaf buffer gets a buffer of its own, shared with its neighbours.
+
+The insertion budget at SS, with estimated parasitics and the 5% derate, is given below by level. The tree stage aims at 320 ps and 60 ps of skew, which leaves routing 30 ps of the 350 ps limit and 20 ps of the 80 ps skew limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Budget (ps)
+   * - pin, root and trunk, with the builder's balancing buffers
+     - BUFx16f
+     - 100
+   * - H-tree, five levels
+     - BUFx16f, BUFx12f
+     - 150
+   * - leaf buffer and leaf wires
+     - BUFx8
+     - 40
+   * - clock gate on a gated branch, balanced against one tree level
+     - ICGx2 to ICGx4 SLVT
+     - 0
+   * - derate and spread
+     -
+     - 30
+   * - total at the tree stage
+     -
+     - 320
 
 Timing repair after the tree uses propagated clocks, and the SDC is read again so that the port budgets count from the mean clock arrival at the registers. Setup is repaired at SS and hold at SS and FF with a 15 ps margin. The scan enable is left free during repair, so the shift paths get hold repair as well.
 

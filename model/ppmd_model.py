@@ -11,7 +11,7 @@ START_LEVEL = 48
 PREFERRED_LEVEL = 72
 ALIGN_LEVEL = 24
 CHECK_SYMBOLS = 256
-CHECK_MARGIN = 5
+CHECK_MARGIN = 1
 GUARD_WINDOW = 16
 FRAME_LOSS_LIMIT = 0xFFFF
 
@@ -180,8 +180,11 @@ class Demodulator:
         self.frame_locked = False
         self.lock_loss += 1
 
-    def run(self, samples, keep_trace=False, limit=None):
-        """Run one deskew lock on its sample stream, starting at most `limit` symbols."""
+    def run(self, samples, keep_trace=False, limit=None, first_offset=None):
+        """Run one deskew lock on its sample stream, starting at most `limit` symbols.
+
+        A `first_offset` replaces the result of the search, so that a study can force a wrong lock.
+        """
         regs = self.registers
         self.frame_locked = False
         window = [int(value) for value in samples]
@@ -296,7 +299,7 @@ class Demodulator:
             if count_start is not None and symbol == count_start + count_length - 1:
                 counts = window_counts(hits)
                 if searching:
-                    align_offset = frame_offset(counts)
+                    align_offset = frame_offset(counts) if first_offset is None else first_offset
                     align_after = symbol + 2
                     discarded = {symbol + 1, symbol + 2}
                     if result.frame_offset is None:

@@ -1,14 +1,21 @@
 # Reference model tests
 
+from dataclasses import dataclass
+
 import numpy as np
 import pytest
 
-from frame_study import RECOVERY_BOUND, Study
+from frame_study import RECOVERY_BOUND, SLIP_BOUND, Study, label_error
 from frame_study import acquisition as frame_acquisition
 from gen_cases import Channel, match_symbols, transmit
 from ppmd_model import CHECK_SYMBOLS, START_LEVEL, Demodulator, Registers, interpolate
 
 NOMINAL_STEP = 0x200000
+
+
+@dataclass
+class SymbolPosition:
+    position: float
 
 
 def timing_errors(result, transmission):
@@ -184,6 +191,88 @@ def test_short_searches_recover_within_bound():
     assert recoveries
     assert max(recoveries) <= RECOVERY_BOUND
     assert sum(outcome["stays"] + outcome["false_drops"] for outcome in outcomes) == 0
+
+
+@pytest.mark.parametrize("moved", [2, -2])
+def test_slip_in_lock_recovers_within_bound(moved):
+    transmission = transmit(Channel(), 1600 * 40, 8, 0.1, 80001)
+    plain = Demodulator(Registers()).run(transmission.samples, keep_trace=True)
+    first = plain.locks[0].first_symbol
+    print("slip: %d samples %s at points of the second check interval"
+          % (abs(moved), "removed" if moved > 0 else "repeated"))
+    for where in (1, 64, 128, 250):
+        cut = int(plain.trace[first + CHECK_SYMBOLS + where].position)
+        samples = list(transmission.samples)
+        if moved > 0:
+            samples = samples[:cut] + samples[cut + moved:]
+        else:
+            samples = samples[:cut] + samples[cut:cut - moved] + samples[cut:]
+        result = Demodulator(Registers()).run(samples, keep_trace=True)
+
+        # judge each framed symbol with the moved samples put back after the cut
+        def misframed(entry):
+            position = entry.position + (moved if entry.position >= cut else 0)
+            return label_error(SymbolPosition(position), transmission) != 0
+
+        stretch = None
+        wrong = None
+        for entry in result.trace:
+            if not entry.framed or entry.index <= first:
+                continue
+            if wrong is None and misframed(entry):
+                wrong = entry.index
+            elif wrong is not None and not misframed(entry):
+                stretch = entry.index - wrong
+                break
+        print("slip: %3d symbols into the interval, misframed from symbol %s for %s symbols, drops %s"
+              % (where, wrong, stretch, result.drops))
+        assert wrong is not None
+        assert stretch is not None and stretch <= SLIP_BOUND
+
+
+def test_flush_around_drop():
+    # The misframe channel: a 4-symbol search locks at offset 10 and the first check drops it.
+    transmission = transmit(Channel(), 700 * 40, 19, 0.0, 401)
+    full = Demodulator(Registers(frame_log2=2)).run(transmission.samples)
+    drop = full.drops[0]
+    old, new = full.locks[0].offset, full.locks[1].offset
+    through_drop = drop - full.locks[0].first_symbol + 1
+    print("flush at a drop: lock at offset %d dropped after symbol %d, new offset %d" % (old, drop, new))
+    for after in range(6):
+        demodulator = Demodulator(Registers(frame_log2=2))
+        demodulator.run(transmission.samples, limit=drop + after + 1)
+        locked = demodulator.registers_read()[0x08] >> 1 & 1
+        demodulator.flush()
+        reads = demodulator.registers_read()
+        written = through_drop + min(after, 2) + (after == 5)
+        offset = new if after >= 4 else old
+        print("flush at a drop: last symbol e + %d, frame locked %d before the flush, SYMBOL_COUNT %d, "
+              "FRAME_LOSS %d, FRAME_OFFSET %d, STEP_NOW 0x%06x"
+              % (after, locked, reads[0x09], reads[0x0F], reads[0x0D], reads[0x0C]))
+        assert reads[0x0F] == 1
+        assert reads[0x09] == written
+        assert reads[0x0D] == offset
+        assert locked == (after >= 4)
+
+
+def test_background_after_late_lock():
+    transmission = transmit(Channel(), 1000 * 40, 15, 0.1, 60001)
+    correct = Demodulator(Registers())
+    correct.run(transmission.samples)
+    forced = Demodulator(Registers()).run(transmission.samples, first_offset=16)
+    drop = forced.drops[0]
+    new_lock = forced.locks[1].first_symbol
+    print("late lock: forced at offset 16, dropped after symbol %d, new lock from symbol %d" % (drop, new_lock))
+    excess = {}
+    for symbol in (drop, new_lock + 100, new_lock + 200):
+        late = Demodulator(Registers())
+        late.run(transmission.samples, limit=symbol + 1, first_offset=16)
+        right = Demodulator(Registers())
+        right.run(transmission.samples, limit=symbol + 1)
+        excess[symbol] = late.base() - right.base()
+        print("late lock: base %d against %d after symbol %d" % (late.base(), right.base(), symbol))
+    assert excess[drop] >= 5
+    assert abs(excess[new_lock + 200]) <= 1
 
 
 def test_flush_keeps_state_of_truncated_stream():
