@@ -7,7 +7,8 @@ SHELL := bash
 PROJECT_DIR := $(CURDIR)
 BUILD_DIR   := build/ppmd
 LOG_DIR     := $(BUILD_DIR)/logs
-NUM_CORES   ?= 8
+# The placer, router and repair give the same result only at the same thread count, so it is fixed.
+override NUM_CORES := 12
 FLOW_HOME   ?= /opt/orfs/flow
 OPENROAD    ?= openroad
 PYTHON      ?= python3
@@ -77,14 +78,14 @@ $(BUILD_DIR)/pdn.key: $(BUILD_DIR)/floorplan.key flow/pdn.tcl FORCE
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.key $(BUILD_DIR)/2_floorplan.odb
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/pdn.tcl | tee $(LOG_DIR)/3_pdn.log
 
-$(BUILD_DIR)/place.key: $(BUILD_DIR)/pdn.key flow/place.tcl flow/scan.tcl flow/corners.tcl FORCE
+$(BUILD_DIR)/place.key: $(BUILD_DIR)/pdn.key flow/place.tcl flow/scan.tcl flow/netlist_edits.tcl flow/corners.tcl FORCE
 	$(stage_key)
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.key $(BUILD_DIR)/3_pdn.odb
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/place.tcl | tee $(LOG_DIR)/4_place.log
 
 # clock trees, routing and the final database
-$(BUILD_DIR)/cts.key: $(BUILD_DIR)/place.key flow/corners.tcl flow/cts.tcl FORCE
+$(BUILD_DIR)/cts.key: $(BUILD_DIR)/place.key flow/corners.tcl flow/cts.tcl flow/clock_gates.tcl flow/netlist_edits.tcl FORCE
 	$(stage_key)
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.key $(BUILD_DIR)/4_place.odb
@@ -103,7 +104,7 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/route.key $(BUILD_DIR)/6_1_grt.odb
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/droute.tcl | tee $(LOG_DIR)/6_2_route.log
 
 # timing ECO on the routed design, with extracted parasitics
-$(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.key flow/eco.tcl flow/eco_edits.tcl FORCE
+$(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.key flow/eco.tcl FORCE
 	$(stage_key)
 
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/eco.key $(BUILD_DIR)/6_2_route.odb

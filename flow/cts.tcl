@@ -16,10 +16,15 @@ unset_dont_use [get_lib_cells */SDFH*]
 set_wire_rc -clock -layer M5
 
 # Clone the clock gates whose registers lie apart, one gate per group of registers, and size
-# every gate to its load. Then legalize the gates.
+# every gate to its load. The clones load their enable nets across the die, so those nets are
+# buffered again before the gates are legalized.
 source flow/clock_gates.tcl
 clone_spread_gates 45
 size_clock_gates
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement -max_displacement {2000 500}
 
 # Take the SRAM clock pins off the clock nets, because the tree builder would give the macros a
@@ -154,6 +159,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
       [$feed getName] $arrival]
   }
 }
+
+# Give the register clock pins that still lie more than 50 um from their leaf buffer a buffer of
+# their own, ahead of hold repair and routing.
+source flow/netlist_edits.tcl
+split_long_clock_leaves
 estimate_parasitics -placement
 global_connect
 write_db $build_dir/5_1_tree.odb

@@ -47,19 +47,17 @@ foreach net [$block getNets] {
   }
 }
 
-# Split the long clock leaves and buffer the scan outputs, then repair slew, then setup in the
-# functional mode, then hold with the scan enable free, so that shift paths keep their hold
-# repair. The margins are small, because extracted parasitics have read within a few ps of
+# Repair slew, then setup in the functional mode by Vt swaps that keep every cell's footprint,
+# so that no wire moves, then hold with the scan enable free, so that shift paths keep their
+# hold repair. The margins are small, because extracted parasitics have read within a few ps of
 # sign-off's. Incremental global routing starts first, so that it sees every change and gives
 # each changed net a new guide.
 global_route -start_incremental
-source flow/eco_edits.tcl
-split_long_clock_leaves
-buffer_scan_outputs
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -setup -repair_tns 100 -setup_margin 5 -match_cell_footprint \
+  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
@@ -80,12 +78,15 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Count the nets whose pins changed, or whose cells were resized or moved.
+# Find the nets whose pins changed, or whose cells moved or took a cell of another width. A Vt
+# swap keeps the footprint and the pins, so its nets keep their wires.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
+  if {[dict exists $cells $name]} {
+    lassign [dict get $cells $name] master x y
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    if {[[$inst getMaster] getWidth] == $width && [list $x $y] eq [$inst getLocation]} continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -101,26 +102,57 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-puts "[dict size $changed] nets changed"
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_eco_congestion.rpt
 
-# Route every signal net again from its guide. The detailed router does not route only the
-# changed nets of a routed design: in rt-02 it routed every net again over the old wires of the
-# unchanged ones, and its first pass rose past a million markers; on the routed database alone
-# it stopped with DRT-1231 on a pin that no change had touched. Its wires are therefore taken off
-# every net, and the guides, updated for the changed nets, are kept.
-set wired 0
+# Route only the changed nets. The detailed router routes every net that has a guide, over the
+# wires that it keeps, so the guides of the unchanged nets are kept aside and their wires stay.
+# The router can stop with DRT-1231 on a pin of an unchanged net that its own wire leaves without
+# an access point: that net then loses its wire, gets its guide back and the route starts again.
+set guides {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wired
+  if {[$net isSpecial]} continue
+  if {[dict exists $changed [$net getName]]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    continue
+  }
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested]]
+  }
+  dict set guides [$net getName] $boxes
+  $net clearGuides
+}
+puts "[dict size $changed] nets changed, to be routed again"
+proc restore_guides {net} {
+  foreach item [dict get $::guides [$net getName]] {
+    lassign $item layer via_layer x0 y0 x1 y1 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
   }
 }
-puts "wires taken off $wired nets"
-detailed_route \
-  -output_drc $build_dir/reports/6_3_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
+set routed [dict size $changed]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/reports/6_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $log - pin]} {
+    utl::error FLW 52 "the ECO's detailed route failed: $message"
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  puts "DRT-1231 on $pin: routing [$net getName] again as well"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  restore_guides $net
+  incr routed
+}
+puts "ECO routed $routed nets in $attempt detailed route runs"
 check_antennas -report_file $build_dir/reports/6_3_eco_antennas.rpt
 global_connect
 check_supplies

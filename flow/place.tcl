@@ -26,8 +26,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 write_db $build_dir/4_1_global.odb
 
-# scan chains
+# scan chains, then a buffer between each scan_out gate and its port
 source flow/scan.tcl
+source flow/netlist_edits.tcl
+buffer_scan_outputs
 
 # Let repair size the scan flip-flops, which are on the dont-use list only to keep them out of
 # synthesis.

@@ -1,4 +1,4 @@
-# ppmd ECO edits that repair_design and repair_timing do not make
+# ppmd edits that repair_design and repair_timing do not make
 
 # Split the long leaves of the clock trees. The tree builder clusters the few registers behind a
 # clock gate into one leaf even where they lie across the die: in rt-02 one such leaf reached a

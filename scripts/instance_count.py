@@ -1,0 +1,54 @@
+# Instance count by class
+
+import argparse
+import re
+import sys
+
+import odb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("database")
+args = parser.parse_args()
+
+db = odb.dbDatabase.create()
+odb.read_db(db, args.database)
+chip = db.getChip()
+if chip is None:
+    print(f"FAIL database {args.database} holds no design")
+    sys.exit(1)
+block = chip.getBlock()
+
+# Classes by the names that the flow's steps give their cells, then by master. Every instance must
+# fall in one class, so that a new kind of cell is seen rather than counted as logic.
+CLASSES = [
+    ("macros", lambda name, master: master.isBlock()),
+    ("fill", lambda name, master: master.getName().startswith(("FILLER", "DECAP"))),
+    ("taps", lambda name, master: master.getName().startswith("TAPCELL")),
+    ("clock", lambda name, master: master.getName().startswith("ICG")
+        or re.match(r"(clkbuf|clkload|delaybuf|sram_clock_buffer|eco_clock_buffer)", name)),
+    ("hold", lambda name, master: name.startswith("hold")),
+    ("scan", lambda name, master: name.startswith(("scan_out_gate", "scan_out_buffer"))),
+    ("ports", lambda name, master: re.match(r"(input|output)\d+$", name)),
+    ("repair", lambda name, master: re.match(r"(place|rebuffer|wire|split|clone|load|max_cap|max_length|gate_clone)\d*", name)
+        and master.getName().startswith(("BUF", "INV", "HB"))),
+    ("logic", lambda name, master: True),
+]
+
+counts = {name: 0 for name, _ in CLASSES}
+sequential = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    for name, test in CLASSES:
+        if test(inst.getName(), master):
+            counts[name] += 1
+            break
+    if master.isSequential() and not master.getName().startswith("ICG") and not master.isBlock():
+        sequential += 1
+
+placed = sum(count for name, count in counts.items() if name != "fill")
+print(f"instances of {args.database}, fill cells apart")
+for name, _ in CLASSES:
+    if name != "fill":
+        print(f"  {name:8s} {counts[name]:7,d}")
+print(f"  {'total':8s} {placed:7,d}")
+print(f"fill cells {counts['fill']:,d}, flip-flops {sequential:,d} among the logic")
