@@ -37,9 +37,10 @@ global_route -start_incremental
 detailed_placement -max_displacement {2000 500}
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_congestion_repair.rpt
 
-# Repair setup at SS in the functional mode, then hold at both corners, on the functional paths
-# with 15 ps and then on the shift paths, with the scan enable free, with 5 ps as in the tree stage. Detailed routing has cost up to 50 ps of setup from the clock tree stage's placement
-# estimate. Setup is repaired with the enable held, so that the hold buffers on the scan inputs stay.
+# Repair setup at SS in the functional mode, then hold at both corners: the functional paths with
+# 15 ps, then the shift paths with the scan enable free and 5 ps, as in the tree stage. Detailed
+# routing has cost up to 50 ps of setup from the clock tree stage's placement estimate. Setup is
+# repaired with the enable held, so that the hold buffers on the scan inputs stay.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin 10
