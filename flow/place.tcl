@@ -26,15 +26,17 @@ estimate_parasitics -placement
 report_worst_slack -max
 write_db $build_dir/4_1_global.odb
 
-# scan chains, then a buffer between each scan_out gate and its port
+# scan chains
 source flow/scan.tcl
-source flow/netlist_edits.tcl
-buffer_scan_outputs
 
 # Let repair size the scan flip-flops, which are on the dont-use list only to keep them out of
 # synthesis.
 unset_dont_use [get_lib_cells */SDFH*]
 estimate_parasitics -placement
+
+# Put a buffer between each scan_out gate and its port, which buffer_ports leaves out.
+source flow/netlist_edits.tcl
+buffer_scan_outputs
 
 # Port buffers and electrical repair, with scan_mode free as well, so that the reset bypass nets,
 # which only the shift mode drives, are buffered too.
