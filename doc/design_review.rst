@@ -199,8 +199,8 @@ The framer now searches on slot hits, checks lock every 256 framed symbols and d
    * - F5
      - The specification changes ``FRAME_OFFSET`` and raises ``STATUS`` bit 1 when symbol e + 5 (or f + 3) starts, and a loss of deskew lock stops the alignment cycles. The model sets both in the alignment after symbol e + 4. With e + 4 the last symbol to start before a flush, the model reads ``FRAME_OFFSET`` 9 where the text gives 10 (the model test's misframe channel, seed 401, drop after symbol 261). Whether ``FRAME_LOSS`` counts a drop whose symbol e is the last to start is not stated, and the model counts it. A flush after e + 2 gives the same W (258) as one after e + 3 or e + 4, yet the list of flushes without a unique last symbol leaves it out.
      - low
-     - The specification follows the model. ``FRAME_LOSS`` counts the drop and ``STATUS`` bit 1 falls after the hit of symbol e is counted, and a read before e + 3 starts returns the old or the new value. ``STATUS`` bit 1 rises and ``FRAME_OFFSET`` takes o' when the alignment cycles after e + 4 end, and a loss of deskew lock that stops them leaves both unchanged. A drop whose symbol e is the last to start before a flush is counted. A flush after e + 2 joins e + 3 and e + 4 in the list of flushes without a unique last symbol, because all three give the same W and different steps.
-     - Model test ``test_flush_around_drop``, which flushes after each symbol from e to e + 5 of the misframe channel and reads ``SYMBOL_COUNT`` (256, 257, 258, 258, 258, 259), ``FRAME_LOSS`` (1 in every case), ``FRAME_OFFSET`` (10 up to e + 3, then 9) and ``STATUS`` bit 1. It failed when ``FRAME_OFFSET`` was expected to change only at e + 5.
+     - The specification follows the model. ``FRAME_LOSS`` counts the drop and ``STATUS`` bit 1 falls after the hit of symbol e is counted, and a read before e + 3 starts returns the old or the new value. ``STATUS`` bit 1 rises and ``FRAME_OFFSET`` takes o' when symbol e + 5 starts, after the alignment cycles, and the model now does the same. A flush before e + 5 starts leaves both as the drop left them. A drop whose symbol e is the last to start before a flush is counted. A flush after e + 2 joins e + 3 and e + 4 in the list of flushes without a unique last symbol, because all three give the same W and different steps.
+     - Model test ``test_flush_around_drop``, which flushes after each symbol from e to e + 5 of the misframe channel and reads ``SYMBOL_COUNT`` (256, 257, 258, 258, 258, 259), ``FRAME_LOSS`` (1 in every case), ``FRAME_OFFSET`` (10 up to e + 4, then 9) and ``STATUS`` bit 1. It failed when ``FRAME_OFFSET`` was expected to change at e + 4.
    * - F6
      - Every framed symbol of a wrong lock gives a record. In a lock one label late, s\ :sub:`19` is slot 0 of the next symbol, so the background level takes a pulse in about 1 of 16 records. With the first offset forced one label late (nominal channel, seed 60001), the base rises from 20 to 33 LSB by symbol 400, is 28 at the drop after symbol 513, 24 at symbol 600 and 21 at symbol 700. The metrics of the first 180 correctly framed symbols are therefore up to 8 LSB low.
      - low

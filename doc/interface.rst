@@ -258,7 +258,7 @@ Where accesses meet
 - A write to ``LOOP_GAIN``, ``CONTROL``, ``METRIC_GAIN`` or ``NCO_STEP`` takes effect from the next core cycle. Which symbol first uses the new value is free, because the core does not stop for the register port. Each symbol takes ``METRIC_GAIN`` once, and ``EQ_ENABLE`` before its slots 0 to 2 are equalized, so no symbol mixes old and new values.
 - The step is 2.0 samples after core reset, because ``NCO_STEP`` resets to that value in the same cycle. A write to ``NCO_STEP`` moves only the clamp range, and the step is pulled into the new range at the next correction. Within 0x1E1000 to 0x21EFFF every pop and position stays inside the window's range.
 - ``AM_PERIOD`` and ``FRAME_LOG2`` are taken in the cycle in which deskew gains lock. A write at any other time, including during a frame search and between a flush and the next deskew lock, takes effect at the next deskew lock. A drop by the lock check does not read ``FRAME_LOG2``.
-- Around a drop by the lock check after symbol e, a read of ``STATUS`` bit 1 or ``FRAME_LOSS`` between the end of symbol e and the start of symbol e + 3 returns the old or the new value. ``STATUS`` bit 1 rises again and ``FRAME_OFFSET`` changes when the alignment cycles after symbol e + 4 end. A drop whose symbol e is the last to start before a flush is still counted in ``FRAME_LOSS``.
+- Around a drop by the lock check after symbol e, a read of ``STATUS`` bit 1 or ``FRAME_LOSS`` between the end of symbol e and the start of symbol e + 3 returns the old or the new value. ``STATUS`` bit 1 rises again and ``FRAME_OFFSET`` changes when symbol e + 5 starts, after the alignment cycles. A drop whose symbol e is the last to start before a flush is still counted in ``FRAME_LOSS``.
 - A read of a counter or of ``STEP_NOW`` while it changes returns either the old or the new value, never a mixture.
 - The symbol buffer's write and the output's read can meet on one bank. The write goes first and the read waits one cycle, which does not change the order of symbols.
 - ``sm_ready`` against a full buffer: the buffer holds 1,024 symbols in its macros and up to two more in the output stage. A symbol leaves the macros when the output stage has room for it. A symbol that arrives while the macros hold 1,024 is dropped, even if a read in the same cycle frees a row, so with ``sm_ready`` low the block keeps exactly 1,026 symbols.

@@ -102,7 +102,7 @@ Search
 
 When deskew gains lock, the framer counts the hits of the first 2\ :sup:`FRAME_LOG2` symbols. ``FRAME_LOG2`` is a register, 8 after reset. It is taken in the cycle in which deskew gains lock and sets the length of the search that starts then. A write at any other time, during a search, while framed or between a flush and the next deskew lock, takes effect at the next deskew lock. The frame offset is then o = (g\ :sub:`min` + 4) mod 20, which is the label of slot 0.
 
-Let f be the last counted symbol. Symbols f + 1 and f + 2 run as usual, and their timing corrections are discarded. After symbol f + 2 the window runs A alignment cycles, then symbol f + 3 starts framed and frame lock begins. With q = o div 4 and r = o mod 4, A = q if q ≥ r, else q + 5, and the first r alignment cycles add one more step. The alignment skips 4A + r ≡ o (mod 20) slots, so slot 0 of every later symbol falls on strobe 0. An alignment cycle runs when the window holds at least 24 samples and idles otherwise. Alignment cycles produce no slots. When the last alignment cycle ends (right after symbol f + 2 when A is 0), ``STATUS`` bit 1 rises and ``FRAME_OFFSET`` takes o.
+Let f be the last counted symbol. Symbols f + 1 and f + 2 run as usual, and their timing corrections are discarded. After symbol f + 2 the window runs A alignment cycles, then symbol f + 3 starts framed and frame lock begins. With q = o div 4 and r = o mod 4, A = q if q ≥ r, else q + 5, and the first r alignment cycles add one more step. The alignment skips 4A + r ≡ o (mod 20) slots, so slot 0 of every later symbol falls on strobe 0. An alignment cycle runs when the window holds at least 24 samples and idles otherwise. Alignment cycles produce no slots. When symbol f + 3 starts, ``STATUS`` bit 1 rises and ``FRAME_OFFSET`` takes o.
 
 Lock check
 ^^^^^^^^^^
@@ -126,7 +126,7 @@ A drop after symbol e goes through these steps, counted in symbols.
 #. Symbols e + 1 and e + 2 stay framed with the old offset. They are written, they give records and their corrections are applied, because they start before the check result is known.
 #. The counts of the interval serve as the new search. The new offset is o' = (g\ :sub:`min` + 4) mod 20, in the labels of the lock that was dropped, and it is never 0.
 #. Symbols e + 3 and e + 4 run unframed, like f + 1 and f + 2 after a search. Neither is written or gives a record, and their corrections are discarded.
-#. After symbol e + 4 the window runs the alignment cycles for o', with A and r formed from o' as in the search. When the last of them ends, ``STATUS`` bit 1 rises and ``FRAME_OFFSET`` takes o'. Symbol e + 5 then starts framed with the new labels, and a new lock and its first interval begin with it. A loss of deskew lock that stops these alignment cycles leaves both registers as the drop left them.
+#. After symbol e + 4 the window runs the alignment cycles for o', with A and r formed from o' as in the search. Symbol e + 5 then starts framed with the new labels, and a new lock and its first interval begin with it. When it starts, ``STATUS`` bit 1 rises and ``FRAME_OFFSET`` takes o'. A loss of deskew lock that stops these alignment cycles leaves both registers as the drop left them.
 
 Nothing else is reset by a drop. The window keeps its samples, the NCO keeps its phase and step, and the taps, the pulse store and the background level keep their values. As after every alignment, the equalizer does not subtract the tail of symbol e + 4 from symbol e + 5. The window is not emptied, because the number of samples that it holds at a symbol boundary depends on when the lane words arrived. With the window kept, the output across a drop follows from the sample stream alone, and the model predicts it bit for bit.
 

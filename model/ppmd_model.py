@@ -206,6 +206,7 @@ class Demodulator:
         corrections = {}
         records = {}
         previous_decision = None
+        pending_offset = None
         symbol = 0
 
         # the first symbol of a run and after the alignment waits for the preferred level
@@ -214,6 +215,10 @@ class Demodulator:
             needed = START_LEVEL
             if symbol == unframe_at:
                 framed = False
+            if pending_offset is not None:
+                self.frame_locked = True
+                self.frame_offset = pending_offset
+                pending_offset = None
 
             # take the estimator state for this symbol, then the record of symbol - 2
             taps = self.taps()
@@ -330,8 +335,7 @@ class Demodulator:
                     phase = advance - (pop << FRACTION_BITS)
                     base += pop
                 framed = True
-                self.frame_locked = True
-                self.frame_offset = align_offset
+                pending_offset = align_offset
                 searching = False
                 count_start = symbol + 1
                 count_length = CHECK_SYMBOLS

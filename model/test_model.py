@@ -245,14 +245,14 @@ def test_flush_around_drop():
         demodulator.flush()
         reads = demodulator.registers_read()
         written = through_drop + min(after, 2) + (after == 5)
-        offset = new if after >= 4 else old
+        offset = new if after >= 5 else old
         print("flush at a drop: last symbol e + %d, frame locked %d before the flush, SYMBOL_COUNT %d, "
               "FRAME_LOSS %d, FRAME_OFFSET %d, STEP_NOW 0x%06x"
               % (after, locked, reads[0x09], reads[0x0F], reads[0x0D], reads[0x0C]))
         assert reads[0x0F] == 1
         assert reads[0x09] == written
         assert reads[0x0D] == offset
-        assert locked == (after >= 4)
+        assert locked == (after >= 5)
 
 
 def test_background_after_late_lock():
