@@ -71,6 +71,7 @@ module ppmd
   logic [12:0]     am_period;
   logic            locked;
   logic            lock_lost;
+  logic            frame_lost;
   logic [3:0]      lane_overflow;
   logic            frame_locked;
   logic            store_full;
@@ -131,6 +132,7 @@ module ppmd
     .symbol_written    (symbol_written),
     .symbol_dropped    (symbol_dropped),
     .lock_lost         (lock_lost),
+    .frame_lost        (frame_lost),
     .step_now          (step_now),
     .frame_offset      (frame_offset),
     .baseline          (baseline),
@@ -213,6 +215,7 @@ module ppmd
   );
 
   // deskew and reassembly
+  logic         flush;
   logic [127:0] set_data;
   logic         set_valid;
   logic         set_ready;
@@ -224,6 +227,7 @@ module ppmd
     .core_clk       (core_clk),
     .core_reset     (core_reset),
     .scan_en        (scan_en),
+    .flush          (flush),
     .am_period      (am_period),
     .lane_word      (lane_word),
     .lane_available (lane_available),
@@ -250,12 +254,7 @@ module ppmd
     .sample_ready (sample_ready)
   );
 
-  // a loss of deskew lock flushes the signal path
-  logic flush;
-
-  assign flush = !locked;
-
-  // sample window and NCO
+  // sample window, which times the flush after a loss of deskew lock, and NCO
   logic [3:0]                       pop_plus_one;
   logic                             align_request;
   logic [2:0]                       align_cycles;
@@ -282,6 +281,7 @@ module ppmd
   ppmd_sample_window u_sample_window (
     .core_clk         (core_clk),
     .core_reset       (core_reset),
+    .locked           (locked),
     .flush            (flush),
     .sample_data      (sample_data),
     .sample_valid     (sample_valid),
@@ -445,6 +445,7 @@ module ppmd
     .core_reset       (core_reset),
     .flush            (flush),
     .scan_en          (scan_en),
+    .locked           (locked),
     .frame_log2       (frame_log2),
     .symbol_start     (symbol_start),
     .start_framed     (start_framed),
@@ -453,6 +454,7 @@ module ppmd
     .start_last       (start_last),
     .slot_valid       (slot_valid),
     .slot_group       (slot_group),
+    .slot_framed      (slot_framed),
     .slot_accumulate  (slot_accumulate),
     .slot_last        (slot_last),
     .strobe           (strobe),
@@ -460,6 +462,7 @@ module ppmd
     .align_cycles     (align_cycles),
     .align_steps      (align_steps),
     .frame_locked     (frame_locked),
+    .frame_lost       (frame_lost),
     .frame_offset     (frame_offset)
   );
 

@@ -6,6 +6,7 @@ module ppmd_deskew
   input  logic             core_clk,
   input  logic             core_reset,
   input  logic             scan_en,
+  input  logic             flush,
   input  logic [12:0]      am_period,
   input  logic [3:0][31:0] lane_word,
   input  logic [3:0]       lane_available,
@@ -37,10 +38,11 @@ module ppmd_deskew
 
   // Discard up to the marker in search, and give up a marker held on a full buffer
   logic [3:0] search_read;
+  logic       flush_wait;
   logic       gain;
 
   assign search_read = lane_available & (~is_marker | lane_full | {4{all_holding}});
-  assign gain = !locked && all_holding && !any_in_reset;
+  assign gain = !locked && !flush_wait && all_holding && !any_in_reset;
 
   // Read whole word sets in lock, and check each dropped marker set a cycle later
   logic marker_due;
@@ -71,6 +73,15 @@ module ppmd_deskew
       end else if (lose) begin
         locked <= 1'b0;
       end
+    end
+  end
+
+  // Search on after a loss, but lock again only once the core has flushed
+  always_ff @(posedge core_clk) begin
+    if (core_reset || flush) begin
+      flush_wait <= 1'b0;
+    end else if (lose) begin
+      flush_wait <= 1'b1;
     end
   end
 

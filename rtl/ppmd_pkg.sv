@@ -41,6 +41,7 @@ package ppmd_pkg;
   localparam logic [7:0] ADDRESS_STEP_NOW = 8'h0C;
   localparam logic [7:0] ADDRESS_FRAME_OFFSET = 8'h0D;
   localparam logic [7:0] ADDRESS_BASELINE = 8'h0E;
+  localparam logic [7:0] ADDRESS_FRAME_LOSS = 8'h0F;
   localparam logic [7:0] ADDRESS_TAP0 = 8'h10;
 
   // register reset values

@@ -27,6 +27,7 @@ module ppmd_registers
   input  logic            symbol_written,
   input  logic            symbol_dropped,
   input  logic            lock_lost,
+  input  logic            frame_lost,
   input  logic [23:0]     step_now,
   input  logic [4:0]      frame_offset,
   input  logic [15:0]     baseline,
@@ -190,6 +191,25 @@ module ppmd_registers
     end
   end
 
+  // Frame loss counter, stopping at all ones
+  logic [15:0] frame_loss_count;
+  logic        frame_loss_count_clk;
+
+  ppmd_clock_gate u_frame_loss_count_gate (
+    .clk(core_clk),
+    .enable((frame_lost && frame_loss_count != 16'hFFFF) || core_reset),
+    .test_enable(scan_en),
+    .gated_clk(frame_loss_count_clk)
+  );
+
+  always_ff @(posedge frame_loss_count_clk) begin
+    if (core_reset) begin
+      frame_loss_count <= '0;
+    end else begin
+      frame_loss_count <= frame_loss_count + 16'd1;
+    end
+  end
+
   // Read multiplexer
   logic       tap_selected;
   logic [7:0] tap_value;
@@ -214,6 +234,7 @@ module ppmd_registers
       ADDRESS_STEP_NOW: access_read_data[23:0] = step_now;
       ADDRESS_FRAME_OFFSET: access_read_data[4:0] = frame_offset;
       ADDRESS_BASELINE: access_read_data[15:0] = baseline;
+      ADDRESS_FRAME_LOSS: access_read_data[15:0] = frame_loss_count;
       default: begin
         if (tap_selected) begin
           access_read_data[7:0] = tap_value;

@@ -4,7 +4,8 @@ module ppmd_sample_window
 (
   input  logic                           core_clk,
   input  logic                           core_reset,
-  input  logic                           flush,
+  input  logic                           locked,
+  output logic                           flush,
   input  logic [63:0]                    sample_data,
   input  logic                           sample_valid,
   output logic                           sample_ready,
@@ -45,8 +46,8 @@ module ppmd_sample_window
   logic align_cycle;
   logic idle;
 
-  assign symbol_start = !flush && start_ready;
-  assign align_cycle = !flush && align_ready;
+  assign symbol_start = start_ready;
+  assign align_cycle = align_ready;
   assign active = running || symbol_start;
   assign cycle_index = running ? running_index : 3'd0;
   assign idle = !active && !align_cycle;
@@ -60,7 +61,7 @@ module ppmd_sample_window
   logic [WINDOW_SAMPLES-1:0][7:0] shifted;
   logic [3:0]                     pop;
 
-  assign sample_ready = !flush && count <= 7'(APPEND_LIMIT);
+  assign sample_ready = count <= 7'(APPEND_LIMIT);
   assign append = sample_valid && sample_ready;
 
   always_comb begin
@@ -173,8 +174,30 @@ module ppmd_sample_window
   assign below_align = pop_signed > align_margin;
   assign start_blocked_next = below_start
                            || (below_preferred && (first_of_run_next || (!idled_here_next && !idled_previous_next)));
-  assign start_ready_next = !running_next && align_remaining_next == 3'd0 && !start_blocked_next;
-  assign align_ready_next = !running_next && align_remaining_next != 3'd0 && !below_align;
+  assign start_ready_next = locked && !running_next && align_remaining_next == 3'd0 && !start_blocked_next;
+  assign align_ready_next = locked && !running_next && align_remaining_next != 3'd0 && !below_align;
+
+  // Flush a fixed time after deskew loses lock. No symbol or alignment cycle
+  // starts after the cycle of the loss, and a symbol that starts in that
+  // cycle has its lock check result 11 cycles later, after its write to the
+  // symbol buffer.
+  localparam int DRAIN_CYCLES = 12;
+
+  logic [4:0] drain;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      drain <= '0;
+      flush <= 1'b0;
+    end else begin
+      flush <= !locked && drain == 5'd1;
+      if (locked) begin
+        drain <= 5'(DRAIN_CYCLES);
+      end else if (drain != 5'd0) begin
+        drain <= drain - 5'd1;
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset || flush) begin
