@@ -41,14 +41,18 @@ set scan_swap_area 0.073
 set growth 1.16
 set core_area [expr {(($cell_area + $scan_swap_area * $flop_count) * $growth + $macro_area) / $target_utilization}]
 
-# Keep the core at exactly 3:2, with a unit that holds both the row height and the M4 track pitch.
+# The outline was fixed at RTL freeze from the netlist of that time: a 3:2 core of 3 x 71 by
+# 2 x 71 units of 1.08 um (row height and M4 pitch), 230.04 x 153.36 um. The size that the present netlist would
+# give is only reported, so that an RTL change after the freeze moves no macro or pin.
 set grid 1.08
-set unit [expr {ceil(sqrt($core_area / 6.0) / $grid) * $grid}]
+set unit [expr {71 * $grid}]
 set core_width [expr {3 * $unit}]
 set core_height [expr {2 * $unit}]
 set margin_x 3.24
 set margin_y 2.16
-puts [format "core %.2f x %.2f um for %.0f um2" $core_width $core_height $core_area]
+set fitted_unit [expr {ceil(sqrt($core_area / 6.0) / $grid) * $grid}]
+puts [format "core %.2f x %.2f um, fixed at RTL freeze; the netlist alone would give %.2f x %.2f um for %.0f um2" \
+  $core_width $core_height [expr {3 * $fitted_unit}] [expr {2 * $fitted_unit}] $core_area]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
