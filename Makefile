@@ -238,6 +238,19 @@ IMAGE ?= 4_place
 image: $(BUILD_DIR)/$(IMAGE).odb
 	klayout -zz -rd def_file=$(BUILD_DIR)/$(IMAGE).def -rd out_file=$(BUILD_DIR)/reports/$(IMAGE).png -r scripts/layout_image.py
 
+# placement by unit and the core_clk tree, of the final database unless DATABASE names another
+PICTURE_NAME ?= $(basename $(notdir $(DATABASE)))
+.PHONY: pictures
+pictures:
+	@mkdir -p $(BUILD_DIR)/reports
+	$(OPENROAD) -python -exit -no_init scripts/unit_picture.py $(DATABASE) --scale 3 \
+	  --placement $(BUILD_DIR)/reports/$(PICTURE_NAME)_units.png --tree $(BUILD_DIR)/reports/$(PICTURE_NAME)_tree.png
+
+# instances by class
+.PHONY: instance-count
+instance-count:
+	$(OPENROAD) -python -exit -no_init scripts/instance_count.py $(DATABASE)
+
 # continuous integration
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci
