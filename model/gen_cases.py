@@ -7,7 +7,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from ppmd_model import CHECK_SYMBOLS, START_LEVEL, Demodulator, Registers
+from ppmd_model import CHECK_SYMBOLS, START_LEVEL, Demodulator, Registers, window_counts
 
 SAMPLES_PER_WORD = 16
 MARKER = 0xA55AC300
@@ -194,6 +194,7 @@ class Case:
     search_offset: int = None
     relock_markers: int = 0
     lane_reset: LaneReset = None
+    search_tie: tuple = None
 
 
 CASES = [
@@ -206,6 +207,10 @@ CASES = [
 ] + [
     Case("offset_%02d" % offset, Channel(), 1050, offset, 0.0, 200 + offset)
     for offset in (0, 1, 2, 3, 6, 9, 15, 19)
+] + [
+    # A search of 4 symbols at offset 8 ends with guard window 4 and window 5, whose one data slot
+    # is slot 0, both empty, so the first stage of the comparison tree must keep window 4 on the tie.
+    Case("short_search", Channel(), 1050, 8, 0.0, 208, writes=((0x05, 2),), search_tie=(4, 5)),
 ] + [
     # A search of 4 symbols frames at offset 10 on a channel whose slot 0 lies at label 19. The lock
     # check drops that lock after its first 256 symbols and locks again from the interval's hits.
@@ -382,6 +387,13 @@ def write_case(case, root):
         print("case %s: lock dropped after symbol %d, new lock at offset %d from expected symbol %d on"
               % (case.name, result.drops[0], result.locks[1].offset, recovered), flush=True)
     assert demodulator.store_full() or not case.expect_store_full, case.name
+    if case.search_tie is not None:
+        hits = [0] * 20
+        for entry in result.trace[:1 << registers.frame_log2]:
+            hits[entry.hit] += 1
+        counts = window_counts(hits)
+        assert all(counts[window] == min(counts) for window in case.search_tie), (case.name, counts)
+        print("case %s: search window counts %s" % (case.name, counts), flush=True)
     changed = 0
     if case.faded:
         plain = registers_for(case)
