@@ -685,11 +685,11 @@ Routing
 
 Signals route on M2 to M7 and clocks on M4 to M7. Global routing reserves half of M2 and a third of M3 for the cell rails and pin access, and a fifth of M4 to M7. After global routing, slew is repaired with a 25% margin and setup with a 10 ps margin, because detailed routing cost up to 50 ps of setup and left 16 slew misses in the first routed run. Detailed routing then runs until the router has no marker left or gives up.
 
-A timing ECO follows on the routed design. It extracts the parasitics with OpenRCX, whose figures matched the sign-off command's on the first routed run (worst setup slack -47.6 ps and TNS -5.8 ns in both), and reads the constraints only then, because the port budgets are measured from the registers' mean clock arrival as the SDC is read. With incremental global routing started, it gives every register clock pin more than 50 µm from its leaf buffer a new buffer shared with the pins near it, puts a buffer between each ``scan_out`` gate and its port, and repairs slew, setup with a 5 ps margin and hold with a 5 ps margin. It legalizes only the new and resized cells, takes the wires off every signal net and routes the whole design again from the guides, which incremental global routing has renewed for the changed nets. The detailed router cannot route only the changed nets of a routed design: on rt-02 it routed every net again over the wires of the unchanged ones, and its first pass rose past a million markers. A full second route costs about 2 h 40 min at 12 threads (rt-03), and the new wires move setup again: rt-03's ECO repaired -39.0 ps to -1.2 ps before routing, and sign-off read -50.0 ps on the routed result. Its repairs judge the changed nets on wire-load models (EST-0027), so hold repair did not see the long input wires of the new clock buffers either, and sign-off found 10 hold misses of up to -13.0 ps at their registers. The split cured the clock-pin slew (200.3 ps to 50.2 ps at TT), but it made the latest core_clk register later (396.6 ps to 413.8 ps at SS), because the tree builder had already delayed every other branch to match that gated branch. The next steps are:
+After global routing, hold is repaired on the functional paths with a 15 ps margin and then on the shift paths with 5 ps, with the scan enable free. A shift path is a short wire between neighbours on a chain, which detailed routing barely changes, and rt-03, with 15 ps on every path, put 7,538 of its 9,786 hold buffers on scan inputs.
 
-- move the leaf split into the clock tree stage, ahead of global routing;
-- clone the clock gates whose registers lie across the die, ahead of the tree;
-- follow the ECO's route with a repair that changes no wire.
+A timing ECO follows on the routed design. It extracts the parasitics with OpenRCX, whose figures matched the sign-off command's on the first routed run (worst setup slack -47.6 ps and TNS -5.8 ns in both), and reads the constraints only then, because the port budgets are measured from the registers' mean clock arrival as the SDC is read. With incremental global routing started, it repairs slew, then setup with a 5 ps margin by Vt swaps and sizings that keep each cell's footprint, so that no wire moves, then hold with a 5 ps margin. It legalizes only the new and resized cells and takes the wires off the nets whose pins changed or whose cells moved.
+
+The detailed router routes every net that carries a guide, over whatever wires it keeps: on rt-02 it routed every net again over the wires of the unchanged ones, and its first pass rose past a million markers. The ECO therefore keeps the guides of the unchanged nets aside, so that only the changed nets carry one. The router can still stop with DRT-1231 on a pin of an unchanged net whose own wire leaves it without an access point. That net then loses its wire and gets its guide back, and the route runs again, up to four times. The router's first pass still visits the whole die and takes as long as a full first pass (runs/dr-01.rst), so the ECO's route costs at least 30 to 45 minutes whatever it changes.
 
 After the ECO, empty sites are filled with plain filler cells. Decap cells are left out, because their M1 shapes can break spacing to wires that are already routed. ASAP7 has no antenna rules, so antenna repair has nothing to do.
 
