@@ -183,12 +183,16 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0
 remove_scan_strings
 
-# Repair hold on the functional paths first, with the scan enable held at 0 so that the scan
-# inputs' checks are off, and then on the shift paths with a smaller margin. A shift path is a
-# short wire between neighbours on a chain, which routing barely changes. With 15 ps on every
-# path, 7,538 of rt-03's 9,786 hold buffers sat on scan inputs.
+# Repair hold on the functional paths first, with the scan inputs' hold checks set false for the
+# pass, and then on the shift paths with a smaller margin. A shift path is a short wire between
+# neighbours on a chain, which routing barely changes. With 15 ps on every path, 7,538 of rt-03's
+# 9,786 hold buffers sat on scan inputs. The scan enable's case value does not turn the scan
+# input checks off, because the timer does not apply the library's conditions to them.
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
 set_case_analysis 0 [get_ports scan_en]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 15 -repair_tns 100
+unset_path_exceptions -hold -to $scan_inputs
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -repair_tns 100
 detailed_placement -max_displacement {2000 500}

@@ -44,7 +44,10 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_con
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin 10
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 15 -repair_tns 100
+unset_path_exceptions -hold -to $scan_inputs
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -repair_tns 100
 global_route -start_incremental
