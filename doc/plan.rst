@@ -687,9 +687,9 @@ Signals route on M2 to M7 and clocks on M4 to M7. Global routing reserves half o
 
 After global routing, hold is repaired on the functional paths with a 15 ps margin and then on the shift paths with 5 ps, with the scan enable free. A shift path is a short wire between neighbours on a chain, which detailed routing barely changes, and rt-03, with 15 ps on every path, put 7,538 of its 9,786 hold buffers on scan inputs.
 
-A timing ECO follows on the routed design. It extracts the parasitics with OpenRCX, whose figures matched the sign-off command's on the first routed run (worst setup slack -47.6 ps and TNS -5.8 ns in both), and reads the constraints only then, because the port budgets are measured from the registers' mean clock arrival as the SDC is read. With incremental global routing started, it repairs slew, then setup with a 5 ps margin by Vt swaps and sizings that keep each cell's footprint, so that no wire moves, then hold with a 5 ps margin. It legalizes only the new and resized cells and takes the wires off the nets whose pins changed or whose cells moved.
+A timing ECO follows on the routed design. It extracts the parasitics with OpenRCX, whose figures matched the sign-off command's on the first routed run (worst setup slack -47.6 ps and TNS -5.8 ns in both), and reads the constraints only then, because the port budgets are measured from the registers' mean clock arrival as the SDC is read. With incremental global routing started, it repairs slew, setup with a 5 ps margin and hold with a 5 ps margin. It legalizes only the new and resized cells, takes the wires off every signal net and routes the whole design again from the guides, which incremental global routing has renewed for the changed nets. A full second route costs about 2 h 40 min at 12 threads (rt-03).
 
-The detailed router routes every net that carries a guide, over whatever wires it keeps: on rt-02 it routed every net again over the wires of the unchanged ones, and its first pass rose past a million markers. The ECO therefore keeps the guides of the unchanged nets aside, so that only the changed nets carry one. The router can still stop with DRT-1231 on a pin of an unchanged net whose own wire leaves it without an access point. That net then loses its wire and gets its guide back, and the route runs again, up to four times. The router's first pass still visits the whole die and takes as long as a full first pass (runs/dr-01.rst), so the ECO's route costs at least 30 to 45 minutes whatever it changes.
+The detailed router routes every net that carries a guide, over whatever wires it keeps: on rt-02 it routed every net again over the wires of the unchanged ones, and its first pass rose past a million markers. Routing only the changed nets, with the guides of the other nets kept aside, was tried on rt-03's routed database (runs/dr-01.rst). With ten nets changed, the router stopped with DRT-1231 on a pin of an unchanged net until that net's wire was taken off too, and its first pass then took as long as a full first pass and ended with 1,023 markers. With the 476 nets of a footprint-keeping setup repair and two hold buffers, its first pass rose to 677,781 markers at 30% of the die. The cause is not known, so the ECO still routes every net. Footprint-keeping swaps alone repaired setup only from -39.0 ps to -29.2 ps there, so the ECO's setup repair may buffer.
 
 After the ECO, empty sites are filled with plain filler cells. Decap cells are left out, because their M1 shapes can break spacing to wires that are already routed. ASAP7 has no antenna rules, so antenna repair has nothing to do.
 

@@ -47,17 +47,17 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair slew, then setup in the functional mode by Vt swaps that keep every cell's footprint,
-# so that no wire moves, then hold with the scan enable free, so that shift paths keep their
-# hold repair. The margins are small, because extracted parasitics have read within a few ps of
-# sign-off's. Incremental global routing starts first, so that it sees every change and gives
-# each changed net a new guide.
+# Repair slew, then setup in the functional mode, then hold with the scan enable free, so that
+# shift paths keep their hold repair. The margins are small, because extracted parasitics have
+# read within a few ps of sign-off's. Incremental global routing starts first, so that it sees
+# every change and gives each changed net a new guide. Setup repair by footprint-keeping Vt
+# swaps and sizings alone reached only -29.2 ps from -39.0 ps on rt-03's routed database
+# (runs/dr-01.rst), and every net is routed again below in any case, so the repair may buffer.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -repair_tns 100 -setup_margin 5 -match_cell_footprint \
-  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down
+repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
@@ -78,8 +78,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Find the nets whose pins changed, or whose cells moved or took a cell of another width. A Vt
-# swap keeps the footprint and the pins, so its nets keep their wires.
+# Count the nets whose pins changed, or whose cells moved or took a cell of another width.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -104,55 +103,25 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_eco_congestion.rpt
 
-# Route only the changed nets. The detailed router routes every net that has a guide, over the
-# wires that it keeps, so the guides of the unchanged nets are kept aside and their wires stay.
-# The router can stop with DRT-1231 on a pin of an unchanged net that its own wire leaves without
-# an access point: that net then loses its wire, gets its guide back and the route starts again.
-set guides {}
+# Route every signal net again from its guide. Routing only the changed nets, with the guides of
+# the other nets kept aside, was tried on rt-03's routed database (runs/dr-01.rst): with ten nets
+# changed it ended its first pass with 1,023 markers, but with 476 changed nets (a footprint-
+# keeping setup repair and two hold buffers) its first pass rose to 677,781 markers at 30% of the
+# die. Until that is understood the wires come
+# off every signal net, and the guides, updated for the changed nets, are kept.
+puts "[dict size $changed] nets changed"
+set wired 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[dict exists $changed [$net getName]]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    continue
-  }
-  set boxes {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested]]
-  }
-  dict set guides [$net getName] $boxes
-  $net clearGuides
-}
-puts "[dict size $changed] nets changed, to be routed again"
-proc restore_guides {net} {
-  foreach item [dict get $::guides [$net getName]] {
-    lassign $item layer via_layer x0 y0 x1 y1 congested
-    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-  }
-}
-set routed [dict size $changed]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/reports/6_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $log - pin]} {
-    utl::error FLW 52 "the ECO's detailed route failed: $message"
-  }
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  puts "DRT-1231 on $pin: routing [$net getName] again as well"
-  if {[$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr wired
   }
-  restore_guides $net
-  incr routed
 }
-puts "ECO routed $routed nets in $attempt detailed route runs"
+puts "wires taken off $wired nets"
+detailed_route \
+  -output_drc $build_dir/reports/6_3_eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
 check_antennas -report_file $build_dir/reports/6_3_eco_antennas.rpt
 global_connect
 check_supplies

@@ -47,8 +47,26 @@ Findings
 - The DRT-1231 stop is on a pin of an unchanged net, and it goes once that net's wire is taken off and its guide is kept. The ECO stage now does this in a loop of up to four route runs, restoring the saved guide of each such net.
 - The first pass still visits the whole die. It took as long as a full first pass (28 min at 12 threads in rt-03) and grew to the same 22 GB, and its 1,023 markers, mostly M1 and M2 spacing, lie far from the 10 changed nets. The router's first pass therefore works on every net of the die whatever is kept. An ECO route on this design costs at least one full pass. It ends with about 1,000 markers to clean rather than rt-03's 16,866. The second pass had reached 10% of the die after 7.5 min, so it too visits the whole die.
 
+ECO stage trial (t4)
+--------------------
+
+The ECO stage of commit 25f662a ran on the same database at 6 threads: extraction, slew repair, setup repair restricted to Vt swaps and sizings with ``-match_cell_footprint``, hold repair, legalization of the changed cells, the guides of the unchanged nets kept aside and the wires taken off the changed nets.
+
+.. code-block:: text
+
+   worst slack max -39.0          tns max -4911.9        worst slack min 0.6
+       final |       0 |     630 |        0 |      0 |     0 |    +0.1% |  -29.162 | ... |    513 | u_sample_window.align_step_ready$
+   [INFO RSZ-0051] Resized 630 instances: 254 up, 0 up match, 0 down, 376 VT
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   476 nets changed, to be routed again
+   [INFO DRT-0184] Done with 5395 vertical wires in 9 frboxes and 4065 horizontal wires in 6 frboxes.
+       Completing 30% with 677781 violations.
+       elapsed time = 00:21:17, memory = 28026.16 (MB).
+
+It was stopped there. The 254 upsized cells changed width despite ``-match_cell_footprint``, so their nets had to be routed again. The first pass rose to 677,781 markers at 30% of the die, where t3 with ten changed nets stayed near 1,000; the cause was not found. The ECO stage is back to routing every net, and its setup repair may buffer again, since swaps alone reached only -29.2 ps.
+
 What was not run
 ----------------
 
 - No trial ran to its end, so the time to a clean route and the changes in the kept wires were not measured.
-- The ECO stage of commit 25f662a, with real repairs, has not run yet.
+- The cause of t4's markers was not looked for: whether they lie on the changed nets, on the moved cells or on kept wires.
