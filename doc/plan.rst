@@ -631,7 +631,7 @@ The die is a 3:2 rectangle, wider than tall, sized for 52% utilization of the ro
 
    A = ((A\ :sub:`cells` + 0.073 µm² × N\ :sub:`flops`) × 1.16 + A\ :sub:`macros`) / 0.52,
 
-with the synthesized cell area, the scan swap of each flip-flop, and 16% for clock trees and repair. It was computed from the netlist at RTL freeze and fixed there as a 230.04 × 153.36 µm core in a 236.52 × 157.68 µm die (37,294.5 µm²). The flow keeps that outline and only reports the size the present netlist would give, so that an RTL change after the freeze moves no macro or pin. The eight macros form one row flush with the north core edge, pins facing west, each with an 8 µm channel on its pin side: the pulse store as a 2 × 2 block at x ≈ 45 to 95 µm, its two stacked macros in each column four rows (1.08 µm) apart so that the wires into the upper macro's lowest pins stay off the lower macro's edge, and the symbol buffer as a row of four at x ≈ 95 to 195 µm. The west zone (x below 45 µm) holds the four lane units (lane 0 southmost, each beside its pins), deskew, reassembly, the window and the NCO. The band under the macros holds the Farrow bank, slot assembly, equalizer, decision, detector and loop filter, the tap estimator under the pulse store, then the metric and the symbol buffer control. An east strip about 16 µm wide holds the output stage and the ``sm_*`` pins. The register port and register file sit in the south band near their pins (x ≈ 110 to 170 µm). Lane clocks enter at the south-west corner, ``core_clk`` near the middle of the south edge and ``hk_clk`` beside the register port.
+with the synthesized cell area, the scan swap of each flip-flop, and 16% for clock trees and repair. It was computed from the netlist at RTL freeze and fixed there as a 230.04 × 153.36 µm core in a 236.52 × 157.68 µm die (37,294.5 µm²). The flow keeps that outline and only reports the size the present netlist would give, so that an RTL change after the freeze moves no macro or pin. The eight macros form one row flush with the north core edge, pins facing west, each with an 8 µm channel on its pin side: the pulse store as a 2 × 2 block at x ≈ 45 to 95 µm, its two stacked macros in each column about 1.06 µm apart (four rows asked, less the snap of the macro's pins onto the M4 tracks, and at least 1 µm) so that the wires into the upper macro's lowest pins stay off the lower macro's edge, and the symbol buffer as a row of four at x ≈ 95 to 195 µm. The west zone (x below 45 µm) holds the four lane units (lane 0 southmost, each beside its pins), deskew, reassembly, the window and the NCO. The band under the macros holds the Farrow bank, slot assembly, equalizer, decision, detector and loop filter, the tap estimator under the pulse store, then the metric and the symbol buffer control. An east strip about 16 µm wide holds the output stage and the ``sm_*`` pins. The register port and register file sit in the south band near their pins (x ≈ 110 to 170 µm). Lane clocks enter at the south-west corner, ``core_clk`` near the middle of the south edge and ``hk_clk`` beside the register port.
 
 Signals route on M1 to M7. Power uses M1 and M2 rails and a mesh on M8 and M9 that carries the supply pins. Between them run M5 straps every 10.8 µm, M6 every 5.4 µm and M7 every 21.6 µm. Over the macros, whose M4 supply bars carry about 75 mW of the 94 mW, M5 straps run every 2.7 µm. The static drop limit is 3% per rail, with 8 mW for each 256x128 macro and 5 mW for each 256x64. SLVT is at most 35% of cells. Clock trees have at most 350 ps insertion and 80 ps skew in every domain, and the SRAM clock pins are clocked at a planned arrival (see `Clock trees`_).
 
