@@ -45,6 +45,42 @@ for inst in block.getInsts():
     if master.isSequential() and not master.getName().startswith("ICG") and not master.isBlock():
         sequential += 1
 
+# Class each hold buffer by what its chain of hold buffers ends on: an SRAM input, a scan input
+# only, or a functional input.
+def hold_loads(net, seen):
+    loads = []
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        if inst.getName().startswith("hold"):
+            if inst.getName() not in seen:
+                seen.add(inst.getName())
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        loads += hold_loads(output.getNet(), seen)
+        else:
+            loads.append(iterm)
+    return loads
+
+
+hold_classes = {"SRAM inputs": 0, "functional inputs": 0, "scan inputs": 0, "no load": 0}
+for inst in block.getInsts():
+    if not inst.getName().startswith("hold"):
+        continue
+    loads = []
+    for output in inst.getITerms():
+        if output.isOutputSignal() and output.getNet() is not None:
+            loads = hold_loads(output.getNet(), set())
+    if any(load.getInst().getMaster().isBlock() for load in loads):
+        hold_classes["SRAM inputs"] += 1
+    elif any(load.getMTerm().getName() != "SI" for load in loads):
+        hold_classes["functional inputs"] += 1
+    elif loads:
+        hold_classes["scan inputs"] += 1
+    else:
+        hold_classes["no load"] += 1
+
 placed = sum(count for name, count in counts.items() if name != "fill")
 print(f"instances of {args.database}, fill cells apart")
 for name, _ in CLASSES:
@@ -52,3 +88,4 @@ for name, _ in CLASSES:
         print(f"  {name:8s} {counts[name]:7,d}")
 print(f"  {'total':8s} {placed:7,d}")
 print(f"fill cells {counts['fill']:,d}, flip-flops {sequential:,d} among the logic")
+print("hold buffers by what they feed: " + ", ".join(f"{name} {count:,d}" for name, count in hold_classes.items()))
