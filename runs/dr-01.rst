@@ -63,7 +63,7 @@ The ECO stage of commit 25f662a ran on the same database at 6 threads: extractio
        Completing 30% with 677781 violations.
        elapsed time = 00:21:17, memory = 28026.16 (MB).
 
-It was stopped there. The 254 upsized cells changed width despite ``-match_cell_footprint``, so their nets had to be routed again. The first pass rose to 677,781 markers at 30% of the die, where t3 with ten changed nets stayed near 1,000; the cause was not found. The ECO stage is back to routing every net, and its setup repair may buffer again, since swaps alone reached only -29.2 ps.
+It was stopped there. The jump matches rt-02's ECO, whose first pass went from 0 markers at 20% of the die to 699,956 at 30% (runs/rt-02.rst), so the order of incremental global routing, which rt-03's record gave as that ECO's cause, does not explain it alone. The 254 upsized cells changed width despite ``-match_cell_footprint``, so their nets had to be routed again. The first pass rose to 677,781 markers at 30% of the die, where t3 with ten changed nets stayed near 1,000; the cause was not found. The ECO stage is back to routing every net, and its setup repair may buffer again, since swaps alone reached only -29.2 ps.
 
 What was not run
 ----------------

@@ -21,3 +21,6 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | rt-02 | 350f1f2 | `make signoff` from a clean clone of f6c74a7 at 12 threads, resumed at detailed routing at a43b3d3: placement, clock trees, global and detailed routing to the end; the timing ECO did not converge and was stopped | −39.0 (routed, before the ECO) | −4.9 | 7.0 (routed, before the ECO) | 0 (global route) | 2 router markers | 18,224 (52%) | [rt-02](rt-02.rst) |
 | rt-02b | 350f1f2 | rt-02's routed database finished without the ECO at a43b3d3: fill, extraction, GDS, views, whole sign-off run (SIGNOFF FAIL, 20 passed, 4 open) and own checks | −39.0 (sign-off) | −4.9 | −1.2 at FF (sign-off) | 0 (global route) | 2 router markers, no judged DRC marker, 0 shorts | 18,224 (52%) | [rt-02](rt-02.rst) |
 | rt-03 | 350f1f2 | `make signoff` at 3962be4 in rt-02's clone, stages to detailed routing kept by equal keys: timing ECO with a full second route (2 markers), fill, GDS, views, whole sign-off run (SIGNOFF FAIL, 24 passed, 3 open, clocks failed only on a stale pending row) and own checks | −50.0 (sign-off) | −13.6 | −13.0 at FF (sign-off) | 0 (global route) | 2 router markers, no judged DRC marker, 0 shorts | 18,243 (51.7%) | [rt-03](rt-03.rst) |
+| ct-01 | 350f1f2 | the planned clock tree of c99caec built on rt-03's placed database, up to the tree (5_1_tree.odb), 4 threads | not timed | not timed | not timed | not routed | not routed | as rt-03 | [ct-01](ct-01.rst) |
+| dr-01 | 350f1f2 | detailed-routing trials on rt-03's routed database with only a few nets routed again, and the ECO stage of 25f662a; each stopped | −39.0 (extracted, before the ECO) | −4.9 | 0.6 | not rerun | 1,023 (t3, first pass); 677,781 at 30% of t4's first pass | as rt-03 | [dr-01](dr-01.rst) |
+| rt-04 | 4bcb916 | `make signoff` from an empty build folder at 24fd9a3, restarted from the floorplan (820ab8f) and the clock trees (102bf6c), flow of efd7d65: synthesis, placement, planned clock tree, global routing; detailed routing stopped | −16.2 (global route) | not kept | 5.0 at FF (global route) | 0 (global route) | not routed | 17,318 (49%) | [rt-04](rt-04.rst) |
