@@ -143,7 +143,26 @@ Global routing has no overflow. Setup after repair reads -16.2 ps with global-ro
 
 Instances after global routing (``scripts/instance_count.py``): 65,267, of which 51,646 logic, 5,197 repair, 3,340 hold, 3,227 taps, 1,474 clock, 349 port buffers, 26 scan and 8 macros (rt-03 finished: 76,331).
 
+Detailed routing
+----------------
+
+The route stage started at 12 threads. Its first pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14599.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0      0    159      0     82      0     13      0      1
+   EOL                  0      0    666      0     90      0     49      0      3      0      3      0
+   Metal Spacing       64      0    349      0    633      0    231      0     59      0     19      0
+   Recheck              8      0   3233      0   2010      0    459      0     47      0      7      0
+   Short                0      1    940     27    163      7    191     17     30      2     22      0
+   eolKeepOut           0      0   4362      0    347      0    272      0     21      0     12      0
+   [INFO DRT-0267] cpu time = 05:57:04, elapsed time = 00:34:31, memory = 21247.48 (MB), peak = 23226.43 (MB)
+
+rt-03's first pass left 16,866 markers in 28 min. The classes are the same: end-of-line keep-outs, rechecks and shorts on M2 make up 8,535 of the 14,599, and M3 the next 3,243. They are most likely pin-access markers of dense cell rows, since M2 takes every pin's first hop, but that was reasoned, not measured. The first pass writes no marker report (the stage reports every fifth pass), so their places were not read, and no placement change was made for them.
+
 Not run
 -------
 
-Detailed routing started at 12 threads and was stopped when the session ended; so were the timing ECO, the GDS, the views, the sign-off run and the own checks on the routed design. The time for ``make signoff`` from an empty build folder is therefore not measured. The stages measured here took 1 h 55 min from synthesis to the end of global routing.
+Detailed routing was stopped after its first pass, unfinished, and so were the timing ECO, the GDS, the views, the sign-off run and the own checks on the routed design. The time for ``make signoff`` from an empty build folder is therefore not measured. The stages measured here took 1 h 55 min from synthesis to the end of global routing.

@@ -35,7 +35,7 @@ Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and
 | Pins, macros, keep-outs, chains, stack gap | the plan's sides, macro row north, stacks apart | all items pass, the pulse-store stacks 1.06 µm apart | rt-04 floorplan and scan check | yes |
 | Scan | 13 chains, one domain each, each flushing | all 13 chains (8,048 flip-flops) trace and flush on the final netlist | rt-03 scan shift | yes on rt-03 |
 | SLVT share | at most 35% of cells | 22.4% | rt-03 SLVT check | yes on rt-03 |
-| Routing | no overflow, no router marker | rt-04: no global-route overflow. rt-03: 2 M4 spacing markers at the seams of the abutted pulse-store macros, which rt-04's floorplan now keeps apart | rt-04 flow; rt-03 sign-off | not measured on rt-04 |
+| Routing | no overflow, no router marker | rt-04: no global-route overflow, 14,599 markers after the router's first pass (rt-03: 16,866), the route not finished. rt-03: 2 M4 spacing markers at the seams of the abutted pulse-store macros, which rt-04's floorplan now keeps apart | rt-04 flow; rt-03 sign-off | not measured on rt-04 |
 | IR drop | 3% per rail | 1.84% on VDD, 2.03% on VSS | rt-03 sign-off | yes on rt-03 |
 | DRC, LVS | no class beyond a stock block's | no judged DRC marker in the windows checked, 0 shorts and 0 opens | rt-03 sign-off | yes on rt-03 |
 | Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 95.0 mW over the workload at TT, 74.6 mW of it in the macros (estimate, typical-only macro views) | rt-03 sign-off | recorded |
@@ -66,7 +66,7 @@ Open (each in signoff/pending with its figure):
 - Slew: 4 pins over 320 ps in rt-04 after global routing, two of them the `scan_mode` inputs of the `scan_out` gates; 2 pins in rt-03 (`u_symbol_buffer.bank_address[0]` at 331.8 ps).
 - 2,312 hold buffers on scan inputs, between chain neighbours on different gated branches; chain ordering by leaf is not made.
 - Frame lock, known misses of the model study: an early first lock on the `tail` case's channel survives its first check in 55 of 100 cases, and late locks at 235 LSB (4 of 98) and 45 LSB (1 of 98) survive their first check; each is dropped at a later check. The `tail` channel can take up to 772 symbols to recover. The bench has no case at 45 LSB and none that writes `FRAME_LOG2` during a search.
-- Weaknesses found so far: the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show; the lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst); the testbench and the four-state testbench instantiate the block with the same port list; the flush drains a fixed 12 cycles rather than when the pipeline is seen empty.
+- Weaknesses found so far: the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show; the lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst); the testbench and the four-state testbench instantiate the block with the same port list; the flush drains a fixed 12 cycles rather than when the pipeline is seen empty; the framer's hit search writes out again the four-way maximum of the decision unit instead of sharing one function.
 
 Six mutants survive in the draw of the mutants check at 6511b9c, and no legal input can expose them: a basepoint constant in `u_farrow3`, the write-side capture reset in `ppmd_lane_rx` (two mutants), bit 22 of the NCO's upper step clamp, the reset value of the window's flush pulse and the start-position compare of the framer's drop sequence. runs/bench-01.rst and tests/cases/README.rst give the reasons.
 
