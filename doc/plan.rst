@@ -678,7 +678,7 @@ The insertion budget at SS, with estimated parasitics and the 5% derate, is give
      -
      - 320
 
-Timing repair after the tree uses propagated clocks, and the SDC is read again so that the port budgets count from the mean clock arrival at the registers. Setup is repaired at SS and hold at SS and FF with a 15 ps margin. The scan enable is left free during repair, so the shift paths get hold repair as well.
+Timing repair after the tree uses propagated clocks, and the SDC is read again so that the port budgets count from the mean clock arrival at the registers. Setup is repaired at SS. Hold is repaired at SS and FF in two passes: the functional paths with a 15 ps margin, with the scan inputs' hold checks set false for the pass (the scan enable's case value does not turn them off), then every path with 5 ps and the scan enable free, so that the shift paths get their own repair.
 
 Routing
 -------
