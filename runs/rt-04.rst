@@ -6,7 +6,7 @@ rt-04 is ``make signoff SIGNOFF_FLAGS=--record`` (12 threads, fixed in the Makef
 - at commit 820ab8f from the floorplan, because the floorplan still sized the core from the netlist and the new RTL gave a 226.80 × 151.20 µm core instead of the outline fixed at RTL freeze;
 - at commit 102bf6c from the clock trees, because the scan enable's case value did not turn the scan inputs' hold checks off, so the functional hold pass repaired them too.
 
-The flow files up to global routing are those of commit efd7d65. The run reached detailed routing, which could not end within the working session and was stopped (see the end). Every figure below is from the flow's own reports or from the project's scripts on the stage databases, with estimated parasitics. No sign-off run was made.
+The flow files up to global routing are those of commit efd7d65. The run reached detailed routing, which was stopped unfinished (see the end). Every figure below is from the flow's own reports or from the project's scripts on the stage databases, with estimated parasitics. No sign-off run was made.
 
 Stage times
 -----------
