@@ -146,7 +146,7 @@ Instances after global routing (``scripts/instance_count.py``): 65,267, of which
 Detailed routing
 ----------------
 
-The route stage started at 12 threads. Its first pass:
+The route stage started at 12 threads. Its first pass took 34.5 min and the second had reached 50% of the die after 28 min when the run was stopped:
 
 .. code-block:: text
 
@@ -165,4 +165,4 @@ rt-03's first pass left 16,866 markers in 28 min. The classes are the same: end-
 Not run
 -------
 
-Detailed routing was stopped after its first pass, unfinished, and so were the timing ECO, the GDS, the views, the sign-off run and the own checks on the routed design. The time for ``make signoff`` from an empty build folder is therefore not measured. The stages measured here took 1 h 55 min from synthesis to the end of global routing.
+Detailed routing was stopped halfway through its second pass, unfinished, and so were the timing ECO, the GDS, the views, the sign-off run and the own checks on the routed design. The time for ``make signoff`` from an empty build folder is therefore not measured. The stages measured here took 1 h 55 min from synthesis to the end of global routing.
