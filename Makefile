@@ -104,11 +104,15 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/route.key $(BUILD_DIR)/6_1_grt.odb
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/droute.tcl | tee $(LOG_DIR)/6_2_route.log
 
 # timing ECO on the routed design, with extracted parasitics
-$(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.key flow/eco.tcl FORCE
+$(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.key flow/corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/clock_skew.tcl \
+    flow/eco_route.py FORCE
 	$(stage_key)
 
+# Extraction, repair and the route of the changed nets each run in a session of their own.
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/eco.key $(BUILD_DIR)/6_2_route.odb
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco_extract.tcl | tee $(LOG_DIR)/6_3_eco_extract.log
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl | tee $(LOG_DIR)/6_3_eco.log
+	$(OPENROAD) -python -exit -no_init -threads $(NUM_CORES) flow/eco_route.py | tee $(LOG_DIR)/6_3_eco_route.log
 
 $(BUILD_DIR)/finish.key: $(BUILD_DIR)/eco.key flow/finish.tcl FORCE
 	$(stage_key)

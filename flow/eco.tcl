@@ -16,9 +16,6 @@ set_wire_rc -clock -layer M5
 # taken at the registers' mean clock arrival, which the SDC measures as it is read. Read before
 # extraction, it picked another reference register, and the stage saw +7.5 ps of hold on
 # sm_ready where the sign-off of rt-02b reads -1.2 ps at FF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_3_eco_before.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_3_eco_before.spef
 }
@@ -27,7 +24,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# Note each cell's master and place, and each net's pins, so that every changed net can be routed again.
+# Note each cell's master and place, and each net's pins, so that every changed net can be found.
 set block [ord::get_db_block]
 proc net_pins {net} {
   set pins {}
@@ -41,33 +38,48 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set pins {}
+set wired {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set pins [$net getName] [net_pins $net]
+    if {[$net getWire] ne "NULL"} {
+      dict set wired [$net getName] 1
+    }
   }
 }
 
-# Repair slew, then setup in the functional mode, then hold with the scan enable free, so that
-# shift paths keep their hold repair. The margins are small, because extracted parasitics have
-# read within a few ps of sign-off's. Incremental global routing starts first, so that it sees
-# every change and gives each changed net a new guide. Setup repair by footprint-keeping Vt
-# swaps and sizings alone reached only -29.2 ps from -39.0 ps on rt-03's routed database
-# (runs/dr-01.rst), and every net is routed again below in any case, so the repair may buffer.
+# The resizer's cell swaps crash unless incremental global routing has started. It is never ended,
+# because ending it takes the wires off every net of a swapped cell, and the routing step gives
+# the changed nets their guides.
 global_route -start_incremental
+
+# Delay the early branches of the core_clk tree to a skew of 70 ps, against the specification's
+# 80 ps, by swapping their cells to a slower Vt, which keeps every wire.
+source flow/clock_skew.tcl
+lift_early_clock_branches core_clk 70
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair slew with scan_mode free, then setup by Vt swaps alone, which keep every wire, then by any
+# move, then hold with the scan enable free, so that shift paths keep their hold repair. The
+# margins are small, because extracted parasitics have read within a few ps of sign-off's.
 unset_case_analysis [get_ports scan_mode]
-repair_design
+repair_design -max_wire_length 130
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 3 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 
-# Legalize with the unchanged cells locked, so that only new and resized cells move.
+# Legalize with every cell of unchanged width locked, Vt swaps included, so that only new and
+# resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      && [[[ord::get_db] findMaster [lindex [dict get $cells $name] 0]] getWidth]
+         == [[$inst getMaster] getWidth]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -78,12 +90,17 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Count the nets whose pins changed, or whose cells moved or took a cell of another width.
+# Find the nets whose pins changed, or whose cells moved or took a cell of another width. A Vt
+# swap keeps the width and every pin shape, so its nets keep their wires.
 set changed {}
+set swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells $name]} {
     lassign [dict get $cells $name] master x y
+    if {$master ne [[$inst getMaster] getName]} {
+      incr swaps
+    }
     set width [[[ord::get_db] findMaster $master] getWidth]
     if {[[$inst getMaster] getWidth] == $width && [list $x $y] eq [$inst getLocation]} continue
   }
@@ -101,28 +118,31 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_eco_congestion.rpt
+puts "$swaps cells changed master, [dict size $changed] nets changed"
 
-# Route every signal net again from its guide. Routing only the changed nets, with the guides of
-# the other nets kept aside, was tried on rt-03's routed database (runs/dr-01.rst): with ten nets
-# changed it ended its first pass with 1,023 markers, but with 476 changed nets (a footprint-
-# keeping setup repair and two hold buffers) its first pass rose to 677,781 markers at 30% of the
-# die. Until that is understood the wires come
-# off every signal net, and the guides, updated for the changed nets, are kept.
-puts "[dict size $changed] nets changed"
-set wired 0
+# Stop if an unchanged net has lost its wire, because the routing step would route it afresh.
+set lost 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wired
+  set name [$net getName]
+  if {[dict exists $wired $name] && ![dict exists $changed $name] && [$net getWire] eq "NULL"} {
+    incr lost
   }
 }
-puts "wires taken off $wired nets"
-detailed_route \
-  -output_drc $build_dir/reports/6_3_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
-check_antennas -report_file $build_dir/reports/6_3_eco_antennas.rpt
-global_connect
-check_supplies
-write_db $build_dir/6_3_eco.odb
+if {$lost} {
+  utl::error FLW 50 "$lost unchanged nets lost their wires in the ECO"
+}
+
+# Take the wires off the changed nets and hand the design to the routing step as DEF, because the
+# router crashes on the routed database when it writes its pin access back.
+set names [open $build_dir/6_3_eco_nets.txt w]
+foreach {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $names $name
+}
+close $names
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+write_def $build_dir/6_3_eco_edit.def
