@@ -85,7 +85,8 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.key $(BUILD_DIR)/3_pdn.odb
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/place.tcl | tee $(LOG_DIR)/4_place.log
 
 # clock trees, routing and the final database
-$(BUILD_DIR)/cts.key: $(BUILD_DIR)/place.key flow/corners.tcl flow/cts.tcl flow/clock_gates.tcl flow/netlist_edits.tcl FORCE
+$(BUILD_DIR)/cts.key: $(BUILD_DIR)/place.key flow/corners.tcl flow/cts.tcl flow/clock_gates.tcl flow/clock_skew.tcl \
+    flow/scan_order.tcl flow/netlist_edits.tcl FORCE
 	$(stage_key)
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.key $(BUILD_DIR)/4_place.odb
@@ -128,28 +129,84 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(ORFS) GDS_ALLOW_EMPTY='fakeram.*' do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# hand-off views: LEF, netlist, SPEF, GDS, the SDC of each mode, and a Liberty model for each
-# mode and corner, each written in a session of its own
+# hand-off views: GDS, LEF, the netlist for simulation and the one for LVS, SPEF, the SDC of each
+# mode, and a Liberty model for each mode and corner, each model written by an OpenROAD run of its own
+VIEWS        := $(BUILD_DIR)/views
 VIEW_MODES   := func shift
-VIEW_CORNERS := slow fast
-VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/ppmd_$(mode)_$(corner).lib))
+VIEW_CORNERS := ss tt ff
+VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ppmd_$(mode)_$(corner).lib))
+VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ppmd_$(corner).spef)
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS)/ppmd_$(mode).sdc)
+VIEW_FILES   := $(VIEWS)/ppmd.gds $(VIEWS)/ppmd.lef $(VIEWS)/ppmd.v $(VIEWS)/ppmd_lvs.v $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS)
+
+# Views and reports come out the same at any thread count, so they may run on fewer threads than the flow.
+VIEW_THREADS ?= $(NUM_CORES)
+VIEW_OPENROAD = NUM_CORES=$(VIEW_THREADS) $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS)
+
 .PHONY: views
-views: $(VIEW_LIBS)
+views: $(VIEW_FILES)
 
-$(BUILD_DIR)/views/ppmd_%.lib: $(BUILD_DIR)/6_final.gds flow/views.tcl constraints/ppmd_func.sdc constraints/ppmd_shift.sdc
+$(VIEWS)/ppmd.gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/ppmd.lef $(VIEWS)/ppmd.v $(VIEWS)/ppmd_lvs.v &: $(BUILD_DIR)/6_final.odb flow/abstract.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(VIEW_OPENROAD) flow/abstract.tcl | tee $(LOG_DIR)/views_abstract.log
+
+# The kit's extraction rules hold a single corner, so every corner's SPEF is a copy of the one that
+# the finishing stage extracted.
+$(VIEWS)/ppmd_%.spef: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/6_final.spef $@
+
+$(VIEWS)/ppmd_%.sdc: constraints/ppmd_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/ppmd_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl constraints/ppmd_func.sdc constraints/ppmd_shift.sdc
+	@mkdir -p $(@D) $(LOG_DIR)
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/views.tcl | tee $(LOG_DIR)/views_$*.log
+	  $(VIEW_OPENROAD) flow/views.tcl | tee $(LOG_DIR)/views_$*.log
 
-# floorplan and scan targets on the placed design
+# pin sides, obstructions, supply pins and port arcs of the views
+.PHONY: check-views check-views-test
+check-views: $(VIEWS)/ppmd.lef $(VIEW_LIBS)
+	$(PYTHON) scripts/check_views.py $(VIEWS)
+
+# The check must fail on views in which a lane pin sits on the east edge, VDD lacks its M8 straps,
+# M3 is open, a lane input is timed to core_clk and hk_clk has lost its late insertion delay.
+check-views-test: $(VIEWS)/ppmd.lef $(VIEW_LIBS)
+	@mkdir -p $(BUILD_DIR)/tests
+	$(PYTHON) tests/cases/bad_views.py $(VIEWS) $(BUILD_DIR)/tests/bad_views
+	if $(PYTHON) scripts/check_views.py $(BUILD_DIR)/tests/bad_views > $(BUILD_DIR)/tests/bad_views.log 2>&1; then \
+	  echo "check_views passed broken views"; exit 1; fi
+	grep -q "^FAIL pin side lane0_data\[0\] " $(BUILD_DIR)/tests/bad_views.log
+	grep -q "^FAIL supply VDD has 0 M8 shapes" $(BUILD_DIR)/tests/bad_views.log
+	grep -q "^FAIL obstruction M3 " $(BUILD_DIR)/tests/bad_views.log
+	grep -q "^FAIL arcs lane1_data\[5\] " $(BUILD_DIR)/tests/bad_views.log
+	grep -q "^FAIL clock hk_clk " $(BUILD_DIR)/tests/bad_views.log
+	@echo "check_views failed the broken views as it should"
+
+# Copy the abstract and the models into release/, where signoff/ppmd.toml holds them equal to the
+# views just built. Release them again after each routed run that is to be signed off.
+.PHONY: release-views
+release-views: check-views
+	@mkdir -p release
+	cp $(VIEWS)/ppmd.lef $(VIEW_LIBS) release/
+	@echo "released the views of the run with flow key $$(cut -c1-12 $(BUILD_DIR)/finish.key)"
+
+# floorplan and scan targets on the placed design, the flow's unless FLOORPLAN_DB names another
+FLOORPLAN_DB ?= $(BUILD_DIR)/4_place.odb
 .PHONY: check-floorplan check-floorplan-test
-check-floorplan: $(BUILD_DIR)/4_place.odb
+check-floorplan: $(FLOORPLAN_DB)
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py $<
 
 # The check must fail on a placed design with one macro turned, one pulse-store stack closed, one
 # lane pin moved east and one scan_out taken around its scan_mode gate.
-check-floorplan-test: $(BUILD_DIR)/4_place.odb
+check-floorplan-test: $(FLOORPLAN_DB)
 	@mkdir -p $(BUILD_DIR)/tests
-	$(OPENROAD) -exit -no_init tests/cases/bad_floorplan.tcl
+	FLOORPLAN_DB=$< $(OPENROAD) -exit -no_init tests/cases/bad_floorplan.tcl
 	if $(OPENROAD) -python -exit -no_init scripts/check_floorplan.py $(BUILD_DIR)/tests/bad_floorplan.odb \
 	    > $(BUILD_DIR)/tests/bad_floorplan.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
@@ -215,7 +272,7 @@ slvt-test:
 # clock trees and Gray pointers
 CLOCK_REPORT_DB ?= $(DATABASE)
 CLOCK_REPORT = CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SPEF="$(CLOCK_REPORT_SPEF)" \
-	$(OPENROAD) -exit -no_init scripts/clock_report.tcl
+	$(VIEW_OPENROAD) scripts/clock_report.tcl
 
 .PHONY: clock-report clock-report-test
 clock-report: $(CLOCK_REPORT_DB)
@@ -236,6 +293,16 @@ clock-report-test: $(CLOCK_REPORT_DB)
 	grep -q "^FAIL database .* cannot be read" $(BUILD_DIR)/tests/missing.rpt
 	@echo "clock_report failed the tight limits and the missing database as it should"
 
+# the clock tree report and the Gray pointer report of the final database, with the SPEF of its run
+FINAL_REPORT = CLOCK_REPORT_DB=$(BUILD_DIR)/6_final.odb CLOCK_REPORT_SPEF=$(BUILD_DIR)/6_final.spef \
+	$(VIEW_OPENROAD) scripts/clock_report.tcl
+.PHONY: clock-tree-report gray-report
+clock-tree-report: $(BUILD_DIR)/6_final.odb
+	CLOCK_REPORT_PART=trees $(FINAL_REPORT)
+
+gray-report: $(BUILD_DIR)/6_final.odb
+	CLOCK_REPORT_PART=gray $(FINAL_REPORT)
+
 # layout picture, of the placed design unless IMAGE names another stage
 IMAGE ?= 4_place
 .PHONY: image
@@ -255,15 +322,26 @@ pictures:
 instance-count:
 	$(OPENROAD) -python -exit -no_init scripts/instance_count.py $(DATABASE)
 
-# continuous integration
+# placement for CI, without the two rounds of setup repair, which CI does not judge
+CI_DIR := $(BUILD_DIR)/ci
+.PHONY: ci-place
+ci-place: $(CI_DIR)/4_place.odb
+
+$(CI_DIR)/4_place.odb: $(BUILD_DIR)/place.key $(BUILD_DIR)/3_pdn.odb
+	CI_PLACE=1 $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/place.tcl | tee $(LOG_DIR)/4_place_ci.log
+
+# Continuous integration. The RTL checks run beside synthesis and placement, which leave cores free
+# for most of their time.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-.PHONY: ci
+.PHONY: ci ci-rtl
 ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-rtl ci-place
+	signoff run signoff/ppmd.toml --early $(CI_DIR)/4_place.odb
+	$(MAKE) check-floorplan check-floorplan-test FLOORPLAN_DB=$(CI_DIR)/4_place.odb
+
+ci-rtl:
 	signoff run signoff/ppmd.toml --only $(CI_CHECKS)
 	$(PYTHON) -m pytest -q model
-	$(MAKE) place
-	signoff run signoff/ppmd.toml --early $(BUILD_DIR)/4_place.odb
-	$(MAKE) check-floorplan check-floorplan-test
 
 # Full sign-off: rebuild to GDS and the views, run the sign-off command, then the project's own
 # checks. Every check runs even when an earlier one misses. A miss of an own check is open, not

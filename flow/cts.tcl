@@ -165,6 +165,17 @@ for {set pass 0} {$pass < 2} {incr pass} {
 source flow/netlist_edits.tcl
 split_long_clock_leaves
 estimate_parasitics -placement
+
+# Delay the early branches of the core_clk tree by a slower Vt, to within 55 ps of the latest
+# register. In rt-04 the tree stage read 78.3 ps, the symbol buffer's bank 0 read data earliest.
+source flow/clock_skew.tcl
+lift_early_clock_branches core_clk 55 6 {estimate_parasitics -placement}
+
+# Order each scan chain by clock leaf now that every register's leaf is final, so that few
+# neighbours on a chain hang on different branches when hold is repaired.
+source flow/scan_order.tcl
+order_scan_chains
+estimate_parasitics -placement
 global_connect
 write_db $build_dir/5_1_tree.odb
 report_clock_skew -digits 1

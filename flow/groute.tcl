@@ -28,10 +28,12 @@ report_worst_slack -min
 
 # Repair with global-route parasitics, scan enable free as in placement. The margins allow for the
 # detours of detailed routing, which left 16 pins of the symbol buffer's address over the slew
-# limit without them.
+# limit without them. Wires longer than 130 um are buffered whatever their estimate, because the
+# scan_mode branch to the east scan_out gates (183 um from one BUFx16f) reached 371 ps in rt-04
+# after the last incremental route.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 25 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 130
 set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental
 detailed_placement -max_displacement {2000 500}

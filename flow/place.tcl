@@ -3,6 +3,11 @@
 source flow/common.tcl
 source flow/corners.tcl
 
+# CI_PLACE=1 leaves out the setup repair and writes to a folder of its own, so that the clock
+# tree stage never reads a database placed without it.
+set ci_place [expr {[info exists ::env(CI_PLACE)] && $::env(CI_PLACE)}]
+set place_dir [expr {$ci_place ? "$build_dir/ci" : $build_dir}]
+
 read_db $build_dir/3_pdn.odb
 read_libraries
 read_constraints constraints/ppmd_func.sdc
@@ -10,7 +15,7 @@ check_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
-file mkdir $build_dir/reports
+file mkdir $place_dir/reports
 
 # The flow times the scan enable, so its tree is buffered and the shift paths are repaired.
 # The sign-off modes hold it by case analysis.
@@ -24,7 +29,7 @@ set place_density 0.60
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max
-write_db $build_dir/4_1_global.odb
+write_db $place_dir/4_1_global.odb
 
 # scan chains
 source flow/scan.tcl
@@ -47,12 +52,16 @@ set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 
 # setup repair at the slow corner, then again once the cells are legal
-repair_timing -setup -repair_tns 100 -setup_margin 0
-remove_scan_strings
+if {!$ci_place} {
+  repair_timing -setup -repair_tns 100 -setup_margin 0
+  remove_scan_strings
+}
 detailed_placement -max_displacement {2000 500}
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -setup_margin 0
-remove_scan_strings
+if {!$ci_place} {
+  repair_timing -setup -repair_tns 100 -setup_margin 0
+  remove_scan_strings
+}
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
@@ -66,7 +75,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # reports
 estimate_parasitics -placement
-set reports $build_dir/reports
+set reports $place_dir/reports
 utl::teeFileBegin $reports/place_area.rpt
 report_design_area
 utl::teeFileEnd
@@ -85,5 +94,5 @@ check_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_constraints
-write_db $build_dir/4_place.odb
-write_def $build_dir/4_place.def
+write_db $place_dir/4_place.odb
+write_def $place_dir/4_place.def

@@ -1,4 +1,4 @@
-# ppmd hand-off views for one mode and one corner
+# ppmd timing model for one mode and one corner
 
 source flow/common.tcl
 
@@ -7,24 +7,61 @@ set corner $::env(VIEW_CORNER)
 set views $build_dir/views
 file mkdir $views
 
+# name the run
+set key_file $build_dir/finish.key
+if {![file readable $key_file]} {
+  utl::error FLW 60 "$key_file is missing, so the views cannot name their run"
+}
+set key_in [open $key_file]
+set flow_key [string range [lindex [read $key_in] 0] 0 11]
+close $key_in
+set origin "written by flow/views.tcl from $build_dir/6_final.odb of the run with flow key $flow_key"
+
 read_db $build_dir/6_final.odb
+source $platform_dir/liberty_suppressions.tcl
 
 # Load one corner alone, because with several loaded the fast view takes the slow clock-to-output.
-set tag [dict get {slow SS fast FF} $corner]
+set tag [string toupper $corner]
+if {$tag ni {SS TT FF}} {
+  utl::error FLW 61 "unknown corner $corner, expected ss, tt or ff"
+}
+
+# The kit's clock gate passes the rising edge only under a when condition that a scan enable held
+# at 1 makes false, so in shift mode every gated register would lose its clock. Read the sequential
+# libraries from copies without that condition, as sign-off does.
+set mended $build_dir/views_liberty/${mode}_$corner
+file mkdir $mended
 foreach flavor {LVT RVT SLVT} {
   foreach group {AO_%_#_nldm_211120.lib.gz INVBUF_%_#_nldm_220122.lib.gz OA_%_#_nldm_211120.lib.gz
     SEQ_%_#_nldm_220123.lib SIMPLE_%_#_nldm_211120.lib.gz} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $flavor # $tag] $group]
+    set library_file $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $flavor # $tag] $group]
+    if {[string match SEQ_* $group]} {
+      set handle [open $library_file]
+      set text [read $handle]
+      close $handle
+      if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+        utl::error FLW 66 "no clock gate condition found in $library_file"
+      }
+      set library_file $mended/[file tail $library_file]
+      set handle [open $library_file w]
+      puts -nonewline $handle $text
+      close $handle
+    }
+    read_liberty $library_file
   }
 }
+
+# The SRAM macros have a single view, with the same fixed delays at every corner (218 ps clock to
+# output, 50 ps setup and hold).
 read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 
-set ::clock_tree_built 1
+# The kit's extraction rules have a single corner, so every model reads the same SPEF.
+read_spef $build_dir/6_final.spef
+
 # Read the mode's SDC without its set_driving_cell lines: the model would count that driver into
-# every arc, and the integrator's own driver adds it again. A
-# driving cell also takes precedence over set_input_transition, so the line has to go, not be
-# overridden. The ports are then driven ideally.
+# every arc, and the integrator's own driver adds it again. A driving cell also takes precedence
+# over set_input_transition, so the line has to go, not be overridden.
 set sdc_in [open constraints/ppmd_$mode.sdc]
 set sdc_text [read $sdc_in]
 close $sdc_in
@@ -40,19 +77,53 @@ foreach line [split $sdc_text "\n"] {
 }
 close $sdc_out
 if {$dropped == 0} {
-  error "views: no set_driving_cell line found in constraints/ppmd_$mode.sdc; check the filter"
+  utl::error FLW 62 "no set_driving_cell line found in constraints/ppmd_$mode.sdc, check the filter"
 }
-read_sdc $view_sdc
-read_spef $build_dir/6_final.spef
-set_input_transition 0 [all_inputs]
 
-write_timing_model -library_name ppmd_${mode}_$corner -cell_name ppmd $views/ppmd_${mode}_$corner.lib
-if {$mode eq "func" && $corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/ppmd.lef
-  file copy -force $build_dir/6_final.v $views/ppmd.v
-  file copy -force $build_dir/6_final.spef $views/ppmd.spef
-  file copy -force $build_dir/6_final.gds $views/ppmd.gds
-  foreach sdc_mode {func shift} {
-    file copy -force constraints/ppmd_$sdc_mode.sdc $views/ppmd_$sdc_mode.sdc
+# constrain as sign-off does
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_input_transition 0 [all_inputs]
+sta::set_recovery_removal_checks_enabled 1
+
+# Read the SPEF again, because the SDC's output load is not timed until the parasitics are reloaded.
+read_spef $build_dir/6_final.spef
+
+# write the model
+set library ppmd_${mode}_$corner
+set model $views/$library.lib
+write_timing_model -library_name $library -cell_name ppmd $model.tmp
+
+# Put the origin in a first comment line and in the library's comment.
+set model_in [open $model.tmp]
+set text [read $model_in]
+close $model_in
+set text [regsub {comment\s*:\s*"[^"]*";} $text "comment : \"ppmd $mode mode at $tag, $origin\";"]
+
+# Give the cell the die's area instead of the sum of its instances, and close the line with the
+# semicolon that the writer leaves out.
+set die [[ord::get_db_block] getDieArea]
+set area [expr {[$die dx] * [$die dy] / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
+if {![regsub {\n(\s*)area\s*:\s*[0-9.]+\s*;?\s*\n} $text [format "\n\\1area : %.3f;\n" $area] text]} {
+  utl::error FLW 65 "the model has no area"
+}
+
+# The model lists VDD and VSS as plain inputs. Make them supply pins, as in the kit's libraries,
+# so that a timer does not take them for signals and the pins match the abstract's.
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+  utl::error FLW 63 "the model has no nominal voltage"
+}
+set text [regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);"]
+foreach {supply type} {VDD primary_power VSS primary_ground} {
+  set pattern "pin\\(\"$supply\"\\) \\{\[^\}\]*\\}"
+  set replacement "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }"
+  if {![regsub $pattern $text $replacement text]} {
+    utl::error FLW 64 "the model has no $supply pin"
   }
 }
+set model_out [open $model w]
+puts $model_out "/* $library: ppmd $mode mode at $tag, $origin */"
+puts -nonewline $model_out $text
+close $model_out
+file delete $model.tmp
+puts "views: wrote $model"

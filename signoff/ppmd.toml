@@ -136,3 +136,12 @@ reason = "asynchronous reset inputs, each into the reset synchronizer of its own
 scheme = "reset"
 from = ["u_core_reset_sync.stage2", "u_hk_reset_sync.stage2", "u_lane_rx*.u_lane_reset_sync.stage2"]
 reason = "a domain's synchronized reset reaches another domain only through a two-stage synchronizer there"
+
+# The released abstract and models must be the ones that this run builds from its final database.
+[[rebuilt]]
+committed = "release/ppmd.lef"
+built = "build/ppmd/views/ppmd.lef"
+
+[[rebuilt]]
+committed = "release/ppmd_*.lib"
+built = "build/ppmd/views/ppmd_*.lib"

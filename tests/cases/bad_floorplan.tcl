@@ -1,6 +1,6 @@
 # Bad floorplan for the floorplan check
 
-read_db build/ppmd/4_place.odb
+read_db $::env(FLOORPLAN_DB)
 set block [ord::get_db_block]
 
 # turn one symbol buffer macro so its pins face east

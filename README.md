@@ -80,6 +80,8 @@ The test command, which `.ci/run` calls after installing what it needs, is
 
 It runs `signoff run signoff/ppmd.toml --only lock,design,bench,coverage,mutants` (the testbench on the RTL against the reference model, coverage and the mutants), the reference model's own tests, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check together with its test on a bad floorplan. The flow runs at 12 threads, fixed in the Makefile.
 
+CI places the design with `make ci-place`, which runs the placement stage with `CI_PLACE=1`. This leaves out the two rounds of setup repair, because CI does not judge slack, and keeps everything else: the constraint and supply checks, scan stitching, the port and `scan_out` buffers, electrical repair and legal placement. The database goes to `build/ppmd/ci/`, so the clock tree stage never starts from it. You can point the floorplan and scan check at it with `FLOORPLAN_DB=build/ppmd/ci/4_place.odb`.
+
 Other targets:
 
 | Target | What it does |
@@ -87,7 +89,8 @@ Other targets:
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `gds` | the flow's stages, each restarted only when the content of its inputs changes; databases in `build/ppmd/`. `eco` repairs slew, setup and hold on the routed design with extracted parasitics, and routes the whole design again |
 | `make views` | the hand-off views in `build/ppmd/views/`: GDS, LEF, netlist, SPEF, both SDC files and a Liberty model for each mode and corner, each model written in an OpenROAD session of its own with one corner loaded and without the SDC's driving cell, so that the integrator's driver is not counted twice |
 | `make signoff` | rebuilds to GDS and the views, runs `signoff run signoff/ppmd.toml`, then every own check below |
-| `make check-floorplan`, `check-floorplan-test` | holds the placed design to the floorplan and scan targets, and shows the check failing on a bad floorplan |
+| `make ci-place` | the placement stage without setup repair, for CI, in `build/ppmd/ci/` |
+| `make check-floorplan`, `check-floorplan-test` | holds the placed design (`FLOORPLAN_DB`, default the flow's `4_place.odb`) to the floorplan and scan targets, and shows the check failing on a bad floorplan |
 | `make scan-shift`, `scan-shift-test` | shifts a pattern through all 13 chains of a database (`DATABASE`, default the final one) in Icarus |
 | `make four-state`, `four-state-netlist`, `four-state-test`, `four-state-rtl-test` | the four-state reset simulation on the RTL and on a database's netlist, and its tests without the core reset |
 | `make clock-report`, `clock-report-test` | insertion and skew per domain and the Gray-bit delays, at SS and FF |
