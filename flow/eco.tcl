@@ -94,6 +94,7 @@ check_placement -verbose
 # swap keeps the width and every pin shape, so its nets keep their wires.
 set changed {}
 set swaps 0
+set moved [open $build_dir/6_3_eco_cells.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells $name]} {
@@ -104,6 +105,7 @@ foreach inst [$block getInsts] {
     set width [[[ord::get_db] findMaster $master] getWidth]
     if {[[$inst getMaster] getWidth] == $width && [list $x $y] eq [$inst getLocation]} continue
   }
+  puts $moved $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -118,6 +120,7 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
+close $moved
 puts "$swaps cells changed master, [dict size $changed] nets changed"
 
 # Stop if an unchanged net has lost its wire, because the routing step would route it afresh.

@@ -12,8 +12,44 @@ platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 build_dir = "build/ppmd"
 
 
-def hold_wires(block, changed):
-    """Copy the wire of every unchanged routed net into special shapes, and mark the net special."""
+GRID = 5000
+
+
+def box_index(boxes, margin):
+    """File boxes, each grown by a margin, under every grid cell that they touch."""
+    index = {}
+    for x1, y1, x2, y2 in boxes:
+        x1, y1, x2, y2 = x1 - margin, y1 - margin, x2 + margin, y2 + margin
+        for gx in range(x1 // GRID, x2 // GRID + 1):
+            for gy in range(y1 // GRID, y2 // GRID + 1):
+                index.setdefault((gx, gy), []).append((x1, y1, x2, y2))
+    return index
+
+
+def touches(index, x1, y1, x2, y2):
+    for gx in range(x1 // GRID, x2 // GRID + 1):
+        for gy in range(y1 // GRID, y2 // GRID + 1):
+            for bx1, by1, bx2, by2 in index.get((gx, gy), ()):
+                if x1 <= bx2 and bx1 <= x2 and y1 <= by2 and by1 <= y2:
+                    return True
+    return False
+
+
+def wire_shapes(wire):
+    """Yield each wire segment and via of a wire with its point."""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        segment = odb.dbWirePathShape()
+        while paths.getNextShape(segment):
+            yield segment
+
+
+def hold_wires(block, changed, cells, lower_layers):
+    """Copy the wire of every unchanged routed net into special shapes, and mark the net special.
+    A net with a wire on the lowest layers over a new or moved cell is routed again instead,
+    because the router cannot move a held wire off that cell's pins."""
     held = []
     shapes = 0
     for net in block.getNets():
@@ -22,24 +58,43 @@ def hold_wires(block, changed):
         wire = net.getWire()
         if wire is None:
             continue
+        segments = list(wire_shapes(wire))
+        crossing = False
+        for segment in segments:
+            shape = segment.shape
+            if shape.isVia():
+                continue
+            if shape.getTechLayer().getName() in lower_layers and touches(
+                    cells, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
+                crossing = True
+                break
+        if crossing:
+            odb.dbWire_destroy(wire)
+            changed.add(net.getName())
+            continue
         swire = odb.dbSWire_create(net, "ROUTED")
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        while paths.getNextPath(path):
-            segment = odb.dbWirePathShape()
-            while paths.getNextShape(segment):
-                shape = segment.shape
-                if shape.isVia():
-                    via = shape.getTechVia() or shape.getVia()
-                    odb.dbSBox_create(swire, via, segment.point.x(), segment.point.y(), "NONE")
-                else:
-                    odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                      shape.xMax(), shape.yMax(), "NONE")
-                shapes += 1
+        for segment in segments:
+            shape = segment.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                odb.dbSBox_create(swire, via, segment.point.x(), segment.point.y(), "NONE")
+            else:
+                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
+            shapes += 1
+        net.clearGuides()
         net.setSpecial()
         held.append(net)
     return held, shapes
+
+
+def release_net(net):
+    """Drop a held net's special copy, its wire and its guides, so that it is routed again."""
+    for swire in list(net.getSWires()):
+        odb.dbSWire_destroy(swire)
+    net.clearSpecial()
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
 
 
 def release_wires(held):
@@ -69,27 +124,64 @@ with open(os.path.join(build_dir, "6_3_eco_nets.txt")) as names:
 missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     sys.exit("eco_route: %d changed nets are not in the design, first %s" % (len(missing), missing[0]))
+with open(os.path.join(build_dir, "6_3_eco_cells.txt")) as names:
+    cell_names = [line.strip() for line in names if line.strip()]
+cell_boxes = []
+for name in cell_names:
+    box = block.findInst(name).getBBox()
+    cell_boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+print("%d changed nets and %d new or moved cells" % (len(changed), len(cell_boxes)), flush=True)
 
 # Hold every other wire as fixed special shapes. The router then routes only the changed nets,
-# and its passes cost minutes rather than the hours of a full route.
+# and its passes cost minutes rather than the hours of a full route. Wires on M1 and M2 over a
+# new or moved cell, 0.1 um around it included, are routed again: held there, they left 13
+# markers on rt-04 that no pass could clear.
 start = time.time()
-held, shapes = hold_wires(block, changed)
-print("held %d nets as %d fixed shapes in %.0f s, %d nets to route"
-      % (len(held), shapes, time.time() - start, len(changed)), flush=True)
+before = len(changed)
+held, shapes = hold_wires(block, changed, box_index(cell_boxes, 100), {"M1", "M2"})
+print("held %d nets as %d fixed shapes in %.0f s, %d nets over new or moved cells released, "
+      "%d nets to route" % (len(held), shapes, time.time() - start, len(changed) - before, len(changed)),
+      flush=True)
 
-# route the changed nets
-start = time.time()
-tcl("global_route -verbose -congestion_report_file %s/reports/6_3_eco_route_congestion.rpt" % build_dir)
-drc_report = os.path.join(build_dir, "reports", "6_3_eco_drc.rpt")
-tcl("detailed_route -output_drc %s -drc_report_iter_step 5 -verbose 1" % drc_report)
-print("routed %d nets in %.0f s" % (len(changed), time.time() - start), flush=True)
 
-# Count the router's markers from its report, so that an unread report fails the stage.
-if not os.path.exists(drc_report):
-    sys.exit("eco_route: the router wrote no marker report")
-with open(drc_report) as report:
-    markers = sum(1 for line in report if re.match(r"\s*violation type:", line))
-print("%d router markers after the ECO route" % markers, flush=True)
+def route(round_name):
+    """Route every net without a wire, and return the router's markers as boxes."""
+    report = os.path.join(build_dir, "reports", "6_3_eco_drc_%s.rpt" % round_name)
+    start = time.time()
+    tcl("global_route -verbose -congestion_report_file %s/reports/6_3_eco_congestion_%s.rpt"
+        % (build_dir, round_name))
+    tcl("detailed_route -output_drc %s -droute_end_iter 24 -verbose 1" % report)
+    print("%s route in %.0f s" % (round_name, time.time() - start), flush=True)
+    if not os.path.exists(report):
+        sys.exit("eco_route: the router wrote no marker report in the %s route" % round_name)
+    boxes = []
+    with open(report) as lines:
+        for line in lines:
+            found = re.search(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)", line)
+            if found:
+                boxes.append(tuple(int(round(float(value) * 1000)) for value in found.groups()))
+    print("%d router markers after the %s route" % (len(boxes), round_name), flush=True)
+    return boxes
+
+
+# Route the changed nets. Where markers are left, route again the held nets within 1 um of each,
+# with every net routed so far, once.
+markers = route("first")
+if markers:
+    near = box_index(markers, 1000)
+    released = []
+    for net in held:
+        for swire in net.getSWires():
+            if any(not box.isVia() and touches(near, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                   for box in swire.getWires()):
+                released.append(net)
+                break
+    for net in released:
+        release_net(net)
+        changed.add(net.getName())
+    held = [net for net in held if net not in released]
+    print("%d held nets near the markers released" % len(released), flush=True)
+    markers = route("second")
 
 # Give the held nets their own wires back, and check that every changed net is routed.
 release_wires(held)
