@@ -109,11 +109,15 @@ $(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.key flow/corners.tcl flow/eco_extract.t
     flow/eco_route.py FORCE
 	$(stage_key)
 
-# Extraction, repair and the route of the changed nets each run in a session of their own.
+# Extraction, repair, the route of the changed nets and the splice of their wires into the edited
+# design each run in a session of their own.
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/eco.key $(BUILD_DIR)/6_2_route.odb
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco_extract.tcl | tee $(LOG_DIR)/6_3_eco_extract.log
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl | tee $(LOG_DIR)/6_3_eco.log
 	$(OPENROAD) -python -exit -no_init -threads $(NUM_CORES) flow/eco_route.py | tee $(LOG_DIR)/6_3_eco_route.log
+	ECO_STEP=splice $(OPENROAD) -python -exit -no_init flow/eco_route.py | tee $(LOG_DIR)/6_3_eco_splice.log
+	ECO_STEP=assemble $(OPENROAD) -python -exit -no_init -threads $(NUM_CORES) flow/eco_route.py \
+	  | tee $(LOG_DIR)/6_3_eco_assemble.log
 
 $(BUILD_DIR)/finish.key: $(BUILD_DIR)/eco.key flow/finish.tcl FORCE
 	$(stage_key)

@@ -105,18 +105,115 @@ def release_wires(held):
         net.clearSpecial()
 
 
+def read_design(def_file):
+    """Read the kit's LEFs and a DEF into a new database."""
+    tech = Tech()
+    tech.readLef(os.path.join(platform_dir, "lef", "asap7_tech_1x_201209.lef"))
+    for flavor in ("L", "R", "SL"):
+        tech.readLef(os.path.join(platform_dir, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % flavor))
+    for macro in ("fakeram_256x128", "fakeram_256x64"):
+        tech.readLef(os.path.join(platform_dir, "lef", macro + ".lef"))
+    design = Design(tech)
+    design.readDef(def_file)
+    design.evalTclString("source flow/common.tcl")
+    return design
+
+
+def def_sections(def_file):
+    """Split a DEF into its text before NETS, the net entries by name, and its text after them."""
+    with open(def_file) as handle:
+        text = handle.read()
+    start = text.index("\nNETS ") + 1
+    end = text.index("\nEND NETS", start) + 1
+    header, body, footer = text[:start], text[start:end], text[end:]
+    lines = body.split("\n")
+    entries = {}
+    order = []
+    name = None
+    for line in lines[1:]:
+        if line.startswith("    - "):
+            name = line.split()[1]
+            order.append(name)
+            entries[name] = [line]
+        elif name is not None and line:
+            entries[name].append(line)
+    return header, lines[0], entries, order, footer
+
+
+def read_names(file_name):
+    with open(os.path.join(build_dir, file_name)) as names:
+        return set(line.strip() for line in names if line.strip())
+
+
+edit_def = os.path.join(build_dir, "6_3_eco_edit.def")
+routed_def = os.path.join(build_dir, "6_3_eco_routed.def")
+final_def = os.path.join(build_dir, "6_3_eco.def")
+step = os.environ.get("ECO_STEP", "route")
+
+if step == "splice":
+    # Take every net that the route changed from the routed design and every other net, with its
+    # wire as it was, from the edited design. The router takes the wires off the nets that it
+    # holds as special, so the held wires cannot come from its output. The vias come from the
+    # routed design, which holds the router's new ones too.
+    routed_names = read_names("6_3_eco_routed_nets.txt")
+    header, count_line, entries, order, footer = def_sections(edit_def)
+    routed_header, _, routed_entries, _, _ = def_sections(routed_def)
+    missing = [name for name in routed_names if name not in routed_entries]
+    if missing:
+        sys.exit("eco_route: %d routed nets are missing from the routed DEF, first %s" % (len(missing), missing[0]))
+    for name in routed_names:
+        entries[name] = routed_entries[name]
+    vias = re.search(r"\nVIAS \d+ ;.*?\nEND VIAS\n", routed_header, re.S)
+    old_vias = re.search(r"\nVIAS \d+ ;.*?\nEND VIAS\n", header, re.S)
+    if vias and old_vias:
+        header = header[:old_vias.start()] + vias.group(0) + header[old_vias.end():]
+    elif vias:
+        sys.exit("eco_route: the edited DEF has no VIAS section to take the router's vias")
+    with open(final_def, "w") as handle:
+        handle.write(header + count_line + "\n")
+        for name in order:
+            handle.write("\n".join(entries[name]) + "\n")
+        handle.write(footer)
+    print("spliced %d routed nets into %d nets of the edited design" % (len(routed_names), len(order)),
+          flush=True)
+    sys.exit(0)
+
+if step == "assemble":
+    # Read the spliced design, check that every net that had a wire or was routed has one, and
+    # write the database of the stage.
+    design = read_design(final_def)
+    block = design.getBlock()
+    tcl = design.evalTclString
+    _, _, edit_entries, _, _ = def_sections(edit_def)
+    routed_names = read_names("6_3_eco_routed_nets.txt")
+    expected = routed_names | set(name for name, lines in edit_entries.items()
+                                  if any("ROUTED" in line for line in lines))
+    open_nets = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is not None:
+            continue
+        if net.getName() in expected and len(net.getITerms()) + len(net.getBTerms()) > 1:
+            open_nets.append(net.getName())
+    wired = sum(1 for net in block.getNets() if net.getWire() is not None)
+    print("%d nets with wires, %d expected ones without" % (wired, len(open_nets)), flush=True)
+    for name in open_nets[:20]:
+        print("no wire after the ECO:", name)
+    tcl("check_antennas -report_file %s/reports/6_3_eco_antennas.rpt" % build_dir)
+
+    # DEF carries no supply rules, so they are given again for the fill cells of the next stage.
+    tcl("add_global_connection -net VDD -pin_pattern {^VDD$} -power")
+    tcl("add_global_connection -net VSS -pin_pattern {^VSS$} -ground")
+    tcl("global_connect")
+    tcl("check_supplies")
+    odb.write_db(block.getDb(), os.path.join(build_dir, "6_3_eco.odb"))
+    if open_nets:
+        sys.exit("eco_route: %d nets have no wire after the ECO" % len(open_nets))
+    sys.exit(0)
+
 # read the edited design
-tech = Tech()
-tech.readLef(os.path.join(platform_dir, "lef", "asap7_tech_1x_201209.lef"))
-for flavor in ("L", "R", "SL"):
-    tech.readLef(os.path.join(platform_dir, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % flavor))
-for macro in ("fakeram_256x128", "fakeram_256x64"):
-    tech.readLef(os.path.join(platform_dir, "lef", macro + ".lef"))
-design = Design(tech)
-design.readDef(os.path.join(build_dir, "6_3_eco_edit.def"))
+design = read_design(edit_def)
 block = design.getBlock()
 tcl = design.evalTclString
-tcl("source flow/common.tcl")
 tcl("set_routing_layers -signal M2-M7 -clock M4-M7")
 
 with open(os.path.join(build_dir, "6_3_eco_nets.txt")) as names:
@@ -183,7 +280,8 @@ if markers:
     print("%d held nets near the markers released" % len(released), flush=True)
     markers = route("second")
 
-# Give the held nets their own wires back, and check that every changed net is routed.
+# Check that every changed net is routed, and write the routed design and its list of routed nets
+# for the splice.
 release_wires(held)
 open_nets = []
 for name in sorted(changed):
@@ -192,13 +290,8 @@ for name in sorted(changed):
         open_nets.append(name)
 for name in open_nets:
     print("unrouted after the ECO route:", name)
-tcl("check_antennas -report_file %s/reports/6_3_eco_antennas.rpt" % build_dir)
-
-# DEF carries no supply rules, so they are given again for the fill cells of the next stage.
-tcl("add_global_connection -net VDD -pin_pattern {^VDD$} -power")
-tcl("add_global_connection -net VSS -pin_pattern {^VSS$} -ground")
-tcl("global_connect")
-tcl("check_supplies")
-odb.write_db(block.getDb(), os.path.join(build_dir, "6_3_eco.odb"))
 if open_nets:
     sys.exit("eco_route: %d changed nets are not routed" % len(open_nets))
+with open(os.path.join(build_dir, "6_3_eco_routed_nets.txt"), "w") as names:
+    names.write("\n".join(sorted(changed)) + "\n")
+tcl("write_def %s" % routed_def)
