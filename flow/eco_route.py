@@ -116,6 +116,8 @@ def read_design(def_file):
     design = Design(tech)
     design.readDef(def_file)
     design.evalTclString("source flow/common.tcl")
+    # Keep the Tech object alive with the design, since its database goes with it.
+    design.tech = tech
     return design
 
 
