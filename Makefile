@@ -154,7 +154,7 @@ $(VIEWS)/ppmd.gds: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/ppmd.lef $(VIEWS)/ppmd.v $(VIEWS)/ppmd_lvs.v &: $(BUILD_DIR)/6_final.odb flow/abstract.tcl
+$(VIEWS)/ppmd.lef $(VIEWS)/ppmd.v $(VIEWS)/ppmd_lvs.v &: $(BUILD_DIR)/6_final.odb flow/abstract.tcl flow/run_key.tcl
 	@mkdir -p $(@D) $(LOG_DIR)
 	$(VIEW_OPENROAD) flow/abstract.tcl | tee $(LOG_DIR)/views_abstract.log
 
@@ -168,7 +168,8 @@ $(VIEWS)/ppmd_%.sdc: constraints/ppmd_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/ppmd_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl constraints/ppmd_func.sdc constraints/ppmd_shift.sdc
+$(VIEWS)/ppmd_%.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl flow/run_key.tcl constraints/ppmd_func.sdc \
+    constraints/ppmd_shift.sdc
 	@mkdir -p $(@D) $(LOG_DIR)
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(VIEW_OPENROAD) flow/views.tcl | tee $(LOG_DIR)/views_$*.log

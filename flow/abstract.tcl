@@ -6,14 +6,8 @@ set views $build_dir/views
 file mkdir $views
 
 # name the run
-set key_file $build_dir/finish.key
-if {![file readable $key_file]} {
-  utl::error FLW 71 "$key_file is missing, so the views cannot name their run"
-}
-set key_in [open $key_file]
-set flow_key [string range [lindex [read $key_in] 0] 0 11]
-close $key_in
-set origin "written by flow/abstract.tcl from $build_dir/6_final.odb of the run with flow key $flow_key"
+source flow/run_key.tcl
+set origin [run_origin flow/abstract.tcl]
 
 # Move a finished view into place behind a first comment line.
 proc finish_view {file comment} {
