@@ -198,7 +198,11 @@ def expected_arcs(name, mode):
         return {("setup_rising", "hk_clk"), ("hold_rising", "hk_clk")}
     if name == "reg_ack" or name.startswith("reg_rdata["):
         return {("rising_edge", "hk_clk")}
+    # A scan output passes an AND gate with scan_mode, which the functional mode holds at 0, so it
+    # is constant there and has no arc.
     if match := re.fullmatch(r"scan_(in|out)\[(\d+)\]", name):
+        if match[1] == "out" and mode == "func":
+            return set()
         kinds = ["setup_rising", "hold_rising"] if match[1] == "in" else ["rising_edge"]
         return {(kind, CHAIN_CLOCKS[int(match[2])]) for kind in kinds}
 
