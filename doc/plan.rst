@@ -650,6 +650,7 @@ The ``core_clk`` tree is planned as follows.
 - A low buffer that the builder left far from every load it drives, because its branch point fell on a macro, is moved to the centre of its loads.
 - The SRAM clock pins are taken off the tree while it is built. Each macro is then clocked through a BUFx12f of its own, in the rows under its column, fed from the ungated tree at the tap that brings its clock pin nearest a planned arrival 30 ps ahead of the mean register. The lead lets a register's clock-to-output delay cover most of the macros' 50 ps hold on their write inputs, so those pins need few hold buffers, and the read paths gain the same 30 ps. Write setup pays for it, and the write paths are short register-to-pin paths with room to spare.
 - A register clock pin still more than 50 µm from its leaf buffer gets a buffer of its own, shared with its neighbours.
+- The early branches are then delayed by swapping their buffers and gates to RVT, highest branch first, until the earliest register lies within 55 ps of the latest. A swap that makes a branch later than the latest register is taken back. On rt-04's tree, with estimated parasitics, 14 cells took the skew from 78.7 ps to 53.6 ps and left the latest register at 303.5 ps (runs/dr-02.rst).
 
 The insertion budget at SS, with estimated parasitics and the 5% derate, is given below by level. The tree stage aims at 320 ps and 60 ps of skew, which leaves routing 30 ps of the 350 ps limit and 20 ps of the 80 ps skew limit.
 
@@ -687,9 +688,11 @@ Signals route on M2 to M7 and clocks on M4 to M7. Global routing reserves half o
 
 After global routing, hold is repaired on the functional paths with a 15 ps margin and then on the shift paths with 5 ps, with the scan enable free. A shift path is a short wire between neighbours on a chain, which detailed routing barely changes, and rt-03, with 15 ps on every path, put 7,538 of its 9,786 hold buffers on scan inputs.
 
-A timing ECO follows on the routed design. It extracts the parasitics with OpenRCX, whose figures matched the sign-off command's on the first routed run (worst setup slack -47.6 ps and TNS -5.8 ns in both), and reads the constraints only then, because the port budgets are measured from the registers' mean clock arrival as the SDC is read. With incremental global routing started, it repairs slew, setup with a 5 ps margin and hold with a 5 ps margin. It legalizes only the new and resized cells, takes the wires off every signal net and routes the whole design again from the guides, which incremental global routing has renewed for the changed nets. A full second route costs about 2 h 40 min at 12 threads (rt-03).
+A timing ECO follows on the routed design, in five sessions. The first extracts the parasitics with OpenRCX and writes them to a file, because extraction drops the router's patches from the wires, and the ECO keeps every unchanged wire. OpenRCX matched the sign-off command's figures on the first routed run (worst setup slack -47.6 ps and TNS -5.8 ns in both). The second session reads the parasitics and then the constraints, because the port budgets are measured from the registers' mean clock arrival as the SDC is read. It delays the early branches of the ``core_clk`` tree by swapping their cells to RVT until the earliest register is within 70 ps of the latest, never making a branch later than the latest. It repairs slew, with every wire over 130 µm buffered, then setup by Vt swaps alone with a 5 ps margin, then setup by any move with 3 ps, and hold with 5 ps and the scan enable free. In ASAP7 the three Vt flavours of a cell have the same footprint and pin shapes, so a Vt swap changes no wire. New and resized cells are legalized with the others locked, the wires come off every net whose pins changed or whose cells moved or changed width, and the design is written as DEF.
 
-The detailed router routes every net that carries a guide, over whatever wires it keeps: on rt-02 it routed every net again over the wires of the unchanged ones, and its first pass rose past a million markers. Routing only the changed nets, with the guides of the other nets kept aside, was tried on rt-03's routed database (runs/dr-01.rst). With ten nets changed, the router stopped with DRT-1231 on a pin of an unchanged net until that net's wire was taken off too, and its first pass then took as long as a full first pass and ended with 1,023 markers. With the 476 nets of a footprint-keeping setup repair and two hold buffers, its first pass rose to 677,781 markers at 30% of the die. The cause is not known, so the ECO still routes every net. Footprint-keeping swaps alone repaired setup only from -39.0 ps to -29.2 ps there, so the ECO's setup repair may buffer.
+The third session reads that DEF and turns every other routed net into a special net whose shapes are copies of its wire, so that the router sees those wires as fixed shapes and routes only the changed nets around them. A held net whose M1 or M2 wire crosses a new or moved cell is routed again too, because the router cannot move a held wire off that cell's pins. The router stops after 24 passes, and if markers are left, the held nets within 1 µm of each are routed again once. The router takes the wires off the nets that it holds as special, so a fourth session splices the routed nets into the edited DEF, where every held net still has its own wire, and a fifth reads that DEF and writes the stage's database after checking that every net that had a wire or was routed has one. On rt-04 the route of 1,124 nets took 25 min at 12 threads and left no marker, where a full route takes over 2 h. The router does not apply its corner spacing and end-of-line rules between a routed wire and the shapes of a special net, though, and the sign-off's fresh check then found 292 markers on rt-04, each between a kept wire and a rerouted one. How to close them without a full route is open. The DEF is needed because the router, run on the routed database itself, crashed while it wrote its pin access back (runs/dr-02.rst).
+
+Routing only the changed nets with the other nets' guides removed, and their wires left as they were, was tried first (runs/dr-01.rst). The router then still worked on every net, its first pass took as long as a full one, and with 476 changed nets it rose to 677,781 markers at 30% of the die.
 
 After the ECO, empty sites are filled with plain filler cells. Decap cells are left out, because their M1 shapes can break spacing to wires that are already routed. ASAP7 has no antenna rules, so antenna repair has nothing to do.
 

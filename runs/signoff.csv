@@ -1,15 +1,15 @@
 name,figure,value
 ppmd,bench_cycles_per_1000_symbols,5001.2
-ppmd,cell_area_um2,9722.31
+ppmd,cell_area_um2,8820.49
 ppmd,core_area_um2,35278.9
 ppmd,die_area_um2,37294.5
-ppmd,excepted_endpoints,4062
+ppmd,excepted_endpoints,3814
 ppmd,exceptions,32
-ppmd,hold_slack_ns,-0.012989
+ppmd,hold_slack_ns,0.004368
 ppmd,max_delays_ns,6.6
 ppmd,period_ns,1
-ppmd,power_mw,95.0139
-ppmd,setup_slack_ns,-0.049987
-ppmd,synth_cells,58090
-ppmd,timed_endpoints,34537
-ppmd,wire_length_um,423728
+ppmd,power_mw,94.4982
+ppmd,setup_slack_ns,-0.01903
+ppmd,synth_cells,55646
+ppmd,timed_endpoints,34071
+ppmd,wire_length_um,382189

@@ -23,4 +23,6 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | rt-03 | 350f1f2 | `make signoff` at 3962be4 in rt-02's clone, stages to detailed routing kept by equal keys: timing ECO with a full second route (2 markers), fill, GDS, views, whole sign-off run (SIGNOFF FAIL, 24 passed, 3 open, clocks failed only on a stale pending row) and own checks | −50.0 (sign-off) | −13.6 | −13.0 at FF (sign-off) | 0 (global route) | 2 router markers, no judged DRC marker, 0 shorts | 18,243 (51.7%) | [rt-03](rt-03.rst) |
 | ct-01 | 350f1f2 | the planned clock tree of c99caec built on rt-03's placed database, up to the tree (5_1_tree.odb), 4 threads | not timed | not timed | not timed | not routed | not routed | as rt-03 | [ct-01](ct-01.rst) |
 | dr-01 | 350f1f2 | detailed-routing trials on rt-03's routed database with only a few nets routed again, and the ECO stage of 25f662a; each stopped | −39.0 (extracted, before the ECO) | −4.9 | 0.6 | not rerun | 1,023 (t3, first pass); 677,781 at 30% of t4's first pass | as rt-03 | [dr-01](dr-01.rst) |
-| rt-04 | 4bcb916 | `make signoff` from an empty build folder at 24fd9a3, restarted from the floorplan (820ab8f) and the clock trees (102bf6c), flow of efd7d65: synthesis, placement, planned clock tree, global routing; detailed routing stopped | −16.2 (global route) | not kept | 5.0 at FF (global route) | 0 (global route) | not routed | 17,318 (49%) | [rt-04](rt-04.rst) |
+| rt-04 | 4bcb916 | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 24fd9a3, restarted from the floorplan (820ab8f) and the clock trees (102bf6c), flow of efd7d65 to detailed routing (no marker), ECO of 1c13a7f with the splice of 7e31eb4 run by hand, fill, GDS, views, whole sign-off run (SIGNOFF FAIL: 24 passed, drc failed, routing, slack and electrical open) and own checks | −19.0 (sign-off, 2 endpoints) | −0.021 | +4.4 at FF (sign-off) | 0 (global route) | 0 after detailed routing; 292 router markers and 108 judged DRC markers after the ECO | 17,341 (49%) | [rt-04](rt-04.rst) |
+| sc-01 | 4bcb916 | scan chains ordered by clock leaf on rt-04's tree database, then the rest of the tree stage, 1 and 2 threads | −4.96 (tree stage, placement estimate) | not kept | +3.8 at FF (placement estimate) | not routed | not routed | as rt-04 | [sc-01](sc-01.rst) |
+| dr-02 | 3190025 and 4bcb916 | ECO route trials with the other wires held as special nets on rt-01's routed database, and the Vt skew repair on rt-04's tree, global-route and routed databases | −47.6 to +3.1 (rt-01, ECO estimate) | not kept | +5.2 (rt-01, ECO estimate) | not rerun | 0 (14 nets); 15, stopped (346 nets) | as rt-01 | [dr-02](dr-02.rst) |
