@@ -684,7 +684,7 @@ Timing repair after the tree uses propagated clocks, and the SDC is read again s
 Routing
 -------
 
-Signals route on M2 to M7 and clocks on M4 to M7. Global routing reserves half of M2 and a third of M3 for the cell rails and pin access, and a fifth of M4 to M7. After global routing, slew is repaired with a 25% margin and setup with a 10 ps margin, because detailed routing cost up to 50 ps of setup and left 16 slew misses in the first routed run. Detailed routing then runs until the router has no marker left or gives up.
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing reserves half of M2 and a third of M3 for the cell rails and pin access, and a fifth of M4 to M7. After global routing, slew is repaired with a 25% margin, every wire over 130 µm is buffered, and setup is repaired with a 10 ps margin, because detailed routing cost up to 50 ps of setup and left 16 slew misses in the first routed run. Detailed routing then runs until the router has no marker left or gives up.
 
 After global routing, hold is repaired on the functional paths with a 15 ps margin and then on the shift paths with 5 ps, with the scan enable free. A shift path is a short wire between neighbours on a chain, which detailed routing barely changes, and rt-03, with 15 ps on every path, put 7,538 of its 9,786 hold buffers on scan inputs.
 
