@@ -26,13 +26,7 @@ remove_buffers
 
 # global placement
 set place_density 0.60
-# CI places without timing, which it does not judge, to shorten global placement, its longest
-# step (7 min 20 s of 22 min 46 s at ca032ee).
-if {$ci_place} {
-  global_placement -routability_driven -density $place_density
-} else {
-  global_placement -timing_driven -routability_driven -density $place_density
-}
+global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max
 write_db $place_dir/4_1_global.odb

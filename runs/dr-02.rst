@@ -6,7 +6,7 @@ dr-02 is a set of trials that built the present ECO stage (``flow/eco_extract.tc
 Held wires
 ----------
 
-In dr-01 the router worked on every net of the die whenever it was given a routed database, whatever guides were kept. Here every routed net that the ECO did not change is turned into a special net, whose shapes are copies of its wire, and its guides are cleared. The router sees special nets as fixed shapes, so it routes only the changed nets around them. The copies are removed afterwards, and each held net keeps its own wire, which the router never touched.
+In dr-01 the router worked on every net of the die whenever it was given a routed database, whatever guides were kept. Here every routed net that the ECO did not change is turned into a special net, whose shapes are copies of its wire, and its guides are cleared. The router sees special nets as fixed shapes, so it routes only the changed nets around them. The copies are removed afterwards. The router also takes the held nets' own wires off, which these trials did not check (see `Held wires are not kept`_), so the ECO now takes those wires from its edited DEF.
 
 Fourteen signal nets (one in every 5,000) had their wires taken off:
 
@@ -21,7 +21,7 @@ Fourteen signal nets (one in every 5,000) had their wires taken off:
      - routed clean (32, 8, 1 and 0 markers in four passes, 8 min 44 s), then crashed while the router wrote pin access back: ``odb::dbITerm::setAccessPoint`` from ``drt::io::Writer::updateDbAccessPoints``
    * - h2
      - the same design written as DEF and read into a new database
-     - routed clean (30, 7 and 0 markers in three passes, 9 min 15 s), wires written, every net routed
+     - routed clean (30, 7 and 0 markers in three passes, 9 min 15 s), and the 14 nets had wires; the held nets' wires were not checked
 
 .. code-block:: text
 

@@ -50,7 +50,7 @@ Closed:
 - An ECO that keeps every unchanged wire: Vt swaps first, and the changed nets routed with the other wires held (runs/dr-02.rst). In rt-04 it took about 30 minutes, where rt-03's full second route took 2 h 40 min.
 - Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`), written from rt-04's final database. The clock-tree and Gray reports are make targets.
 - The project's own checks, each seen to fail on a bad input: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray report, the SLVT share and the views check. All pass on rt-04.
-- CI: `.ci/run` on a clean clone of ca032ee with an empty HOME passed in 22 min 46 s, against the 20 minutes aimed at: synthesis 5 min 40 s, floorplan and power grid 40 s, global placement 7 min 20 s, the rest of placement without setup repair 6 min, `--early` 2 min 35 s and the floorplan and scan check 1 min 30 s, with the RTL checks (4 min) beside synthesis.
+- CI: `.ci/run` on a clean clone of ca032ee with an empty HOME passed in 22 min 46 s, against the 20 minutes aimed at: synthesis 5 min 40 s, floorplan and power grid 40 s, global placement 7 min 20 s, the rest of placement without setup repair 6 min, `--early` 2 min 35 s and the floorplan and scan check 1 min 30 s, with the RTL checks (4 min) beside synthesis. A CI placement without timing, tried at d53c354, placed globally in 2 min 30 s, but electrical repair then inserted 2,256 buffers in 701 nets and the placement had not ended after 16 minutes, so it was taken back.
 
 Open (each in signoff/pending with its figure):
 
