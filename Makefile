@@ -105,24 +105,48 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/route.key $(BUILD_DIR)/6_1_grt.odb
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/droute.tcl | tee $(LOG_DIR)/6_2_route.log
 
 # timing ECO on the routed design, with extracted parasitics
-$(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.key flow/corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/clock_skew.tcl \
-    flow/eco_route.py FORCE
+$(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.key flow/corners.tcl flow/extract.tcl flow/eco_extract.tcl flow/eco.tcl \
+    flow/clock_skew.tcl flow/eco_route.py FORCE
 	$(stage_key)
 
 # Extraction, repair, the route of the changed nets and the splice of their wires into the edited
-# design each run in a session of their own.
-$(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/eco.key $(BUILD_DIR)/6_2_route.odb
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco_extract.tcl | tee $(LOG_DIR)/6_3_eco_extract.log
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl | tee $(LOG_DIR)/6_3_eco.log
-	$(OPENROAD) -python -exit -no_init -threads $(NUM_CORES) flow/eco_route.py | tee $(LOG_DIR)/6_3_eco_route.log
-	ECO_STEP=splice $(OPENROAD) -python -exit -no_init flow/eco_route.py | tee $(LOG_DIR)/6_3_eco_splice.log
-	ECO_STEP=assemble $(OPENROAD) -python -exit -no_init -threads $(NUM_CORES) flow/eco_route.py \
-	  | tee $(LOG_DIR)/6_3_eco_assemble.log
+# design each run in a session of their own. The router's checker then reads the spliced design
+# with every net a regular one, and the nets of its markers are routed again, for at most
+# ECO_ROUNDS checks. A second pass extracts the result and repairs what the first pass's route
+# left, and is skipped when setup and hold are met.
+ECO_ROUNDS ?= 4
+ECO_PASSES ?= 2
+# The database comes first among the prerequisites, so that the key is taken when the stage starts
+# and names the stage files that it ran with.
+$(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/eco.key
+	for pass in $$(seq 1 $(ECO_PASSES)); do \
+	  ECO_PASS=$$pass $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco_extract.tcl \
+	    | tee $(LOG_DIR)/6_3_eco_extract_$$pass.log; \
+	  ECO_PASS=$$pass $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl | tee $(LOG_DIR)/6_3_eco_$$pass.log; \
+	  [ ! -e $(BUILD_DIR)/6_3_eco_met.txt ] || break; \
+	  rm -f $(BUILD_DIR)/6_3_eco_routed_nets_*.txt $(BUILD_DIR)/6_3_eco_marker_nets_*.txt; \
+	  ECO_ROUND=1 $(OPENROAD) -python -exit -no_init -threads $(NUM_CORES) flow/eco_route.py \
+	    | tee $(LOG_DIR)/6_3_eco_route_$$pass.1.log; \
+	  ECO_STEP=splice ECO_ROUND=1 $(OPENROAD) -python -exit -no_init flow/eco_route.py \
+	    | tee $(LOG_DIR)/6_3_eco_splice_$$pass.1.log; \
+	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    ECO_STEP=check ECO_ROUND=$$round $(OPENROAD) -python -exit -no_init -threads $(NUM_CORES) flow/eco_route.py \
+	      | tee $(LOG_DIR)/6_3_eco_check_$$pass.$$round.log; \
+	    [ -s $(BUILD_DIR)/6_3_eco_marker_nets_$$round.txt ] && [ $$round -lt $(ECO_ROUNDS) ] || break; \
+	    next=$$((round + 1)); \
+	    ECO_ROUND=$$next $(OPENROAD) -python -exit -no_init -threads $(NUM_CORES) flow/eco_route.py \
+	      | tee $(LOG_DIR)/6_3_eco_route_$$pass.$$next.log; \
+	    ECO_STEP=splice ECO_ROUND=$$next $(OPENROAD) -python -exit -no_init flow/eco_route.py \
+	      | tee $(LOG_DIR)/6_3_eco_splice_$$pass.$$next.log; \
+	  done; \
+	  ECO_STEP=assemble $(OPENROAD) -python -exit -no_init -threads $(NUM_CORES) flow/eco_route.py \
+	    | tee $(LOG_DIR)/6_3_eco_assemble_$$pass.log; \
+	done
 
-$(BUILD_DIR)/finish.key: $(BUILD_DIR)/eco.key flow/finish.tcl FORCE
+$(BUILD_DIR)/finish.key: $(BUILD_DIR)/eco.key flow/extract.tcl flow/finish.tcl FORCE
 	$(stage_key)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.key $(BUILD_DIR)/6_3_eco.odb
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_3_eco.odb $(BUILD_DIR)/finish.key
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/finish.tcl | tee $(LOG_DIR)/6_final.log
 
 # Stream the GDS with the platform's layer map through the flow's own merge step. The SRAM

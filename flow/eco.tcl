@@ -3,7 +3,19 @@
 source flow/common.tcl
 source flow/corners.tcl
 
-read_db $build_dir/6_2_route.odb
+# The first pass repairs the routed design. The second repairs the design after the first pass's
+# route with parasitics extracted again, because the nets that the first pass routed again are
+# timed there only by estimate (rt-04: a path that the first pass read at +8.3 ps was -19.0 ps
+# once extracted).
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$eco_pass == 1} {
+  read_db $build_dir/6_2_route.odb
+  set eco_spef $build_dir/6_3_eco_before.spef
+} else {
+  read_db $build_dir/6_3_eco.odb
+  set eco_spef $build_dir/6_3_eco_after.spef
+}
+file delete $build_dir/6_3_eco_met.txt
 read_corner_libraries
 set ::clock_tree_built 1
 set_dont_use $dont_use_cells
@@ -17,12 +29,21 @@ set_wire_rc -clock -layer M5
 # extraction, it picked another reference register, and the stage saw +7.5 ps of hold on
 # sm_ready where the sign-off of rt-02b reads -1.2 ps at FF.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_3_eco_before.spef
+  read_spef -corner $corner $eco_spef
 }
 read_constraints constraints/ppmd_func.sdc
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+
+# A second pass is needed only where the first left a miss.
+if {$eco_pass > 1 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  puts "pass $eco_pass: setup and hold met with extracted parasitics, nothing to repair"
+  set met [open $build_dir/6_3_eco_met.txt w]
+  puts $met "pass $eco_pass"
+  close $met
+  exit
+}
 
 # Note each cell's master and place, and each net's pins, so that every changed net can be found.
 set block [ord::get_db_block]
@@ -63,8 +84,12 @@ report_worst_slack -min -digits 1
 # Repair slew with scan_mode free, then setup by Vt swaps alone, which keep every wire, then by any
 # move, then hold with the scan enable free, so that shift paths keep their hold repair. The
 # margins are small, because extracted parasitics have read within a few ps of sign-off's.
+# Wires over 130 um are buffered at global routing. Here such buffers went over the macro row,
+# and legalization took three of rt-04's 160 um from their drivers, which broke the slew limit;
+# on rt-04's finished design the same rule found 104 long wires again. The ECO repairs slew,
+# capacitance and fanout only.
 unset_case_analysis [get_ports scan_mode]
-repair_design -max_wire_length 130
+repair_design
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
 repair_timing -setup -setup_margin 3 -repair_tns 100
@@ -84,11 +109,54 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set placed {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells [$inst getName]]} {
+    dict set placed [$inst getName] [$inst getLocation]
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Report how far legalization moved each new cell from where the repair put it. In rt-04 three
+# long-wire buffers over the macro row moved 160 um to a free site and then broke the slew limit.
+set far 0
+set worst 0
+foreach {name location} $placed {
+  set inst [$block findInst $name]
+  lassign $location x y
+  lassign [$inst getLocation] x2 y2
+  set moved [expr {(abs($x2 - $x) + abs($y2 - $y)) / double([$block getDbUnitsPerMicron])}]
+  set worst [expr {max($worst, $moved)}]
+  if {$moved > 10} {
+    incr far
+    puts [format "new cell %s moved %.1f um in legalization" $name $moved]
+  }
+}
+puts [format "%d new cells, %d moved over 10 um in legalization, at most %.1f um" [dict size $placed] $far $worst]
+
+# A buffer that legalization took far from its net drives a longer wire than the repair saw, so
+# slew is repaired once more on the legal design, and only the cells that this adds are placed.
+if {$far} {
+  set legal {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend legal $inst
+    }
+  }
+  unset_case_analysis [get_ports scan_mode]
+  repair_design
+  set_case_analysis 0 [get_ports scan_mode]
+  detailed_placement
+  foreach inst $legal {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
 
 # Find the nets whose pins changed, or whose cells moved or took a cell of another width. A Vt
 # swap keeps the width and every pin shape, so its nets keep their wires.

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/extract.tcl
 
 read_db $build_dir/6_3_eco.odb
 read_corner_libraries
@@ -34,9 +35,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells [lsort -unique $physical] $build_dir/6_final.v
 
 # extracted timing at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+extract_design $build_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
