@@ -106,7 +106,7 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/route.key $(BUILD_DIR)/6_1_grt.odb
 
 # timing ECO on the routed design, with extracted parasitics
 $(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.key flow/corners.tcl flow/extract.tcl flow/eco_extract.tcl flow/eco.tcl \
-    flow/clock_skew.tcl flow/eco_route.py FORCE
+    flow/clock_skew.tcl flow/eco_hold.tcl flow/eco_route.py FORCE
 	$(stage_key)
 
 # Extraction, repair, the route of the changed nets and the splice of their wires into the edited

@@ -81,20 +81,44 @@ lift_early_clock_branches core_clk 70
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair slew with scan_mode free, then setup by Vt swaps alone, which keep every wire, then by any
-# move, then hold with the scan enable free, so that shift paths keep their hold repair. The
-# margins are small, because extracted parasitics have read within a few ps of sign-off's.
-# Wires over 130 um are buffered at global routing. Here such buffers went over the macro row,
-# and legalization took three of rt-04's 160 um from their drivers, which broke the slew limit;
-# on rt-04's finished design the same rule found 104 long wires again. The ECO repairs slew,
-# capacitance and fanout only.
+# Each net that a move changes must be routed again, and each such route leaves markers against
+# the kept wires (runs/dr-03.rst), so the moves that keep every wire come first, and the others
+# only where a miss is left. Slew and capacitance are repaired first, with scan_mode free, and
+# only where they miss, since the resizer failed to build a net from the global routes
+# (RSZ-0074) when it ran after the cell swaps. Wires over 130 um are buffered at global routing
+# and not here: on rt-04 the ECO's long-wire buffers over the macro row were legalized up to
+# 160 um from their drivers and broke the slew limit, and on rt-04's finished design the same
+# rule found 104 long wires again.
+source flow/eco_hold.tcl
 unset_case_analysis [get_ports scan_mode]
-repair_design
+# Fanout is not counted, because the count crashed in sta::CheckFanouts here (rt-04 trial); the
+# sign-off's electrical check judges it.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "$electrical slew and capacitance misses"
+if {$electrical} {
+  repair_design
+}
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
-repair_timing -setup -setup_margin 3 -repair_tns 100
+
+# Setup by Vt swaps with a 5 ps margin, without pin swaps, which change the nets, and hold by
+# swaps to RVT with a 5 ps margin while the setup slack through each swapped cell stays above
+# 15 ps, with the scan enable free, so that shift paths are repaired too.
+repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -repair_tns 100
+repair_hold_by_vt 5 15
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Then setup by any move with 3 ps and hold by buffers with 5 ps, where a miss is left. The
+# margins are small, because extracted parasitics have read within a few ps of sign-off's.
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 3 -repair_tns 100
+}
+unset_case_analysis [get_ports scan_en]
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin 5 -repair_tns 100
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize with every cell of unchanged width locked, Vt swaps included, so that only new and
@@ -158,6 +182,11 @@ if {$far} {
   check_placement -verbose
 }
 
+proc vt_stem {master_name} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} stem
+  return $stem
+}
+
 # Find the nets whose pins changed, or whose cells moved or took a cell of another width. A Vt
 # swap keeps the width and every pin shape, so its nets keep their wires.
 set changed {}
@@ -170,8 +199,11 @@ foreach inst [$block getInsts] {
     if {$master ne [[$inst getMaster] getName]} {
       incr swaps
     }
+    # Only a Vt twin keeps every pin shape: a cell of another drive strength can have the same
+    # width and other pins.
     set width [[[ord::get_db] findMaster $master] getWidth]
-    if {[[$inst getMaster] getWidth] == $width && [list $x $y] eq [$inst getLocation]} continue
+    if {[[$inst getMaster] getWidth] == $width && [list $x $y] eq [$inst getLocation]
+        && [vt_stem $master] eq [vt_stem [[$inst getMaster] getName]]} continue
   }
   puts $moved $name
   foreach iterm [$inst getITerms] {

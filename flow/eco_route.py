@@ -2,6 +2,7 @@
 
 import os
 import re
+import shutil
 import sys
 import time
 
@@ -221,8 +222,7 @@ if step == "splice":
     if missing:
         sys.exit("eco_route: %d routed nets are missing from the routed DEF, first %s" % (len(missing), missing[0]))
     for name in routed_names:
-        entries[name] = [line for line in (re.sub(r"\s*\+ NONDEFAULTRULE eco_clearance\b", "", line)
-                                           for line in routed_entries[name]) if line.strip()]
+        entries[name] = routed_entries[name]
     vias = re.search(r"\nVIAS \d+ ;.*?\nEND VIAS\n", routed_header, re.S)
     old_vias = re.search(r"\nVIAS \d+ ;.*?\nEND VIAS\n", header, re.S)
     if vias and old_vias:
@@ -384,6 +384,15 @@ if step == "assemble":
 if step != "route":
     sys.exit("eco_route: unknown step %s" % step)
 
+# A first round with no changed net and no new or moved cell has nothing to route: the repair kept
+# every wire, and the edited design goes on as it is.
+if round_number == 1 and not read_names("6_3_eco_nets.txt") and not read_names("6_3_eco_cells.txt"):
+    shutil.copyfile(edit_def, routed_def)
+    with open(os.path.join(build_dir, routed_list(round_number)), "w") as names:
+        names.write("")
+    print("round 1: no net to route", flush=True)
+    sys.exit(0)
+
 # read the design of the round
 design = read_design(edit_def if round_number == 1 else final_def)
 block = design.getBlock()
@@ -415,18 +424,6 @@ for name in changed:
         odb.dbWire_destroy(net.getWire())
 print("round %d: %d nets to route and %d new or moved cells" % (round_number, len(changed), len(cell_boxes)),
       flush=True)
-
-# From the second round on, the nets to route are those of the checker's markers, each between a
-# routed wire and a kept one. They are routed with wider spacing, so that the router keeps them
-# clear of the kept wires by its spacing rule, which it applies to special shapes, where it does
-# not apply corner spacing or end-of-line rules. The rule is taken off in the splice.
-CLEARANCE_RULE = "eco_clearance"
-if round_number > 1 and os.environ.get("ECO_CLEARANCE", "1") == "1":
-    tcl("create_ndr -name %s -spacing {M2 0.027 M3 0.027 M4 0.040 M5 0.040 M6 0.040 M7 0.040}"
-        % CLEARANCE_RULE)
-    for name in changed:
-        if block.findNet(name).getNonDefaultRule() is None:
-            tcl("assign_ndr -ndr %s -net {%s}" % (CLEARANCE_RULE, name))
 
 # Hold every other wire as fixed special shapes. The router then routes only the changed nets,
 # and its passes cost minutes rather than the hours of a full route. Wires on M1 and M2 over a

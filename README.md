@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The design is not signed off. Its last run, **rt-04**, is the present RTL (commit 4bcb916) routed, repaired and signed off: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at commit 24fd9a3, with the flow of commit efd7d65 to detailed routing and the ECO of commits 1c13a7f and 7e31eb4 (runs/rt-04.rst). Its sign-off ended SIGNOFF FAIL: 24 checks passed, drc failed, and routing, slack and electrical are open. Every figure below is from rt-04 unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
+The design is not signed off. Its last signed-off run, **rt-04**, is the present RTL (commit 4bcb916) routed, repaired and signed off: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at commit 24fd9a3, with the flow of commit efd7d65 to detailed routing and the ECO of commits 1c13a7f and 7e31eb4 (runs/rt-04.rst). Its sign-off ended SIGNOFF FAIL: 24 checks passed, drc failed, and routing, slack and electrical are open. Every figure below is from rt-04 unless its row names another run. rt-05, the first run of the present flow, had reached detailed routing when this README was written (runs/rt-05.rst). Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -46,19 +46,19 @@ Closed:
 - Frame-lock supervision (RTL commit 4bcb916) and the flush that lets started symbols finish.
 - The testbench: 12 runs, all passing bit for bit against the model, with 100% of the RTL's lines and branches and the mutants above their bars, on RTL and on rt-04's netlist.
 - The planned core_clk tree, with clock gates cloned and sized before the tree and the SRAMs clocked at a planned lead. In rt-04 every clock domain meets its insertion and skew limits after routing.
-- Hold repair by path class, and scan chains ordered by clock leaf after the tree (runs/sc-01.rst: 2,034 shift hold buffers down to 68 on rt-04's tree; not yet through a full run).
-- An ECO that keeps every unchanged wire: Vt swaps first, and the changed nets routed with the other wires held (runs/dr-02.rst). In rt-04 it took about 30 minutes, where rt-03's full second route took 2 h 40 min.
+- Hold repair by path class, and scan chains ordered by clock leaf after the tree: in rt-05 the tree stage needed 850 hold buffers (52 on scan inputs) and global routing 953, against rt-04's 2,926 and 3,340 (runs/rt-05.rst).
+- An ECO that keeps every unchanged wire where it can (runs/dr-02.rst, runs/dr-03.rst): setup by Vt swaps and hold by swaps to RVT first, which change no wire, and only where a miss is left the moves that change nets, whose nets are routed with the other wires held. On rt-04's routed design the present ECO changed 12 nets and swapped 96 cells, where rt-04's own ECO routed 1,124 nets: 93 hold swaps met hold without a buffer, and one pin swap with three slew buffers met setup at +8.0 ps (dr-03, ECO estimate).
 - Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`), written from rt-04's final database. The clock-tree and Gray reports are make targets.
 - The project's own checks, each seen to fail on a bad input: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray report, the SLVT share and the views check. All pass on rt-04.
-- CI: `.ci/run` on a clean clone of ca032ee with an empty HOME passed in 22 min 46 s, against the 20 minutes aimed at: synthesis 5 min 40 s, floorplan and power grid 40 s, global placement 7 min 20 s, the rest of placement without setup repair 6 min, `--early` 2 min 35 s and the floorplan and scan check 1 min 30 s, with the RTL checks (4 min) beside synthesis. A CI placement without timing, tried at d53c354, placed globally in 2 min 30 s, but electrical repair then inserted 2,256 buffers in 701 nets and the placement had not ended after 16 minutes, so it was taken back.
+- CI: the CI run of commit 0a0455e passed in 946 s (15 min 46 s), inside the 20 minutes aimed at. A local `.ci/run` of ca032ee on a clean clone with an empty HOME, with other runs on the machine, took 22 min 46 s: synthesis 5 min 40 s, floorplan and power grid 40 s, global placement 7 min 20 s, the rest of placement without setup repair 6 min, `--early` 2 min 35 s and the floorplan and scan check 1 min 30 s, with the RTL checks (4 min) beside synthesis.
 
 Open (each in signoff/pending with its figure):
 
-- Routing and DRC: the ECO's router holds the kept wires as special nets and does not apply corner spacing and end-of-line rules against them, so rt-04 ended with 292 router markers and 108 judged DRC markers, all between kept and rerouted wires.
-- Setup on core_clk: −19.0 ps on 2 endpoints at sign-off, where the flow's extracted report read +7.1 ps.
-- Slew: 3 pins of repair buffers placed far from their drivers.
-- The release: no release run, so release/ holds no views and `make signoff` fails the `rebuilt` comparison until one is made. `make signoff` from an empty build folder has not been run at the present flow, and its time is not measured: rt-04's stages took about 6 hours in all with other work on the machine.
-- The tree stage's Vt skew repair, the scan order by clock leaf and the buffering of wires over 130 µm at global routing are in the flow since commit 6cd9fe7, but no run has taken them through routing yet.
+- Routing and DRC: the ECO's router holds the kept wires as special nets and does not apply corner spacing and end-of-line rules against them, so rt-04 ended with 292 router markers and 108 judged DRC markers, all between kept and rerouted wires. The ECO now checks its result with the router's checker and routes the nets of each marker again, but that converges slowly (on rt-04's 1,124 nets: 321, 226 and 198 markers in three rounds, runs/dr-03.rst), so it now keeps wires wherever it can; a trial on rt-04 routed 26 nets and left 12 markers after its first check. No run has been signed off with it yet.
+- Setup on core_clk: −19.0 ps on 2 endpoints at rt-04's sign-off. The flow's report read +7.1 ps because the ECO's database had no via resistance; the ECO now sets the resistances, and a second ECO pass repairs on the extracted result.
+- Slew: rt-04's 3 pins were ECO long-wire buffers that legalization moved 160 µm. The ECO buffers long wires no more, but global routing, which does, left the same kind of miss on 3 pins in rt-05 (up to 419.3 ps, global-route estimate).
+- The release: no release run, so release/ holds no views and `make signoff` fails the `rebuilt` comparison until one is made. `make signoff` from an empty build folder has not reached its end at the present flow: rt-05 started at 0a0455e and was in detailed routing when this commit was made (runs/rt-05.rst).
+- Setup after global routing in rt-05 reads −23.2 ps (rt-04: −16.2 ps), and the tree stage's setup repair started 39 ps worse than rt-04's after the scan order by leaf and the Vt skew repair; the cause was not read.
 - Detailed routing takes 2 h 20 min with 14,599 markers after its first pass, mostly M2 end-of-line keep-outs, rechecks and shorts. Their places were not read.
 - Frame lock, known misses of the model study: an early first lock on the `tail` case's channel survives its first check in 55 of 100 cases, and late locks at 235 LSB (4 of 98) and 45 LSB (1 of 98) survive their first check; each is dropped at a later check. The `tail` channel can take up to 772 symbols to recover. The bench has no case at 45 LSB and none that writes `FRAME_LOG2` during a search.
 - Weaknesses found so far: the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show; the lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst); the testbench and the four-state testbench instantiate the block with the same port list; the flush drains a fixed 12 cycles rather than when the pipeline is seen empty; the framer's hit search writes out again the four-way maximum of the decision unit instead of sharing one function; the scan order by leaf adds 50% of scan wire; the functional Liberty models give the late clock to output only.
@@ -81,7 +81,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `gds` | the flow's stages, each restarted only when the content of its inputs changes; databases in `build/ppmd/`. `eco` delays early `core_clk` branches and repairs slew, setup and hold on the routed design with extracted parasitics, Vt swaps first, and routes only the nets that it changed, with every other wire held |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `gds` | the flow's stages, each restarted only when the content of its inputs changes; databases in `build/ppmd/`. `eco` delays early `core_clk` branches and repairs slew, setup and hold on the routed design with extracted parasitics, Vt swaps first, routes only the nets that it changed, with every other wire held, checks the result with the router's checker and routes the nets of its markers again, and repairs once more on the extracted result if a miss is left (`ECO_ROUNDS`, `ECO_PASSES`) |
 | `make views` | the hand-off views in `build/ppmd/views/`: GDS, the LEF abstract, the netlist for simulation and the one for LVS, SPEF, both SDC files and a Liberty model for each mode at SS, TT and FF, each model written in an OpenROAD session of its own with one corner loaded and without the SDC's driving cell, so that the integrator's driver is not counted twice |
 | `make check-views`, `check-views-test` | pin sides, obstructions, supply pins and port arcs of the views, and the check failing on broken views |
 | `make release-views` | copies the checked LEF and Liberty models into `release/`, which sign-off compares with the views it has just built |
