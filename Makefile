@@ -112,10 +112,11 @@ $(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.key flow/corners.tcl flow/extract.tcl f
 # Extraction, repair, the route of the changed nets and the splice of their wires into the edited
 # design each run in a session of their own. The router's checker then reads the spliced design
 # with every net a regular one, and the nets of its markers are routed again, for at most
-# ECO_ROUNDS checks. A second pass extracts the result and repairs what the first pass's route
-# left, and is skipped when setup and hold are met.
+# ECO_ROUNDS checks. With ECO_PASSES=2 a second pass extracts the result and repairs what the
+# first pass's route left, skipped when setup and hold are met. It is off: in its trial on rt-04
+# it stopped with FLW-50, 35 unchanged nets having lost their wires (runs/dr-03.rst).
 ECO_ROUNDS ?= 4
-ECO_PASSES ?= 2
+ECO_PASSES ?= 1
 # The database comes first among the prerequisites, so that the key is taken when the stage starts
 # and names the stage files that it ran with.
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/eco.key

@@ -688,11 +688,11 @@ Signals route on M2 to M7 and clocks on M4 to M7. Global routing reserves half o
 
 After global routing, hold is repaired on the functional paths with a 15 ps margin and then on the shift paths with 5 ps, with the scan enable free. A shift path is a short wire between neighbours on a chain, which detailed routing barely changes, and rt-03, with 15 ps on every path, put 7,538 of its 9,786 hold buffers on scan inputs.
 
-A timing ECO follows on the routed design, in up to two passes of several sessions each. The first session of a pass extracts the parasitics with OpenRCX and writes them to a file, because extraction drops the router's patches from the wires, and the ECO keeps every unchanged wire. Every routing and cut layer must have its resistance set before extraction: a database read from DEF and the kit's LEFs has none, and rt-04's finished design, extracted without via resistance, read +7.1 ps where the sign-off command, which sets the via resistances itself, read -19.0 ps (runs/dr-03.rst). The second session reads the parasitics and then the constraints, because the port budgets are measured from the registers' mean clock arrival as the SDC is read. It delays the early branches of the ``core_clk`` tree by swapping their cells to RVT until the earliest register is within 70 ps of the latest, never making a branch later than the latest. It repairs slew, capacitance and fanout, then setup by Vt swaps alone with a 5 ps margin, then setup by any move with 3 ps, and hold with 5 ps and the scan enable free. Long wires are buffered at global routing and not here: on rt-04 the ECO's long-wire buffers over the macro row were legalized up to 160 µm away and broke the slew limit. In ASAP7 the three Vt flavours of a cell have the same footprint and pin shapes, so a Vt swap changes no wire. New and resized cells are legalized with the others locked; where legalization moves a new cell more than 10 µm, slew is repaired once more on the legal design. The wires come off every net whose pins changed or whose cells moved or changed width, and the design is written as DEF.
+A timing ECO follows on the routed design, in sessions of their own. The first extracts the parasitics with OpenRCX and writes them to a file, because extraction drops the router's patches from the wires, and the ECO keeps every unchanged wire. Every routing and cut layer must have its resistance set before extraction: a database read from DEF and the kit's LEFs has none, and rt-04's finished design, extracted without via resistance, read +7.1 ps where the sign-off command, which sets the via resistances itself, read -19.0 ps (runs/dr-03.rst). The next reads the parasitics and then the constraints, because the port budgets are measured from the registers' mean clock arrival as the SDC is read. It delays the early branches of the ``core_clk`` tree by swapping their cells to RVT until the earliest register is within 70 ps of the latest, never making a branch later than the latest. Each net that a move changes must be routed again, so the moves that keep every wire come first. Slew and capacitance are repaired where they miss, with ``scan_mode`` free. Setup is then repaired by Vt swaps alone, without pin swaps, with a 5 ps margin, and hold by swapping cells on each failing hold path to their RVT twin while the setup slack through the cell stays above 15 ps, with a 5 ps margin and the scan enable free. Only where a miss is left is setup repaired by any move with 3 ps and hold by buffers with 5 ps. Long wires are buffered at global routing and not here: on rt-04 the ECO's long-wire buffers over the macro row were legalized up to 160 µm away and broke the slew limit. In ASAP7 the three Vt flavours of a cell have the same footprint and pin shapes, so a Vt swap changes no wire; a cell of another drive strength counts as changed even at the same width. New and resized cells are legalized with the others locked; where legalization moves a new cell more than 10 µm, slew is repaired once more on the legal design. The wires come off every net whose pins changed or whose cells moved or changed width, and the design is written as DEF.
 
 The next session reads that DEF and turns every other routed net into a special net whose shapes are copies of its wire, so that the router sees those wires as fixed shapes and routes only the changed nets around them. A held net whose M1 or M2 wire crosses a new or moved cell is routed again too, because the router cannot move a held wire off that cell's pins. The router stops after 24 passes, and if markers are left, the held nets within 1 µm of each are routed again once. The router takes the wires off the nets that it holds as special, so a further session splices the routed nets into the edited DEF, where every held net still has its own wire. The router does not apply its corner spacing and end-of-line rules between a routed wire and the shapes of a special net: rt-04's sign-off found 292 such markers, each between a kept wire and a rerouted one. So the router's own checker then reads the spliced design, where every net is a regular one, in rows of 20 µm across the wires just routed, on gcells of 2.28 µm (on the router's 0.57 µm gcells it also reported markers on unchanged wires at the gcell edges). The nets of each marker that touches a routed net are routed again in the same way, and checked again, for at most four checks. A last session reads the spliced DEF and writes the stage's database after checking that every net that had a wire or was routed has one.
 
-The second pass extracts that database and repairs it in the same way, because the first pass times the nets that it routes again only by estimate: on rt-04 a path that the first pass read at +8.3 ps was -19.0 ps once routed. It is skipped when setup and hold are met. The DEF is needed because the router, run on the routed database itself, crashed while it wrote its pin access back (runs/dr-02.rst).
+On rt-04's routed design this ECO changed 12 nets and swapped 96 cells, and the rounds left 12, 4, 5 and 5 markers on routed nets, where rt-04's own ECO routed 1,124 nets and left 292 (runs/dr-03.rst). A few markers can therefore remain. A second pass, which extracts the result and repairs it in the same way, is written but off (``ECO_PASSES=1``): in its trial it stopped with FLW-50, because 35 unchanged nets lost their wires. The DEF is needed because the router, run on the routed database itself, crashed while it wrote its pin access back (runs/dr-02.rst).
 
 Routing only the changed nets with the other nets' guides removed, and their wires left as they were, was tried first (runs/dr-01.rst). The router then still worked on every net, its first pass took as long as a full one, and with 476 changed nets it rose to 677,781 markers at 30% of the die.
 

@@ -59,7 +59,67 @@ The loop of commit 1cce552 on rt-04's files, without a clearance rule (the first
      - 273
      - 137
 
-Routing the marker nets again in the same way clears their markers but makes new ones against other kept wires, at about 70% of the rate of the round before, so four rounds cannot reach zero.
+Round 3 routed the 273 nets in 36 min 30 s with no router marker and then checked 66% of the die in 334 s: 332 markers, 198 of them on 229 routed nets and 134 on kept nets only. Routing the marker nets again in the same way clears their markers but makes new ones against other kept wires, at 70% and then 88% of the count of the round before, so four rounds cannot reach zero on so many nets.
+
+A wider spacing for the marker nets (a non-default rule of 27 nm on M2 and M3 and 40 nm on M4 to M7), meant to keep them clear of the kept wires by the one rule that the router applies to special shapes, made the router worse: round 3 with it had 6,685 markers at 80% of its first pass against 1,449 at the end of the plain one's, and again with 20 nets, 472, 252, 234, 103, 88 and 78 markers in six passes. Both trials were stopped and the rule taken out.
+
+The ECO was therefore changed to route as few nets as it can (commit 3c50f08). It first makes the moves that keep every wire: setup by Vt swaps without pin swaps, and hold by swapping cells on each failing hold path to their RVT twin while the setup slack through the cell stays above 15 ps (``flow/eco_hold.tcl``). Only where a miss is left does it repair setup with any move or hold with buffers. A cell that takes another drive strength of the same width now counts as changed, since its pins may differ. Run as the first pass on rt-04's routed design (3 threads):
+
+.. code-block:: text
+
+   worst slack max -11.4        worst slack min -2.5           (extracted, before the ECO)
+   4 slew and capacitance misses
+   [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+   [INFO RSZ-0051] Resized 3 instances: 2 up, 0 up match, 0 down, 1 VT      (Vt swap pass: -11.4 to -10.7 ps)
+   hold by Vt round 1: 100 endpoints under 5 ps, 93 swaps kept
+   hold by Vt round 2: 12 endpoints under 5 ps, 0 swaps kept
+   worst slack max -10.7        worst slack min 0.8
+       final |   0 |   0 |   0 |   0 |   1 | +0.0% |   7.952 | ...     (any move: one pin swap)
+   new cell wire19547 moved 41.8 um in legalization
+   96 cells changed master, 12 nets changed
+   worst slack max 8.0          worst slack min 0.8
+
+Hold was met by 93 swaps and no buffer, where rt-04's ECO inserted 101 buffers. The Vt swaps alone could not meet setup, because the worst paths into ``u_nco.take`` are SLVT already. With the 14 held nets over the 5 new or moved cells, 26 nets were routed, in 611 s with no router marker, and the first check (5 windows, 17% of the die, 121 s) found 25 markers: 12 on 20 routed nets and 13 on kept nets only. The later rounds of the same trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Route
+     - Check (windows, share of the die)
+     - Markers on a routed net
+     - Markers on kept nets only
+   * - 1
+     - 26
+     - 611 s, 0 router markers
+     - 121 s (5, 17%)
+     - 12 on 20 nets
+     - 13
+   * - 2
+     - 20
+     - 446 s, 0 router markers
+     - 89 s (4, 8%)
+     - 4 on 8 nets
+     - 10
+   * - 3
+     - 8
+     - 220 s, 0 router markers
+     - 99 s (4, 5%)
+     - 5 on 7 nets
+     - 5
+   * - 4
+     - 7
+     - 231 s, 0 router markers
+     - 68 s (3, 4%)
+     - 5 on 7 nets
+     - 0
+
+The assembly then read 62,997 nets with wires and none missing, 45 nets routed in four rounds, and the layer resistances of the stages before the ECO (M2 0.8322 ohm a square, V1 17.2 ohm, V8 6.3 ohm). A fifth round that also released every held net within 0.5 µm of the 5 markers routed 105 nets and left 41 markers on routed nets, so the release stays with the markers' own nets. The ECO can therefore leave a few markers.
+
+The assembled design, extracted again (the second pass, ``ECO_PASS=2``), read -12.0 ps of setup on ``u_nco.take``, where the first pass's estimate had read +8.0 ps after its pin swap: the nets that it routed again came out slower than estimated. The second pass found no slew or capacitance miss, no hold swap to make, and met setup with another pin swap (+11.3 ps, estimate), but then stopped with ``[ERROR FLW-0050] 35 unchanged nets lost their wires in the ECO``. Its database is the one assembled from DEF, without global-route guides, and incremental global routing is started on it; which step took the wires was not found. The second pass is off by default (``ECO_PASSES=1``) until it is.
+
+The first two runs of this trial stopped: the fanout count crashed in ``sta::CheckFanouts``, so the ECO counts slew and capacitance only, and the slew repair failed with RSZ-0074 when it ran after the cell swaps, so it runs first.
 
 Timing gap
 ----------
@@ -78,5 +138,4 @@ rt-04's three slew misses are buffers that the ECO put on wires over 130 µm, wh
 What was not run
 ----------------
 
-- None of these trials ran the whole ECO stage of the flow in one go; rt-05 (runs/rt-05.rst) is the first run that does.
-- The second-pass trial and the clearance-rule trial were not taken through routing and sign-off.
+- None of these trials ran the whole ECO stage of the flow in one go, and none was taken to sign-off; rt-05 (runs/rt-05.rst) is the first run that does.

@@ -26,7 +26,7 @@ The machine also ran the ECO trials of runs/dr-03.rst at 3 to 7 threads, so the 
    * - global routing, with repair
      - 2 h 6 min, most of it in the setup repair
    * - detailed routing
-     - started at 04:42 UTC; see below
+     - started at 04:42 UTC, see below
 
 Placement
 ---------
@@ -99,4 +99,8 @@ Global routing has no overflow (14.6% of the resources used, 479,165 µm of wire
 Detailed routing
 ----------------
 
-Detailed routing started at 04:42 UTC with the flow of 1cce552 (the route stage's files are those of 0a0455e).
+Detailed routing started at 04:42 UTC; its stage files are those of 0a0455e. At 06:01 UTC the make process was stopped alone again, with the route left running, because the Makefile that it had read would have run the ECO's second pass, which its trial showed to fail (runs/dr-03.rst). The ECO and the stages after it are to be run by a new ``make signoff`` from the routed database, at the flow of the commit that records it.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14721.     (first pass, about 52 min; rt-04: 14,599 in 49 min)
