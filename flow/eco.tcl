@@ -229,6 +229,9 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {[dict exists $wired $name] && ![dict exists $changed $name] && [$net getWire] eq "NULL"} {
     incr lost
+    if {$lost <= 10} {
+      puts "lost its wire: $name"
+    }
   }
 }
 if {$lost} {

@@ -96,6 +96,11 @@ Global routing
 
 Global routing has no overflow (14.6% of the resources used, 479,165 µm of wire). Setup reads -23.2 ps with global-route parasitics (rt-04: -16.2 ps), and hold is met with 103 buffers (rt-04: 414). Three pins are over the 320 ps slew limit, all inputs of the new long-wire buffers: ``wire16696/A`` 419.3 ps, ``wire16468/A`` 378.2 ps and ``wire16473/A`` 377.0 ps. These are the same kind of miss as rt-04's ECO buffers: a buffer on a wire over the macro row that legalization moves away. The global-route stage does not yet report how far legalization moved its buffers, as the ECO now does. Instances after global routing: 63,080 (rt-04: 65,267).
 
+.. image:: rt-05-grt-tree.png
+   :alt: The core_clk tree of rt-05 after global routing, drawn by make pictures: trunk and branches over the placed registers, with the eight SRAM macros in grey along the north edge
+
+The ``core_clk`` tree after global routing (``make pictures DATABASE=build/ppmd/6_1_grt.odb``).
+
 Detailed routing
 ----------------
 
