@@ -47,13 +47,13 @@ Closed:
 - The testbench: 12 runs, all passing bit for bit against the model, with 100% of the RTL's lines and branches and the mutants above their bars, on RTL and on rt-04's netlist.
 - The planned core_clk tree, with clock gates cloned and sized before the tree and the SRAMs clocked at a planned lead. In rt-04 every clock domain meets its insertion and skew limits after routing.
 - Hold repair by path class, and scan chains ordered by clock leaf after the tree: in rt-05 the tree stage needed 850 hold buffers (52 on scan inputs) and global routing 953, against rt-04's 2,926 and 3,340 (runs/rt-05.rst).
-- An ECO that keeps every unchanged wire where it can (runs/dr-02.rst, runs/dr-03.rst): setup by Vt swaps and hold by swaps to RVT first, which change no wire, and only where a miss is left the moves that change nets, whose nets are routed with the other wires held, then checked with the router's checker and routed again where it finds markers. On rt-04's routed design it changed 12 nets and swapped 96 cells, where rt-04's own ECO routed 1,124 nets: 93 hold swaps met hold without a buffer, and after four rounds 5 markers were left on routed nets, against 292 (dr-03, not signed off).
 - Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`), written from rt-04's final database. The clock-tree and Gray reports are make targets.
 - The project's own checks, each seen to fail on a bad input: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray report, the SLVT share and the views check. All pass on rt-04.
 - CI: the CI run of commit 0a0455e passed in 946 s (15 min 46 s), inside the 20 minutes aimed at. A local `.ci/run` of ca032ee on a clean clone with an empty HOME, with other runs on the machine, took 22 min 46 s: synthesis 5 min 40 s, floorplan and power grid 40 s, global placement 7 min 20 s, the rest of placement without setup repair 6 min, `--early` 2 min 35 s and the floorplan and scan check 1 min 30 s, with the RTL checks (4 min) beside synthesis.
 
 Open (each in signoff/pending with its figure):
 
+- The ECO, written and tried on rt-04's files but not yet through a run: it keeps every unchanged wire where it can (runs/dr-02.rst, runs/dr-03.rst): setup by Vt swaps and hold by swaps to RVT first, which change no wire, and only where a miss is left the moves that change nets, whose nets are routed with the other wires held, then checked with the router's checker and routed again where it finds markers. On rt-04's routed design it changed 12 nets and swapped 96 cells, where rt-04's own ECO routed 1,124 nets: 93 hold swaps met hold without a buffer, and after four rounds 5 markers were left on routed nets, against 292 (dr-03, not signed off).
 - Routing and DRC: the ECO's router holds the kept wires as special nets and does not apply corner spacing and end-of-line rules against them, so rt-04 ended with 292 router markers and 108 judged DRC markers, all between kept and rerouted wires. The present ECO routes far fewer nets and checks and routes again where markers are, but in its trial on rt-04 5 markers were still left after four rounds (runs/dr-03.rst). No run has been signed off with it yet.
 - Setup on core_clk: −19.0 ps on 2 endpoints at rt-04's sign-off, on the path into `u_nco.take`. The flow's report read +7.1 ps because the ECO's database had no via resistance, which the ECO now sets. In the trial of the present ECO on rt-04 the path read −12.0 ps once its nets were routed again, where the repair's estimate read +8.0 ps; the second ECO pass meant for this stopped with FLW-50 (35 unchanged nets lost their wires) and is off. Pipelining the window's decision into the NCO in the RTL, which this path may need, was not tried.
 - Slew: rt-04's 3 pins were ECO long-wire buffers that legalization moved 160 µm. The ECO buffers long wires no more, but global routing, which does, left the same kind of miss on 3 pins in rt-05 (up to 419.3 ps, global-route estimate).
