@@ -117,7 +117,7 @@ Hold was met by 93 swaps and no buffer, where rt-04's ECO inserted 101 buffers. 
 
 The assembly then read 62,997 nets with wires and none missing, 45 nets routed in four rounds, and the layer resistances of the stages before the ECO (M2 0.8322 ohm a square, V1 17.2 ohm, V8 6.3 ohm). A fifth round that also released every held net within 0.5 µm of the 5 markers routed 105 nets and left 41 markers on routed nets, so the release stays with the markers' own nets. The ECO can therefore leave a few markers.
 
-The assembled design, extracted again (the second pass, ``ECO_PASS=2``), read -12.0 ps of setup on ``u_nco.take``, where the first pass's estimate had read +8.0 ps after its pin swap: the nets that it routed again came out slower than estimated. The second pass found no slew or capacitance miss, no hold swap to make, and met setup with another pin swap (+11.3 ps, estimate), but then stopped with ``[ERROR FLW-0050] 35 unchanged nets lost their wires in the ECO``. Its database is the one assembled from DEF, without global-route guides. Starting incremental global routing on it alone kept all 62,997 wires (a separate session), so the wires were lost in the repair's moves, which in this pass were the tried and taken-back hold swaps, the Vt swap pass and one pin swap; which of them took the wires was not found. A rerun that names them (``flow/eco.tcl`` now prints the first ten) lost the same 35, signal nets that the pass had not changed, the first ``_000141_``, ``_000270_`` and ``_000275_``. The second pass is off by default (``ECO_PASSES=1``) until it is.
+The assembled design, extracted again (the second pass, ``ECO_PASS=2``), read -12.0 ps of setup on ``u_nco.take``, where the first pass's estimate had read +8.0 ps after its pin swap: the nets that it routed again came out slower than estimated. The second pass found no slew or capacitance miss, no hold swap to make, and met setup with another pin swap (+11.3 ps, estimate), but then stopped with ``[ERROR FLW-0050] 35 unchanged nets lost their wires in the ECO``. Its database is the one assembled from DEF, without global-route guides. Starting incremental global routing on it alone kept all 62,997 wires (a separate session), so the wires were lost in the repair's moves, which in this pass were the tried and taken-back hold swaps, the Vt swap pass and one pin swap; which of them took the wires was not found. A rerun that names them (``flow/eco.tcl`` now prints the first ten) lost the same 35, signal nets that the pass had not changed, the first ``_000141_``, ``_000270_`` and ``_000275_``. A session that counted the lost wires after each step of the pass on the same database lost none after starting incremental global routing, the clock-branch swaps, the Vt swap pass and the hold swaps, and 37 after the setup repair by any move (which ended with one pin swap). The wires go in that repair's trial moves on a database without guides; on the routed database, with guides, the first pass lost none. The second pass is off by default (``ECO_PASSES=1``) until it is.
 
 The first two runs of this trial stopped: the fanout count crashed in ``sta::CheckFanouts``, so the ECO counts slew and capacitance only, and the slew repair failed with RSZ-0074 when it ran after the cell swaps, so it runs first.
 
