@@ -1,5 +1,5 @@
-Run rt-05: the present flow from an empty build folder (in progress)
-===================================================================
+Run rt-05: the present flow from an empty build folder, to detailed routing
+===========================================================================
 
 rt-05 is ``make signoff SIGNOFF_FLAGS=--record`` (12 threads, fixed in the Makefile) in a fresh clone, started from an empty build folder at commit 0a0455e, whose flow equals ca032ee's: the RTL of 4bcb916, the scan order by clock leaf and the Vt skew repair at the tree stage, and wires over 130 µm buffered at global routing (commit 6cd9fe7). It is the first run of those three changes.
 
@@ -26,7 +26,7 @@ The machine also ran the ECO trials of runs/dr-03.rst at 3 to 7 threads, so the 
    * - global routing, with repair
      - 2 h 6 min, most of it in the setup repair
    * - detailed routing
-     - started at 04:42 UTC, see below
+     - 2 h 5 min 31 s, no marker
 
 Placement
 ---------
@@ -106,6 +106,24 @@ Detailed routing
 
 Detailed routing started at 04:42 UTC; its stage files are those of 0a0455e. At 06:01 UTC the make process was stopped alone again, with the route left running, because the Makefile that it had read would have run the ECO's second pass, which its trial showed to fail (runs/dr-03.rst). The ECO and the stages after it are to be run by a new ``make signoff`` from the routed database, at the flow of the commit that records it.
 
+The route ran on to its end at 06:54 UTC, with no marker after seven passes, in 2 h 5 min 31 s (rt-04: five passes, 2 h 20 min 39 s):
+
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 14721.     (first pass, about 52 min; rt-04: 14,599 in 49 min)
+   [INFO DRT-0199]   Number of violations = 14721.
+   [INFO DRT-0199]   Number of violations = 1674.
+   [INFO DRT-0199]   Number of violations = 954.
+   [INFO DRT-0199]   Number of violations = 21.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 386492 um.
+   Total number of vias = 601790.
+   [INFO DRT-0267] cpu time = 20:25:43, elapsed time = 02:05:31, memory = 21217.84 (MB), peak = 24878.36 (MB)
+
+Its database, ``6_2_route.odb``, stays in rt-05's build folder, outside the repository. Whether the next session finds it there is not known; if not, rt-05 must be built again from the start.
+
+What was not run
+----------------
+
+The ECO, the finishing stage, the GDS, the views, the sign-off run and the own checks. Extracted timing of the routed design was not read.

@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The design is not signed off. Its last signed-off run, **rt-04**, is the present RTL (commit 4bcb916) routed, repaired and signed off: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at commit 24fd9a3, with the flow of commit efd7d65 to detailed routing and the ECO of commits 1c13a7f and 7e31eb4 (runs/rt-04.rst). Its sign-off ended SIGNOFF FAIL: 24 checks passed, drc failed, and routing, slack and electrical are open. Every figure below is from rt-04 unless its row names another run. rt-05, the first run of the present flow, had reached detailed routing when this README was written (runs/rt-05.rst). Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
+The design is not signed off. Its last signed-off run, **rt-04**, is the present RTL (commit 4bcb916) routed, repaired and signed off: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at commit 24fd9a3, with the flow of commit efd7d65 to detailed routing and the ECO of commits 1c13a7f and 7e31eb4 (runs/rt-04.rst). Its sign-off ended SIGNOFF FAIL: 24 checks passed, drc failed, and routing, slack and electrical are open. Every figure below is from rt-04 unless its row names another run. rt-05, the first run of the present flow, has been taken through detailed routing only (runs/rt-05.rst). Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -57,9 +57,9 @@ Open (each in signoff/pending with its figure):
 - Routing and DRC: the ECO's router holds the kept wires as special nets and does not apply corner spacing and end-of-line rules against them, so rt-04 ended with 292 router markers and 108 judged DRC markers, all between kept and rerouted wires. The present ECO routes far fewer nets and checks and routes again where markers are, but in its trial on rt-04 5 markers were still left after four rounds (runs/dr-03.rst). No run has been signed off with it yet.
 - Setup on core_clk: −19.0 ps on 2 endpoints at rt-04's sign-off, on the path into `u_nco.take`. The flow's report read +7.1 ps because the ECO's database had no via resistance, which the ECO now sets. In the trial of the present ECO on rt-04 the path read −12.0 ps once its nets were routed again, where the repair's estimate read +8.0 ps; the second ECO pass meant for this stopped with FLW-50 (35 unchanged nets lost their wires) and is off. Pipelining the window's decision into the NCO in the RTL, which this path may need, was not tried.
 - Slew: rt-04's 3 pins were ECO long-wire buffers that legalization moved 160 µm. The ECO buffers long wires no more, but global routing, which does, left the same kind of miss on 3 pins in rt-05 (up to 419.3 ps, global-route estimate).
-- The release: no release run, so release/ holds no views and `make signoff` fails the `rebuilt` comparison until one is made. `make signoff` from an empty build folder has not reached its end at the present flow: rt-05 started at 0a0455e and was in detailed routing when this commit was made (runs/rt-05.rst).
+- The release: no release run, so release/ holds no views and `make signoff` fails the `rebuilt` comparison until one is made. `make signoff` from an empty build folder has not reached its end at the present flow: rt-05 started at 0a0455e and ended its detailed routing with no marker; its ECO and the stages after it were not run (runs/rt-05.rst).
 - Setup after global routing in rt-05 reads −23.2 ps (rt-04: −16.2 ps), and the tree stage's setup repair started 39 ps worse than rt-04's after the scan order by leaf and the Vt skew repair; the cause was not read.
-- Detailed routing takes 2 h 20 min with 14,599 markers after its first pass, mostly M2 end-of-line keep-outs, rechecks and shorts. Their places were not read.
+- Detailed routing takes over 2 hours (rt-05: 2 h 6 min, seven passes, 14,721 markers after the first), mostly M2 end-of-line keep-outs, rechecks and shorts. Their places were not read.
 - Frame lock, known misses of the model study: an early first lock on the `tail` case's channel survives its first check in 55 of 100 cases, and late locks at 235 LSB (4 of 98) and 45 LSB (1 of 98) survive their first check; each is dropped at a later check. The `tail` channel can take up to 772 symbols to recover. The bench has no case at 45 LSB and none that writes `FRAME_LOG2` during a search.
 - Weaknesses found so far: the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show; the lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst); the testbench and the four-state testbench instantiate the block with the same port list; the flush drains a fixed 12 cycles rather than when the pipeline is seen empty; the framer's hit search writes out again the four-way maximum of the decision unit instead of sharing one function; the scan order by leaf adds 50% of scan wire; the functional Liberty models give the late clock to output only.
 
