@@ -59,7 +59,7 @@ Open (each in signoff/pending with its figure):
 - Slew: rt-04's 3 pins were ECO long-wire buffers that legalization moved 160 µm. The ECO buffers long wires no more, but global routing, which does, left the same kind of miss on 3 pins in rt-05 (up to 419.3 ps, global-route estimate).
 - The release: no release run, so release/ holds no views and `make signoff` fails the `rebuilt` comparison until one is made. `make signoff` from an empty build folder has not reached its end at the present flow: rt-05 started at 0a0455e and ended its detailed routing with no marker; its ECO and the stages after it were not run (runs/rt-05.rst).
 - Setup after global routing in rt-05 reads −23.2 ps (rt-04: −16.2 ps), and the tree stage's setup repair started 39 ps worse than rt-04's after the scan order by leaf and the Vt skew repair; the cause was not read.
-- Detailed routing takes over 2 hours (rt-05: 2 h 6 min, seven passes, 14,721 markers after the first), mostly M2 end-of-line keep-outs, rechecks and shorts. Their places were not read.
+- Detailed routing takes over 2 hours (rt-05: 2 h 6 min, seven passes, 14,721 markers after the first). rt-04's first-pass markers were mostly M2 end-of-line keep-outs, rechecks and shorts; their places were not read.
 - Frame lock, known misses of the model study: an early first lock on the `tail` case's channel survives its first check in 55 of 100 cases, and late locks at 235 LSB (4 of 98) and 45 LSB (1 of 98) survive their first check; each is dropped at a later check. The `tail` channel can take up to 772 symbols to recover. The bench has no case at 45 LSB and none that writes `FRAME_LOG2` during a search.
 - Weaknesses found so far: the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show; the lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst); the testbench and the four-state testbench instantiate the block with the same port list; the flush drains a fixed 12 cycles rather than when the pipeline is seen empty; the framer's hit search writes out again the four-way maximum of the decision unit instead of sharing one function; the scan order by leaf adds 50% of scan wire; the functional Liberty models give the late clock to output only.
 
