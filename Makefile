@@ -106,16 +106,17 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/route.key $(BUILD_DIR)/6_1_grt.odb
 
 # timing ECO on the routed design, with extracted parasitics
 $(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.key flow/corners.tcl flow/extract.tcl flow/eco_extract.tcl flow/eco.tcl \
-    flow/clock_skew.tcl flow/eco_hold.tcl flow/eco_route.py FORCE
+    flow/clock_skew.tcl flow/eco_hold.tcl flow/scan_enable.tcl flow/eco_route.py FORCE
 	$(stage_key)
 
 # Extraction, repair, the route of the changed nets and the splice of their wires into the edited
 # design each run in a session of their own. The router's checker then reads the spliced design
 # with every net a regular one, and the nets of its markers are routed again, for at most
-# ECO_ROUNDS checks. With ECO_PASSES=2 a second pass extracts the result and repairs what the
+# ECO_ROUNDS checks (rt-05, at four: one marker was left, found by the fourth check with no round
+# after it). With ECO_PASSES=2 a second pass extracts the result and repairs what the
 # first pass's route left, skipped when setup and hold are met. It is off: in its trial on rt-04
 # it stopped with FLW-50, 35 unchanged nets having lost their wires (runs/dr-03.rst).
-ECO_ROUNDS ?= 4
+ECO_ROUNDS ?= 8
 ECO_PASSES ?= 1
 # The database comes first among the prerequisites, so that the key is taken when the stage starts
 # and names the stage files that it ran with.

@@ -182,6 +182,12 @@ if {$far} {
   check_placement -verbose
 }
 
+# A scan-enable load that a wire across the macro row leaves over the slew limit is fed from a
+# nearer branch of the tree (flow/scan_enable.tcl): rt-05's sign-off read 480 ps at wire16696/A,
+# a global-route buffer that legalization had put at the far end of its wire.
+source flow/scan_enable.tcl
+puts "[reparent_scan_enable_loads scan_en] scan-enable loads fed from a nearer branch"
+
 proc vt_stem {master_name} {
   regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} stem
   return $stem
