@@ -41,11 +41,15 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_con
 
 # Repair setup at SS in the functional mode, then hold at both corners: the functional paths with
 # 15 ps, then the shift paths with the scan enable free and 5 ps, as in the tree stage. Detailed
-# routing has cost up to 50 ps of setup from the clock tree stage's placement estimate. Setup is
-# repaired with the enable held, so that the hold buffers on the scan inputs stay.
+# routing has cost up to 50 ps of setup from the clock tree stage's placement estimate, but the
+# global-route estimate is already the pessimistic one: rt-05's worst endpoint, u_nco.take, read
+# -23.2 ps here and -9.9 ps extracted after detailed routing, and rt-02's worst path -60.7 ps here
+# and -39.0 ps extracted. Setup is therefore repaired to zero here, without a margin; the 10 ps
+# margin of rt-05 took the repair 76 minutes. Setup is repaired with the enable held, so that the
+# hold buffers on the scan inputs stay.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 0
 set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
 set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 15 -repair_tns 100
