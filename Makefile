@@ -78,7 +78,7 @@ $(BUILD_DIR)/pdn.key: $(BUILD_DIR)/floorplan.key flow/pdn.tcl FORCE
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.key $(BUILD_DIR)/2_floorplan.odb
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/pdn.tcl | tee $(LOG_DIR)/3_pdn.log
 
-$(BUILD_DIR)/place.key: $(BUILD_DIR)/pdn.key flow/place.tcl flow/macro_row.tcl flow/scan.tcl flow/netlist_edits.tcl flow/corners.tcl FORCE
+$(BUILD_DIR)/place.key: $(BUILD_DIR)/pdn.key flow/place.tcl flow/scan.tcl flow/netlist_edits.tcl flow/corners.tcl FORCE
 	$(stage_key)
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.key $(BUILD_DIR)/3_pdn.odb

@@ -27,11 +27,6 @@ remove_buffers
 # global placement
 set place_density 0.60
 global_placement -timing_driven -routability_driven -density $place_density
-
-# Cells left over the macro row go to the side of their nets before anything is legalized
-# (flow/macro_row.tcl). The 8 um channel and 2 um halo are the row cuts of flow/floorplan.tcl.
-source flow/macro_row.tcl
-move_cells_off_macro_row 8.0 2.0 40
 estimate_parasitics -placement
 report_worst_slack -max
 write_db $place_dir/4_1_global.odb
