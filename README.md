@@ -10,31 +10,34 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The design is not signed off. Its last signed-off run, **rt-04**, is the present RTL (commit 4bcb916) routed, repaired and signed off: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at commit 24fd9a3, with the flow of commit efd7d65 to detailed routing and the ECO of commits 1c13a7f and 7e31eb4 (runs/rt-04.rst). Its sign-off ended SIGNOFF FAIL: 24 checks passed, drc failed, and routing, slack and electrical are open. Every figure below is from rt-04 unless its row names another run. rt-05, the first run of the present flow, has been taken through detailed routing only (runs/rt-05.rst). Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
+The design is not signed off. Its last signed-off run, **rt-05**, is the present RTL (commit 4bcb916) built by `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at commit 0a0455e, restarted at 1cce552 after global routing and at 5b541bc after detailed routing, each time with every earlier stage key unchanged, so that make kept the earlier databases (runs/rt-05.rst). Its sign-off ended SIGNOFF FAIL: 24 checks passed; slack failed only on a pending row that no longer had a miss to cover (the row is now removed); routing, drc, electrical and rebuilt are open. Every figure below is from rt-05's sign-off unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| core_clk setup | 1.0 ns period | −19.0 ps on 2 of 16,858 endpoints (`u_sample_window.symbol_parity` to `u_nco.take`), TNS −21.0 ps; +233.3 ps at TT, +301.4 ps at FF | rt-04 sign-off | no |
-| lane0_clk to lane3_clk, hk_clk setup | 2.0 ns and 10 ns periods | met in every mode and corner | rt-04 sign-off | yes |
-| Hold | SS and FF | +17.5 ps at SS, +4.4 ps at FF, both modes | rt-04 sign-off | yes |
-| Clock insertion | at most 350 ps | core_clk 268.7 ps at SS, 176.7 ps at FF; lanes at most 193.1 ps; SRAM clock pins 167.2 to 204.9 ps | rt-04 clock-tree report | yes |
-| Clock skew | at most 80 ps in every domain | core_clk 66.1 ps at SS and 46.9 ps at FF, lanes at most 36.6 ps, hk_clk 9.3 ps | rt-04 clock-tree report | yes |
-| Gray-bit delay and skew | each bit at most 600 ps, at most 250 ps bit to bit | every bit within 141.5 ps at SS and 69.5 ps at FF, bits of a bus within 37.4 ps | rt-04 Gray report | yes |
+| core_clk setup | 1.0 ns period | +7.49 ps (`u_sample_window.symbol_parity` to `u_nco.step_corrected[23]`); +241.5 ps at TT, +294.2 ps at FF; shift mode +331.9 ps | rt-05 sign-off | yes |
+| lane0_clk to lane3_clk, hk_clk setup | 2.0 ns and 10 ns periods | met in every mode and corner | rt-05 sign-off | yes |
+| Hold | SS, TT and FF | +11.97 ps at SS, +8.69 ps at TT, +1.87 ps at FF (`scan_in[8]` to a lane 0 scan input) | rt-05 sign-off | yes |
+| Clock insertion | at most 350 ps | core_clk latest sink 275.6 ps at SS (mean 249.1 ps), 183.3 ps at FF; lanes at most 199.5 ps; SRAM clock pins 171.0 to 217.0 ps at SS | rt-05 clock report | yes |
+| Clock skew | at most 80 ps in every domain | core_clk 45.2 ps at SS and 34.5 ps at FF, lanes at most 43.9 ps, hk_clk 10.3 ps | rt-05 clock report | yes |
+| Gray-bit delay and skew | each bit at most 600 ps, at most 250 ps bit to bit | every bit within about 146.4 ps at SS, bits of a bus within 40.2 ps | rt-05 clock report | yes |
 | Throughput | at most 5,025 cycles per 1,000 symbols | 5,001.2 | rt-04 sign-off bench | yes |
 | Loop latency | at most 11 cycles | RTL assertion holds in all 12 bench runs | bench at 6511b9c | yes, in simulation |
 | Equalizer latency | at most 5 cycles | RTL assertion holds in all 12 bench runs | bench at 6511b9c | yes, in simulation |
 | Frame lock | a wrong lock must not stay | the lock check drops a wrong lock within 260 symbols of its first symbol (516 for a slip in lock), bit for bit with the model in `misframe` | bench and model study | yes, in simulation and in the model, with three known misses listed below |
 | NCO phase update | one cycle | one cycle by construction (`rtl/ppmd_nco.sv`) | RTL | yes |
-| Outline | 3:2, die area at most 37,295 µm² | 230.04 × 153.36 µm core, 236.52 × 157.68 µm die (37,294.5 µm²), fixed at RTL freeze; 49.2% utilization | rt-04 sign-off | yes |
-| Pins, macros, keep-outs, chains, stack gap | the plan's sides, macro row north, stacks apart | all items pass, the pulse-store stacks 1.06 µm apart | rt-04 floorplan and scan check | yes |
-| Scan | 13 chains, one domain each, each flushing | all 13 chains trace and flush on the final netlist | rt-04 scan shift | yes |
-| SLVT share | at most 35% of cells | 23.2% (14,436 of 62,283 cells) | rt-04 SLVT check | yes |
-| Slew | 320 ps | 3 pins over, at most 426.3 ps (`wire19551/A`), repair buffers that legalization put 160 µm from their drivers beside the pulse-store macros | rt-04 sign-off | no |
-| Routing | no overflow, no router marker | no global-route overflow and no marker after detailed routing; 292 markers after the ECO, each between a wire that it kept and one that it routed again | rt-04 sign-off | no |
-| IR drop | 3% per rail | 2.02% on the worse rail (14.2 mV) | rt-04 sign-off | yes |
-| DRC, LVS | no class beyond a stock block's | LVS passes; 108 judged DRC markers (M2.S.6, M3.S.6 and M4.S.2) in the 77 windows checked, at the ECO's router markers | rt-04 sign-off | no |
-| Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 94.5 mW over the workload at TT, 74.7 mW of it in the macros (estimate, typical-only macro views) | rt-04 sign-off | recorded |
-| Instances | about 58,000 synthesized cells and 70,000 to 76,000 placed instances (the corrected estimate) | 55,646 synthesized cells, 62,283 placed cells without fill and taps | rt-04 sign-off | yes |
+| Outline | 3:2, die area at most 37,295 µm² | 230.04 × 153.36 µm core, 236.52 × 157.68 µm die (37,294.5 µm²), fixed at RTL freeze | rt-05 sign-off | yes |
+| Pins, macros, keep-outs, chains, stack gap | the plan's sides, macro row north, stacks apart | all items pass | rt-05 floorplan and scan check | yes |
+| Scan | 13 chains, one domain each, each flushing | all 13 chains (7,893 flops) trace and flush on the final netlist | rt-05 scan shift | yes |
+| SLVT share | at most 35% of cells | 25.1% (15,000 of 59,849 cells) | rt-05 SLVT check | yes |
+| Slew | 320 ps | 1 pin over: `wire16696/A` 480.3 ps, a global-route buffer on a `scan_en` branch that legalization left 184.8 µm from its driver beside the macro row | rt-05 sign-off | no |
+| Routing | no overflow, no router marker | no global-route overflow and no marker after detailed routing; 1 marker after the ECO (M3 corner spacing), found by its fourth and last route check | rt-05 sign-off | no |
+| IR drop | 3% per rail | 2.50% on the worse rail (VSS, 17.5 mV); VDD 1.83% | rt-05 sign-off | yes |
+| DRC, LVS | no class beyond a stock block's | LVS passes; 1 M3.S.6 marker in the 77 windows checked, at the ECO's router marker | rt-05 sign-off | no |
+| Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 94.5 mW over the workload at TT (estimate, typical-only macro views) | rt-05 sign-off | recorded |
+| Instances | about 58,000 synthesized cells and 70,000 to 76,000 placed instances (the corrected estimate) | 55,646 synthesized cells, 59,849 standard cells without fill and taps in the final netlist | rt-05 sign-off | yes |
+| Flow time | `make signoff` from an empty build folder within 6 hours | about 7 h 30 min (rt-05's stages added up; the tree and global-route stages shared the machine) | rt-05 | no |
+
+The rt-05 figures come from its reports as read while the run's build folder existed; that folder was lost when the machine was replaced, and runs/signoff.csv still holds an earlier run's record.
 
 ## Status
 

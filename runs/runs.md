@@ -26,5 +26,5 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | rt-04 | 4bcb916 | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 24fd9a3, restarted from the floorplan (820ab8f) and the clock trees (102bf6c), flow of efd7d65 to detailed routing (no marker), ECO of 1c13a7f with the splice of 7e31eb4 run by hand, fill, GDS, views, whole sign-off run (SIGNOFF FAIL: 24 passed, drc failed, routing, slack and electrical open) and own checks | −19.0 (sign-off, 2 endpoints) | −0.021 | +4.4 at FF (sign-off) | 0 (global route) | 0 after detailed routing; 292 router markers and 108 judged DRC markers after the ECO | 17,341 (49%) | [rt-04](rt-04.rst) |
 | sc-01 | 4bcb916 | scan chains ordered by clock leaf on rt-04's tree database, then the rest of the tree stage, 1 and 2 threads | −4.96 (tree stage, placement estimate) | not kept | +3.8 at FF (placement estimate) | not routed | not routed | as rt-04 | [sc-01](sc-01.rst) |
 | dr-02 | 3190025 and 4bcb916 | ECO route trials with the other wires held as special nets on rt-01's routed database, and the Vt skew repair on rt-04's tree, global-route and routed databases | −47.6 to +3.1 (rt-01, ECO estimate) | not kept | +5.2 (rt-01, ECO estimate) | not rerun | 0 (14 nets); 15, stopped (346 nets) | as rt-01 | [dr-02](dr-02.rst) |
-| rt-05 | 4bcb916 | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 0a0455e, make restarted at 1cce552 after global routing with every earlier stage key unchanged, detailed routing to its end (2 h 6 min); ECO and later stages not run | −23.2 (global route) | −1.49 | +5.1 at FF (global route) | 0 (global route) | 0 after detailed routing (14,721 after the first pass) | not kept | [rt-05](rt-05.rst) |
+| rt-05 | 4bcb916 | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 0a0455e, make restarted at 1cce552 after global routing and at 5b541bc after detailed routing, each time with every earlier stage key unchanged: detailed routing to its end (2 h 6 min, no marker), ECO (38 min, 38 nets routed), fill, GDS, views, whole sign-off run (SIGNOFF FAIL: 24 passed, slack failed only on a stale pending row, routing, drc, electrical and rebuilt open) and own checks (all passed); a second ECO at f171e13 lost with the machine | +7.49 (sign-off) | 0 | +1.87 at FF (sign-off) | 0 (global route) | 0 after detailed routing; 1 router marker and 1 DRC marker after the ECO | not kept | [rt-05](rt-05.rst) |
 | dr-03 | 4bcb916 | ECO trials on rt-04's files: the router's checker on the spliced design and rounds of routing its markers' nets, the via resistance gap, a second ECO pass, and the ECO that keeps wires first | −10.7 to +8.0 (rt-04, ECO estimate) | not kept | +0.8 (ECO estimate) | not rerun | 321, 226, 198 markers on routed nets in three rounds of 1,124, 420 and 273 nets; 12 after routing 26 nets | as rt-04 | [dr-03](dr-03.rst) |
