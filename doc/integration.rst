@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``ppmd`` is a flat ASAP7 hard block of 236.52 × 157.68 µm, and the chip carries one copy for each wavelength channel. You place it with its west edge against the SerDes PHY and its east edge toward the decoder. Clocks, resets, the register port and the scan pins are on the south edge, and the eight SRAM macros fill the north edge. Signal pins are on M4 and M5, and the supply pins are the M8 and M9 straps of the block's mesh. What the block does at its ports and registers is specified in :doc:`interface`, and the design in :doc:`plan`. The block is not signed off yet (see `Not signed off`_).
+``ppmd`` is a flat ASAP7 hard block of 236.52 × 157.68 µm, and the chip carries one copy for each wavelength channel. You place it with its west edge against the SerDes PHY and its east edge toward the decoder. Clocks, resets, the register port and the scan pins are on the south edge, and the eight SRAM macros fill the north edge. Signal pins are on M4 and M5, and the supply pins are the M8 and M9 straps of the block's mesh. What the block does at its ports and registers is specified in :doc:`interface`, and the design in :doc:`plan`. Release 1.0 of the block is signed off (see `Sign-off`_).
 
 Clocks
 ------
@@ -106,7 +106,7 @@ The register port is a four-phase request and acknowledge handshake on ``hk_clk`
 Pins
 ----
 
-Positions are in µm from the south-west corner of the die, as placed in run rt-04. The flow places the pins from the outline fixed at RTL freeze, so they do not move with the netlist. Each signal pin is a 0.24 µm by 0.024 µm shape on the die edge.
+Positions are in µm from the south-west corner of the die, as placed in run rt-04 and read again from the released abstract of rt-06, which has the same positions. The flow places the pins from the outline fixed at RTL freeze, so they do not move with the netlist. Each signal pin is a 0.24 µm by 0.024 µm shape on the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +147,7 @@ Positions are in µm from the south-west corner of the die, as placed in run rt-
 Supply
 ------
 
-``VDD`` and ``VSS`` are pins on the straps of the block's M8 and M9 mesh, placed as below in rt-04. The abstract blocks M1 to M7 over the whole die and leaves M8 and M9 open apart from the straps, so that the chip grid can reach them. The straps are 1.6 µm wide, and the positions give their lower or left edges.
+``VDD`` and ``VSS`` are pins on the straps of the block's M8 and M9 mesh, placed as below in rt-04 and in the released abstract of rt-06. The abstract blocks M1 to M7 over the whole die and leaves M8 and M9 open apart from the straps, so that the chip grid can reach them. The straps are 1.6 µm wide, and the positions give their lower or left edges.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +203,7 @@ The block has 13 scan chains, each inside one clock domain, so no lockup latch i
      - ``scan_out[12]``
      - inverted
 
-The lengths are those of rt-04's clock tree database, 7,893 flip-flops in all, as the scan shift simulation of run sc-01 traced and flushed them. The older RTL of rt-03 had 8,048.
+The lengths are those of rt-06's finished netlist, 7,893 flip-flops in all, as its scan shift simulation traced and flushed them. The older RTL of rt-03 had 8,048.
 
 Drive the test pins as follows:
 
@@ -251,12 +251,12 @@ The two SDC files are the block's own sign-off constraints and are not meant to 
 Figures
 -------
 
-The figures in this section come from the runs named with them, and will be replaced by those of the release run. Each run has its record in ``runs/``.
+The figures in this section are those of release 1.0 (commit d34b2b7): the released models in ``release/`` and the sign-off of run rt-06, whose finished database they were written from (flow key 1142311a5f38). The release run, ``make signoff`` from an empty build folder at the release commit, is recorded in ``runs/release-1.0.rst``. Each run has its record in ``runs/``.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The timing models carry each clock's insertion as its shortest and longest clock tree path from the pin. The figures below are those of the functional models that ``flow/views.tcl`` wrote from the finished database of run rt-04 (RTL 4bcb916). They are nominal, without the 5% derate and without the BUFx4 that the SDC puts in front of each clock pin.
+The timing models carry each clock's insertion as its shortest and longest clock tree path from the pin. The figures below are the rising-edge values of the released functional models, ``ppmd_func_ss.lib`` and ``ppmd_func_ff.lib``. They are nominal, without the 5% derate and without the BUFx4 that the SDC puts in front of each clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -267,42 +267,42 @@ The timing models carry each clock's insertion as its shortest and longest clock
      - FF, shortest (ps)
      - FF, longest (ps)
    * - ``core_clk``
-     - 132.7
-     - 246.5
-     - 104.0
-     - 165.5
+     - 137.1
+     - 239.7
+     - 109.1
+     - 165.3
    * - ``lane0_clk``
-     - 107.8
-     - 140.8
-     - 75.5
-     - 90.6
+     - 109.9
+     - 134.6
+     - 78.4
+     - 92.9
    * - ``lane1_clk``
-     - 109.3
-     - 157.2
-     - 76.7
-     - 107.2
+     - 112.0
+     - 157.7
+     - 80.0
+     - 116.7
    * - ``lane2_clk``
-     - 114.4
-     - 162.0
-     - 81.3
+     - 117.9
+     - 153.3
+     - 85.2
      - 111.1
    * - ``lane3_clk``
-     - 117.2
-     - 171.1
-     - 83.7
-     - 119.9
+     - 119.6
+     - 163.5
+     - 86.6
+     - 121.4
    * - ``hk_clk``
-     - 79.7
-     - 97.5
-     - 54.2
-     - 61.7
+     - 81.5
+     - 94.0
+     - 56.4
+     - 64.5
 
-The block's clock report adds the derate and the BUFx4. On the same database of rt-04 it puts the latest ``core_clk`` register at 268.7 ps at SS and 176.7 ps at FF, with 66.1 ps and 46.9 ps of skew, and the SRAM clock pins at most 204.9 ps and 149.8 ps. The lane clocks reach at most 193.1 ps and 130.5 ps, with at most 36.6 ps and 28.4 ps of skew, and ``hk_clk`` reaches 114.6 ps and 73.2 ps, with 9.3 ps and 5.7 ps. Every domain is within its limits. Every Gray-pointer bit reaches its first synchronizer stage within 141.5 ps at SS and 69.5 ps at FF, and the bits of a pointer lie within 37.4 ps and 17.2 ps of each other.
+The block's clock report adds the derate and the BUFx4. On rt-06's finished database it puts the ``core_clk`` registers at 229.8 to 274.9 ps at SS and 148.7 to 182.9 ps at FF, with 45.0 ps and 34.2 ps of skew, and the SRAM clock pins at 171.7 to 216.5 ps and 126.4 to 157.0 ps. The lane clocks reach at most 200.0 ps and 138.1 ps, with at most 42.9 ps and 34.9 ps of skew, and ``hk_clk`` reaches 117.4 ps and 76.2 ps, with 10.3 ps and 6.4 ps. Every domain is within its limits. Every Gray-pointer bit reaches its first synchronizer stage within 148.0 ps at SS and 72.2 ps at FF, and the bits of a pointer lie within 37.7 ps and 17.5 ps of each other. The full reports, with the limits beside each figure, are ``runs/release-1.0-clock-trees.txt`` and ``runs/release-1.0-gray.txt``.
 
 Port arcs
 ~~~~~~~~~
 
-The functional models of rt-04 give these arcs, nominal and with a sharp input edge. Clock-to-output figures are at the smallest load of the tables (1.44 fF), and each figure is the worst of the rising and falling edge.
+The released functional models give these arcs, nominal and with a sharp input edge. Clock-to-output figures are at the smallest load of the tables (1.44 fF), and each figure is the worst of the rising and falling edge.
 
 .. list-table::
    :header-rows: 1
@@ -312,84 +312,86 @@ The functional models of rt-04 give these arcs, nominal and with a sharp input e
      - SS (ps)
      - FF (ps)
    * - ``laneN_data``, ``laneN_valid``
-     - setup and hold to ``laneN_clk``, worst bit
-     - 27.1 and 48.0
-     - −14.0 and 56.8
+     - setup and hold to ``laneN_clk``, worst bit of the four lanes
+     - 21.7 and 61.8
+     - −17.3 and 60.6
    * - ``sm_data``
      - ``core_clk`` to output, over the bits
-     - 283.3 to 360.4
-     - 173.0 to 211.9
+     - 311.4 to 389.0
+     - 187.2 to 234.8
    * - ``sm_valid``
      - ``core_clk`` to output
-     - 349.8
-     - 214.2
+     - 376.7
+     - 229.0
    * - ``sm_ready``
      - setup and hold to ``core_clk``
-     - 72.9 and 101.0
-     - 13.1 and 89.9
+     - 68.6 and 106.2
+     - 11.2 and 89.3
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata[23:0]``
      - setup and hold to ``hk_clk``, worst bit
-     - 103.3 and 19.0
-     - 47.8 and 27.5
+     - 104.8 and 21.7
+     - 47.7 and 31.5
    * - ``reg_ack``, ``reg_rdata``
      - ``hk_clk`` to output, over the bits
-     - 186.1 to 229.6
-     - 109.8 to 129.0
+     - 188.8 to 238.3
+     - 112.9 to 134.7
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-In rt-04's sign-off the block drew 94.5 mW over the testbench's workload at TT, about 135 mA at 0.70 V. Of that, 74.7 mW is in the eight SRAM macros. Sign-off adds the specification's assumed 8 mW for each 256x128 macro and 5 mW for each 256x64 macro to the power of the macros' typical-only view. At that power the static drop was 1.83% on ``VDD`` and 2.02% on ``VSS``, against 3% per rail. Both the power and the drop rest on the typical-only macro view and are estimates. Because the drops add, the chip grid can drop at most 1.17% on ``VDD`` and 0.98% on ``VSS`` at the block's straps if the 3% is to hold from the chip's supply to the block's cells.
+In rt-06's sign-off the block drew 94.4 mW over the testbench's workload at TT, about 135 mA at 0.70 V. Of that, 74.6 mW is in the eight SRAM macros. Sign-off adds the specification's assumed 8 mW for each 256x128 macro and 5 mW for each 256x64 macro to the power of the macros' typical-only view. At that power the static drop was 1.83% (12.8 mV) on ``VDD`` and 2.50% (17.5 mV) on ``VSS``, against 3% per rail. Both the power and the drop rest on the typical-only macro view and are estimates. Because the drops add, the chip grid can drop at most 1.17% on ``VDD`` and 0.50% on ``VSS`` at the block's straps if the 3% is to hold from the chip's supply to the block's cells.
 
 What the timing models leave out
 --------------------------------
 
 In both modes each lane input has setup and hold arcs to its lane clock, ``sm_ready`` and the register inputs to their clocks, and the outputs are timed from their clocks. ``reg_wdata[31:24]`` have no arc, because those bits are not read. In the functional models each reset has a single setup arc to its domain's clock. In the shift models a reset has setup arcs to all domains that it holds there: ``core_rst_n`` to ``core_clk`` and the four lane clocks, and each lane reset and ``hk_rst_n`` to the domain's clock and ``core_clk``. The models leave out the following:
 
-- Derates and uncertainty. The arcs are nominal, so apply your own OCV and clock uncertainty. The block's sign-off used 5% on cells and nets and 10% on the SRAM macros. At SS the model of rt-04 gives 246.5 ps of ``core_clk`` insertion, where the block's clock report of the same database, with the derate and the BUFx4, gives 268.7 ps.
+- Derates and uncertainty. The arcs are nominal, so apply your own OCV and clock uncertainty. The block's sign-off used 5% on cells and nets and 10% on the SRAM macros. At SS the released model gives 239.7 ps of ``core_clk`` insertion, where the block's clock report of rt-06's database, with the derate and the BUFx4, gives 274.9 ps.
 - The input driver and slew. The models are written without a driving cell and with a sharp edge at each input, so your driver is counted once, by your timer. Setup and hold are single values that do not change with input slew, so keep the slew at the block's inputs close to that of the BUFx4 that sign-off assumed.
 - The port budgets of `Port timing`_. The models do not carry them, and the chip SDC sets them.
-- Early clock to output. Each output has one clock-to-output table, taken from the late path. In rt-01 at SS, ``sm_data[0]`` left 352.9 ps (early) to 411.6 ps (late) after the ``core_clk`` edge at the pin, both derated, where that run's model gave 390.6 ps. A hold check at the receiver can therefore look about 20 ps better than it is. The early path has not been measured on rt-04, whose model gives 335.1 ps. Keep that margin at the receivers of the outputs, or time those paths flat with the block's netlist and SPEF.
+- Early clock to output. Each output has one clock-to-output table, taken from the late path. In rt-01 at SS, ``sm_data[0]`` left 352.9 ps (early) to 411.6 ps (late) after the ``core_clk`` edge at the pin, both derated, where that run's model gave 390.6 ps. A hold check at the receiver can therefore look about 20 ps better than it is. The early path has not been measured on rt-06, whose released model gives 355.8 ps for ``sm_data[0]``. Keep that margin at the receivers of the outputs, or time those paths flat with the block's netlist and SPEF.
 - Internal timing. Paths inside the block, the Gray-pointer bounds and the other crossings are covered by the block's sign-off and not by the models.
 - Reset recovery. The setup arc of each functional reset comes from the block's 1 ns bound, and there is no hold, recovery or removal arc. The resets are asynchronous, so bound the chip's reset wires with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` instead of timing them to a clock.
 - ``scan_en`` and ``scan_mode``. Both are held by case analysis in both modes, so no model times them or covers scan capture.
 - Electrical limits and power. There is no maximum transition or capacitance on the pins, no minimum pulse width or period on the clocks, and no leakage or switching power. The block's power is given under `Figures`_.
 - The SRAM macros. The kit has a single typical view of each macro, with the same delays at all corners. No port path reaches a macro, but the block's timing through the macros at SS and FF is an estimate.
 
-Not signed off
---------------
+Sign-off
+--------
 
-The block is not signed off, and the release run has not been made. The last sign-off run, rt-04 (RTL 4bcb916, routed, repaired by the timing ECO and finished), ended ``SIGNOFF FAIL`` with 24 checks passed, the DRC check failed, and routing, slack and electrical open. The open checks have entries in ``signoff/pending``, and the DRC check has none. Hold is met in every mode and corner, and the clock trees meet their limits (see `Figures`_).
+Release 1.0 is commit d34b2b7. Its views in ``release/`` were written from the finished database of run rt-06, ``make signoff`` from an empty build folder with the flow of that commit (``runs/rt-06.rst``). The sign-off of rt-06's build at d34b2b7 ended ``SIGNOFF PASS`` with 28 checks passed, and every own check of the project passed. ``signoff run signoff/ppmd.toml --release`` on the same build ended ``SIGNOFF PASS`` with 30 checks passed. The release run, ``make signoff`` from an empty build folder at d34b2b7, is recorded in ``runs/release-1.0.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - rt-04, sign-off run
-     - rt-03, previous sign-off run
+     - rt-06, sign-off
+     - Limit
    * - ``core_clk`` setup at SS
-     - −19.0 ps on 2 of 16,858 endpoints, −21.0 ps in all, worst ``u_sample_window.symbol_parity`` to ``u_nco.take``
-     - −50.0 ps on 772 of 17,091 endpoints, TNS −13.6 ns
+     - +10.16 ps, worst ``u_farrow1.v1[9]``
+     - ≥ 0
    * - worst hold
-     - +4.4 ps at FF, in both modes
-     - −13.0 ps at FF on 10 endpoints, in both modes
+     - +1.69 ps at FF, in both modes
+     - ≥ 0
    * - ``core_clk`` insertion and skew at SS
-     - 268.7 ps and 66.1 ps (46.9 ps skew at FF)
-     - 413.8 ps and 101.1 ps (94.8 ps skew at FF)
-   * - slew over 320 ps
-     - 3 pins at every corner in both modes, worst ``wire19551/A`` (426.3 ps) and ``wire19549/A`` (415.7 ps) at SS and ``wire19689/A`` (399.6 ps) at TT. These are repair buffers that legalization placed 160 µm from their drivers, beside the pulse-store macros.
-     - 2 pins at SS, in both modes
+     - 274.9 ps and 45.0 ps (34.2 ps skew at FF)
+     - 350 ps and 80 ps
+   * - slew and capacitance
+     - no pin over; worst 293.2 ps and 12.85 fF
+     - 320 ps and 23.04 fF
    * - routing
-     - 292 router markers: corner spacing on M2, M3 and M4 (71, 179 and 9), end-of-line keep-out on M4 and M5 (15 and 12), end-of-line spacing on M4 and M5 (3 and 2) and one M5 spacing. Each lies between a wire that the ECO kept and one that it routed again.
-     - 2 M4 spacing markers where the pulse-store macros abut
+     - no router marker, short or open
+     - none
    * - DRC
-     - 108 judged markers in the windows checked: M2.S.6 24, M3.S.6 80 and M4.S.2 4
-     - no judged marker
+     - no judged marker in the windows checked
+     - none
+   * - IR drop
+     - 1.83% on ``VDD``, 2.50% on ``VSS``
+     - 3%
 
-The following are not covered by any sign-off of the block:
+The following are not covered by the block's sign-off:
 
-- ``release/`` holds no released abstract or models yet, so sign-off's comparison of released and built views cannot pass. The models quoted under `Figures`_ were built from rt-04's final database and have not been released.
 - Scan capture is not constrained in any mode. Only the shift at 100 MHz is timed.
-- Timing through the SRAM macros at SS and FF rests on their typical-only view.
-- The DRC deck of rt-04's sign-off judged 77 of the die's 384 windows.
+- Timing through the SRAM macros at SS and FF, and the block's power and IR drop, rest on the macros' typical-only view and are estimates.
+- The DRC deck judged 77 of the die's 384 windows.
 - The block's drop was analysed with the block alone, fed at its M9 straps. The drop of the chip grid is left to the chip's analysis.

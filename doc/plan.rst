@@ -596,31 +596,43 @@ Clock gates use the kit's ICG cell through ``ppmd_clock_gate``, with the test en
 Size and the slots-per-cycle setting
 ------------------------------------
 
-The plan first estimated about 50,000 placed instances. The trial synthesis counted 57,800 to 59,600 cells, and the estimate is corrected to about 58,000 synthesized cells and 70,000 to 76,000 placed instances. The count is neither padded nor cut toward a round figure. rt-03's finished database held 76,331 instances (``scripts/instance_count.py``):
+The plan first estimated about 50,000 placed instances. The trial synthesis counted 57,800 to 59,600 cells, and the estimate is corrected to about 58,000 synthesized cells and 70,000 to 76,000 placed instances. The count is neither padded nor cut toward a round figure. The finished databases of rt-03 and of rt-06, the run of release 1.0, held these instances (``scripts/instance_count.py``, fill cells apart):
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Instances
+     - rt-03
+     - rt-06
    * - logic (synthesized cells left after placement, flip-flops among them)
      - 53,985
+     - 51,646
    * - hold buffers
      - 9,786
+     - 953
    * - repair buffers (slew, capacitance and setup)
      - 7,643
+     - 5,366
    * - tap cells
      - 3,223
+     - 3,227
    * - clock tree buffers and clock gates
      - 1,312
+     - 1,474
    * - port buffers
      - 348
+     - 349
    * - scan (``scan_out`` gates and buffers)
+     - 26
      - 26
    * - macros
      - 8
+     - 8
+   * - total
+     - 76,331
+     - 63,049
 
-Scan insertion swaps each flip-flop for a scan flip-flop and adds no instance but the 26 at the ports. 7,538 of the hold buffers sat on scan inputs, because hold was repaired with a 15 ps margin on every path, and the flow now repairs the shift paths with 5 ps.
+Scan insertion swaps each flip-flop for a scan flip-flop and adds no instance but the 26 at the ports. In rt-03, 7,538 of the hold buffers sat on scan inputs, because hold was repaired with a 15 ps margin on every path. The flow now repairs the shift paths with 5 ps and orders the chains by clock leaf, and rt-06 needed 953 hold buffers, 61 of them on scan inputs. That is why rt-06 lies under the corrected estimate of 70,000 to 76,000, which counted on rt-03's hold buffers. rt-06 synthesized 55,646 cells.
 
 Four slots per cycle is kept, because three cannot meet the throughput goal: it would take about 6,700 cycles per 1,000 symbols against 5,025. ``SLOTS_PER_CYCLE`` is 4. The RTL is written for 4 only, and the trial synthesis counts for 3 are estimated from the measured per-unit counts, scaling the Farrow bank, the window and the metric by three quarters (the run record in ``runs/`` gives both). A setting of 3 would need an 8/3-sample slot, a detector select that shares the decision cycle, and a throughput goal of 20/3 cycles per symbol, and none of that is built.
 

@@ -2,42 +2,40 @@
 
 Limpkin-PPMD is the 16-PPM slot demodulator of one wavelength channel of a free-space optical ground receiver. It takes 8 GS/s ADC samples from four SerDes lanes on their own recovered 500 MHz clocks, deskews them into a 1.0 GHz core, recovers the slot timing with eight piecewise-parabolic Farrow interpolators steered by a decision-directed timing loop, subtracts the previous pulse's tail, and delivers one symbol of 16 eight-bit slot metrics every 5 core cycles on a valid/ready port. It is one flat ASAP7 block, `ppmd`, with eight SRAM macros and a register port on a 100 MHz housekeeping clock.
 
-<img src="runs/rt-04-units.png" alt="Placement of ppmd in run rt-04, cells coloured by unit: the lane units stacked at the west edge, the Farrow bank, NCO and window in the south-west, the framer, metric and symbol buffer control under the macro row and in the east strip, and the eight SRAM macros along the north edge" width="600">
+<img src="runs/rt-06-units.png" alt="Placement of ppmd in run rt-06, cells coloured by unit: the lane units stacked at the west edge, the Farrow bank, NCO and window in the south-west, the framer, metric and symbol buffer control under the macro row and in the east strip, and the eight SRAM macros along the north edge" width="600">
 
-Run rt-04, the placed design of the present RTL: each unit's cells in a colour of their own (a cell that synthesis left without its unit's name takes the unit of most of its neighbours), the eight SRAM macros in grey along the north edge, pulse store left with a gap in each stack, symbol buffer right. Data flows from the lane units at the west edge to the output stage in the east strip. runs/rt-04-final.png shows the routed layout of the same run and runs/rt-04-tree.png its core_clk tree.
+Run rt-06, the finished design of release 1.0: each unit's cells in a colour of their own (a cell that synthesis left without its unit's name takes the unit of most of its neighbours), the eight SRAM macros in grey along the north edge, pulse store left with a gap in each stack, symbol buffer right. Data flows from the lane units at the west edge to the output stage in the east strip. runs/rt-06-tree.png shows the core_clk tree of the same database.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the chip-level notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The design is not signed off. Its last signed-off run, **rt-05**, is the present RTL (commit 4bcb916) built by `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at commit 0a0455e, restarted at 1cce552 after global routing and at 5b541bc after detailed routing, each time with every earlier stage key unchanged, so that make kept the earlier databases (runs/rt-05.rst). Its sign-off ended SIGNOFF FAIL: 24 checks passed; slack failed only on a pending row that no longer had a miss to cover (the row is now removed); routing, drc, electrical and rebuilt are open. Every figure below is from rt-05's sign-off unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
+Release 1.0 is commit d34b2b7: the RTL of commit 4bcb916, the flow of commit 79535d7 and the views released from run **rt-06**. rt-06 is `make signoff SIGNOFF_FLAGS=--record` from an empty build folder (runs/rt-06.rst): `make cts` at f171e13, then `make signoff` at 79535d7, whose stage inputs up to the clock trees are the same, in 2 h 31 min. Its sign-off met every figure; it ended SIGNOFF FAIL only because three pending rows had nothing left to cover and the views were not yet released. With the rows dropped and the views released (d34b2b7), the sign-off of the same build at d34b2b7 reads SIGNOFF PASS: 28 checks passed, with lock not applicable in that clone, which had no lock beside it (runs/rt-06.rst). The release run, `make signoff` from an empty build folder at d34b2b7, is recorded in runs/release-1.0.rst. Every figure below is from rt-06 unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| core_clk setup | 1.0 ns period | +7.49 ps (`u_sample_window.symbol_parity` to `u_nco.step_corrected[23]`); +241.5 ps at TT, +294.2 ps at FF; shift mode +331.9 ps | rt-05 sign-off | yes |
-| lane0_clk to lane3_clk, hk_clk setup | 2.0 ns and 10 ns periods | met in every mode and corner | rt-05 sign-off | yes |
-| Hold | SS, TT and FF | +11.97 ps at SS, +8.69 ps at TT, +1.87 ps at FF (`scan_in[8]` to a lane 0 scan input) | rt-05 sign-off | yes |
-| Clock insertion | at most 350 ps | core_clk latest sink 275.6 ps at SS (mean 249.1 ps), 183.3 ps at FF; lanes at most 199.5 ps; SRAM clock pins 171.0 to 217.0 ps at SS | rt-05 clock report | yes |
-| Clock skew | at most 80 ps in every domain | core_clk 45.2 ps at SS and 34.5 ps at FF, lanes at most 43.9 ps, hk_clk 10.3 ps | rt-05 clock report | yes |
-| Gray-bit delay and skew | each bit at most 600 ps, at most 250 ps bit to bit | every bit within about 146.4 ps at SS, bits of a bus within 40.2 ps | rt-05 clock report | yes |
-| Throughput | at most 5,025 cycles per 1,000 symbols | 5,001.2 | rt-04 sign-off bench | yes |
+| core_clk setup | 1.0 ns period | +10.16 ps (`u_farrow1.v1[9]`; `u_nco.take` +10.41 ps); +241.9 ps at TT, +294.4 ps at FF; shift mode +326.6 ps | rt-06 sign-off, 79535d7 | yes |
+| lane0_clk to lane3_clk, hk_clk setup | 2.0 ns and 10 ns periods | met in every mode and corner | rt-06 sign-off, 79535d7 | yes |
+| Hold | SS, TT and FF, both modes | +10.8 ps at SS, +8.5 ps at TT, +1.69 ps at FF | rt-06 sign-off, 79535d7 | yes |
+| Clock insertion | at most 350 ps | core_clk latest register 274.9 ps at SS (mean 248.9 ps), 182.9 ps at FF; lanes at most 200.0 ps; SRAM clock pins 171.7 to 216.5 ps at SS | rt-06 clock report, 79535d7 | yes |
+| Clock skew | at most 80 ps in every domain | core_clk 45.0 ps at SS and 34.2 ps at FF, lanes at most 42.9 ps, hk_clk 10.3 ps | rt-06 clock report, 79535d7 | yes |
+| Gray-bit delay and skew | each bit at most 600 ps, at most 250 ps bit to bit | every bit within 148.0 ps at SS and 72.2 ps at FF, bits of a bus within 37.7 ps | rt-06 clock report, 79535d7 | yes |
+| Throughput | at most 5,025 cycles per 1,000 symbols | 5,001.2 | rt-06 sign-off bench, 79535d7 | yes |
 | Loop latency | at most 11 cycles | RTL assertion holds in all 12 bench runs | bench at 6511b9c | yes, in simulation |
 | Equalizer latency | at most 5 cycles | RTL assertion holds in all 12 bench runs | bench at 6511b9c | yes, in simulation |
 | Frame lock | a wrong lock must not stay | the lock check drops a wrong lock within 260 symbols of its first symbol (516 for a slip in lock), bit for bit with the model in `misframe` | bench and model study | yes, in simulation and in the model, with three known misses listed below |
 | NCO phase update | one cycle | one cycle by construction (`rtl/ppmd_nco.sv`) | RTL | yes |
-| Outline | 3:2, die area at most 37,295 µm² | 230.04 × 153.36 µm core, 236.52 × 157.68 µm die (37,294.5 µm²), fixed at RTL freeze | rt-05 sign-off | yes |
-| Pins, macros, keep-outs, chains, stack gap | the plan's sides, macro row north, stacks apart | all items pass | rt-05 floorplan and scan check | yes |
-| Scan | 13 chains, one domain each, each flushing | all 13 chains (7,893 flops) trace and flush on the final netlist | rt-05 scan shift | yes |
-| SLVT share | at most 35% of cells | 25.1% (15,000 of 59,849 cells) | rt-05 SLVT check | yes |
-| Slew | 320 ps | 1 pin over: `wire16696/A` 480.3 ps, a global-route buffer on a `scan_en` branch that legalization left 184.8 µm from its driver beside the macro row | rt-05 sign-off | no |
-| Routing | no overflow, no router marker | no global-route overflow and no marker after detailed routing; 1 marker after the ECO (M3 corner spacing), found by its fourth and last route check | rt-05 sign-off | no |
-| IR drop | 3% per rail | 2.50% on the worse rail (VSS, 17.5 mV); VDD 1.83% | rt-05 sign-off | yes |
-| DRC, LVS | no class beyond a stock block's | LVS passes; 1 M3.S.6 marker in the 77 windows checked, at the ECO's router marker | rt-05 sign-off | no |
-| Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 94.5 mW over the workload at TT (estimate, typical-only macro views) | rt-05 sign-off | recorded |
-| Instances | about 58,000 synthesized cells and 70,000 to 76,000 placed instances (the corrected estimate) | 55,646 synthesized cells, 59,849 standard cells without fill and taps in the final netlist | rt-05 sign-off | yes |
-| Flow time | `make signoff` from an empty build folder within 6 hours | about 7 h 30 min (rt-05's stages added up; the tree and global-route stages shared the machine) | rt-05 | no |
-
-The rt-05 figures come from its reports as read while the run's build folder existed; that folder was lost when the machine was replaced, and runs/signoff.csv still holds an earlier run's record.
+| Outline | 3:2, die area at most 37,295 µm² | 230.04 × 153.36 µm core, 236.52 × 157.68 µm die (37,294.5 µm²), fixed at RTL freeze; 48.7% utilization | rt-06 sign-off, 79535d7 | yes |
+| Pins, macros, keep-outs, chains, stack gap | the plan's sides, macro row north, stacks apart | all items pass | rt-06 floorplan and scan check, 79535d7 | yes |
+| Scan | 13 chains, one domain each, each flushing | all 13 chains (7,893 flip-flops) trace and flush on the final netlist | rt-06 scan shift, 79535d7 | yes |
+| SLVT share | at most 35% of cells | 24.3% (14,520 of 59,814 cells) | rt-06 SLVT check, 79535d7 | yes |
+| Slew and capacitance | 320 ps, 23.04 fF | no pin over; worst 293.2 ps (`wire16472/A` at SS) and 12.85 fF | rt-06 sign-off, 79535d7 | yes |
+| Routing | no overflow, no router marker | no global-route overflow; no marker, short or open on the finished design | rt-06 sign-off, 79535d7 | yes |
+| IR drop | 3% per rail | 2.50% on the worse rail (VSS, 17.5 mV); VDD 1.83% | rt-06 sign-off, 79535d7 | yes |
+| DRC, LVS | no class beyond a stock block's | LVS passes; no judged DRC marker in the 77 windows checked | rt-06 sign-off, 79535d7 | yes |
+| Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 94.4 mW over the workload at TT, 74.6 mW of it in the macros (estimate, typical-only macro views) | rt-06 sign-off, 79535d7 | recorded |
+| Instances | about 58,000 synthesized cells and 70,000 to 76,000 placed instances (the corrected estimate) | 55,646 synthesized cells; 63,049 instances without fill: 51,646 logic, 5,366 repair, 953 hold, 1,474 clock, 26 scan, 349 port buffers, 3,227 taps, 8 macros | rt-06, 79535d7 | yes |
+| Flow time | `make signoff` from an empty build folder within 6 hours | 2 h 31 min | rt-06, 79535d7 | yes |
 
 ## Status
 
@@ -47,24 +45,25 @@ Closed:
 - The bit-accurate reference model and its 54 tests, the frame-lock study (`model/frame_study.py`), and the generated cases in tests/cases/.
 - The full-size RTL at 4 slots per cycle, every unit of the plan, with SRAMs, clock gates and synchronizers behind their wrappers. Four slots per cycle is the only setting that meets the throughput goal, because three would give about 6,700 cycles per 1,000 symbols.
 - Frame-lock supervision (RTL commit 4bcb916) and the flush that lets started symbols finish.
-- The testbench: 12 runs, all passing bit for bit against the model, with 100% of the RTL's lines and branches and the mutants above their bars, on RTL and on rt-04's netlist.
-- The planned core_clk tree, with clock gates cloned and sized before the tree and the SRAMs clocked at a planned lead. In rt-04 every clock domain meets its insertion and skew limits after routing.
-- Hold repair by path class, and scan chains ordered by clock leaf after the tree: in rt-05 the tree stage needed 850 hold buffers (52 on scan inputs) and global routing 953, against rt-04's 2,926 and 3,340 (runs/rt-05.rst).
-- Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`), written from rt-04's final database. The clock-tree and Gray reports are make targets.
-- The project's own checks, each seen to fail on a bad input: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray report, the SLVT share and the views check. All pass on rt-04.
-- CI: the CI run of commit 0a0455e passed in 946 s (15 min 46 s), inside the 20 minutes aimed at. A local `.ci/run` of ca032ee on a clean clone with an empty HOME, with other runs on the machine, took 22 min 46 s: synthesis 5 min 40 s, floorplan and power grid 40 s, global placement 7 min 20 s, the rest of placement without setup repair 6 min, `--early` 2 min 35 s and the floorplan and scan check 1 min 30 s, with the RTL checks (4 min) beside synthesis.
+- The testbench: 12 runs, all passing bit for bit against the model, with 100% of the RTL's lines and branches and the mutants above their bars, on RTL and on rt-06's netlist.
+- The planned core_clk tree, with clock gates cloned and sized before the tree, the SRAMs clocked at a planned lead and a Vt skew repair at the tree stage. In rt-06 every clock domain meets its insertion and skew limits after routing.
+- Hold repair by path class, and scan chains ordered by clock leaf after the tree: 850 hold buffers at the tree stage and 953 after global routing, no class above 1,000 (rt-06).
+- Closure: rt-06 met setup, hold, slew, capacitance, routing, DRC, LVS and IR drop at sign-off, and all own checks passed, with the flow of commit 79535d7: global routing repairs setup to zero, the timing ECO on the routed design keeps every unchanged wire (92 nets routed in seven rounds, 21 minutes) and feeds a scan-enable load over the slew limit from a nearer branch of the tree (runs/rt-06.rst).
+- Flow time: `make signoff` from an empty build folder took 2 h 31 min at 12 threads in rt-06 (synthesis 2 min, placement 7 min, clock trees 13 min, global routing 38 min, detailed routing 37 min, ECO 21 min, finishing and views 10 min, sign-off 12 min, own checks 10 min).
+- Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`). The abstract and the six models of rt-06 are released in release/ (flow key 1142311a5f38), and sign-off's `rebuilt` check compares them with the views it has just built.
+- The project's own checks, each seen to fail on a bad input: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray report, the SLVT share and the views check. All pass on rt-06.
+- CI: the CI run of commit 5b541bc passed in 1,075 s (17 min 55 s), inside the 20 minutes aimed at.
 
-Open (each in signoff/pending with its figure):
+Open:
 
-- The ECO, written and tried on rt-04's files but not yet through a run: it keeps every unchanged wire where it can (runs/dr-02.rst, runs/dr-03.rst): setup by Vt swaps and hold by swaps to RVT first, which change no wire, and only where a miss is left the moves that change nets, whose nets are routed with the other wires held, then checked with the router's checker and routed again where it finds markers. On rt-04's routed design it changed 12 nets and swapped 96 cells, where rt-04's own ECO routed 1,124 nets: 93 hold swaps met hold without a buffer, and after four rounds 5 markers were left on routed nets, against 292 (dr-03, not signed off).
-- Routing and DRC: the ECO's router holds the kept wires as special nets and does not apply corner spacing and end-of-line rules against them, so rt-04 ended with 292 router markers and 108 judged DRC markers, all between kept and rerouted wires. The present ECO routes far fewer nets and checks and routes again where markers are, but in its trial on rt-04 5 markers were still left after four rounds (runs/dr-03.rst). No run has been signed off with it yet.
-- Setup on core_clk: −19.0 ps on 2 endpoints at rt-04's sign-off, on the path into `u_nco.take`. The flow's report read +7.1 ps because the ECO's database had no via resistance, which the ECO now sets. In the trial of the present ECO on rt-04 the path read −12.0 ps once its nets were routed again, where the repair's estimate read +8.0 ps; the second ECO pass meant for this stopped with FLW-50 (35 unchanged nets lost their wires) and is off. Pipelining the window's decision into the NCO in the RTL, which this path may need, was not tried.
-- Slew: rt-04's 3 pins were ECO long-wire buffers that legalization moved 160 µm. The ECO buffers long wires no more, but global routing, which does, left the same kind of miss on 3 pins in rt-05 (up to 419.3 ps, global-route estimate).
-- The release: no release run, so release/ holds no views and `make signoff` fails the `rebuilt` comparison until one is made. `make signoff` from an empty build folder has not reached its end at the present flow: rt-05 started at 0a0455e and ended its detailed routing with no marker; its ECO and the stages after it were not run (runs/rt-05.rst).
-- Setup after global routing in rt-05 reads −23.2 ps (rt-04: −16.2 ps), and the tree stage's setup repair started 39 ps worse than rt-04's after the scan order by leaf and the Vt skew repair; the cause was not read.
-- Detailed routing takes over 2 hours (rt-05: 2 h 6 min, seven passes, 14,721 markers after the first). rt-04's first-pass markers were mostly M2 end-of-line keep-outs, rechecks and shorts; their places were not read.
+- The release run, `make signoff` from an empty build folder at d34b2b7, is recorded in runs/release-1.0.rst with what it reached. The `--release` sign-off of rt-06's build at d34b2b7 ended SIGNOFF PASS (30 checks passed).
+- Setup margin is small: +10.16 ps at SS on the Farrow second stage and on the window's decision into `u_nco.take`. Pipelining that decision in the RTL was not tried.
+- The symbol buffer's `bank_address` registers are legalized at the west end of the macro row, far from both their input logic (east strip) and their address pins, so their nets cross the 158 µm row with no site for a buffer under it. Sign-off reads 293.2 ps of slew on one of them, 27 ps under the limit. A placement change that moves such cells to the side of their nets was tried on rt-06's global placement and is not in the flow (runs/rt-06.rst).
+- The ECO's route checks report markers that name only nets it kept (95 in rt-06's first check), which sign-off does not find on the finished design; why they appear was not found. The ECO's slew readings (up to 464.8 ps before its fix) are higher than sign-off's on the same pins, and the gap was not looked into.
+- Detailed routing's first pass leaves about 14,600 markers (rt-06: 14,627), which the router clears in seven passes and 35 minutes; their classes and places were not read.
 - Frame lock, known misses of the model study: an early first lock on the `tail` case's channel survives its first check in 55 of 100 cases, and late locks at 235 LSB (4 of 98) and 45 LSB (1 of 98) survive their first check; each is dropped at a later check. The `tail` channel can take up to 772 symbols to recover. The bench has no case at 45 LSB and none that writes `FRAME_LOG2` during a search.
 - Weaknesses found so far: the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show; the lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst); the testbench and the four-state testbench instantiate the block with the same port list; the flush drains a fixed 12 cycles rather than when the pipeline is seen empty; the framer's hit search writes out again the four-way maximum of the decision unit instead of sharing one function; the scan order by leaf adds 50% of scan wire; the functional Liberty models give the late clock to output only.
+- rt-05's build folder, with its sign-off reports and its second ECO pass, was lost when the machine was replaced; runs/rt-05.rst keeps the figures read from it before.
 
 Six mutants survive in the draw of the mutants check at 6511b9c, and no legal input can expose them: a basepoint constant in `u_farrow3`, the write-side capture reset in `ppmd_lane_rx` (two mutants), bit 22 of the NCO's upper step clamp, the reset value of the window's flush pulse and the start-position compare of the framer's drop sequence. runs/bench-01.rst and tests/cases/README.rst give the reasons.
 

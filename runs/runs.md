@@ -28,3 +28,5 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | dr-02 | 3190025 and 4bcb916 | ECO route trials with the other wires held as special nets on rt-01's routed database, and the Vt skew repair on rt-04's tree, global-route and routed databases | −47.6 to +3.1 (rt-01, ECO estimate) | not kept | +5.2 (rt-01, ECO estimate) | not rerun | 0 (14 nets); 15, stopped (346 nets) | as rt-01 | [dr-02](dr-02.rst) |
 | rt-05 | 4bcb916 | `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 0a0455e, make restarted at 1cce552 after global routing and at 5b541bc after detailed routing, each time with every earlier stage key unchanged: detailed routing to its end (2 h 6 min, no marker), ECO (38 min, 38 nets routed), fill, GDS, views, whole sign-off run (SIGNOFF FAIL: 24 passed, slack failed only on a stale pending row, routing, drc, electrical and rebuilt open) and own checks (all passed); a second ECO at f171e13 lost with the machine | +7.49 (sign-off) | 0 | +1.87 at FF (sign-off) | 0 (global route) | 0 after detailed routing; 1 router marker and 1 DRC marker after the ECO | not kept | [rt-05](rt-05.rst) |
 | dr-03 | 4bcb916 | ECO trials on rt-04's files: the router's checker on the spliced design and rounds of routing its markers' nets, the via resistance gap, a second ECO pass, and the ECO that keeps wires first | −10.7 to +8.0 (rt-04, ECO estimate) | not kept | +0.8 (ECO estimate) | not rerun | 321, 226, 198 markers on routed nets in three rounds of 1,124, 420 and 273 nets; 12 after routing 26 nets | as rt-04 | [dr-03](dr-03.rst) |
+| rt-06 | 4bcb916 | `make cts` at f171e13 from an empty build folder, then `make signoff SIGNOFF_FLAGS=--record` at 79535d7 with every earlier stage key unchanged: global routing repairing setup to zero, detailed routing (no marker), ECO (92 nets in seven rounds), fill, GDS, views, whole sign-off run (SIGNOFF FAIL only on three pending rows with nothing left to cover and on the unreleased views; every figure met) and own checks (all passed), 2 h 31 min in all; views released at d34b2b7 and the sign-off run again there | +10.16 (sign-off) | 0 | +1.69 at FF (sign-off) | 0 (global route) | 0 after detailed routing (14,627 after the first pass); 0 router and 0 judged DRC markers at sign-off | 17,096 (cells 8,669, macros 8,427) | [rt-06](rt-06.rst) |
+| rt-07 | 4bcb916 | `make signoff` from an empty build folder at 55c3611 (cells over the macro row moved to the side of their nets before legalization), stopped in its tree stage when rt-06 signed off | not kept | not kept | not kept | not routed | not routed | not kept | [rt-06](rt-06.rst), trials |
