@@ -115,6 +115,63 @@ foreach {supply type} {VDD primary_power VSS primary_ground} {
     utl::error FLW 64 "the model has no $supply pin"
   }
 }
+# The writer emits the timing groups of a pin that has arcs to several clocks in an order that
+# differs from run to run (the release run of d34b2b7 listed core_rst_n's setup arcs to lane1_clk,
+# lane2_clk and lane3_clk in another order than rt-06 from the same database). Sort each run of
+# adjacent timing groups by related pin, timing type and then the whole group, so that a model
+# rebuilt from the same database is the same file.
+proc timing_group_key {group} {
+  set related ""
+  set type ""
+  regexp {related_pin\s*:\s*"([^"]*)"} $group -> related
+  regexp {timing_type\s*:\s*([A-Za-z_]+)} $group -> type
+  return [list $related $type $group]
+}
+proc sort_timing_groups {text} {
+  set lines [split $text "\n"]
+  set count [llength $lines]
+  set out {}
+  set sorted 0
+  set i 0
+  while {$i < $count} {
+    set line [lindex $lines $i]
+    if {![regexp {^\s*timing\(\)\s*\{\s*$} $line]} {
+      lappend out $line
+      incr i
+      continue
+    }
+    # gather this timing group and every timing group that follows it directly
+    set groups {}
+    while {$i < $count && [regexp {^\s*timing\(\)\s*\{\s*$} [lindex $lines $i]]} {
+      set depth 0
+      set group {}
+      while {$i < $count} {
+        set line [lindex $lines $i]
+        lappend group $line
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        incr i
+        if {$depth == 0} {
+          break
+        }
+      }
+      if {$depth != 0} {
+        utl::error FLW 67 "unbalanced braces in a timing group of the model"
+      }
+      lappend groups [list {*}[timing_group_key [join $group "\n"]]]
+    }
+    foreach group [lsort -index 0 [lsort -index 1 [lsort -index 2 $groups]]] {
+      lappend out [lindex $group 2]
+    }
+    incr sorted [llength $groups]
+  }
+  return [list [join $out "\n"] $sorted]
+}
+lassign [sort_timing_groups $text] text sorted
+if {$sorted == 0} {
+  utl::error FLW 68 "the model has no timing groups to sort"
+}
+puts "views: sorted $sorted timing groups"
+
 set model_out [open $model w]
 puts $model_out "/* $library: ppmd $mode mode at $tag, $origin */"
 puts -nonewline $model_out $text

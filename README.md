@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-Release 1.0 is commit d34b2b7, and it is **not signed off by its release run**: the RTL of commit 4bcb916, the flow of commit 79535d7 and the views released from run **rt-06**. rt-06 is `make signoff SIGNOFF_FLAGS=--record` from an empty build folder (runs/rt-06.rst): `make cts` at f171e13, then `make signoff` at 79535d7, whose stage inputs up to the clock trees are the same, in 2 h 31 min. Its sign-off met every figure; it ended SIGNOFF FAIL only because three pending rows had nothing left to cover and the views were not yet released. With the rows dropped and the views released (d34b2b7), the sign-off of the same build at d34b2b7 reads SIGNOFF PASS: 28 checks passed, with lock not applicable in that clone, which had no lock beside it (runs/rt-06.rst). The release run, `make signoff` from an empty build folder at d34b2b7 (2 h 59 min), read every figure as rt-06 did but ended SIGNOFF FAIL on `rebuilt` alone, since its shift-mode models list one reset's arcs in another order than the released ones (runs/release-1.0.rst). Every figure below is from rt-06 unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
+Release 1.0 is cut again at the commit that adds this sentence: the RTL of commit 4bcb916, the flow of commit 79535d7 up to the finished database, and in release/ the LEF abstract and six Liberty models written again by flow/views.tcl, with each pin's timing groups in a fixed order, from the finished database of the release run of d34b2b7, whose flow key (1142311a5f38) and figures are those of run **rt-06**. Its release run, `make signoff` from an empty build folder at this commit, had not ended when this commit was made, so release 1.0 is **not yet signed off by its release run**. The first cut of release 1.0, commit d34b2b7, is withdrawn: its release run (2 h 59 min) read every figure as rt-06 did but ended SIGNOFF FAIL on `rebuilt` alone, since its shift-mode models listed one reset's arcs in another order than the released ones (runs/release-1.0.rst). Every figure below is from rt-06 unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -56,7 +56,7 @@ Closed:
 
 Open:
 
-- Release views are not reproducible: the release run's shift-mode models at SS and TT list the setup arcs of `core_rst_n` to three lane clocks in another order than rt-06's, with the same values, so its sign-off and its `--release` sign-off ended SIGNOFF FAIL on `rebuilt` alone (signoff/pending). The `--release` sign-off of rt-06's build at d34b2b7 ended SIGNOFF PASS (30 checks passed). Fixing the order in flow/views.tcl needs a new release and release run.
+- Release: the release run of this cut, and its `--release` sign-off, are not yet recorded. The models' timing groups are now sorted in flow/views.tcl; two rounds of the six models from the release run's database of d34b2b7 gave the same files (before the script's hash was added to their first line), and the sorted models hold the same lines as the released ones of d34b2b7.
 - Setup margin is small: +10.16 ps at SS on the Farrow second stage and on the window's decision into `u_nco.take`. Pipelining that decision in the RTL was not tried.
 - The symbol buffer's `bank_address` registers are legalized at the west end of the macro row, far from both their input logic (east strip) and their address pins, so their nets cross the 158 µm row with no site for a buffer under it. Sign-off reads 293.2 ps of slew on one of them, 27 ps under the limit. A placement change that moves such cells to the side of their nets was tried on rt-06's global placement and is not in the flow (runs/rt-06.rst).
 - The ECO's route checks report markers that name only nets it kept (95 in rt-06's first check), which sign-off does not find on the finished design; why they appear was not found. The ECO's slew readings (up to 464.8 ps before its fix) are higher than sign-off's on the same pins, and the gap was not looked into.
