@@ -180,12 +180,12 @@ The framer now searches on slot hits, checks lock every 256 framed symbols and d
      - A lock one label late (strobe 0 on slot 1) has slot 0 of the next symbol in its guard window. That strobe takes the hit only when it beats the symbol's own pulse, so the guard window collects about 8.7 hits per interval and not 16. With the margin of 5 the first check keeps such a lock in 34 of 400 acquisitions of the nominal channel (first offset forced one label late, seeds 61000 to 61399), and the frame stays wrong for up to 772 symbols. The rate is 13.0% at 30 LSB pulses, 9.0% with a scintillation of 0.5, 6.5% at +200 ppm and 2.5% with a 30% tail (200 acquisitions each, seeds 60000 to 60199). A lock one label early is always caught (0 of 200, 16.0 hits on average). An unforced 4-symbol search shows the same fault (nominal channel, seed 90072, timing offset +0.17 sample). Its first check reads 3 guard hits against 0, and the frame is wrong for 516 symbols. Run with 400 acquisitions instead of 100, the model study itself finds wrong-lock intervals whose guard window holds only 5 hits more than the best window, where the specification gives at least 9.
      - high
      - The check drops lock when H\ :sub:`16` ≥ H\ :sub:`gmin` + 1, the smallest margin. A correct lock is held by its data-slot windows (never fewer than 5 hits in the study), so the margin buys it nothing. With the margin of 1, none of the 400 forced late locks of seeds 61000 to 61399 was kept (least excess 2), and no correct lock was dropped in the 240 acquisitions of seeds 96000 to 96059 or in 600 more on ten further channels at ±1 sample. The margin of 2 also kept none of the 400, and the margin of 3 kept 5. The specification now gives about 9 hits for a late lock and 16 for an early one, and a miss rate from the study counts (1 of 1,674 forced wrong locks in the supported range, a late lock at 45 LSB). Open: an early lock on the ``tail`` case channel is kept by 55 of 100 first checks, and a late lock with 235 LSB pulse tops at full scale by 4 of 98. Both lie outside the supported range and stay in the study as known misses.
-     - Model study rows with the first lock forced one label late and early on every channel, which fail when a check keeps a misframed interval (three rows fail, as listed in the specification). The ``misframe`` case is nine labels off and does not cover this.
+     - Model study rows with the first lock forced one label late and early on every channel, which fail when a check keeps a misframed interval (three rows fail, as listed in the specification). The ``misframe`` case is nine labels off and does not cover this. The ``late_lock`` case of bench run ``offsets`` does: on 45 LSB pulses its 4-symbol search locks one label late, the first check keeps the lock with 0 guard hits against 0, and the second drops it, at the same symbols and bit for bit as the model.
    * - F2
      - The specification states no pulse amplitude for which lock and the recovery bound hold. With the reset loop gains and 30 LSB pulses (symbol error rate 7 × 10\ :sup:`-4` on correctly framed symbols), 18 of 100 acquisitions stay misframed past 260 symbols, the longest for 744 (timing offsets over ±1 sample, seeds 95000 to 95099). The loop slips in lock. In seed 91001 the step wanders to +550 (262 ppm) and strobe 0 drifts by two slots over 1,000 symbols. At 20 LSB, 16 of 40 acquisitions fail even with offsets of ±0.5 sample. The model study draws the timing offset over ±0.5 sample only, which is half of a label, and has no channel below 150 LSB, so it shows none of this (30 LSB at ±0.5 sample gave 0 of 40).
      - medium
      - The block is specified for pulse amplitudes of 45 to 235 LSB above the background at the reset gains, with the background plus the amplitude at most 235 LSB, and the interface states this as a limit on the input. The loop gains are unchanged, and no ``LOOP_GAIN`` setting for weaker pulses is specified. With the margin of 1, 30 LSB pulses still left 16 of 100 acquisitions misframed past 260 symbols (seeds 95000 to 95099), and 45 LSB pulses none.
-     - Model study rows at 45 LSB (50 acquisitions from the search, 200 forced) and at 220 LSB on a background of 15 LSB, all with offsets over ±1 sample. Open: no bench case runs at 45 LSB.
+     - Model study rows at 45 LSB (50 acquisitions from the search, 200 forced) and at 220 LSB on a background of 15 LSB, all with offsets over ±1 sample. The ``late_lock`` case of bench run ``offsets`` runs at 45 LSB.
    * - F3
      - The recovery bound covers a wrong first lock only. A slip of one slot while locked splits the hits of its interval between two windows, and the check then often lets that interval pass. A one-slot shift of the stream inside the second check interval (2 samples removed or repeated, nominal channel, 12 seeds from 80000 for each point) leaves the frame wrong for 260 symbols when it falls at the start of the interval, 388 when it falls in the middle and 452 when it falls 64 symbols in. A late slip at the start of an interval that its check also missed (F1) stayed for 516. The PHY loses no samples, so the shift stands in for a slip of the loop as in F2.
      - medium
@@ -195,7 +195,7 @@ The framer now searches on slot hits, checks lock every 256 framed symbols and d
      - "Search" takes ``FRAME_LOG2`` at the restart, which it defines as a core reset or a flush. "Loss of lock" uses the value in force when deskew locks again, and the interface takes it when deskew gains lock and when the framer restarts. The ``misframe`` case writes ``FRAME_LOG2`` = 2 after the core reset. If the value is taken at the reset, the search runs 256 symbols and locks correctly at offset 19 without a drop, and none of the first 380 symbols equals the expected file (seed 401). A write during a search, or between a flush and the next deskew lock, can be read both ways too.
      - medium
      - The model takes ``FRAME_LOG2`` at the start of each deskew lock only, and the specification and the interface now say so. The value is taken in the cycle in which deskew gains lock and sets the length of the search that starts then. A write at any other time takes effect at the next deskew lock, and a drop by the lock check does not read it. The ``misframe`` case, which writes 2 before deskew locks, is unchanged.
-     - Open: no bench run writes ``FRAME_LOG2`` during a search or while locked.
+     - Bench run ``offsets`` writes ``FRAME_LOG2`` = 2 during the 256-symbol search of ``offset_06`` and expects the search, the lock, every symbol and the final registers of the case unchanged. Open: no run checks that a value written during a search takes effect at the next deskew lock.
    * - F5
      - The specification changes ``FRAME_OFFSET`` and raises ``STATUS`` bit 1 when symbol e + 5 (or f + 3) starts, and a loss of deskew lock stops the alignment cycles. The model sets both in the alignment after symbol e + 4. With e + 4 the last symbol to start before a flush, the model reads ``FRAME_OFFSET`` 9 where the text gives 10 (the model test's misframe channel, seed 401, drop after symbol 261). Whether ``FRAME_LOSS`` counts a drop whose symbol e is the last to start is not stated, and the model counts it. A flush after e + 2 gives the same W (258) as one after e + 3 or e + 4, yet the list of flushes without a unique last symbol leaves it out.
      - low

@@ -7,7 +7,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from ppmd_model import CHECK_SYMBOLS, START_LEVEL, Demodulator, Registers, window_counts
+from ppmd_model import CHECK_SYMBOLS, GUARD_WINDOW, START_LEVEL, Demodulator, Registers, window_counts
 
 SAMPLES_PER_WORD = 16
 MARKER = 0xA55AC300
@@ -195,6 +195,7 @@ class Case:
     relock_markers: int = 0
     lane_reset: LaneReset = None
     search_tie: tuple = None
+    kept_checks: int = 0
 
 
 CASES = [
@@ -215,6 +216,11 @@ CASES = [
     # A search of 4 symbols frames at offset 10 on a channel whose slot 0 lies at label 19. The lock
     # check drops that lock after its first 256 symbols and locks again from the interval's hits.
     Case("misframe", Channel(), 1600, 19, 0.0, 401, writes=((0x05, 2),), search_offset=10),
+    # On 45 LSB pulses a 4-symbol search at offset 3 finds windows 19 and 0 both empty and locks one
+    # label late on the tie. Seed 2014 is one of the few whose late lock collects no hit on label 19
+    # over its first interval, so the first check keeps the lock and the second drops it.
+    Case("late_lock", Channel(amplitude=45.0), 2000, 3, 0.0, 2014, writes=((0x05, 2),), search_offset=4,
+         kept_checks=1),
     # Lane 1 is reset about 100 words before marker 16, with the store full and the step off nominal.
     Case("lane_reset", Channel(ppm=200.0), 5520, 12, -0.2, 501, writes=((0x02, 256),),
          expect_store_full=True, lane_reset=LaneReset(lane=1, word=3996, cycles=20)),
@@ -364,6 +370,21 @@ def write_flush_files(case, directory, transmission, lanes, full):
     return extra, written[-1], shared[1]
 
 
+def print_checks(case, result):
+    """Print the guard window and the smallest window at every check of the first lock."""
+    trace = {entry.index: entry for entry in result.trace}
+    start = result.locks[0].first_symbol
+    for check in range(case.kept_checks + 1):
+        hits = [0] * 20
+        for index in range(start + check * CHECK_SYMBOLS, start + (check + 1) * CHECK_SYMBOLS):
+            hits[trace[index].hit] += 1
+        counts = window_counts(hits)
+        print("case %s: check %d of the first lock finds %d hits in the guard window and %d in window %d, so it %s"
+              % (case.name, check + 1, counts[GUARD_WINDOW], min(counts), counts.index(min(counts)),
+                 "drops the lock" if check == case.kept_checks else "keeps the lock"), flush=True)
+        assert (counts[GUARD_WINDOW] > min(counts)) == (check == case.kept_checks), (case.name, check, counts)
+
+
 def write_case(case, root):
     print("case %s: running the model" % case.name, flush=True)
     seed, transmission, demodulator, result = framed_run(case)
@@ -376,9 +397,11 @@ def write_case(case, root):
         assert worst < case.timing_limit, (case.name, worst)
         assert not result.drops, (case.name, result.drops)
     else:
-        assert len(result.drops) == 1, (case.name, result.drops)
+        checks = case.kept_checks + 1
+        assert result.drops == [result.locks[0].first_symbol + checks * CHECK_SYMBOLS - 1], (case.name, result.drops)
         recovered = result.locks[1].first_output
-        assert recovered <= RECOVERED_WITHIN, (case.name, recovered)
+        assert recovered <= RECOVERED_WITHIN + case.kept_checks * CHECK_SYMBOLS, (case.name, recovered)
+        print_checks(case, result)
         first, _, errors = match_symbols(result, transmission, last_output=recovered)
         assert errors > recovered // 2, (case.name, errors)
         recovered_first, worst, recovered_errors = match_symbols(result, transmission, recovered)

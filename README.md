@@ -23,7 +23,7 @@ Release 1.0 is cut again at the commit that adds this sentence: the RTL of commi
 | Throughput | at most 5,025 cycles per 1,000 symbols | 5,001.2 | rt-06 sign-off bench, 79535d7 | yes |
 | Loop latency | at most 11 cycles | RTL assertion holds in all 12 bench runs | bench at 6511b9c | yes, in simulation |
 | Equalizer latency | at most 5 cycles | RTL assertion holds in all 12 bench runs | bench at 6511b9c | yes, in simulation |
-| Frame lock | a wrong lock must not stay | the lock check drops a wrong lock within 260 symbols of its first symbol (516 for a slip in lock), bit for bit with the model in `misframe` | bench and model study | yes, in simulation and in the model, with three known misses listed below |
+| Frame lock | a wrong lock must not stay | the lock check drops a wrong lock within 260 symbols of its first symbol (516 for a slip in lock), bit for bit with the model in `misframe` and in `late_lock`, whose first check keeps a late lock at 45 LSB | bench and model study | yes, in simulation and in the model, with three known misses listed below |
 | NCO phase update | one cycle | one cycle by construction (`rtl/ppmd_nco.sv`) | RTL | yes |
 | Outline | 3:2, die area at most 37,295 µm² | 230.04 × 153.36 µm core, 236.52 × 157.68 µm die (37,294.5 µm²), fixed at RTL freeze; 48.7% utilization | rt-06 sign-off, 79535d7 | yes |
 | Pins, macros, keep-outs, chains, stack gap | the plan's sides, macro row north, stacks apart | all items pass | rt-06 floorplan and scan check, 79535d7 | yes |
@@ -61,7 +61,7 @@ Open:
 - The symbol buffer's `bank_address` registers are legalized at the west end of the macro row, far from both their input logic (east strip) and their address pins, so their nets cross the 158 µm row with no site for a buffer under it. Sign-off reads 293.2 ps of slew on one of them, 27 ps under the limit. A placement change that moves such cells to the side of their nets was tried on rt-06's global placement and is not in the flow (runs/rt-06.rst).
 - The ECO's route checks report markers that name only nets it kept (95 in rt-06's first check), which sign-off does not find on the finished design; why they appear was not found. The ECO's slew readings (up to 464.8 ps before its fix) are higher than sign-off's on the same pins, and the gap was not looked into.
 - Detailed routing's first pass leaves about 14,600 markers (rt-06: 14,627), which the router clears in seven passes and 35 minutes; their classes and places were not read.
-- Frame lock, known misses of the model study: an early first lock on the `tail` case's channel survives its first check in 55 of 100 cases, and late locks at 235 LSB (4 of 98) and 45 LSB (1 of 98) survive their first check; each is dropped at a later check. The `tail` channel can take up to 772 symbols to recover. The bench has no case at 45 LSB and none that writes `FRAME_LOG2` during a search.
+- Frame lock, known misses of the model study: an early first lock on the `tail` case's channel survives its first check in 55 of 100 cases, and late locks at 235 LSB (4 of 98) and 45 LSB (1 of 98) survive their first check; each is dropped at a later check. The `tail` channel can take up to 772 symbols to recover. The `late_lock` case gives the bench a late lock at 45 LSB from its own search that the first check keeps and the second drops, and the RTL matches the model there bit for bit. The `offsets` run writes `FRAME_LOG2` during a search and finds the search, the lock and the output unchanged, but no run checks that the value takes effect at the next deskew lock.
 - Weaknesses found so far: the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show; the lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst); the testbench and the four-state testbench instantiate the block with the same port list; the flush drains a fixed 12 cycles rather than when the pipeline is seen empty; the framer's hit search writes out again the four-way maximum of the decision unit instead of sharing one function; the scan order by leaf adds 50% of scan wire; the functional Liberty models give the late clock to output only.
 - rt-05's build folder, with its sign-off reports and its second ECO pass, was lost when the machine was replaced; runs/rt-05.rst keeps the figures read from it before.
 
