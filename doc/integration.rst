@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``ppmd`` is a flat ASAP7 hard block of 236.52 × 157.68 µm, and the chip carries one copy for each wavelength channel. You place it with its west edge against the SerDes PHY and its east edge toward the decoder. Clocks, resets, the register port and the scan pins are on the south edge, and the eight SRAM macros fill the north edge. Signal pins are on M4 and M5, and the supply pins are the M8 and M9 straps of the block's mesh. What the block does at its ports and registers is specified in :doc:`interface`, and the design in :doc:`plan`. Release 1.0 of the block is not signed off by its release run (see `Sign-off`_).
+``ppmd`` is a flat ASAP7 hard block of 236.52 × 157.68 µm, and the chip carries one copy for each wavelength channel. You place it with its west edge against the SerDes PHY and its east edge toward the decoder. Clocks, resets, the register port and the scan pins are on the south edge, and the eight SRAM macros fill the north edge. Signal pins are on M4 and M5, and the supply pins are the M8 and M9 straps of the block's mesh. What the block does at its ports and registers is specified in :doc:`interface`, and the design in :doc:`plan`. Release 1.0 of the block is signed off (see `Sign-off`_).
 
 Clocks
 ------
@@ -251,7 +251,7 @@ The two SDC files are the block's own sign-off constraints and are not meant to 
 Figures
 -------
 
-The figures in this section are those of release 1.0 (commit d34b2b7): the released models in ``release/`` and the sign-off of run rt-06, whose finished database they were written from (flow key 1142311a5f38). The release run, ``make signoff`` from an empty build folder at the release commit, is recorded in ``runs/release-1.0.rst``. Each run has its record in ``runs/``.
+The figures in this section are those of release 1.0 (commit c3a31f3): the released models in ``release/`` and the sign-off of run rt-06, whose flow key (1142311a5f38) and figures the release run repeated. The release run, ``make signoff`` from an empty build folder at the release commit, is recorded in ``runs/release-1.0.rst``. Each run has its record in ``runs/``.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -359,7 +359,7 @@ In both modes each lane input has setup and hold arcs to its lane clock, ``sm_re
 Sign-off
 --------
 
-Release 1.0 is commit d34b2b7. Its views in ``release/`` were written from the finished database of run rt-06, ``make signoff`` from an empty build folder with the flow of that commit (``runs/rt-06.rst``). The sign-off of rt-06's build at d34b2b7 ended ``SIGNOFF PASS`` with 28 checks passed, and every own check of the project passed. ``signoff run signoff/ppmd.toml --release`` on the same build ended ``SIGNOFF PASS`` with 30 checks passed. The release run, ``make signoff`` from an empty build folder at d34b2b7, read the same figures but ended ``SIGNOFF FAIL`` on the comparison of released and built views alone: its shift-mode models at SS and TT list the setup arcs of ``core_rst_n`` to the lane clocks in another order, with the same values (``runs/release-1.0.rst``). The released models are correct to use; the miss is that the order of those arcs is not reproducible.
+Release 1.0 is commit c3a31f3. Its release run, ``make signoff`` from an empty build folder at that commit, ended ``SIGNOFF PASS`` with 29 checks passed, and every own check of the project passed. It rebuilt the abstract and the six models in ``release/`` equal, and it read every figure of run rt-06 (``runs/rt-06.rst``), whose flow inputs are the same. ``signoff run signoff/ppmd.toml --release`` on its build ended ``SIGNOFF PASS`` with 30 checks passed (``runs/release-1.0.rst``). An earlier cut of the release, commit d34b2b7, is withdrawn, because its models listed one reset's arcs to several clocks in an order that changed from run to run. Its arcs and values are those of release 1.0.
 
 .. list-table::
    :header-rows: 1

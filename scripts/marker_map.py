@@ -1,14 +1,16 @@
 # Router markers by class, layer and place
 
 import argparse
+import os
 import collections
 import re
-import struct
 import sys
-import zlib
 
 import numpy
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_db import open_block, write_png  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database", help="database that the markers belong to")
@@ -18,12 +20,7 @@ parser.add_argument("--tile", type=float, default=10.0, help="tile edge in um")
 parser.add_argument("--scale", type=float, default=3.0, help="pixels per um")
 args = parser.parse_args()
 
-db = odb.dbDatabase.create()
-odb.read_db(db, args.database)
-if db.getChip() is None:
-    print(f"FAIL database {args.database} holds no design")
-    sys.exit(1)
-block = db.getChip().getBlock()
+db, block = open_block(args.database)
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 die_width = die.dx() / dbu
@@ -159,14 +156,5 @@ for inst in block.getInsts():
     image[y0, x0:x1 + 1] = image[y1, x0:x1 + 1] = (0, 160, 255)
 
 
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-rows_bytes = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-with open(args.picture, "wb") as handle:
-    handle.write(b"\x89PNG\r\n\x1a\n")
-    handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    handle.write(chunk(b"IDAT", zlib.compress(rows_bytes, 9)))
-    handle.write(chunk(b"IEND", b""))
+write_png(args.picture, image)
 print(f"marker_map: wrote {args.picture}, peak {peak} markers in a tile")

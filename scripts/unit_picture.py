@@ -1,12 +1,14 @@
 # Placement and clock tree pictures
 
 import argparse
-import struct
+import os
 import sys
-import zlib
 
 import numpy
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_db import open_block, write_png  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
@@ -15,12 +17,7 @@ parser.add_argument("--tree", required=True, help="PNG of the core_clk tree")
 parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
 args = parser.parse_args()
 
-db = odb.dbDatabase.create()
-odb.read_db(db, args.database)
-if db.getChip() is None:
-    print(f"FAIL database {args.database} holds no design")
-    sys.exit(1)
-block = db.getChip().getBlock()
+db, block = open_block(args.database)
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 width = int(die.dx() / dbu * args.scale) + 1
@@ -51,18 +48,6 @@ def centre(inst):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) / 2 - die.xMin()) / dbu * args.scale, \
            (die.yMax() - (box.yMin() + box.yMax()) / 2) / dbu * args.scale
-
-
-def write_png(path, image):
-    rows = b"".join(b"\x00" + image[row].tobytes() for row in range(image.shape[0]))
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", image.shape[1], image.shape[0], 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        handle.write(chunk(b"IEND", b""))
-    print(f"wrote {path}, {image.shape[1]} x {image.shape[0]} pixels")
 
 
 def draw_line(image, start, end, colour):

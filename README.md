@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-Release 1.0 is cut again at the commit that adds this sentence: the RTL of commit 4bcb916, the flow of commit 79535d7 up to the finished database, and in release/ the LEF abstract and six Liberty models written again by flow/views.tcl, with each pin's timing groups in a fixed order, from the finished database of the release run of d34b2b7, whose flow key (1142311a5f38) and figures are those of run **rt-06**. Its release run, `make signoff` from an empty build folder at this commit, had not ended when this commit was made, so release 1.0 is **not yet signed off by its release run**. The first cut of release 1.0, commit d34b2b7, is withdrawn: its release run (2 h 59 min) read every figure as rt-06 did but ended SIGNOFF FAIL on `rebuilt` alone, since its shift-mode models listed one reset's arcs in another order than the released ones (runs/release-1.0.rst). Every figure below is from rt-06 unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
+Release 1.0 is commit c3a31f3, and it is **signed off**: `make signoff` from an empty build folder at that commit (the release run, 2 h 36 min at 12 threads) ended SIGNOFF PASS with 29 checks passed and every own check passing, and `signoff run signoff/ppmd.toml --release` on its build ended SIGNOFF PASS with 30 checks passed (runs/release-1.0.rst). The release holds the RTL of commit 4bcb916, the flow of commit 79535d7 up to the finished database, and in release/ the LEF abstract and six Liberty models, which the release run rebuilt equal. Its flow key, 1142311a5f38, is that of run **rt-06**, and the release run read every figure of rt-06 again. The first cut of release 1.0, commit d34b2b7, is withdrawn: its release run ended SIGNOFF FAIL on `rebuilt` alone, since the model writer listed one reset's arcs to several clocks in another order from run to run, which c3a31f3 fixes by sorting them. Every figure below is from rt-06 unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -35,7 +35,7 @@ Release 1.0 is cut again at the commit that adds this sentence: the RTL of commi
 | DRC, LVS | no class beyond a stock block's | LVS passes; no judged DRC marker in the 77 windows checked | rt-06 sign-off, 79535d7 | yes |
 | Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 94.4 mW over the workload at TT, 74.6 mW of it in the macros (estimate, typical-only macro views) | rt-06 sign-off, 79535d7 | recorded |
 | Instances | about 58,000 synthesized cells and 70,000 to 76,000 placed instances (the corrected estimate) | 55,646 synthesized cells; 63,049 instances without fill: 51,646 logic, 5,366 repair, 953 hold, 1,474 clock, 26 scan, 349 port buffers, 3,227 taps, 8 macros | rt-06, 79535d7 | yes |
-| Flow time | `make signoff` from an empty build folder within 6 hours | 2 h 31 min | rt-06, 79535d7 | yes |
+| Flow time | `make signoff` from an empty build folder within 6 hours | 2 h 31 min; 2 h 36 min in the release run, beside other jobs | rt-06, 79535d7; release run, c3a31f3 | yes |
 
 ## Status
 
@@ -50,13 +50,13 @@ Closed:
 - Hold repair by path class, and scan chains ordered by clock leaf after the tree: 850 hold buffers at the tree stage and 953 after global routing, no class above 1,000 (rt-06).
 - Closure: rt-06 met setup, hold, slew, capacitance, routing, DRC, LVS and IR drop at sign-off, and all own checks passed, with the flow of commit 79535d7: global routing repairs setup to zero, the timing ECO on the routed design keeps every unchanged wire (92 nets routed in seven rounds, 21 minutes) and feeds a scan-enable load over the slew limit from a nearer branch of the tree (runs/rt-06.rst).
 - Flow time: `make signoff` from an empty build folder took 2 h 31 min at 12 threads in rt-06 (synthesis 2 min, placement 7 min, clock trees 13 min, global routing 38 min, detailed routing 37 min, ECO 21 min, finishing and views 10 min, sign-off 12 min, own checks 10 min).
-- Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`). The abstract and the six models of rt-06 are released in release/ (flow key 1142311a5f38), and sign-off's `rebuilt` check compares them with the views it has just built.
+- Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`). The abstract and the six models are released in release/ (flow key 1142311a5f38), and sign-off's `rebuilt` check compares them with the views it has just built. The release run rebuilt them equal.
+- Release 1.0 (c3a31f3): its release run from an empty build folder and the `--release` sign-off of that build both read SIGNOFF PASS, and its clock-tree and Gray-pointer reports are runs/release-1.0-clock-trees.txt and runs/release-1.0-gray.txt.
 - The project's own checks, each seen to fail on a bad input: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray report, the SLVT share and the views check. All pass on rt-06.
 - CI: the CI run of commit 00b3279 passed in 477 s (7 min 57 s), inside the 20 minutes aimed at. The run of commit 5b541bc had taken 1,075 s.
 
 Open:
 
-- Release: the release run of this cut, and its `--release` sign-off, are not yet recorded. The models' timing groups are now sorted in flow/views.tcl; two rounds of the six models from the release run's database of d34b2b7 gave the same files (before the script's hash was added to their first line), and the sorted models hold the same lines as the released ones of d34b2b7.
 - Setup margin is small: +10.16 ps at SS on the Farrow second stage and on the window's decision into `u_nco.take`. Pipelining that decision in the RTL was not tried.
 - The symbol buffer's `bank_address` registers are legalized at the west end of the macro row, far from both their input logic (east strip) and their address pins, so their nets cross the 158 µm row with no site for a buffer under it. Sign-off reads 293.2 ps of slew on one of them, 27 ps under the limit. A placement change that moves such cells to the side of their nets was tried on rt-06's global placement and is not in the flow (runs/rt-06.rst).
 - The ECO's route checks report markers that name only nets it kept (95 in rt-06's first check), which sign-off does not find on the finished design; why they appear was not found. The ECO's slew readings (up to 464.8 ps before its fix) are higher than sign-off's on the same pins, and the gap was not looked into.

@@ -30,4 +30,6 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | dr-03 | 4bcb916 | ECO trials on rt-04's files: the router's checker on the spliced design and rounds of routing its markers' nets, the via resistance gap, a second ECO pass, and the ECO that keeps wires first | −10.7 to +8.0 (rt-04, ECO estimate) | not kept | +0.8 (ECO estimate) | not rerun | 321, 226, 198 markers on routed nets in three rounds of 1,124, 420 and 273 nets; 12 after routing 26 nets | as rt-04 | [dr-03](dr-03.rst) |
 | rt-06 | 4bcb916 | `make cts` at f171e13 from an empty build folder, then `make signoff SIGNOFF_FLAGS=--record` at 79535d7 with every earlier stage key unchanged: global routing repairing setup to zero, detailed routing (no marker), ECO (92 nets in seven rounds), fill, GDS, views, whole sign-off run (SIGNOFF FAIL only on three pending rows with nothing left to cover and on the unreleased views; every figure met) and own checks (all passed), 2 h 31 min in all; views released at d34b2b7 and the sign-off run again there | +10.16 (sign-off) | 0 | +1.69 at FF (sign-off) | 0 (global route) | 0 after detailed routing (14,627 after the first pass); 0 router and 0 judged DRC markers at sign-off | 17,096 (cells 8,669, macros 8,427) | [rt-06](rt-06.rst) |
 | rt-07 | 4bcb916 | `make signoff` from an empty build folder at 55c3611 (cells over the macro row moved to the side of their nets before legalization), stopped in its tree stage when rt-06 signed off | not kept | not kept | not kept | not routed | not routed | not kept | [rt-06](rt-06.rst), trials |
+| rel-1.0a | 4bcb916 | release run of the first cut: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at d34b2b7, 2 h 59 min; every figure as rt-06; SIGNOFF FAIL on `rebuilt` alone (model arc order), `--release` the same | +10.16 (sign-off) | 0 | +1.69 at FF (sign-off) | 0 (global route) | 0 at sign-off (14,627 after the first pass) | as rt-06 | [release-1.0](release-1.0.rst) |
 | dr-04 | 4bcb916 | the first detailed-routing pass alone on the global-routed database of the release run of d34b2b7 (flow key 1142311a5f38), 10 threads, its markers read by class, layer, tile and unit | as rt-06 | 0 | as rt-06 | 0 (global route) | 14,627 after the first pass: 9,726 on M2, 3,201 on M3; 16% in the 12 densest west-zone tiles | as rt-06 | [dr-04](dr-04.rst) |
+| rel-1.0 | 4bcb916 | release run of release 1.0: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at c3a31f3, 2 h 36 min; every figure as rt-06; SIGNOFF PASS (29 passed), own checks passed, `--release` SIGNOFF PASS (30 passed) | +10.16 (sign-off) | 0 | +1.69 at FF (sign-off) | 0 (global route) | 0 at sign-off (14,627 after the first pass) | as rt-06 | [release-1.0](release-1.0.rst) |
