@@ -62,4 +62,4 @@ The same tiles read 58 to 61% after global placement, 69 to 74% after placement'
 What follows
 ------------
 
-The first pass is not the cause of the routing time alone: the passes after it take 26 minutes. Two fixes follow from this reading and were not tried, because each needs a full run from the tree stage and the release run held the machine. The lane units have 72 clock gates (68 ``ICGx3`` and 4 ``ICGx2`` after sizing), each driving one elastic-buffer word of 16 to 32 flip-flops, and the builder puts about five ``BUFx16f`` below each of them, 352 in all, where one cluster of 32 sinks needs one ``BUFx8`` at most. Smaller buffers below the gates, or a single cluster for each gate, would take about 100 µm² out of the west zone. The builder balances the lane registers behind the gates against the others, so the lane skew has to be read again after such a change. Placement can also keep room for the tree in the west zone, for example with a partial blockage of 60% over it or cell padding in the lane units, so that the zone stays under about 70% after the tree stage. Both are to be judged by this pass's marker count and by detailed routing's time.
+The first pass is not the cause of the routing time alone: the passes after it take 26 minutes. Two fixes follow from this reading and were not tried, because each needs a full run from the tree stage and the release run held the machine. The lane units have 72 clock gates (68 ``ICGx3`` and 4 ``ICGx2`` after sizing), each driving one elastic-buffer word of 16 to 32 flip-flops, and the builder puts about five ``BUFx16f`` below each of them, 352 in all, where one cluster of 32 sinks needs one ``BUFx8`` at most. Smaller buffers below the gates, or a single cluster for each gate, would take about 100 µm² out of the west zone. The builder balances the lane registers behind the gates against the others, so the lane skew has to be read again after such a change. Placement can also keep room for the tree in the west zone, for example with a partial blockage of 60% over it or cell padding in the lane units, so that the zone stays under about 70% after the tree stage. Both are to be judged by this pass's marker count and by detailed routing's time. The first, tried as smaller root buffers in runs/ct-02.rst, took up to 57 µm² out of the west strip and left the first pass's count where it was (14,815 and 14,901 markers).

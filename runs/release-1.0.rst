@@ -36,6 +36,8 @@ The release run
 
 Every figure read was the same as rt-06's: -90.96 ps of setup before the tree stage's repair and -11.0 ps after it (placement estimate), ``core_clk`` skew 53.6 ps at the tree stage, -24.0 ps of setup after global routing, the ECO -5.6 ps before and +8.9 ps after its repair, and at sign-off setup +10.155 ps at SS, hold +1.692 ps at FF, no router or judged DRC marker, IR drop 2.50%, 94.42 mW, 55,646 synthesized and 59,814 placed cells and 386,233 µm of wire. runs/signoff.csv, which the run wrote, is the same as the committed one.
 
+The sign-off's slack by mode and corner (setup, then hold, in ps, with no negative slack and so no TNS anywhere): functional SS +10.155 and +10.8, TT +241.9 and +8.5, FF +294.4 and +1.692; shift SS +326.6 and +10.8, TT +485.1 and +8.5, FF +516.0 and +1.692. Utilization 48.7%. ``scripts/instance_count.py`` on the run's databases gave rt-06's counts: on the finished design 63,049 instances without fill (logic 51,646, repair 5,366, hold 953, clock 1,474, scan 26, port buffers 349, taps 3,227, macros 8), and hold buffers by what they feed 34 SRAM inputs, 858 functional inputs and 61 scan inputs (33, 765 and 52 at the tree stage).
+
 .. code-block:: text
 
    22:52:22 PASS  lock         2 of 2 items passed, 0 s
