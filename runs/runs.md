@@ -34,3 +34,4 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | dr-04 | 4bcb916 | the first detailed-routing pass alone on the global-routed database of the release run of d34b2b7 (flow key 1142311a5f38), 10 threads, its markers read by class, layer, tile and unit | as rt-06 | 0 | as rt-06 | 0 (global route) | 14,627 after the first pass: 9,726 on M2, 3,201 on M3; 16% in the 12 densest west-zone tiles | as rt-06 | [dr-04](dr-04.rst) |
 | rel-1.0 | 4bcb916 | release run of release 1.0: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at c3a31f3, 2 h 36 min; every figure as rt-06; SIGNOFF PASS (29 passed), own checks passed, `--release` SIGNOFF PASS (30 passed) | +10.16 (sign-off) | 0 | +1.69 at FF (sign-off) | 0 (global route) | 0 at sign-off (14,627 after the first pass) | as rt-06 | [release-1.0](release-1.0.rst) |
 | ct-02 | 4bcb916 | tree stage with smaller H-tree buffers (`-root_buf` BUFx12f and BUFx8, `-tree_buf` BUFx8 and BUFx12f) on the placed database of the release run of d34b2b7, 3 threads; two through global routing and the first detailed-routing pass | −0.6 and −6.6 (tree stage); −16.7 and −33.3 (global route) | not kept | +4.3 at FF (tree stage) | 0 (global route) | 14,815 and 14,901 after the first pass | as rt-06 | [ct-02](ct-02.rst) |
+| dr-05 | 4bcb916 | the router's checker alone on the row y = 60 to 80 µm of the detailed-routed database of the release run of d34b2b7, before the ECO, 4 threads | as rt-06 | 0 | as rt-06 | 0 (global route) | 120 checker markers (140 on the router's grid), 84 of them the ECO's first-check markers on kept nets | as rt-06 | [dr-05](dr-05.rst) |
