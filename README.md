@@ -62,7 +62,7 @@ Open:
 - The ECO's route checks report markers that name only nets it kept (95 in rt-06's first check), which sign-off does not find on the finished design. dr-05 (runs/dr-05.rst) found 84 of those in one row already on the routed database before the ECO, with the same checker, lying on the edges of the router's work tiles; whether they are real errors that the router's own count misses or misjudgements of the checker run alone is open. The ECO's slew readings (up to 464.8 ps before its fix) are higher than sign-off's on the same pins, and the gap was not looked into.
 - Detailed routing's first pass leaves about 14,600 markers (rt-06: 14,627), which the router clears in seven passes and 35 minutes. dr-04 read them (runs/dr-04.rst): two thirds are on M2, mostly end-of-line keep-outs and recheck windows, and their count follows the local cell area. The west zone beside the lane pins reaches 78 to 92% cell area after the tree stage, which adds 341 `BUFx16f` clock buffers of the lane trees (about five below each lane clock gate, whose word has 16 to 32 flip-flops) and 176 hold buffers there, and its 12 densest tiles hold 16% of the markers. Smaller buffers in the H-trees (runs/ct-02.rst) took up to 57 µm² out of that strip but left the first pass at 14,815 and 14,901 markers, so no fix is shown yet; a root buffer of `BUFx12f` there gave 7 ps more setup after global routing and is not yet in the flow. Room kept for the tree in the west zone at placement was not tried.
 - Frame lock, known misses of the model study: an early first lock on the `tail` case's channel survives its first check in 55 of 100 cases, and late locks at 235 LSB (4 of 98) and 45 LSB (1 of 98) survive their first check; each is dropped at a later check. The `tail` channel can take up to 772 symbols to recover. The `late_lock` case gives the bench a late lock at 45 LSB from its own search that the first check keeps and the second drops, and the RTL matches the model there bit for bit. The `offsets` run writes `FRAME_LOG2` during a search and finds the search, the lock and the output unchanged, but no run checks that the value takes effect at the next deskew lock.
-- Weaknesses found so far: the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show; the lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst); the testbench and the four-state testbench instantiate the block with the same port list; the flush drains a fixed 12 cycles rather than when the pipeline is seen empty; the framer's hit search writes out again the four-way maximum of the decision unit instead of sharing one function; the scan order by leaf adds 50% of scan wire; the functional Liberty models give the late clock to output only.
+- Weaknesses found so far: the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show; the lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst); the testbench and the four-state testbench instantiate the block with the same port list; the flush drains a fixed 12 cycles rather than when the pipeline is seen empty; the framer's hit search writes out again the four-way maximum of the decision unit instead of sharing one function; the scan order by leaf adds 50% of scan wire; the functional Liberty models give the late clock to output only; the `late_lock` case rests on one rare seed (2 of 2,334 late locks from the search survived their first check at its channel), so a change in how the channel generator draws its numbers would lose it, and the generator would then stop rather than write another case; the `FRAME_LOG2` write of `offset_06` lands inside the search by timing only.
 - rt-05's build folder, with its sign-off reports and its second ECO pass, was lost when the machine was replaced; runs/rt-05.rst keeps the figures read from it before.
 
 Six mutants survive in the draw of the mutants check at 6511b9c, and no legal input can expose them: a basepoint constant in `u_farrow3`, the write-side capture reset in `ppmd_lane_rx` (two mutants), bit 22 of the NCO's upper step clamp, the reset value of the window's flush pulse and the start-position compare of the framer's drop sequence. runs/bench-01.rst and tests/cases/README.rst give the reasons.
