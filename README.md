@@ -53,7 +53,7 @@ Closed:
 - Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`). The abstract and the six models are released in release/ (flow key 1142311a5f38), and sign-off's `rebuilt` check compares them with the views it has just built. The release run rebuilt them equal.
 - Release 1.0 (c3a31f3): its release run from an empty build folder and the `--release` sign-off of that build both read SIGNOFF PASS, and its clock-tree and Gray-pointer reports are runs/release-1.0-clock-trees.txt and runs/release-1.0-gray.txt.
 - The project's own checks, each seen to fail on a bad input: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray report, the SLVT share and the views check. All pass on rt-06.
-- CI: the CI run of commit 00b3279 passed in 477 s (7 min 57 s), inside the 20 minutes aimed at. The run of commit 5b541bc had taken 1,075 s.
+- CI: the CI run of commit 00b3279 passed in 477 s (7 min 57 s), inside the 20 minutes aimed at, and `.ci/run` on a fresh clone of commit 7a84349 with an empty HOME passed in 520 s on the same machine. The run of commit 5b541bc had taken 1,075 s.
 
 Open:
 
