@@ -1,4 +1,4 @@
-# Database and picture helpers
+# Database access and PNG writing
 
 import struct
 import sys
