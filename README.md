@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-Release 1.0 is commit c3a31f3, and it is **signed off**: `make signoff` from an empty build folder at that commit (the release run, 2 h 36 min at 12 threads) ended SIGNOFF PASS with 29 checks passed and every own check passing, and `signoff run signoff/ppmd.toml --release` on its build ended SIGNOFF PASS with 30 checks passed (runs/release-1.0.rst). The release holds the RTL of commit 4bcb916, the flow of commit 79535d7 up to the finished database, and in release/ the LEF abstract and six Liberty models, which the release run rebuilt equal. Its flow key, 1142311a5f38, is that of run **rt-06**, and the release run read every figure of rt-06 again. The first cut of release 1.0, commit d34b2b7, is withdrawn: its release run ended SIGNOFF FAIL on `rebuilt` alone, since the model writer listed one reset's arcs to several clocks in another order from run to run, which c3a31f3 fixes by sorting them. Every figure below is from rt-06 unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
+Release 1.0 is commit c3a31f3, and it is **signed off**: `make signoff` from an empty build folder at that commit (the release run, 2 h 36 min at 12 threads) ended SIGNOFF PASS with 29 checks passed and every own check passing, and `signoff run signoff/ppmd.toml --release` on its build ended SIGNOFF PASS with 30 checks passed (runs/release-1.0.rst). The release holds the RTL of commit 4bcb916, the flow of commit 79535d7 up to the finished database, and in release/ the LEF abstract and six Liberty models, which the release run rebuilt equal. Its flow key, 1142311a5f38, is that of run **rt-06**, and the release run read every figure of rt-06 again. The first cut of release 1.0, commit d34b2b7, is withdrawn: its release run ended SIGNOFF FAIL on `rebuilt` alone, since the model writer listed one reset's arcs to several clocks in another order from run to run, which c3a31f3 fixes by sorting them. Every figure below is from rt-06 unless its row names another run. The specification now asks for 52% routed utilization of the released content in a die of at most 34,991 µm², which release 1.0 (48.7%, 37,294.5 µm²) misses; release 1.1, the same RTL, testbench, clocks, constraints and targets in the smaller outline, is in progress and not signed off, so `ppmd:goals:die_area_um2` stands in signoff/pending. Release 1.0 stays rebuildable: clone the repository at c3a31f3 and run `make signoff` there from an empty build folder; its figures are in runs/release-1.0.rst. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -25,7 +25,7 @@ Release 1.0 is commit c3a31f3, and it is **signed off**: `make signoff` from an 
 | Equalizer latency | at most 5 cycles | RTL assertion holds in all 12 bench runs | bench at 6511b9c | yes, in simulation |
 | Frame lock | a wrong lock must not stay | the lock check drops a wrong lock within 260 symbols of its first symbol (516 for a slip in lock), bit for bit with the model in `misframe` and in `late_lock`, whose first check keeps a late lock at 45 LSB | bench and model study | yes, in simulation and in the model, with three known misses listed below |
 | NCO phase update | one cycle | one cycle by construction (`rtl/ppmd_nco.sv`) | RTL | yes |
-| Outline | 3:2, die area at most 37,295 µm² | 230.04 × 153.36 µm core, 236.52 × 157.68 µm die (37,294.5 µm²), fixed at RTL freeze; 48.7% utilization | rt-06 sign-off, 79535d7 | yes |
+| Outline | 3:2, 52% routed utilization, die area at most 34,991 µm² | 230.04 × 153.36 µm core, 236.52 × 157.68 µm die (37,294.5 µm²), fixed at RTL freeze; **48.7% utilization misses the 52% target**, and the die is 2,303.5 µm² over the goal (listed in signoff/pending) | rt-06 sign-off, 79535d7; release run, c3a31f3 | **no** |
 | Pins, macros, keep-outs, chains, stack gap | the plan's sides, macro row north, stacks apart | all items pass | rt-06 floorplan and scan check, 79535d7 | yes |
 | Scan | 13 chains, one domain each, each flushing | all 13 chains (7,893 flip-flops) trace and flush on the final netlist | rt-06 scan shift, 79535d7 | yes |
 | SLVT share | at most 35% of cells | 24.3% (14,520 of 59,814 cells) | rt-06 SLVT check, 79535d7 | yes |
@@ -57,6 +57,7 @@ Closed:
 
 Open:
 
+- Release 1.1 outline: 48.7% routed utilization in release 1.0 against the 52% target, and a die of 37,294.5 µm² against the goal of at most 34,991 µm² (listed in signoff/pending). The release 1.1 outline (221.94 × 147.96 µm core) is being built and has no run yet.
 - Setup margin is small: +10.16 ps at SS on the Farrow second stage and on the window's decision into `u_nco.take`. Pipelining that decision in the RTL was not tried.
 - The symbol buffer's `bank_address` registers are legalized at the west end of the macro row, far from both their input logic (east strip) and their address pins, so their nets cross the 158 µm row with no site for a buffer under it. Sign-off reads 293.2 ps of slew on one of them, 27 ps under the limit. A placement change that moves such cells to the side of their nets was tried on rt-06's global placement and is not in the flow (runs/rt-06.rst).
 - The ECO's route checks report markers that name only nets it kept (95 in rt-06's first check), which sign-off does not find on the finished design. dr-05 (runs/dr-05.rst) found 84 of those in one row already on the routed database before the ECO, with the same checker, lying on the edges of the router's work tiles; whether they are real errors that the router's own count misses or misjudgements of the checker run alone is open. The ECO's slew readings (up to 464.8 ps before its fix) are higher than sign-off's on the same pins, and the gap was not looked into.
