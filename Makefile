@@ -78,7 +78,7 @@ $(BUILD_DIR)/pdn.key: $(BUILD_DIR)/floorplan.key flow/pdn.tcl FORCE
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.key $(BUILD_DIR)/2_floorplan.odb
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/pdn.tcl | tee $(LOG_DIR)/3_pdn.log
 
-$(BUILD_DIR)/place.key: $(BUILD_DIR)/pdn.key flow/place.tcl flow/scan.tcl flow/netlist_edits.tcl flow/corners.tcl FORCE
+$(BUILD_DIR)/place.key: $(BUILD_DIR)/pdn.key flow/place.tcl flow/macro_row.tcl flow/lane_inputs.tcl flow/scan.tcl flow/netlist_edits.tcl flow/corners.tcl FORCE
 	$(stage_key)
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.key $(BUILD_DIR)/3_pdn.odb
@@ -234,10 +234,12 @@ check-floorplan: $(FLOORPLAN_DB)
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py $<
 
 # The check must fail on a placed design with one macro turned, one pulse-store stack closed, one
-# lane pin moved east and one scan_out taken around its scan_mode gate.
+# lane pin moved east, one scan_out taken around its scan_mode gate, and the core's north edge raised
+# half an M4 pitch with the macros flush with it.
 check-floorplan-test: $(FLOORPLAN_DB)
 	@mkdir -p $(BUILD_DIR)/tests
-	FLOORPLAN_DB=$< $(OPENROAD) -exit -no_init tests/cases/bad_floorplan.tcl
+	FLOORPLAN_DB=$< BAD_FLOORPLAN_DB=$(BUILD_DIR)/tests/bad_floorplan.odb \
+	  $(OPENROAD) -exit -no_init tests/cases/bad_floorplan.tcl
 	if $(OPENROAD) -python -exit -no_init scripts/check_floorplan.py $(BUILD_DIR)/tests/bad_floorplan.odb \
 	    > $(BUILD_DIR)/tests/bad_floorplan.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
@@ -245,6 +247,8 @@ check-floorplan-test: $(FLOORPLAN_DB)
 	grep -q "FAIL pin side" $(BUILD_DIR)/tests/bad_floorplan.log
 	grep -q "FAIL stack gap" $(BUILD_DIR)/tests/bad_floorplan.log
 	grep -q "FAIL chain 5 gate" $(BUILD_DIR)/tests/bad_floorplan.log
+	grep -q "FAIL core north edge" $(BUILD_DIR)/tests/bad_floorplan.log
+	grep -q "FAIL macro pins on tracks" $(BUILD_DIR)/tests/bad_floorplan.log
 	@echo "check_floorplan failed the bad floorplan as it should"
 
 # scan shift, four-state and SLVT checks, on the final database unless DATABASE names another

@@ -156,3 +156,99 @@ proc recentre_clock_buffers {{near_um 25}} {
   }
   puts "$moved clock buffers moved to the centre of their loads"
 }
+
+# Instances below a clock net, reached through buffers: the buffers, and the clock pins that end
+# the walk (registers, gates and anything else).
+proc clock_subtree {net} {
+  set buffers {}
+  set ends {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        lappend ends $iterm
+      }
+    }
+  }
+  return [list $buffers $ends]
+}
+
+# Replace the tree below each clock gate of a lane clock with the leaves that its registers need:
+# one leaf_master buffer per leaf_size registers, at the centre of its registers. The tree builder
+# gives every gated net an H-tree of its own whose levels all take the root buffer, so a lane word
+# gate with 16 to 32 registers got about five BUFx16f (dr-04), 352 in the west zone.
+proc rebuild_lane_gate_leaves {leaf_master leaf_size} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $leaf_master]
+  set removed 0
+  set leaves 0
+  set gates 0
+  foreach lane {0 1 2 3} {
+    lassign [clock_subtree [[$block findBTerm lane${lane}_clk] getNet]] buffers ends
+    foreach end $ends {
+      set gate [$end getInst]
+      if {![string match ICG* [[$gate getMaster] getName]] || [[$end getMTerm] getName] ne "CLK"} continue
+      set gated [[$gate findITerm GCLK] getNet]
+      lassign [clock_subtree $gated] below sinks
+      set parts {}
+      foreach sink $sinks {
+        set box [[$sink getInst] getBBox]
+        lappend parts [list $sink [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      }
+      set count [expr {max(1, int(ceil([llength $sinks] / double($leaf_size))))}]
+      set groups [list $parts]
+      while {[llength $groups] < $count} {
+        set largest [lindex $groups 0]
+        set groups [lrange $groups 1 end]
+        set xs [lmap sink $largest {lindex $sink 1}]
+        set ys [lmap sink $largest {lindex $sink 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -real -index $axis $largest]
+        set half [expr {[llength $sorted] / 2}]
+        lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+      }
+
+      # drop the old tree, then hang each group on a leaf of its own
+      foreach sink $sinks {
+        $sink disconnect
+      }
+      foreach inst $below {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL" && $output ne $gated} {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+      }
+      set index 0
+      foreach group $groups {
+        lassign [sink_centre $group] x y
+        set leaf [odb::dbInst_create $block $master "[$gate getName]_leaf$index"]
+        $leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $leaf setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "[$gated getName]_leaf$index"]
+        $net setSigType CLOCK
+        [$leaf findITerm A] connect $gated
+        [$leaf findITerm Y] connect $net
+        foreach sink $group {
+          [lindex $sink 0] connect $net
+        }
+        incr leaves
+        incr index
+      }
+      incr gates
+    }
+  }
+  puts "lane clock gates: $gates, their tree buffers $removed replaced by $leaves $leaf_master leaves"
+}

@@ -40,12 +40,14 @@ foreach inst [$block getInsts] {
 puts "[llength $sram_clock_pins] SRAM clock pins taken off the clock nets"
 
 # Build the trees with SLVT buffers, because the 350 ps insertion budget leaves no room for
-# LVT on the longer core_clk branches. The roots are the south-edge clock pins. The builder
+# LVT on the longer core_clk branches. The roots are the south-edge clock pins, and every level of
+# the builder's H-trees takes the root buffer: BUFx12f gave 7 ps more setup after global routing
+# than BUFx16f at the same skew, with 54 um2 less clock buffer (ct-02). The builder
 # times each gated branch and delays the other branches to match it, which is why the gates are
 # cloned first. It finds no layout for its dummy load cells when both corners are loaded
 # (CTS-0118), so it goes without.
 clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_SL \
+  -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
@@ -55,6 +57,9 @@ clock_tree_synthesis \
 
 # Move the low clock buffers that the builder left far from their loads.
 recentre_clock_buffers 25
+
+# Give each lane clock gate only the leaves that its word needs.
+rebuild_lane_gate_leaves BUFx8_ASAP7_75t_SL 20
 detailed_placement -max_displacement {2000 500}
 
 # Time the trees from here on, with the port budgets taken from the mean clock arrival.

@@ -41,22 +41,37 @@ set scan_swap_area 0.073
 set growth 1.16
 set core_area [expr {(($cell_area + $scan_swap_area * $flop_count) * $growth + $macro_area) / $target_utilization}]
 
-# The outline was fixed at RTL freeze from the netlist of that time: a 3:2 core of 3 x 71 by
-# 2 x 71 units of 1.08 um (row height and M4 pitch), 230.04 x 153.36 um. The size that the present netlist would
-# give is only reported, so that an RTL change after the freeze moves no macro or pin.
+# The outline of release 1.1 is sized from the content of the released design, run rt-06: 8,754
+# um2 of cells and taps and 8,427 um2 of macros, 17,181 um2, which at 52% routed utilization need a
+# 33,040 um2 core. A 3:2 core on the row grid takes units of four rows (1.08 um, also 22.5 M4
+# pitches): 137 units high, 148.41 um rounded to 147.96 um, and 205.5 units (4,110 sites) wide,
+# 221.94 um, 52.3% for the released content. The die keeps release 1.0's 3.24 um east and west and
+# 2.16 um north, and 1.08 um south, so that the core's north edge, with which the macro row is flush,
+# lies on the M4 track grid at 149.04 um (3,105 pitches of 0.048 um): over a 2.16 um south margin it
+# would lie half a pitch off, and the north macros' M4 pins would snap out of the core. The
+# size that the present netlist would give is only reported, so that an RTL change moves no macro
+# or pin.
+set released_content 17181.0
 set grid 1.08
-set unit [expr {71 * $grid}]
-set core_width [expr {3 * $unit}]
-set core_height [expr {2 * $unit}]
+set core_units 137
+set core_height [expr {$core_units * $grid}]
+set core_width [expr {1.5 * $core_height}]
 set margin_x 3.24
-set margin_y 2.16
+set margin_south 1.08
+set margin_north 2.16
+set m4_pitch 0.048
 set fitted_unit [expr {ceil(sqrt($core_area / 6.0) / $grid) * $grid}]
-puts [format "core %.2f x %.2f um, fixed at RTL freeze; the netlist alone would give %.2f x %.2f um for %.0f um2" \
-  $core_width $core_height [expr {3 * $fitted_unit}] [expr {2 * $fitted_unit}] $core_area]
+puts [format "core %.2f x %.2f um for %.0f um2 of released content (%.1f%%); the netlist alone would give %.2f x %.2f um for %.0f um2" \
+  $core_width $core_height $released_content [expr {100.0 * $released_content / ($core_width * $core_height)}] \
+  [expr {3 * $fitted_unit}] [expr {2 * $fitted_unit}] $core_area]
+set north_edge [expr {$margin_south + $core_height}]
+if {abs($north_edge / $m4_pitch - round($north_edge / $m4_pitch)) > 1e-6} {
+  utl::error FLW 17 [format "the core's north edge at %.3f um is off the M4 track grid" $north_edge]
+}
 
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + $margin_south + $margin_north}]] \
+  -core_area [list $margin_x $margin_south [expr {$margin_x + $core_width}] [expr {$margin_south + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -190,7 +205,9 @@ foreach name $names {
   place_pin -pin_name $name -layer M4 -location [list [expr {$die_right - 0.12}] [on_track $y 0.012 0.048]] -pin_size {0.24 0.024}
 }
 
-# south edge, west to east: lane clocks, scan, core clock, hk clock and the register port
+# south edge, west to east: lane clocks, scan, core clock, hk clock and the register port, at
+# release 1.0's positions scaled to the core's width (230.04 um then)
+set south_scale [expr {$core_width / 230.04}]
 proc place_south {names from to} {
   set pitch [expr {($to - $from) / ([llength $names] + 1)}]
   set x $from
@@ -203,20 +220,20 @@ set names {}
 foreach lane {0 1 2 3} {
   lappend names lane${lane}_clk lane${lane}_rst_n
 }
-place_south $names $core_left [expr {$core_left + 16}]
+place_south $names $core_left [expr {$core_left + 16 * $south_scale}]
 
 set names {scan_en scan_mode}
 for {set chain 0} {$chain < 13} {incr chain} {
   lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-place_south $names [expr {$core_left + 20}] [expr {$core_left + 80}]
+place_south $names [expr {$core_left + 20 * $south_scale}] [expr {$core_left + 80 * $south_scale}]
 
 set middle [expr {$core_left + $core_width / 2}]
-place_south {core_clk core_rst_n} [expr {$middle - 6}] [expr {$middle}]
+place_south {core_clk core_rst_n} [expr {$middle - 6 * $south_scale}] [expr {$middle}]
 
-set register_west [expr {$core_left + 110}]
-set register_east [expr {$core_left + 170}]
-place_south {hk_clk hk_rst_n} [expr {$register_west - 4}] $register_west
+set register_west [expr {$core_left + 110 * $south_scale}]
+set register_east [expr {$core_left + 170 * $south_scale}]
+place_south {hk_clk hk_rst_n} [expr {$register_west - 4 * $south_scale}] $register_west
 set names {reg_req reg_write}
 for {set bit 0} {$bit < 8} {incr bit} {
   lappend names "reg_addr\[$bit\]"

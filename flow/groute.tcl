@@ -3,6 +3,16 @@
 source flow/common.tcl
 source flow/corners.tcl
 
+# Print the wall time of each step, to find where the stage's time goes.
+set stage_start [clock milliseconds]
+set step_start $stage_start
+proc step_time {label} {
+  set now [clock milliseconds]
+  puts [format "step time %s: %.1f s (stage %.1f min)" $label [expr {($now - $::step_start) / 1000.0}] \
+    [expr {($now - $::stage_start) / 60000.0}]]
+  set ::step_start $now
+}
+
 read_db $build_dir/5_cts.odb
 read_corner_libraries
 set ::clock_tree_built 1
@@ -21,7 +31,9 @@ set_global_routing_layer_adjustment M4-M7 0.20
 
 file mkdir $build_dir/reports
 pin_access
+step_time pin_access
 global_route -congestion_report_file $build_dir/reports/6_1_congestion.rpt -verbose
+step_time global_route
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -34,10 +46,12 @@ report_worst_slack -min
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 130
+step_time repair_design
 set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental
 detailed_placement -max_displacement {2000 500}
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_congestion_repair.rpt
+step_time incremental_route_1
 
 # Repair setup at SS in the functional mode, then hold at both corners: the functional paths with
 # 15 ps, then the shift paths with the scan enable free and 5 ps, as in the tree stage. Detailed
@@ -50,19 +64,24 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_con
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin 0
+step_time repair_setup
 set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
 set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 15 -repair_tns 100
+step_time repair_hold_functional
 unset_path_exceptions -hold -to $scan_inputs
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -repair_tns 100
+step_time repair_hold_shift
 global_route -start_incremental
 detailed_placement -max_displacement {2000 500}
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_congestion_timing.rpt
+step_time incremental_route_2
 set_case_analysis 0 [get_ports scan_en]
 
 # ASAP7 has no antenna rules, so this only records that none are broken.
 check_antennas -report_file $build_dir/reports/6_1_antennas.rpt
+step_time check_antennas
 
 # checks, database and reports
 check_placement -verbose
@@ -70,5 +89,7 @@ global_connect
 check_supplies
 check_constraints
 write_db $build_dir/6_1_grt.odb
+step_time checks_and_database
 estimate_parasitics -global_routing
 report_stage 6_1_grt
+step_time report_stage

@@ -24,9 +24,32 @@ unset_case_analysis [get_ports scan_en]
 # Drop the synthesis buffers, so that repair buffers the placed nets afresh.
 remove_buffers
 
+# Each lane's input registers beside its own pins, held through global placement
+# (flow/lane_inputs.tcl).
+source flow/lane_inputs.tcl
+set lane_input_registers [place_lane_input_registers 1.0]
+
+# Keep room for the tree stage beside the lane pins, where the lane units, deskew and reassembly
+# crowd together. Without it the strip's densest 10 um tiles read 60 to 62% after global placement,
+# and in release 1.0 the tree stage took them to 78 to 92%. A partial blockage at 85% takes them to
+# about 52%. It is removed before legalization, because the legalizer treats it as a full blockage.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set lane_room [odb::dbBlockage_create $block [$core_box xMin] [expr {round(55.0 * $dbu)}] \
+  [expr {[$core_box xMin] + round(30.0 * $dbu)}] [expr {round(125.0 * $dbu)}]]
+$lane_room setMaxDensity 85.0
+
 # global placement
 set place_density 0.60
 global_placement -timing_driven -routability_driven -density $place_density
+release_lane_input_registers $lane_input_registers
+odb::dbBlockage_destroy $lane_room
+
+# Cells left over the macro row go to the side of their nets before anything is legalized
+# (flow/macro_row.tcl). The 8 um channel and 2 um halo are the row cuts of flow/floorplan.tcl.
+source flow/macro_row.tcl
+move_cells_off_macro_row 8.0 2.0 40
 estimate_parasitics -placement
 report_worst_slack -max
 write_db $place_dir/4_1_global.odb

@@ -1,8 +1,10 @@
 """Floorplan and scan check of the placed ppmd."""
 
+import bisect
 import math
 import re
 import sys
+import tomllib
 
 import odb
 
@@ -45,6 +47,42 @@ print(f"checking {sys.argv[1]}, core {core_width:.2f} x {core_height:.2f} um")
 
 # outline and utilization
 check(abs(core_width / core_height - 1.5) < 0.005, "core outline", f"aspect {core_width / core_height:.3f}, 3:2 planned")
+
+
+def on_grid(value, pitch):
+    offset = value % pitch
+    return min(offset, pitch - offset) <= 1
+
+
+# core grid and die area
+row_site = block.getRows()[0].getSite()
+site_count = core.dx() / row_site.getWidth()
+row_count = core.dy() / row_site.getHeight()
+check(on_grid(core.dx(), row_site.getWidth()) and on_grid(core.dy(), row_site.getHeight()), "core grid",
+      f"{site_count:g} sites by {row_count:g} rows of {row_site.getName()}")
+die = block.getDieArea()
+die_area = die.dx() * die.dy() / dbu / dbu
+try:
+    with open("signoff/ppmd.limits.toml", "rb") as handle:
+        goals = tomllib.load(handle).get("goal", [])
+except (OSError, tomllib.TOMLDecodeError):
+    goals = []
+die_goal = next((goal.get("max") for goal in goals if goal.get("figure") == "die_area_um2"), None)
+check(die_goal is not None and die_area <= die_goal, "die area",
+      f"{die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, {die_area:,.0f} um2, goal "
+      + (f"at most {die_goal:,} um2" if die_goal is not None else "die_area_um2 not found in signoff/ppmd.limits.toml"))
+
+# north edge on the M4 grid
+m4_grid = block.findTrackGrid(database.getTech().findLayer("M4"))
+m4_tracks = sorted(m4_grid.getGridY()) if m4_grid and m4_grid.getNumGridPatternsY() else []
+m4_pitch = m4_grid.getGridPatternY(0)[2] if m4_tracks else None
+north_edge = core.yMax() - die.yMin()
+if m4_pitch:
+    check(on_grid(north_edge, m4_pitch), "core north edge",
+          f"{north_edge / dbu:.3f} um from the die origin, {north_edge / m4_pitch:g} M4 pitches of {m4_pitch / dbu:.3f} um")
+else:
+    check(False, "core north edge", "no M4 track grid in the database")
+
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()) / dbu / dbu
@@ -83,6 +121,36 @@ check(not outside, "macros inside core", " ".join(outside) or "all")
 check(not off_grid, "macros on site grid", " ".join(off_grid) or "all")
 check(not loose, "macros fixed", " ".join(loose) or "all")
 check(not sunk, "macro row flush north", " ".join(sunk) or "one row under the north core edge")
+
+# macro pins on M4 tracks
+# Supply stripes are two pitches wide and centred between tracks, so only their edges are held to
+# the pitch grid. Centres are kept doubled, in half database units, so that odd widths stay exact.
+track_centres = [2 * y for y in m4_tracks]
+signal_shapes, stripe_shapes, off_track = 0, 0, []
+for inst in macros:
+    for iterm in inst.getITerms():
+        supply = iterm.getMTerm().getSigType() in ("POWER", "GROUND")
+        for layer, shape in iterm.getGeometries():
+            if layer.getName() != "M4":
+                continue
+            if supply and m4_pitch:
+                stripe_shapes += 1
+                aligned = on_grid(shape.yMin() - die.yMin(), m4_pitch) and on_grid(shape.yMax() - die.yMin(), m4_pitch)
+            else:
+                signal_shapes += 1
+                centre = shape.yMin() + shape.yMax()
+                index = bisect.bisect_left(track_centres, centre)
+                aligned = any(abs(track - centre) <= 2 for track in track_centres[max(index - 1, 0):index + 1])
+            if not aligned:
+                off_track.append(f"{inst.getName()}/{iterm.getMTerm().getName()} y {(shape.yMin() + shape.yMax()) / 2 / dbu:.3f}")
+if not m4_tracks:
+    check(False, "macro pins on tracks", "no M4 track grid in the database")
+elif not signal_shapes:
+    check(False, "macro pins on tracks", "no M4 pin shape found on the macros")
+else:
+    check(not off_track, "macro pins on tracks",
+          f"{len(off_track)} off, " + " ".join(off_track[:3]) if off_track else
+          f"{signal_shapes} signal pin shapes on M4 tracks, {stripe_shapes} supply stripes on the pitch grid")
 pulse_store = [inst.getBBox() for inst in by_master.get("fakeram_256x64", [])]
 # stacks: the two pulse-store macros of a column keep a gap for the upper macro's lowest pins
 gaps = []

@@ -14,8 +14,10 @@ from layout_db import open_block, write_png  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database", help="database that the markers belong to")
-parser.add_argument("report", help="marker report of detailed_route -output_drc")
-parser.add_argument("--picture", required=True, help="PNG of marker density over the die")
+parser.add_argument("report", nargs="?", help="marker report of detailed_route -output_drc; without it, cell area only")
+parser.add_argument("--picture", help="PNG of marker density over the die")
+parser.add_argument("--zone", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                    help="die coordinates in um of a zone whose tiles are listed by cell area")
 parser.add_argument("--tile", type=float, default=10.0, help="tile edge in um")
 parser.add_argument("--scale", type=float, default=3.0, help="pixels per um")
 args = parser.parse_args()
@@ -29,11 +31,11 @@ die_height = die.dy() / dbu
 # read the markers
 markers = []
 kind = None
-text = open(args.report).read()
-if not text.strip():
+text = open(args.report).read() if args.report else None
+if text is not None and not text.strip():
     print(f"FAIL marker report {args.report} is empty")
     sys.exit(1)
-for line in text.splitlines():
+for line in (text or "").splitlines():
     match = re.match(r"\s*violation type:\s*(.+?)\s*$", line)
     if match:
         kind = match.group(1)
@@ -86,6 +88,25 @@ for inst in block.getInsts():
         pins[row, column] += sum(1 for term in inst.getITerms() if not term.getSigType() in ("POWER", "GROUND"))
     density[row, column] += (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / dbu / dbu
 density /= args.tile * args.tile
+if args.zone:
+    x0, y0, x1, y1 = args.zone
+    zone = [(density[row, column], column, row) for row in range(rows) for column in range(columns)
+            if x0 <= column * args.tile and (column + 1) * args.tile <= x1 and y0 <= row * args.tile and (row + 1) * args.tile <= y1]
+    if not zone:
+        print(f"FAIL no whole tile of {args.tile:g} um lies in the zone {args.zone}")
+        sys.exit(1)
+    zone.sort(reverse=True)
+    values = [value for value, _, _ in zone]
+    print(f"zone x {x0:g} to {x1:g}, y {y0:g} to {y1:g} um: {len(zone)} tiles, cell area {100 * numpy.mean(values):.1f}% on average, "
+          f"densest {', '.join(f'{100 * value:.0f}%' for value in values[:12])}")
+    for value, column, row in zone[:12]:
+        print(f"  tile x {column * args.tile:6.1f} to {(column + 1) * args.tile:6.1f}, y {row * args.tile:6.1f} to {(row + 1) * args.tile:6.1f} um: "
+              f"cell area {100 * value:.0f}%")
+if not args.report:
+    sys.exit(0)
+if not args.picture:
+    print("FAIL a marker map needs --picture")
+    sys.exit(1)
 order = numpy.argsort(tiles, axis=None)[::-1]
 print(f"tiles of {args.tile:g} um: {columns} x {rows}, {int((tiles > 0).sum())} with markers, "
       f"the densest 10% of tiles hold {tiles.flatten()[order[:len(order) // 10]].sum()} markers")

@@ -50,4 +50,37 @@ set output [$block findBTerm "scan_out\[5\]"]
 $output disconnect
 $output connect [[$gate findITerm A] getNet]
 
-write_db build/ppmd/tests/bad_floorplan.odb
+# raise the core's north edge half an M4 pitch, with its top rows and the macros flush with it
+set shift [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / 2}]
+set core [$block getCoreArea]
+set top [$core yMax]
+set top_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] == $top} {
+    lappend top_rows $row
+  }
+}
+foreach row $top_rows {
+  lassign [$row getOrigin] x y
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set count [$row getSiteCount]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x [expr {$y + $shift}] $orient $direction $count $spacing
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] == $top} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# The stored core area does not follow the rows, so it is raised with them here.
+$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {$top + $shift}]]
+
+write_db $::env(BAD_FLOORPLAN_DB)
