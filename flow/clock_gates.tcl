@@ -192,13 +192,22 @@ proc rebuild_lane_gate_leaves {leaf_master leaf_size} {
   set removed 0
   set leaves 0
   set gates 0
+  set most 0
   foreach lane {0 1 2 3} {
     lassign [clock_subtree [[$block findBTerm lane${lane}_clk] getNet]] buffers ends
     foreach end $ends {
       set gate [$end getInst]
       if {![string match ICG* [[$gate getMaster] getName]] || [[$end getMTerm] getName] ne "CLK"} continue
       set gated [[$gate findITerm GCLK] getNet]
+      if {$gated eq "NULL"} {
+        utl::warn FLW 81 "lane clock gate [$gate getName] drives no net, left as it is"
+        continue
+      }
       lassign [clock_subtree $gated] below sinks
+      if {![llength $sinks]} {
+        utl::warn FLW 82 "lane clock gate [$gate getName] clocks no register, left as it is"
+        continue
+      }
       set parts {}
       foreach sink $sinks {
         set box [[$sink getInst] getBBox]
@@ -208,6 +217,7 @@ proc rebuild_lane_gate_leaves {leaf_master leaf_size} {
       set count [expr {max(1, int(ceil([llength $sinks] / double($leaf_size))))}]
       set groups [list $parts]
       while {[llength $groups] < $count} {
+        set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
         set largest [lindex $groups 0]
         set groups [lrange $groups 1 end]
         set xs [lmap sink $largest {lindex $sink 1}]
@@ -244,11 +254,15 @@ proc rebuild_lane_gate_leaves {leaf_master leaf_size} {
         foreach sink $group {
           [lindex $sink 0] connect $net
         }
+        set most [expr {max($most, [llength $group])}]
         incr leaves
         incr index
       }
       incr gates
     }
   }
-  puts "lane clock gates: $gates, their tree buffers $removed replaced by $leaves $leaf_master leaves"
+  puts "lane clock gates: $gates, their tree buffers $removed replaced by $leaves $leaf_master leaves of at most $most registers"
+  if {$most > $leaf_size} {
+    utl::error FLW 83 "a lane clock leaf drives $most registers, more than $leaf_size"
+  }
 }

@@ -128,7 +128,10 @@ foreach inst $symbol_buffer {
   set x [expr {$x + $width}]
 }
 set macro_row_end $x
-set macro_row_bottom [expr {$core_top - $height}]
+set macro_row_bottom $core_top
+foreach inst [concat $pulse_store $symbol_buffer] {
+  set macro_row_bottom [expr {min($macro_row_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
+}
 puts [format "macro row %.2f to %.2f um, east strip %.2f um, band under it %.2f um" \
   [expr {$core_left + $west_zone}] $macro_row_end [expr {$core_right - $macro_row_end}] [expr {$macro_row_bottom - $core_bottom}]]
 
@@ -228,11 +231,13 @@ for {set chain 0} {$chain < 13} {incr chain} {
 }
 place_south $names [expr {$core_left + 20 * $south_scale}] [expr {$core_left + 80 * $south_scale}]
 
+# Keep the register port east of the core clock pair, with hk_clk between them. In release 1.0 the
+# port started west of the middle, so core_clk lay between reg_req and reg_write.
 set middle [expr {$core_left + $core_width / 2}]
 place_south {core_clk core_rst_n} [expr {$middle - 6 * $south_scale}] [expr {$middle}]
 
-set register_west [expr {$core_left + 110 * $south_scale}]
-set register_east [expr {$core_left + 170 * $south_scale}]
+set register_west [expr {$middle + 5 * $south_scale}]
+set register_east [expr {$register_west + 60 * $south_scale}]
 place_south {hk_clk hk_rst_n} [expr {$register_west - 4 * $south_scale}] $register_west
 set names {reg_req reg_write}
 for {set bit 0} {$bit < 8} {incr bit} {

@@ -1,13 +1,4 @@
 # ppmd lane input registers placed beside their own pins
-#
-# The plan puts each lane unit beside its own pins on the west edge. Global placement keeps the
-# four lane units in lane order but pulls them north, over the pins of lanes 2 and 3, because the
-# sample window and the NCO fill the south of the west zone (pl-07); fencing each whole lane unit
-# in a region of its own made global placement diverge and legalization stall (pl-08). Here only the
-# first register of each lane input, the capture register of every data bit and of the valid bit,
-# is put at its pin's height next to the core's west edge and held there through global placement,
-# so that the rest of each lane unit is drawn towards its own pins by the wires from those
-# registers. After global placement they are released, and legalization and repair may move them.
 
 # The capture register of a lane input port: the register whose D pin the port's net reaches,
 # directly or through one gate (the valid bit's reset gate).
@@ -39,7 +30,10 @@ proc lane_input_register {bterm} {
 }
 
 # Place each lane input register in the row at its pin's height, inset_um from the core's west
-# edge, and fix it for global placement. Returns the registers placed.
+# edge, and fix it for global placement. Only the capture registers are held, and only until
+# global placement ends, because fencing each whole lane unit beside its pins made global
+# placement diverge and legalization stall (pl-08). The rest of each lane unit still gathers with
+# the deskew and reassembly logic between y = 63 and 122 um.
 proc place_lane_input_registers {inset_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -16,27 +16,22 @@
 # controls) are left out of the sum, because one cell does not change their box. Legalization then
 # takes the cell to a free site near that place.
 
-proc macro_row_region {channel halo} {
+# Each macro's box grown by its channel to either side and its halo below, which is the area that
+# the floorplan cut from the rows.
+proc macro_row_boxes {channel halo} {
   set block [ord::get_db_block]
-  set region {}
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
     set box [$inst getBBox]
-    if {$region eq ""} {
-      set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      lassign $region x0 y0 x1 y1
-      set region [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-    }
+    lappend boxes [list [expr {[$box xMin] - round($channel * $dbu)}] [expr {[$box yMin] - round($halo * $dbu)}] \
+      [expr {[$box xMax] + round($channel * $dbu)}] [$box yMax]]
   }
-  if {$region eq ""} {
+  if {![llength $boxes]} {
     utl::error FLW 90 "no macro found for the macro row"
   }
-  set dbu [$block getDbUnitsPerMicron]
-  lassign $region x0 y0 x1 y1
-  return [list [expr {$x0 - round($channel * $dbu)}] [expr {$y0 - round($halo * $dbu)}] \
-    [expr {$x1 + round($channel * $dbu)}] $y1]
+  return $boxes
 }
 
 # Centre of a pin: the pin's own shape on a macro, the cell's centre otherwise.
@@ -83,7 +78,9 @@ proc macro_row_cost {inst x y max_pins} {
 proc move_cells_off_macro_row {channel halo max_pins} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign [macro_row_region $channel $halo] rx0 ry0 rx1 ry1
+  set boxes [macro_row_boxes $channel $halo]
+  set rx0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set rx1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
   set counts [dict create below 0 west 0 east 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -93,18 +90,31 @@ proc move_cells_off_macro_row {channel halo max_pins} {
     set h [expr {[$box yMax] - [$box yMin]}]
     set cx [expr {([$box xMin] + [$box xMax]) / 2}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$cx <= $rx0 || $cx >= $rx1 || $cy <= $ry0 || $cy >= $ry1} continue
-    # centres of the three places: under the row, west of it, east of it
+    set over ""
+    foreach cut $boxes {
+      lassign $cut x0 y0 x1 y1
+      if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
+        set over $cut
+        break
+      }
+    }
+    if {$over eq ""} continue
+
+    # Try under this macro, west of the row and east of it, and take the least wire, then the
+    # shorter move.
     set places [list \
-      below [list $cx [expr {$ry0 - $h / 2}]] \
+      below [list $cx [expr {[lindex $over 1] - $h / 2}]] \
       west [list [expr {$rx0 - $w / 2}] $cy] \
       east [list [expr {$rx1 + $w / 2}] $cy]]
     set best ""
     foreach {side xy} $places {
       set cost [macro_row_cost $inst {*}$xy $max_pins]
-      if {$best eq "" || $cost < $best_cost} {
+      lassign $xy x y
+      set move [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best eq "" || $cost < $best_cost || ($cost == $best_cost && $move < $best_move)} {
         set best $side
         set best_cost $cost
+        set best_move $move
         set best_xy $xy
       }
     }
@@ -112,8 +122,7 @@ proc move_cells_off_macro_row {channel halo max_pins} {
     $inst setLocation [expr {$bx - $w / 2}] [expr {$by - $h / 2}]
     dict incr counts $best
   }
-  puts [format "cells moved off the macro row region (%.2f, %.2f) to (%.2f, %.2f) um: %d below, %d west, %d east" \
-    [expr {double($rx0) / $dbu}] [expr {double($ry0) / $dbu}] [expr {double($rx1) / $dbu}] [expr {double($ry1) / $dbu}] \
+  puts [format "cells moved off the macros and their channels and halos: %d below, %d west, %d east" \
     [dict get $counts below] [dict get $counts west] [dict get $counts east]]
   return $counts
 }

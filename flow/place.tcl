@@ -31,14 +31,15 @@ set lane_input_registers [place_lane_input_registers 1.0]
 
 # Keep room for the tree stage beside the lane pins, where the lane units, deskew and reassembly
 # crowd together. Without it the strip's densest 10 um tiles read 60 to 62% after global placement,
-# and in release 1.0 the tree stage took them to 78 to 92%. A partial blockage at 85% takes them to
-# about 52%. It is removed before legalization, because the legalizer treats it as a full blockage.
+# and in release 1.0 the tree stage took them to 78 to 92%. A partial blockage over the west zone
+# from y = 55 to 125 um that limits density to 80% takes them to about 49%. It is removed before
+# legalization, because the legalizer treats it as a full blockage.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_box [$block getCoreArea]
 set lane_room [odb::dbBlockage_create $block [$core_box xMin] [expr {round(55.0 * $dbu)}] \
-  [expr {[$core_box xMin] + round(30.0 * $dbu)}] [expr {round(125.0 * $dbu)}]]
-$lane_room setMaxDensity 85.0
+  [expr {[$core_box xMin] + round(45.0 * $dbu)}] [expr {round(125.0 * $dbu)}]]
+$lane_room setMaxDensity 80.0
 
 # global placement
 set place_density 0.60
