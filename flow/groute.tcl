@@ -54,16 +54,17 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_con
 step_time incremental_route_1
 
 # Repair setup at SS in the functional mode, then hold at both corners: the functional paths with
-# 15 ps, then the shift paths with the scan enable free and 5 ps, as in the tree stage. Detailed
-# routing has cost up to 50 ps of setup from the clock tree stage's placement estimate, but the
-# global-route estimate is already the pessimistic one: rt-05's worst endpoint, u_nco.take, read
-# -23.2 ps here and -9.9 ps extracted after detailed routing, and rt-02's worst path -60.7 ps here
-# and -39.0 ps extracted. Setup is therefore repaired to zero here, without a margin; the 10 ps
-# margin of rt-05 took the repair 76 minutes. Setup is repaired with the enable held, so that the
-# hold buffers on the scan inputs stay.
+# 15 ps, then the shift paths with the scan enable free and 5 ps, as in the tree stage. The
+# global-route estimate is the pessimistic one: the worst endpoint read 13 to 22 ps better once
+# extracted after detailed routing (rt-02 -60.7 and -39.0 ps, rt-05 -23.2 and -9.9 ps, rt-06 -24.0
+# and -5.6 ps), and the timing ECO repairs the routed design with extracted parasitics. Setup is
+# therefore repaired here only to -10 ps. Repairing to zero took 31 of rt-06's 37 minutes in this
+# stage, one endpoint after another with a timing update after each move, and still ended at
+# -23.2 ps. Setup is repaired with the enable held, so that the hold buffers on the scan inputs
+# stay.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -setup_margin 0
+repair_timing -setup -repair_tns 100 -setup_margin -10 -verbose
 step_time repair_setup
 set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
 set_false_path -hold -to $scan_inputs
