@@ -229,17 +229,33 @@ foreach net [$block getNets] {
 close $moved
 puts "$swaps cells changed master, [dict size $changed] nets changed"
 
-# Stop if an unchanged net has lost its wire, because the routing step would route it afresh.
+# Route again the nets that the resizer took the wires off. Its Vt swaps in repair_timing take the
+# wires off every net of the swapped cell, although the pins keep their shapes: in rt-08 the swaps
+# of seven cells left 18 nets without a wire, and 41 after the repair by any move. A net that lost
+# its wire with no changed cell on it stops the stage.
 set lost 0
+set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $wired $name] && ![dict exists $changed $name] && [$net getWire] eq "NULL"} {
+  if {![dict exists $wired $name] || [dict exists $changed $name] || [$net getWire] ne "NULL"} continue
+  set swapped 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $cells [$inst getName]] && [lindex [dict get $cells [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+      set swapped 1
+    }
+  }
+  if {$swapped} {
+    dict set changed $name $net
+    incr rerouted
+  } else {
     incr lost
     if {$lost <= 10} {
       puts "lost its wire: $name"
     }
   }
 }
+puts "$rerouted nets of swapped cells lost their wires and are routed again"
 if {$lost} {
   utl::error FLW 50 "$lost unchanged nets lost their wires in the ECO"
 }
