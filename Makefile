@@ -350,7 +350,8 @@ PICTURE_NAME ?= $(basename $(notdir $(DATABASE)))
 pictures:
 	@mkdir -p $(BUILD_DIR)/reports
 	$(OPENROAD) -python -exit -no_init scripts/unit_picture.py $(DATABASE) --scale 3 \
-	  --placement $(BUILD_DIR)/reports/$(PICTURE_NAME)_units.png --tree $(BUILD_DIR)/reports/$(PICTURE_NAME)_tree.png
+	  --placement $(BUILD_DIR)/reports/$(PICTURE_NAME)_units.png --tree $(BUILD_DIR)/reports/$(PICTURE_NAME)_tree.png \
+	  --lane-tree $(BUILD_DIR)/reports/$(PICTURE_NAME)_lane_trees.png
 
 # instances by class
 .PHONY: instance-count

@@ -208,3 +208,100 @@ The framer now searches on slot hits, checks lock every 256 framed symbols and d
      - Model test ``test_background_after_late_lock``, which holds the base at least 5 LSB high at the drop and within 1 LSB of the correct lock 200 symbols after the new lock. It failed on an early lock, which raises no excess.
 
 These were checked and found sound with the margin of 5, and were not run again with the margin of 1. No correct lock was dropped in any run above, which covered timing offsets over ±1 sample on the nominal channel, ±200 ppm, tails of up to 70%, a tail of 6 slots, scintillation of up to 1.0, a background of 150 LSB and pulses down to 15 LSB. With ``FRAME_LOG2`` = 1, 97 of 100 first locks were wrong and every one was dropped at its first check and recovered in 260 symbols (seeds 93000 to 93099). With ``FRAME_LOG2`` = 10 at +200 ppm, none of 60 first locks was wrong, and the 11-bit counts hold the 1,024 hits of that search. Across a drop, the corrections of e + 1 and e + 2 are applied in e + 3 and e + 4 with no alignment cycle between, and those of e + 3 and e + 4 are zero. Because o' is never 0, every drop has at least one alignment cycle and e + 5 waits for 72 samples, so the loop and equalizer bounds hold across a drop as they do after a search. The check adds no idle cycle, so the throughput in lock is unchanged. Back-pressure on ``sm_ready`` and a full symbol buffer do not reach the framer, and a core reset during a drop clears ``FRAME_LOSS`` and restarts the search like any other core reset.
+
+Review of the release 1.1 outline
+---------------------------------
+
+Release 1.1 builds the smaller outline of the architecture plan (Floorplan, Release 1.1 outline) with the RTL and testbench of release 1.0. The change was reviewed by a reviewer who had no part in it and who had the requirements, that section of the architecture plan and its review (Review of the release 1.1 outline), the flow change of commit 3b76f2e against a061941, and the specification's Floorplan and Clock trees sections and ``scripts/zone_area.py`` as they stand in the working tree. Copies of the global placement, placed and tree (``5_1_tree.odb``) databases of a build of this flow, which is not a recorded run, were read with ``openroad -python``. The floorplan check and ``scripts/zone_area.py`` were run on the placed copy, and the tree part of ``scripts/clock_report.tcl`` on the tree copy with placement parasitics. No flow stage, make target or sign-off was run, and the build had not finished the tree stage's repair, so no figure below rests on hold buffers, routing, extraction or IR analysis. Coordinates are die coordinates. DR10 to DR14 are the findings of the plan's review, and R1 to R11 were found in this one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR10
+     - A 147.96 µm core over release 1.0's 2.16 µm south margin ends at 150.12 µm, which is 3,127.5 M4 pitches of 0.048 µm. The north macros, flush with that edge, snap 0.024 µm up and out of the core, and the floorplan stage stops on its macro check.
+     - high
+     - The core sits on a 1.08 µm south margin, so its north edge lies at 149.04 µm, 3,105 pitches (die 228.42 × 151.20 µm, 34,537 µm²). The floorplan stage stops with FLW 17 when the north edge is off the grid, and the floorplan check holds the core grid, the die area, the north edge and the macro signal pins on M4 tracks.
+     - Floorplan stage and floorplan check of run rt-08, and make check-floorplan-test on a core raised half an M4 pitch
+   * - DR11
+     - Outside the macros, channels and halos the standard-cell floor falls by 11% (21,774 to 19,334 µm²), not 9%, because only 20.5 µm of the 28.5 µm east region has rows beside the macro row.
+     - low
+     - The specification gives the floor and each zone's rows and cells from the placed design: 19,302 µm² of rows, with the west zone at 45.9% and the band under the macro row at 55.6%.
+     - Floorplan check utilization and scripts/zone_area.py on rt-08's placed database, and the density map of runs/rt-08.rst
+   * - DR12
+     - The same cell power on 11% less floor raises the local current density by up to about 13%, so the VSS drop can rise from 2.50% toward 2.8%. A strap that no longer fits the narrower core is dropped by the grid generator, which takes an M9 supply pin out of the abstract.
+     - low
+     - The grid keeps its pitches. The specification states both effects and that the integration notes list the abstract's supply pins.
+     - Sign-off IR check and make check-views on rt-08's abstract, supply pins listed in the integration notes
+   * - DR13
+     - A lane word gate drives 16 to 32 flip-flops, so one leaf per gate and leaves of at most 20 registers cannot both hold.
+     - low
+     - Once the trees are built, the tree below each lane clock gate is replaced by one BUFx8 leaf for every 20 registers or part of 20, each at the centre of its registers (``rebuild_lane_gate_leaves`` in ``flow/clock_gates.tcl``). Roots and H-tree levels take BUFx12f. On the tree database the 64 lane gates have 128 leaves of 16 registers, and the four lane trees hold 74 BUFx12f and 144 BUFx8.
+     - Clock-tree report of rt-08 and the count of lane-tree buffers by size at the tree stage and at sign-off (runs/rt-08.rst)
+   * - DR14
+     - Replacing the 352 BUFx16f below the lane gates takes only about 100 µm² out of the 1,800 µm² strip beside the lane pins, which leaves its densest tiles near 75 to 89% after the tree stage instead of under 70%.
+     - low
+     - Global placement runs with a partial blockage that limits density to 85% over x = core west edge to +30 µm, y = 55 to 125 µm, and the blockage is removed before legalization. The strip's densest 10 µm tiles read 54% after global placement and 64% after placement on the copies, as the specification states.
+     - Tile densities of the strip after global placement, placement and the tree stage, and the first detailed-routing pass's marker count (runs/rt-08.rst)
+   * - R1
+     - The room that the blockage keeps is too small, and the blockage stops short of the hot spot. On the tree database, before any hold buffer, the tree stage has already taken the densest tiles inside the blockage from 64% to 70 and 71%, with 63 µm² added there (28.3 µm² of BUFx12f and 26.2 µm² of BUFx8). In release 1.0 the hold repair that follows put 176 more buffers into the strip. The blockage ends at x = 33.24 µm, while a tenth of the lane units' named cells lie east of x = 33.6 µm after global placement. After placement the tile at x 30 to 40 µm, y 90 to 100 µm, mostly outside the blockage, is the densest of the west zone at 67%.
+     - medium
+     - The blockage covers the whole west zone (x = core west edge to +45 µm) from y = 55 to 125 µm and limits density to 80%. On a trial placement without timing the strip's densest tile read 49% after legalization against 52% with the narrow blockage, and the tiles east of it stayed at 56%. In rt-08 the strip read 51% after global placement, 61% after placement and 69% after the complete tree stage, and the west zone 71% at most.
+     - Tile densities of runs/pl-13.rst and runs/rt-08.rst.
+   * - R2
+     - Holding the capture registers at their pins does not bring the lane units to them. On the placed database each capture register lies within 0.9 µm of its pin's height, but the middle half of lane 0's 678 flip-flops lies at y 63.3 to 70.9 µm against its pins at y 2.2 to 37.0 µm, and lane 1's at y 81.7 to 91.4 µm against 39.2 to 74.0 µm. Each lane 0 capture register drives 16 word registers whose median lies 49 µm north of it, and its 32 data nets average 66.9 µm of half-perimeter through their buffers, against 26.5 and 28.1 µm in lanes 2 and 3. The floorplan check passes, because it holds the lane units only to the west zone and to lane order, while ``flow/lane_inputs.tcl`` says the rest of each unit is drawn towards its pins.
+     - low
+     - The specification and ``flow/lane_inputs.tcl`` say that only the capture registers sit at the pins, and that the rest of each lane unit gathers with deskew and reassembly between y ≈ 63 and 122 µm. Holding more of each lane unit was not tried again after pl-08.
+     - runs/pl-13.rst. No floorplan check item holds the lane units to their own quarters, and the capture nets were not measured again on rt-08.
+   * - R3
+     - ``rebuild_lane_gate_leaves`` splits its first group, not its largest. For 41 registers it asks for three leaves, splits 41 into 20 and 21, then splits the 20, so one leaf drives 21 registers. For 60 registers the leaves drive 30, 15 and 15. Every lane gate of this netlist has 32 registers and two leaves, so the fault is latent.
+     - low
+     - The largest group is split each time, and the stage stops (FLW 83) if a leaf would drive more than 20 registers. The stage reports the largest leaf load.
+     - rt-08's tree stage: 128 leaves of at most 16 registers.
+   * - R4
+     - A lane clock gate with no register below it gives one empty group, and ``sink_centre`` divides by zero, so the tree stage stops with the Tcl error "domain error: argument not in valid range". A gate whose GCLK pin has no net stops it earlier on a NULL net. Neither occurs in this netlist.
+     - low
+     - A lane gate with no GCLK net or no register is left as it is with a warning (FLW 81, FLW 82).
+     - None in this netlist: rt-08 rebuilt all 66 lane gates.
+   * - R5
+     - The specification does not carry DR13's fix. The Floorplan section refers the lane trees to Clock trees, but Clock trees plans only the ``core_clk`` tree, whose leaves are placed by the builder, and its budget table has no lane row. The "about 190 buffers" that the Floorplan section takes out of the strip counts the four lane trees as a whole (320 removed and 128 added, in the tree stage's log).
+     - low
+     - Clock trees now gives the lane trees' rule and the figures read after the replacement, and the Floorplan section counts the buffers of the four lane trees.
+     - Clock-tree report of rt-08, and the lane-tree buffer count of DR13.
+   * - R6
+     - ``macro_row_region`` takes the lowest macro edge for the whole row. The pulse store starts at y = 63.984 µm, so the region starts at 61.984 µm with the halo, while the symbol buffer starts at 65.04 µm and its halo at 63.04 µm. The three rows at y 62.10 to 62.91 µm under the symbol buffer (x 105.73 to 204.65 µm, about 80 µm²) are legal floor inside the region, so the cells that global placement put there are moved as if they lay on the row, and legalization put 180 cells back into those rows. A cell whose nets all have more than 40 pins scores 0 at every place and goes under the row at its own x, however far that is. None of the 290 cells moved under the row in this build was such a cell (451 were moved: 290 under, 46 west and 115 east, read from where they lie in the global placement database).
+     - low
+     - Each macro's own box, grown by its channel and halo, decides whether a cell is moved, and a tie goes to the shorter move. In rt-08 the move took 32 cells under the row, 32 west and 107 east, against 290, 46 and 115 with one box.
+     - rt-08's placement log.
+   * - R7
+     - The core clock pins lie inside the register port. On the placed database ``core_clk`` is at x 110.364 µm between ``reg_req`` (110.124 µm) and ``reg_write`` (110.892 µm), and ``core_rst_n`` at 112.284 µm is 0.144 µm from ``reg_addr[1]``. ``hk_clk`` (106.812 µm) lies west of ``core_clk``, although the script's comment orders the south edge as core clock, hk clock, then register port. Release 1.0 had the same overlap at its own scale.
+     - low
+     - The register port starts east of the core clock pair, with ``hk_clk`` and ``hk_rst_n`` between them, so the south edge reads lane clocks, scan, ``core_clk``, ``hk_clk``, then the register port. The integration notes give the new order.
+     - rt-08's pin positions in the integration notes. The floorplan check has no item for the order of the south pin groups.
+   * - R8
+     - The outline's 52.3% rests on rt-06's content, which the same change reduces. On the tree database the clock buffers take 258.9 µm² (44.6 µm² in the lane trees, 209.1 µm² in ``core_clk``'s, 5.2 µm² in ``hk_clk``'s), against 133.6 and 216.5 µm² at release 1.0's tree stage (ct-02). With rt-06's content less those 91 µm² the routed figure is about 52.0%, with no margin left. The architecture plan's other outline, 136 units, needs the 2.16 µm south margin back, because over 1.08 µm its north edge at 147.96 µm is 3,082.5 pitches and FLW 17 stops the stage.
+     - low
+     - The specification gives the expected routed figure, the grid's step of about 0.75 points, and the 136-unit core over a 2.16 µm south margin as the outline to take if the routed figure falls short.
+     - Floorplan check utilization on rt-08's placed database and sign-off's routed utilization of rt-08.
+   * - R9
+     - The run table already has an rt-07, the run at 55c3611 that was stopped in its tree stage (recorded in runs/rt-06.rst). A release 1.1 run named rt-07 would share its name.
+     - low
+     - The release 1.1 run is named rt-08, so rt-07 keeps naming the stopped run.
+     - The run table.
+   * - R10
+     - The floorplan stage reports "band under it 63.96 um", measured from the last symbol-buffer macro. The band under the pulse-store stacks is 62.90 µm, which the specification gives.
+     - low
+     - The stage measures the band from the lowest macro edge: rt-08's log reads 62.90 µm.
+     - rt-08's floorplan log.
+   * - R11
+     - On the placed database ``VDD`` keeps 10 M9 straps (x 10.24 to 204.64 µm) and ``VSS`` 11, so the abstract will have 21 supply pins while the integration notes ask you to connect all 22. ``VDD``'s M8 straps also end at x 206.24 µm, so the last 19 µm of the core, beside the ``sm_*`` pins, reaches ``VDD`` only sideways along the M6 straps and the cell rails.
+     - low
+     - The integration notes list the supply pins of the new grid, 10 ``VDD`` and 11 ``VSS`` straps on M9 and 7 of each on M8, and say that ``VDD`` on M8 ends at x = 206.24 µm.
+     - Sign-off IR map of rt-08 in the east region, and make check-views on rt-08's abstract.
+
+Checked and found sound: the outline arithmetic, since 137 units of 1.08 µm give 147.96 µm and 548 rows, 1.5 times that is 221.94 µm or 4,110 sites, rt-06's 17,181 µm² fill 52.3% of it, the north edge at 149.04 µm is 3,105 pitches and the die is 34,537 µm². At these margins the die-area goal admits only this core, because 138 units give a 230.04 × 152.28 µm die of 35,031 µm². The floorplan check passes every item on the placed copy, and by reading the code its two new items fail on the raised core of its test. No two capture registers share a row, because their pins lie 1.088 µm apart (about four rows) with two pitches between lanes, and none lies on a tap cell, since the registers are held at x = 4.27 µm (1.08 µm wide before the scan swap and 1.35 µm after it), the endcaps end at x = 3.35 µm and the nearest taps are at x = 28.19 µm. The south pins keep release 1.0's side and order under the scaling, lie on 115 distinct M5 tracks at least 0.144 µm apart from x 4.956 to 166.476 µm, and keep clear of both corners, and the lane pins keep their quarters of the west edge. Every sink below a lane gate is a scan flip-flop's clock pin. The gates' register spans reach 44.6 µm, under the 45 µm at which a gate is cloned, and a cloned gate would be rebuilt as a gate of its own with one leaf for its 16 registers. After the replacement the lane trees read 7.0 to 41.1 ps of skew and at most 215.1 ps of insertion at SS, with the reset synchronizers near the south-west pins as the latest pins. After legalization no cell lies over the macro row or its channels, and no tie cell was in the move's region. The blockage's y range covers the lane units of this build, whose middle halves lie between y 63.3 and 121.9 µm.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``ppmd`` is a flat ASAP7 hard block of 236.52 × 157.68 µm, and the chip carries one copy for each wavelength channel. You place it with its west edge against the SerDes PHY and its east edge toward the decoder. Clocks, resets, the register port and the scan pins are on the south edge, and the eight SRAM macros fill the north edge. Signal pins are on M4 and M5, and the supply pins are the M8 and M9 straps of the block's mesh. What the block does at its ports and registers is specified in :doc:`interface`, and the design in :doc:`plan`. Release 1.0 of the block is signed off (see `Sign-off`_).
+``ppmd`` is a flat ASAP7 hard block of 236.52 × 157.68 µm, and the chip carries one copy for each wavelength channel. You place it with its west edge against the SerDes PHY and its east edge toward the decoder. Clocks, resets, the register port and the scan pins are on the south edge, and the eight SRAM macros fill the north edge. Signal pins are on M4 and M5, and the supply pins are the M8 and M9 straps of the block's mesh. What the block does at its ports and registers is specified in :doc:`interface`, and the design in :doc:`plan`. Release 1.0 of the block is signed off (see `Sign-off`_). Release 1.1, with a smaller outline, is in progress, and `Changes in release 1.1`_ lists what it changes for you.
 
 Clocks
 ------
@@ -355,6 +355,219 @@ In both modes each lane input has setup and hold arcs to its lane clock, ``sm_re
 - ``scan_en`` and ``scan_mode``. Both are held by case analysis in both modes, so no model times them or covers scan capture.
 - Electrical limits and power. There is no maximum transition or capacitance on the pins, no minimum pulse width or period on the clocks, and no leakage or switching power. The block's power is given under `Figures`_.
 - The SRAM macros. The kit has a single typical view of each macro, with the same delays at all corners. No port path reaches a macro, but the block's timing through the macros at SS and FF is an estimate.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is being built in run rt-08 and is not signed off yet. It keeps the RTL and the constraints of release 1.0, and puts the same design into a smaller outline, filled to about 52% instead of 48.7%. The sections above describe release 1.0, and this section lists what changes for you. The outline and the signal pins were read from rt-08's floorplan database, and the supply straps from its power-grid database.
+
+Outline
+~~~~~~~
+
+The die is 228.42 × 151.20 µm, and the core is 221.94 × 147.96 µm with its south-west corner at (3.24, 1.08). The west, east and north margins are unchanged. The south margin is 1.08 µm instead of 2.16 µm, so that the core's north edge, with which the macro row is flush, lies on the M4 track grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Release 1.0
+     - Release 1.1
+   * - Die
+     - 236.52 × 157.68 µm (37,294.5 µm²)
+     - 228.42 × 151.20 µm (34,537 µm²)
+   * - Core
+     - 230.04 × 153.36 µm
+     - 221.94 × 147.96 µm
+   * - Core edges
+     - x 3.24 to 233.28, y 2.16 to 155.52
+     - x 3.24 to 225.18, y 1.08 to 149.04
+
+Pin positions
+~~~~~~~~~~~~~
+
+Every signal pin keeps its edge, layer and shape, and the pins of each group keep their order. The west and east pins are spread over the new core height. The south groups keep their widths and spacing scaled by 221.94 / 230.04, with one change of order. In release 1.0, ``core_clk`` and ``core_rst_n`` lay among the first pins of the register port. They are now a pair of their own, west of ``hk_clk`` and ``hk_rst_n``, and the register port starts east of both pairs. From west to east the south edge carries the lane clocks and resets, the scan pins, ``core_clk`` and ``core_rst_n``, ``hk_clk`` and ``hk_rst_n``, and the register port.
+
+Positions are pin centres in µm from the south-west corner of the die, rounded to 0.1 µm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Release 1.0
+     - Release 1.1
+   * - West
+     - M4
+     - ``lane0_data[0]`` to ``lane0_data[31]`` and ``lane0_valid``, then lanes 1, 2 and 3 in the same way, south to north
+     - y 3.3 to 154.4 (lane 0 at y 3.3 to 39.4)
+     - y 2.2 to 147.9 (lane 0 at y 2.2 to 37.0, lane 1 at 39.2 to 74.0, lane 2 at 76.1 to 110.9, lane 3 at 113.1 to 147.9)
+   * - East
+     - M4
+     - ``sm_valid``, ``sm_ready``, ``sm_data[0]`` to ``sm_data[127]``, south to north
+     - y 3.3 to 154.3
+     - y 2.2 to 147.9
+   * - South
+     - M5
+     - ``lane0_clk``, ``lane0_rst_n`` to ``lane3_clk``, ``lane3_rst_n``, west to east
+     - x 5.0 to 17.5
+     - x 5.0 to 17.0
+   * - South
+     - M5
+     - ``scan_en``, ``scan_mode``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs for chains 0 to 12
+     - x 25.3 to 81.2
+     - x 24.5 to 78.4
+   * - South
+     - M5
+     - ``core_clk``, ``core_rst_n``
+     - x 114.3 and 116.3, among the register port pins
+     - x 110.4 and 112.3
+   * - South
+     - M5
+     - ``hk_clk``, ``hk_rst_n``
+     - x 110.6 and 111.9
+     - x 116.5 and 117.8
+   * - South
+     - M5
+     - ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``[7]``, ``reg_wdata[0]`` to ``[31]``, ``reg_ack``, ``reg_rdata[0]`` to ``[31]``
+     - x 114.0 to 172.4
+     - x 119.8 to 176.2
+   * - North
+     -
+     - none (SRAM macro row)
+     -
+     -
+
+Supply pins
+~~~~~~~~~~~
+
+The power grid is built by the same script as in release 1.0, so its M8 and M9 straps keep their width of 1.6 µm, their pitch of 21.6 µm and the 0.8 µm gap between each ``VSS`` strap and the ``VDD`` strap beside it. The grid is laid out from the core's south-west corner. The M9 straps therefore keep their x positions, and the M8 straps move 1.08 µm south with the core edge. The table gives the lower or left edges of the first and last strap of each set, as under `Supply`_, and the extent of the straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Release 1.0
+     - Release 1.1
+   * - M9, vertical
+     - ``VSS``
+     - 11 straps, x 7.84 to 223.84, y 2.15 to 155.53
+     - 11 straps, x 7.84 to 223.84, y 1.07 to 149.05
+   * - M9, vertical
+     - ``VDD``
+     - 11 straps, x 10.24 to 226.24, y 2.15 to 155.53
+     - 10 straps, x 10.24 to 204.64, y 1.07 to 149.05
+   * - M8, horizontal
+     - ``VSS``
+     - 7 straps, y 6.76 to 136.36, x 7.84 to 225.44
+     - 7 straps, y 5.68 to 135.28, x 7.84 to 225.18
+   * - M8, horizontal
+     - ``VDD``
+     - 7 straps, y 9.16 to 138.76, x 9.07 to 227.84
+     - 7 straps, y 8.08 to 137.68, x 9.07 to 206.24
+
+Release 1.0's ``VDD`` strap on M9 at x 226.24 µm no longer exists, because it lies east of the new core edge at x 225.18 µm. The ``VSS`` strap at x 223.84 µm crosses that edge and is kept. The ``VDD`` straps on M8 now end at the last ``VDD`` strap on M9, at x 206.24 µm, so the block has no ``VDD`` on M8 or M9 east of that line. Connect the chip grid to all 21 M9 straps, 10 of ``VDD`` and 11 of ``VSS``. Sign-off feeds each rail at its M9 straps, so ``VDD`` enters the block over 10 straps instead of 11.
+
+The abstract of release 1.1 is not built yet. The supply pins listed here are the M8 and M9 straps of rt-08's power grid, and you must check them against the abstract when it is built (``make check-views`` prints the number of M8 and M9 shapes of each supply pin). ``flow/abstract.tcl`` exports all of these straps as pins. The grid makes a pin shape of every M9 strap, and the script adds every M8 strap of a net to that net's pin, which gives ``VDD`` 17 shapes and ``VSS`` 18.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The port budgets under `Port timing`_ are unchanged, because release 1.1 uses release 1.0's constraint files as they are, with the same clocks, uncertainties, driving cell and load. The clock trees are built with smaller buffers at the roots and under the lane clock gates, and the layout is new, so the insertion delays, the port arcs and the power can all change. Balance ``core_clk`` on the core spine again with the new insertion delays. The cells that read rt-08 will be filled from the sign-off of run rt-08 and the timing models of release 1.1. Until then, release 1.0's figures do not apply to release 1.1.
+
+The clock insertion is given in the same way as under `Clock insertion`_, as rising-edge values of the functional models, nominal, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, shortest (ps)
+     - SS, longest (ps)
+     - FF, shortest (ps)
+     - FF, longest (ps)
+   * - ``core_clk``
+     - rt-08
+     - rt-08
+     - rt-08
+     - rt-08
+   * - ``lane0_clk``
+     - rt-08
+     - rt-08
+     - rt-08
+     - rt-08
+   * - ``lane1_clk``
+     - rt-08
+     - rt-08
+     - rt-08
+     - rt-08
+   * - ``lane2_clk``
+     - rt-08
+     - rt-08
+     - rt-08
+     - rt-08
+   * - ``lane3_clk``
+     - rt-08
+     - rt-08
+     - rt-08
+     - rt-08
+   * - ``hk_clk``
+     - rt-08
+     - rt-08
+     - rt-08
+     - rt-08
+
+The port arcs are given in the same way as under `Port arcs`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - SS (ps)
+     - FF (ps)
+   * - ``laneN_data``, ``laneN_valid``
+     - setup and hold to ``laneN_clk``, worst bit of the four lanes
+     - rt-08
+     - rt-08
+   * - ``sm_data``
+     - ``core_clk`` to output, over the bits
+     - rt-08
+     - rt-08
+   * - ``sm_valid``
+     - ``core_clk`` to output
+     - rt-08
+     - rt-08
+   * - ``sm_ready``
+     - setup and hold to ``core_clk``
+     - rt-08
+     - rt-08
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata[23:0]``
+     - setup and hold to ``hk_clk``, worst bit
+     - rt-08
+     - rt-08
+   * - ``reg_ack``, ``reg_rdata``
+     - ``hk_clk`` to output, over the bits
+     - rt-08
+     - rt-08
+
+Power and drop are given as under `Power and IR drop`_, over the testbench's workload at TT, with the specification's assumed macro power. The drop left for the chip grid on each rail is 3% less the block's own drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (rt-06)
+     - Release 1.1
+   * - Power at TT
+     - 94.4 mW
+     - rt-08
+   * - Static drop on ``VDD``
+     - 1.83%
+     - rt-08
+   * - Static drop on ``VSS``
+     - 2.50%
+     - rt-08
 
 Sign-off
 --------

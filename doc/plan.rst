@@ -639,11 +639,75 @@ Four slots per cycle is kept, because three cannot meet the throughput goal: it 
 Floorplan
 ---------
 
-The die is a 3:2 rectangle, wider than tall, sized for 52% utilization of the routed design with the macros counted. The core area is
+The die is a 3:2 rectangle, wider than tall, sized for 52% utilization of the routed design with the macros counted. The outline of release 1.1 is sized from the content of the released design (run rt-06): 8,754 µm² of standard cells and taps and 8,427 µm² of macros, 17,181 µm² in all, which at 52% needs a core of 33,040 µm². A 3:2 core of that area is 222.62 × 148.41 µm. The core is laid out in units of four rows, 1.08 µm, which is also 22.5 M4 pitches, so its height is rounded to 137 units (147.96 µm) and its width is 1.5 times that, 221.94 µm or 4,110 sites. The die keeps release 1.0's margins of 3.24 µm east and west and 2.16 µm north, and has 1.08 µm south. The macros are flush with the core's north edge and their pins snap to M4 tracks, so the north edge must lie on the M4 grid, a multiple of 0.048 µm from the die origin. Over a 2.16 µm south margin a 137-unit core ends at 150.12 µm, half a pitch off, and the north macros would snap 0.024 µm out of the core. Over 1.08 µm it ends at 149.04 µm, 3,105 pitches. The grid's step in utilization is about 0.75 points, because 136 and 138 units give 53.1% and 51.6% for the same content, so a routed utilization within that step of 52% meets the target. The release 1.1 flow also takes about 90 µm² of clock buffers out of rt-06's content (see `Clock trees`_), and its routed utilization is therefore expected near 52.0%. A 136-unit core, which needs the 2.16 µm south margin back to keep its north edge on the grid, is the outline to take if the routed figure falls short. The flow builds this outline from these figures and reports the size that the present netlist would give, so that an RTL change moves no macro or pin. The floorplan stage stops if the north edge falls off the grid, and the floorplan and scan check holds the die area, the core grid, the north edge and every macro signal pin on an M4 track.
 
-   A = ((A\ :sub:`cells` + 0.073 µm² × N\ :sub:`flops`) × 1.16 + A\ :sub:`macros`) / 0.52,
+.. list-table::
+   :header-rows: 1
 
-with the synthesized cell area, the scan swap of each flip-flop, and 16% for clock trees and repair. It was computed from the netlist at RTL freeze and fixed there as a 230.04 × 153.36 µm core in a 236.52 × 157.68 µm die (37,294.5 µm²). The flow keeps that outline and only reports the size the present netlist would give, so that an RTL change after the freeze moves no macro or pin. The eight macros form one row flush with the north core edge, pins facing west, each with an 8 µm channel on its pin side: the pulse store as a 2 × 2 block at x ≈ 45 to 95 µm, its two stacked macros in each column about 1.06 µm apart (four rows asked, less the snap of the macro's pins onto the M4 tracks, and at least 1 µm) so that the wires into the upper macro's lowest pins stay off the lower macro's edge, and the symbol buffer as a row of four at x ≈ 95 to 195 µm. The west zone (x below 45 µm) holds the four lane units (lane 0 southmost, each beside its pins), deskew, reassembly, the window and the NCO. The band under the macros holds the Farrow bank, slot assembly, equalizer, decision, detector and loop filter, the tap estimator under the pulse store, then the metric and the symbol buffer control. An east strip about 16 µm wide holds the output stage and the ``sm_*`` pins. The register port and register file sit in the south band near their pins (x ≈ 110 to 170 µm). Lane clocks enter at the south-west corner, ``core_clk`` near the middle of the south edge and ``hk_clk`` beside the register port.
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Core
+     - 230.04 × 153.36 µm (35,279 µm²)
+     - 221.94 × 147.96 µm (32,838 µm²)
+   * - Die
+     - 236.52 × 157.68 µm (37,294.5 µm²)
+     - 228.42 × 151.20 µm (34,537 µm²)
+   * - Margins, west and east / south / north
+     - 3.24 / 2.16 / 2.16 µm
+     - 3.24 / 1.08 / 2.16 µm
+   * - Utilization of the released content
+     - 48.7%
+     - 52.3%
+   * - West zone (west of the macro row's first channel)
+     - 45 µm wide
+     - 45 µm wide
+   * - Macro row, with its channels
+     - x ≈ 45 to 203 µm, 84 µm tall
+     - x ≈ 45 to 193 µm, 84 µm tall
+   * - Band under the macro row
+     - about 69 µm tall
+     - 62.9 µm tall
+   * - East region (east of the last macro)
+     - about 36.6 µm wide
+     - 28.5 µm wide
+   * - Standard-cell rows outside macros, channels and halos
+     - 21,774 µm²
+     - 19,302 µm²
+
+The eight macros form one row flush with the north core edge, pins facing west, each with an 8 µm channel on its pin side: the pulse store as a 2 × 2 block from x ≈ 53 µm, its two stacked macros in each column about 1.06 µm apart (four rows asked, less the snap of the macro's pins onto the M4 tracks, and at least 1 µm) so that the wires into the upper macro's lowest pins stay off the lower macro's edge, and the symbol buffer as a row of four that ends at x ≈ 193 µm. The west zone (x below 45 µm) holds the four lane units in lane order, deskew, reassembly, the window and the NCO. Each lane's capture registers are held beside its own pins through global placement, while the rest of each lane unit gathers with deskew and reassembly between y ≈ 63 and 122 µm, north of the window (pl-08, pl-13). The band under the macros holds the Farrow bank, slot assembly, equalizer, decision, detector and loop filter, the tap estimator under the pulse store, then the metric and the symbol buffer control. The east region holds the output stage and the ``sm_*`` pins. The register port and register file sit in the south band near their pins. The pin map keeps release 1.0's sides and order. Pins along the west and east edges are spread over the core's height as before, and the south pins keep their positions scaled by the core's width (221.94 / 230.04). Lane clocks enter at the south-west corner, ``core_clk`` near the middle of the south edge and ``hk_clk`` beside the register port.
+
+The standard-cell floor falls by 11%, from 21,774 to 19,302 µm², and the same cells fill more of it. The placed design of the release 1.1 flow gives each zone's row area and cell area (``scripts/zone_area.py`` on the placed database, before the clock trees and hold buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Rows (µm²)
+     - Cells after placement (µm²)
+     - Density
+   * - West zone
+     - 6,646
+     - 3,053
+     - 45.9%
+   * - South band (the lowest 25 µm east of the west zone)
+     - 3,729
+     - 1,550
+     - 41.6%
+   * - Band under the macro row
+     - 5,391
+     - 2,996
+     - 55.6%
+   * - East region
+     - 3,537
+     - 565
+     - 16.0%
+
+The west zone is the hot spot. Beside the lane pins, in the strip 30 µm wide from y = 55 to 125 µm, the lane units, deskew and reassembly crowd together, and in release 1.0 the tree stage took the strip's densest 10 µm tiles from 69 to 74% after placement to 78 to 92%. Detailed routing's first pass leaves markers in proportion to local cell area (dr-04). Release 1.1 therefore keeps room there at placement: a partial placement blockage that limits density to 80% over the west zone from y = 55 to 125 µm during global placement, removed before legalization because the legalizer treats it as a full blockage. On a trial global placement without timing, the strip's densest tiles read 49% after legalization with the blockage, 52% with a limit of 85% over the western 30 µm only, and 62% without any. With the narrower blockage the flow's placement read 64% against 75% without it, and 71% after the tree stage. The lane clock trees (see `Clock trees`_) take 192 buffers out of the four lane trees, most of them from the strip.
+
+Cells that global placement leaves over the macro row or its channels are moved before legalization to the side of their nets that gives the least wire: under the row at the same x, or into the west zone or the east region at the same y. Without this, the symbol buffer's ``bank_address`` registers, whose address pins lie on the macros' west edges and whose input logic lies in the east region, were legalized at the row's west end, and their nets crossed the row with no site for a buffer under it (293.2 ps of slew in rt-06 against 320 ps).
+
+The smaller floor raises the local current density of the cells by up to about 13%, so the static drop on VSS can rise from release 1.0's 2.50% toward 2.8%, inside the 3% limit. Sign-off feeds each rail at its M9 pins, so strap length does not enter the drop. The grid keeps its pitches, and a strap that no longer fits the narrower core is dropped by the grid generator, which can take an M9 supply-pin pair out of the abstract. The integration notes list the supply pins of the abstract.
 
 Signals route on M1 to M7. Power uses M1 and M2 rails and a mesh on M8 and M9 that carries the supply pins. Between them run M5 straps every 10.8 µm, M6 every 5.4 µm and M7 every 21.6 µm. Over the macros, whose M4 supply bars carry about 75 mW of the 94 mW, M5 straps run every 2.7 µm. The static drop limit is 3% per rail, with 8 mW for each 256x128 macro and 5 mW for each 256x64. SLVT is at most 35% of cells. Clock trees have at most 350 ps insertion and 80 ps skew in every domain, and the SRAM clock pins are clocked at a planned arrival (see `Clock trees`_).
 
@@ -652,17 +716,19 @@ The design is flat, so there is no timing across levels to check.
 Clock trees
 -----------
 
-Each of the six clocks has a tree of its own, rooted at its pin on the south edge. The lane clocks enter at the south-west corner and run up the west edge to their lanes, ``core_clk`` enters near the middle of the south edge, and ``hk_clk`` beside the register port. The trees use SLVT buffers (BUFx16f at the roots, BUFx12f and BUFx8 below), because LVT buffers leave no margin under the 350 ps insertion limit on the longer ``core_clk`` branches. They are routed on M4 to M7, and their wires are estimated with M5's resistance, because the platform's default clock estimate is nearly three times what the trees get there.
+Each of the six clocks has a tree of its own, rooted at its pin on the south edge. The lane clocks enter at the south-west corner and run up the west edge to their lanes, ``core_clk`` enters near the middle of the south edge, and ``hk_clk`` beside the register port. The trees use SLVT buffers (BUFx12f at the roots and in the H-tree levels, BUFx8 at the leaves), because LVT buffers leave no margin under the 350 ps insertion limit on the longer ``core_clk`` branches. Release 1.0 used BUFx16f at the roots and in every H-tree level. BUFx12f there gave 7 ps more setup after global routing at the same skew and 54 µm² less clock buffer area (ct-02). They are routed on M4 to M7, and their wires are estimated with M5's resistance, because the platform's default clock estimate is nearly three times what the trees get there.
 
 The ``core_clk`` tree is planned as follows.
 
-- The root buffer sits at the pin, and a trunk of two BUFx16f runs north to the centre of the core, from where an H-tree of five levels (BUFx16f and BUFx12f) spreads over the west zone, the band and the east strip.
+- The root buffer sits at the pin, and a trunk runs north to the centre of the core, from where an H-tree of five levels of BUFx12f spreads over the west zone, the band and the east region.
 - Leaf buffers (BUFx8) each drive up to 20 registers within 40 µm.
 - Every clock gate drives one compact group of registers. Before the tree is built, a gate whose registers spread over more than 45 µm (half perimeter) is cloned into one gate per group, each group formed by halving the registers across the longer side of their box until it fits, and each clone is placed at the centre of its group. Every gate is then sized to its registers in SLVT: ICGx2 up to 16 registers, ICGx3 up to 48 and ICGx4 above. The tree builder times each gated branch and delays the other branches to match the slowest, so a single spread gate would set the insertion of the whole domain.
 - A low buffer that the builder left far from every load it drives, because its branch point fell on a macro, is moved to the centre of its loads.
 - The SRAM clock pins are taken off the tree while it is built. Each macro is then clocked through a BUFx12f of its own, in the rows under its column, fed from the ungated tree at the tap that brings its clock pin nearest a planned arrival 30 ps ahead of the mean register. The lead lets a register's clock-to-output delay cover most of the macros' 50 ps hold on their write inputs, so those pins need few hold buffers, and the read paths gain the same 30 ps. Write setup pays for it, and the write paths are short register-to-pin paths with room to spare.
 - A register clock pin still more than 50 µm from its leaf buffer gets a buffer of its own, shared with its neighbours.
 - The early branches are then delayed by swapping their buffers and gates to RVT, highest branch first, until the earliest register lies within 55 ps of the latest. A swap that makes a branch later than the latest register is taken back. On rt-04's tree, with estimated parasitics, 14 cells took the skew from 78.7 ps to 53.6 ps and left the latest register at 303.5 ps (runs/dr-02.rst).
+
+Each lane tree is planned the same way, with one rule of its own for the word gates. A lane has 16 word gates (``gen_word``), each clocking the 32 registers of one buffer word, and about 60 ungated registers (capture, pointers, synchronizers, acknowledge). The builder gives every gated net an H-tree whose levels all take the root buffer, and in release 1.0 that put about five BUFx16f under each word gate, 352 in the west zone (dr-04). Once the trees are built, the tree below each lane gate is replaced by one BUFx8 leaf for each 20 registers or part of 20, placed at the centre of its registers, and the gate keeps the size chosen for its registers. A word gate therefore drives two leaves of 16 registers. The gated registers then arrive a few picoseconds earlier than before, inside the span of the ungated ones, so no balancing delay is added. On the trial tree of this flow (placement parasitics, SS) the 64 word gates got 128 leaves in place of 320 BUFx12f, the four lane trees held 74 BUFx12f and 144 BUFx8, and each lane's registers spread over at most 21 ps.
 
 The insertion budget at SS, with estimated parasitics and the 5% derate, is given below by level. The tree stage aims at 320 ps and 60 ps of skew, which leaves routing 30 ps of the 350 ps limit and 20 ps of the 80 ps skew limit.
 
@@ -673,10 +739,10 @@ The insertion budget at SS, with estimated parasitics and the 5% derate, is give
      - Cells
      - Budget (ps)
    * - pin, root and trunk, with the builder's balancing buffers
-     - BUFx16f
+     - BUFx12f
      - 100
    * - H-tree, five levels
-     - BUFx16f, BUFx12f
+     - BUFx12f
      - 150
    * - leaf buffer and leaf wires
      - BUFx8
@@ -716,12 +782,12 @@ RTL freeze
 
 The RTL is frozen at commit 3190025, whose registered NCO decisions brought placed ``core_clk`` timing within 12 ps of the period. A later RTL change needs a reason from a timing or sign-off report, a review finding or a failing test, and the commit that makes it names that reason. Commit 350f1f2 is such a change: the four-state check could not compile the RTL, because Icarus rejects a part select after a variable index into a two-dimensional packed array, so those selects are written out with the same function.
 
-The routed design of run rt-01 holds 9,597 µm² of standard cells, 94 µm² of taps and 8,427 µm² of macros, 18,118 µm² in all. At 52% utilization that needs 34,843 µm² of core, which the sizing rule's 1.08 µm grid and the 3:2 aspect round to the outline below. It is the outline that the flow already builds from the frozen netlist, where the routed design fills 51.4% of the core.
+The routed design of run rt-01 holds 9,597 µm² of standard cells, 94 µm² of taps and 8,427 µm² of macros, 18,118 µm² in all. At 52% utilization that needs 34,843 µm² of core, which the sizing rule's 1.08 µm grid and the 3:2 aspect round to the outline below. It was release 1.0's outline, in which rt-01's routed design filled 51.4% of the core. Closure later took out most of the hold buffers and repair that rt-01 carried, and release 1.0 (rt-06) filled only 48.7% of it, so release 1.1 is sized again from rt-06's content (see `Floorplan`_).
 
 .. list-table::
    :header-rows: 1
 
-   * - Outline
+   * - Release 1.0 outline
      - Width
      - Height
      - Area

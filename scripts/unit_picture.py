@@ -14,6 +14,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("database")
 parser.add_argument("--placement", required=True, help="PNG of the cells coloured by unit")
 parser.add_argument("--tree", required=True, help="PNG of the core_clk tree")
+parser.add_argument("--lane-tree", help="PNG of the four lane clock trees")
 parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
 args = parser.parse_args()
 
@@ -111,18 +112,9 @@ for inst in block.getInsts():
 write_png(args.placement, placement)
 print("cells by unit: " + ", ".join(f"{prefix} {count}" for prefix, count in sorted(counts.items())))
 
-# draw the core_clk tree, each driver joined to its loads, coloured by the kind of load: balancing
+# Draw a clock tree, each driver joined to its loads, coloured by the kind of load: balancing
 # buffers red, branch buffers yellow, leaf buffers blue, clock gates and their trees green, SRAM
-# clock buffers white, registers as grey dots
-tree = numpy.zeros((height, width, 3), dtype=numpy.uint8)
-for inst in block.getInsts():
-    if inst.getMaster().isBlock():
-        x0, x1, y0, y1 = pixel_box(inst.getBBox())
-        tree[y0:y1, x0:x1] = (60, 60, 60)
-core_clk = block.findBTerm("core_clk")
-if core_clk is None or core_clk.getNet() is None:
-    print("FAIL no core_clk net")
-    sys.exit(1)
+# clock buffers white, registers as grey dots.
 def kind_colour(name, master, gated):
     if master.startswith("ICG") or gated:
         return (80, 220, 80)
@@ -135,28 +127,43 @@ def kind_colour(name, master, gated):
     return (240, 220, 60)
 
 
-frontier = [(core_clk.getNet(), None, False)]
-drawn = 0
-while frontier:
-    net, driver_point, gated = frontier.pop()
-    if driver_point is None:
-        box = core_clk.getBBox()
-        driver_point = (((box.xMin() + box.xMax()) / 2 - die.xMin()) / dbu * args.scale,
-                        (die.yMax() - (box.yMin() + box.yMax()) / 2) / dbu * args.scale)
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            continue
-        load = iterm.getInst()
-        master = load.getMaster()
-        point = centre(load)
-        if master.isSequential() and not master.getName().startswith("ICG") or master.isBlock():
-            x, y = int(point[0]), int(point[1])
-            tree[max(0, y - 1):y + 1, max(0, x - 1):x + 1] = (120, 120, 120)
-            continue
-        draw_line(tree, driver_point, point, kind_colour(load.getName(), master.getName(), gated))
-        drawn += 1
-        for output in load.getITerms():
-            if output.isOutputSignal() and output.getNet() is not None:
-                frontier.append((output.getNet(), point, gated or master.getName().startswith("ICG")))
-write_png(args.tree, tree)
-print(f"core_clk tree: {drawn} buffers and gates drawn")
+def draw_tree(clocks, path):
+    tree = numpy.zeros((height, width, 3), dtype=numpy.uint8)
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            x0, x1, y0, y1 = pixel_box(inst.getBBox())
+            tree[y0:y1, x0:x1] = (60, 60, 60)
+    drawn = 0
+    for clock in clocks:
+        port = block.findBTerm(clock)
+        if port is None or port.getNet() is None:
+            print(f"FAIL no {clock} net")
+            sys.exit(1)
+        box = port.getBBox()
+        root = (((box.xMin() + box.xMax()) / 2 - die.xMin()) / dbu * args.scale,
+                (die.yMax() - (box.yMin() + box.yMax()) / 2) / dbu * args.scale)
+        frontier = [(port.getNet(), root, False)]
+        while frontier:
+            net, driver_point, gated = frontier.pop()
+            for iterm in net.getITerms():
+                if iterm.isOutputSignal():
+                    continue
+                load = iterm.getInst()
+                master = load.getMaster()
+                point = centre(load)
+                if master.isSequential() and not master.getName().startswith("ICG") or master.isBlock():
+                    x, y = int(point[0]), int(point[1])
+                    tree[max(0, y - 1):y + 1, max(0, x - 1):x + 1] = (120, 120, 120)
+                    continue
+                draw_line(tree, driver_point, point, kind_colour(load.getName(), master.getName(), gated))
+                drawn += 1
+                for output in load.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        frontier.append((output.getNet(), point, gated or master.getName().startswith("ICG")))
+    write_png(path, tree)
+    print(f"{' '.join(clocks)} tree: {drawn} buffers and gates drawn")
+
+
+draw_tree(["core_clk"], args.tree)
+if args.lane_tree:
+    draw_tree([f"lane{lane}_clk" for lane in range(4)], args.lane_tree)
