@@ -2,9 +2,9 @@
 
 Limpkin-PPMD is the 16-PPM slot demodulator of one wavelength channel of a free-space optical ground receiver. It takes 8 GS/s ADC samples from four SerDes lanes on their own recovered 500 MHz clocks, deskews them into a 1.0 GHz core, recovers the slot timing with eight piecewise-parabolic Farrow interpolators steered by a decision-directed timing loop, subtracts the previous pulse's tail, and delivers one symbol of 16 eight-bit slot metrics every 5 core cycles on a valid/ready port. It is one flat ASAP7 block, `ppmd`, with eight SRAM macros and a register port on a 100 MHz housekeeping clock.
 
-<img src="runs/rt-06-units.png" alt="Placement of ppmd in run rt-06, cells coloured by unit: the lane units stacked at the west edge, the Farrow bank, NCO and window in the south-west, the framer, metric and symbol buffer control under the macro row and in the east strip, and the eight SRAM macros along the north edge" width="600">
+<img src="runs/rt-08-units.png" alt="Placement of ppmd in run rt-08, the release 1.1 outline, cells coloured by unit: the lane units stacked at the west edge, the window, NCO and Farrow bank in the south-west, the framer, metric and symbol buffer control under the macro row and in the east region, and the eight SRAM macros along the north edge" width="600">
 
-Run rt-06, the finished design of release 1.0: each unit's cells in a colour of their own (a cell that synthesis left without its unit's name takes the unit of most of its neighbours), the eight SRAM macros in grey along the north edge, pulse store left with a gap in each stack, symbol buffer right. Data flows from the lane units at the west edge to the output stage in the east strip. runs/rt-06-tree.png shows the core_clk tree of the same database.
+Run rt-08, the release 1.1 outline (228.42 × 151.20 µm die) finished: each unit's cells in a colour of their own (a cell that synthesis left without its unit's name takes the unit of most of its neighbours), the eight SRAM macros in grey along the north edge. runs/rt-08-tree.png shows its core_clk tree and runs/rt-08-lane-trees.png its four lane trees. Release 1.0's finished design is runs/rt-06-units.png.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the chip-level notes in [doc/integration.rst](doc/integration.rst).
 
@@ -57,7 +57,10 @@ Closed:
 
 Open:
 
-- Release 1.1 outline: 48.7% routed utilization in release 1.0 against the 52% target, and a die of 37,294.5 µm² against the goal of at most 34,991 µm² (listed in signoff/pending). The release 1.1 outline (221.94 × 147.96 µm core) is being built and has no run yet.
+- Release 1.1 outline: 48.7% routed utilization in release 1.0 against the 52% target, and a die of 37,294.5 µm² against the goal of at most 34,991 µm² (listed in signoff/pending). Run rt-08 (flow of commit f2959b8) built the release 1.1 outline, a 228.42 × 151.20 µm die (34,537 µm²), to its finished database at 51.9% routed utilization, with the flow's own estimate at +4.6 ps of setup at SS and -0.6 ps of hold at FF. It stopped at the GDS merge because its synthesis had been copied into the clone, so sign-off, the views, the own checks and the release run of release 1.1 have not been made (runs/rt-08.rst). The -0.6 ps of hold at FF, if sign-off reads it too, needs a repair before release.
+- Global routing's time (runs/gr-01.rst): setup repair is two thirds of the stage, because the platform's layer values give M2 1.63 times the capacitance that extraction finds, so the estimate puts 643 endpoints under zero where extraction puts 2. rt-08 repairs to -10 ps (24.6 of its 36.7 minutes). Layer values fitted to rt-08's extraction (trial gr-02) cut the repair to 98 endpoints and under 4 minutes, and are not in the flow yet, because release 1.1's views are to come from rt-08's flow.
+- Detailed routing in rt-08 took 82 minutes (first pass 23.8 minutes, 14,414 markers) against 37 minutes in rt-06 with the same first-pass count; whether the machine or the smaller floor is the cause was not separated. The room kept beside the lane pins (strip at 69% after the tree stage against 78 to 92%) did not lower the first-pass count.
+- The ECO's route checks report markers that name only kept nets (8 at the end of rt-08), and the ECO's slew readings stand above sign-off's; neither question is settled yet (runs/dr-05.rst). FLW 80 is used by two different messages (flow/lane_inputs.tcl and flow/scan_enable.tcl).
 - Setup margin is small: +10.16 ps at SS on the Farrow second stage and on the window's decision into `u_nco.take`. Pipelining that decision in the RTL was not tried.
 - The symbol buffer's `bank_address` registers are legalized at the west end of the macro row, far from both their input logic (east strip) and their address pins, so their nets cross the 158 µm row with no site for a buffer under it. Sign-off reads 293.2 ps of slew on one of them, 27 ps under the limit. A placement change that moves such cells to the side of their nets was tried on rt-06's global placement and is not in the flow (runs/rt-06.rst).
 - The ECO's route checks report markers that name only nets it kept (95 in rt-06's first check), which sign-off does not find on the finished design. dr-05 (runs/dr-05.rst) found 84 of those in one row already on the routed database before the ECO, with the same checker, lying on the edges of the router's work tiles; whether they are real errors that the router's own count misses or misjudgements of the checker run alone is open. The ECO's slew readings (up to 464.8 ps before its fix) are higher than sign-off's on the same pins, and the gap was not looked into.

@@ -35,3 +35,7 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | rel-1.0 | 4bcb916 | release run of release 1.0: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at c3a31f3, 2 h 36 min; every figure as rt-06; SIGNOFF PASS (29 passed), own checks passed, `--release` SIGNOFF PASS (30 passed) | +10.16 (sign-off) | 0 | +1.69 at FF (sign-off) | 0 (global route) | 0 at sign-off (14,627 after the first pass) | as rt-06 | [release-1.0](release-1.0.rst) |
 | ct-02 | 4bcb916 | tree stage with smaller H-tree buffers (`-root_buf` BUFx12f and BUFx8, `-tree_buf` BUFx8 and BUFx12f) on the placed database of the release run of d34b2b7, 3 threads; two through global routing and the first detailed-routing pass | −0.6 and −6.6 (tree stage); −16.7 and −33.3 (global route) | not kept | +4.3 at FF (tree stage) | 0 (global route) | 14,815 and 14,901 after the first pass | as rt-06 | [ct-02](ct-02.rst) |
 | dr-05 | 4bcb916 | the router's checker alone on the row y = 60 to 80 µm of the detailed-routed database of the release run of d34b2b7, before the ECO, 4 threads | as rt-06 | 0 | as rt-06 | 0 (global route) | 120 checker markers (140 on the router's grid), 84 of them the ECO's first-check markers on kept nets | as rt-06 | [dr-05](dr-05.rst) |
+| pl-13 | 4bcb916 | placement trials on the release 1.1 outline: lane capture registers held beside their pins, partial blockages beside the lane pins (55%, 85% and 80% over 30 µm or the whole west zone) in global placement without timing at 2 threads, and the flow's placement stage at 3b76f2e with the 85% blockage, 12 threads | +0.53 (placed, 3b76f2e) | 0 | 9.98 | not kept | not routed | 16,591 placed (50.5% of the new core) | [pl-13](pl-13.rst) |
+| gr-01 | 4bcb916 | global-route stage of d90dd67's parent (setup repaired to zero) on a trial tree database of 3b76f2e, 12 threads, stopped 17 min 30 s into its setup repair | −52.4 (global route, before repair) | not kept | 2.2 | 0 (global route) | not routed | not kept | [gr-01](gr-01.rst) |
+| gr-02 | 4bcb916 | rt-08's global-route stage with layer resistance and capacitance fitted to rt-08's extraction and setup repaired to zero, on rt-08's tree database, 4 threads | −0.2 (global route, fitted layers) | not kept | 16.8 at SS, 5.0 at FF | 0 (global route) | not routed | not kept | [gr-01](gr-01.rst) |
+| rt-08 | 4bcb916 | release 1.1 outline: `make signoff SIGNOFF_FLAGS=--record` in a clone, synthesis copied, flow of f2959b8 (placement and tree stage at 41fb0a7, global routing at d90dd67, ECO at f2959b8 after a first ECO stopped with FLW-50), 12 threads; finished database written, stopped at the GDS merge (no ORFS log folder, since synthesis was copied); sign-off not reached | +4.6 (finished design, flow estimate at SS) | 0 | −0.6 at FF (flow estimate) | 0 (global route) | 14,414 after the first pass, 0 at the end | 17,030 (51.9%) | [rt-08](rt-08.rst) |
