@@ -186,9 +186,18 @@ The GDS stream stopped:
    10:21:26 tee: /work/r11/build/ppmd/orfs/logs/asap7/ppmd/base/6_1_merge.log: No such file or directory
    10:21:40 make[2]: *** [/opt/orfs/flow/Makefile:681: do-gds-merged] Error 1
 
-The stream itself ended normally, but the platform's merge step writes its log into the ORFS log folder that synthesis creates, and rt-08's synthesis was copied rather than run, so the folder did not exist. A run from an empty build folder creates it in synthesis. The folder was made by hand at 11:45 and ``make signoff`` started again from the finished database. Its result is not part of this record.
+The stream itself ended normally, but the platform's merge step writes its log into the ORFS log folder that synthesis creates, and rt-08's synthesis was copied rather than run, so the folder did not exist. A run from an empty build folder creates it in synthesis. The folder was made by hand at 11:45 and ``make signoff SIGNOFF_FLAGS=--record`` started again from the finished database. It streamed the GDS at 11:46, wrote the views, and sign-off ended:
+
+.. code-block:: text
+
+   12:04:51 FAIL  electrical   7 of 13 items passed, 366 s
+   12:05:05 FAIL  slack        40 of 42 items passed, 380 s
+   12:17:41 FAIL  routing      5 of 6 items passed, 1136 s
+   12:17:43 SIGNOFF FAIL ppmd (not signed off): 25 passed; failed: routing, slack, electrical, rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+``rebuilt`` fails because release/ still holds release 1.0's views. The other three are real misses of rt-08 (runs/dr-06.rst). ``routing`` has 2 corner-spacing markers on M2 between nets that the ECO routed. ``slack`` has a hold miss of -4.8 ps at FF from ``scan_in[4]`` to ``u_nco.mu[12]/SI``. ``electrical`` has 335.5 ps of slew at SS (323.7 ps at FF) on ``_063850_/A``, at the end of a 157 µm M2 wire across the macro row from ``wire16551``, which the ECO's ``repair_design`` found and left. The own checks scan-shift, four-state, four-state-netlist, clock-report, check-floorplan and slvt passed.
 
 Not run
 -------
 
-The run was not made from an empty build folder (synthesis was copied), and it is not the release run of release 1.1. Sign-off, the views, the own checks, the clock-tree and Gray reports of the finished design and the first-pass marker map were not run in rt-08 before this record was written. The strip's densities after the tree stage come from the databases, and the lane-tree counts from ``5_cts.odb``. ``signoff/pending`` was emptied in the clone before the run, because rt-08's die meets the goal.
+The run was not made from an empty build folder (synthesis was copied), and it is not the release run of release 1.1. The release run, the clock-tree and Gray reports and the first-pass marker map were not made, and sign-off's figures were not copied into runs/signoff.csv, because the run failed. The strip's densities after the tree stage come from the databases, and the lane-tree counts from ``5_cts.odb``. ``signoff/pending`` was emptied in the clone before the run, because rt-08's die meets the goal.

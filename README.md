@@ -57,10 +57,10 @@ Closed:
 
 Open:
 
-- Release 1.1 outline: 48.7% routed utilization in release 1.0 against the 52% target, and a die of 37,294.5 µm² against the goal of at most 34,991 µm² (listed in signoff/pending). Run rt-08 (flow of commit f2959b8) built the release 1.1 outline, a 228.42 × 151.20 µm die (34,537 µm²), to its finished database at 51.9% routed utilization, with the flow's own estimate at +4.6 ps of setup at SS and -0.6 ps of hold at FF. It stopped at the GDS merge because its synthesis had been copied into the clone, so sign-off, the views, the own checks and the release run of release 1.1 have not been made (runs/rt-08.rst). The -0.6 ps of hold at FF, if sign-off reads it too, needs a repair before release.
+- Release 1.1 outline: 48.7% routed utilization in release 1.0 against the 52% target, and a die of 37,294.5 µm² against the goal of at most 34,991 µm² (listed in signoff/pending). Run rt-08 (flow of commit f2959b8) built the release 1.1 outline, a 228.42 × 151.20 µm die (34,537 µm²), to its finished database at 51.9% routed utilization, with the flow's own estimate at +4.6 ps of setup at SS and -0.6 ps of hold at FF. It stopped at the GDS merge because its synthesis had been copied into the clone. Restarted from the finished database, sign-off ended SIGNOFF FAIL on three real misses, 2 M2 corner-spacing markers between nets that the ECO routed, -4.8 ps of hold at FF on ``scan_in[4]`` to ``u_nco.mu[12]/SI`` and 335.5 ps of slew on ``_063850_/A`` (a 157 µm M2 wire across the macro row), and on ``rebuilt``. The own checks passed. The release run of release 1.1 has not been made (runs/rt-08.rst, runs/dr-06.rst).
 - Global routing's time (runs/gr-01.rst): setup repair is two thirds of the stage, because the platform's layer values give M2 1.63 times the capacitance that extraction finds, so the estimate puts 643 endpoints under zero where extraction puts 2. rt-08 repairs to -10 ps (24.6 of its 36.7 minutes). Layer values fitted to rt-08's extraction (trial gr-02) cut the repair to 98 endpoints and under 4 minutes, and are not in the flow yet, because release 1.1's views are to come from rt-08's flow.
 - Detailed routing in rt-08 took 82 minutes (first pass 23.8 minutes, 14,414 markers) against 37 minutes in rt-06 with the same first-pass count; whether the machine or the smaller floor is the cause was not separated. The room kept beside the lane pins (strip at 69% after the tree stage against 78 to 92%) did not lower the first-pass count.
-- The ECO's route checks report markers that name only kept nets (8 at the end of rt-08), and the ECO's slew readings stand above sign-off's; neither question is settled yet (runs/dr-05.rst). FLW 80 is used by two different messages (flow/lane_inputs.tcl and flow/scan_enable.tcl).
+- dr-06 (runs/dr-06.rst) settled both ECO questions on rt-08: the ECO's and sign-off's slew readings agree exactly there (same extraction), and the kept-net markers of the ECO's checks lie on the router's tile edges, were present before the ECO, and are not errors that the flow's KLayout deck sees. Release 1.0's own routed database was not rebuilt to check its two lines. FLW 80 is used by two different messages (flow/lane_inputs.tcl and flow/scan_enable.tcl).
 - Setup margin is small: +10.16 ps at SS on the Farrow second stage and on the window's decision into `u_nco.take`. Pipelining that decision in the RTL was not tried.
 - The symbol buffer's `bank_address` registers are legalized at the west end of the macro row, far from both their input logic (east strip) and their address pins, so their nets cross the 158 µm row with no site for a buffer under it. Sign-off reads 293.2 ps of slew on one of them, 27 ps under the limit. A placement change that moves such cells to the side of their nets was tried on rt-06's global placement and is not in the flow (runs/rt-06.rst).
 - The ECO's route checks report markers that name only nets it kept (95 in rt-06's first check), which sign-off does not find on the finished design. dr-05 (runs/dr-05.rst) found 84 of those in one row already on the routed database before the ECO, with the same checker, lying on the edges of the router's work tiles; whether they are real errors that the router's own count misses or misjudgements of the checker run alone is open. The ECO's slew readings (up to 464.8 ps before its fix) are higher than sign-off's on the same pins, and the gap was not looked into.
