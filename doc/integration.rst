@@ -43,13 +43,13 @@ No order is required between the six resets, and at power-on you can release the
      - The rest of the block
    * - ``core_rst_n``
      - all core registers, the counters and the register file included, and the write side of all four elastic buffers
-     - ``sm_valid`` is low during the reset and in the first cycle after it. Lane words are ignored. A register request made during the reset is acknowledged after the core leaves it, and an acknowledge already raised completes with its read data.
+     - ``sm_valid`` is low from the first ``core_clk`` edge after ``core_rst_n`` falls, and through the first cycle after the reset ends. A symbol offered with ``sm_ready`` high at that first edge is taken. Lane words are ignored. A register request made during the reset is acknowledged after the core leaves it, and an acknowledge already raised completes with its read data.
    * - ``laneN_rst_n``
      - lane N's write side and the core side of its elastic buffer
      - Deskew loses lock on all four lanes (counted in ``LOCK_LOSS_COUNT``) and the pipeline is flushed. The timing loop keeps its state until samples return and then acquires again. The other lanes keep running.
    * - ``hk_rst_n``
      - the hk side of the register port, and through a synchronizer the core-side acknowledge and held read data
-     - ``reg_ack`` is low and requests are ignored. The core keeps running, and the registers keep their values. An access in progress is abandoned, and a write in it may or may not have been done.
+     - ``reg_ack`` falls at the first ``hk_clk`` edge after ``hk_rst_n`` falls, and requests are ignored until the reset ends. The core keeps running, and the registers keep their values. An access in progress is abandoned, and a write in it may or may not have been done.
 
 Port timing
 -----------
@@ -101,7 +101,7 @@ All inputs, the clocks included, were driven by a ``BUFx4_ASAP7_75t_L``, and eac
 Register port
 -------------
 
-The register port is a four-phase request and acknowledge handshake on ``hk_clk``, with an 8-bit word address and 32-bit data. You drive ``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``, then raise ``reg_req``, and you hold them all while ``reg_req`` is high. After a read, ``reg_rdata`` is valid while ``reg_ack`` is high. You then lower ``reg_req``, the block lowers ``reg_ack``, and you can raise the next request in the cycle after you see ``reg_ack`` low. An access takes 3 to 5 ``hk_clk`` cycles from request to acknowledge while the core is out of reset. Bits 31 to 24 of ``reg_wdata`` are not read, because no register has a field there. The register map, the port's behaviour in each reset and the outcome where accesses meet are in :doc:`interface`.
+The register port is a four-phase request and acknowledge handshake on ``hk_clk``, with an 8-bit word address and 32-bit data. You drive ``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``, then raise ``reg_req``, and you hold them all while ``reg_req`` is high. After a read, ``reg_rdata`` is valid while ``reg_ack`` is high. You then lower ``reg_req``, the block lowers ``reg_ack``, and you can raise the next request in the cycle after you see ``reg_ack`` low. Bits 31 to 24 of ``reg_wdata`` are not read, because no register has a field there. The access time, the register map, the port's behaviour in each reset and the outcome where accesses meet are in :doc:`interface`.
 
 Pins
 ----

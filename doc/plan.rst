@@ -33,7 +33,9 @@ The units follow each other in this order. Everything from deskew onwards runs o
 Deskew and reassembly
 ~~~~~~~~~~~~~~~~~~~~~
 
-Deskew has two states. In search, every lane discards words until the word at its head is its marker, and then holds it. A lane that holds its marker while its elastic buffer is full discards the marker and goes on searching. When all four lanes hold a marker, the four markers are removed together and deskew is locked. The stream word after the markers is stream word 1 and its first sample is sample 0 of the locked stream.
+Deskew has two states. In search, every lane discards words until the word at its head is its marker, and then holds it for 20 core cycles (``DESKEW_HOLD_CYCLES``). A lane whose marker is still at its head after that discards it and searches on. When all four lanes hold a marker at once, the four markers are removed together and deskew is locked. The stream word after the markers is stream word 1 and its first sample is sample 0 of the locked stream.
+
+The hold outlasts the largest skew of 8 words (16 ns) plus the spread of up to 2 core cycles that the pointer synchronizers add, so the last lane to reach a marker still finds the others holding the same one. A lagging lane must also give up its marker before the leading lanes reach their next one. For a skew of s words that needs 20 + 2s + 2 < 2 × ``AM_PERIOD`` ns, which limits the skew to ``AM_PERIOD`` − 12 words when ``AM_PERIOD`` is below 20. A held marker keeps its lane for at most 10 lane words, which the 16-word elastic buffer absorbs.
 
 While locked, deskew reads one word set whenever every lane has a word and reassembly can take it. It counts word sets from the marker. The word set at count ``AM_PERIOD`` must be four markers, which are dropped, and the count restarts at 0. Any other word there, or a reset of any lane, ends lock. Loss of lock flushes the core (see `Loss of lock`_). The value of ``AM_PERIOD`` is taken when lock is gained.
 
@@ -51,7 +53,7 @@ The window runs the core in whole symbols of 5 active cycles and decides at each
 
 The first symbol after lock, after a flush and after alignment cycles (see `Framer`_) starts only when the window holds at least 72 samples, whatever happened at earlier boundaries. Without that rule the window runs near the start level for several symbols after lock, and a single late word set then forces two idle cycles at one boundary.
 
-48 samples is what a symbol reads and pops with no input at all (4 pops of at most 9 samples plus the 12 positions of the last cycle), so a started symbol never stalls. The preferred level keeps 24 samples in hand, so the 16-sample hole of a marker and the input's arrival jitter are absorbed by single idle cycles at separate boundaries. In steady state, with valid high on every lane while deskew is locked, the window therefore never idles at two consecutive boundaries, which bounds the loop latency (see `Fixed latencies`_). A valid-low word while locked keeps the lanes aligned but leaves a hole of two cycles like a marker, and several such holes close together can push the loop past its bound. Idle cycles change no state of the signal path, so the output does not depend on where they fall.
+48 samples is what a symbol reads and pops with no input at all (4 pops of at most 9 samples plus the 12 positions of the last cycle), so a started symbol never stalls. The preferred level keeps 24 samples in hand, so the 16-sample hole of a marker and the input's arrival jitter are absorbed by single idle cycles at separate boundaries. In steady state, with valid high on every lane while deskew is locked and the step within the limit given under `Fixed latencies`_, the window therefore never idles at two consecutive boundaries, which bounds the loop latency. A valid-low word while locked keeps the lanes aligned but leaves a hole of two cycles like a marker, and several such holes close together can push the loop past its bound. Idle cycles change no state of the signal path, so the output does not depend on where they fall.
 
 After lock is gained, and after a flush, the window is empty and the NCO phase is 1.0.
 
@@ -528,7 +530,7 @@ Counted from the cycle in which a symbol's first window is registered, at ``SLOT
    * - 10
      - NCO phase register takes the correction (first cycle of symbol j + 2)
 
-The loop takes 10 cycles, plus the idle cycles at the two symbol boundaries that it spans. The window allows at most one idle cycle in any two consecutive boundaries, so the loop takes at most 11 cycles against the limit of 11. The next symbol's slots 0 to 2 reach the equalizer in cycle 8, so the equalizer takes 2 cycles from decision to correction, or 3 with an idle cycle, against the limit of 5. The NCO phase update is one cycle. RTL assertions check both latencies in every bench run. The bound needs the input to run without gaps other than the markers while deskew is locked. Valid-low words in lock, several close together, can starve the window below the start level, and the assertion then fails.
+The loop takes 10 cycles, plus the idle cycles at the two symbol boundaries that it spans. While 20 × T ≤ 44 × (``AM_PERIOD`` − 1) / ``AM_PERIOD`` samples, the window allows at most one idle cycle in any two consecutive boundaries, and the loop takes at most 11 cycles against the limit of 11. T can reach ``NCO_STEP`` + 4,095 (in units of 2\ :sup:`-20` sample). Beyond that limit a symbol reads more samples than 5.5 cycles of input bring, the window must idle at two consecutive boundaries, and the loop can take 12 cycles. The next symbol's slots 0 to 2 reach the equalizer in cycle 8, so the equalizer takes 2 cycles from decision to correction, or 3 with an idle cycle, against the limit of 5. The NCO phase update is one cycle. RTL assertions check both latencies in every bench run. The bound needs the input to run without gaps other than the markers while deskew is locked. Valid-low words in lock, several close together, can starve the window below the start level, and the assertion then fails.
 
 Memories
 --------
