@@ -92,7 +92,7 @@ $(BUILD_DIR)/cts.key: $(BUILD_DIR)/place.key flow/corners.tcl flow/cts.tcl flow/
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.key $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/cts.tcl | tee $(LOG_DIR)/5_cts.log
 
-$(BUILD_DIR)/groute.key: $(BUILD_DIR)/cts.key flow/groute.tcl FORCE
+$(BUILD_DIR)/groute.key: $(BUILD_DIR)/cts.key flow/groute.tcl flow/scan_ports.tcl FORCE
 	$(stage_key)
 
 $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/groute.key $(BUILD_DIR)/5_cts.odb
@@ -106,7 +106,7 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/route.key $(BUILD_DIR)/6_1_grt.odb
 
 # timing ECO on the routed design, with extracted parasitics
 $(BUILD_DIR)/eco.key: $(BUILD_DIR)/route.key flow/corners.tcl flow/extract.tcl flow/eco_extract.tcl flow/eco.tcl \
-    flow/clock_skew.tcl flow/eco_hold.tcl flow/scan_enable.tcl flow/eco_route.py FORCE
+    flow/clock_skew.tcl flow/eco_hold.tcl flow/scan_enable.tcl flow/scan_ports.tcl flow/eco_route.py FORCE
 	$(stage_key)
 
 # Extraction, repair, the route of the changed nets and the splice of their wires into the edited

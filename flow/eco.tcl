@@ -105,6 +105,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # 15 ps, with the scan enable free, so that shift paths are repaired too.
 repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+source flow/scan_ports.tcl
+tighten_scan_input_hold 15
 repair_hold_by_vt 5 15
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 1

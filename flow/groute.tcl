@@ -18,6 +18,16 @@ read_corner_libraries
 set ::clock_tree_built 1
 read_constraints constraints/ppmd_func.sdc
 source $platform_dir/setRC.tcl
+
+# Use layer values fitted to this design's extraction (runs/gr-01.rst). The platform's values give
+# M2, which carries a third of the wire, 1.63 times the extracted capacitance, so its estimate put
+# 643 endpoints under zero where extraction put 2, and setup repair took 826 endpoints and 25 min.
+set_layer_rc -layer M2 -resistance 3.692e-02 -capacitance 1.132e-01
+set_layer_rc -layer M3 -resistance 3.463e-02 -capacitance 1.451e-01
+set_layer_rc -layer M4 -resistance 2.086e-02 -capacitance 1.828e-01
+set_layer_rc -layer M5 -resistance 2.036e-02 -capacitance 1.474e-01
+set_layer_rc -layer M6 -resistance 1.348e-02 -capacitance 1.540e-01
+set_layer_rc -layer M7 -resistance 1.466e-02 -capacitance 1.589e-01
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells */SDFH*]
@@ -48,23 +58,49 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 130
 step_time repair_design
 set_case_analysis 0 [get_ports scan_mode]
+set block [ord::get_db_block]
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [$inst getLocation]
+}
 global_route -start_incremental
 detailed_placement -max_displacement {2000 500}
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_congestion_repair.rpt
 step_time incremental_route_1
 
+# Repair slew once more on the legal design.
+# Legalization can put a long-wire buffer far from where the repair placed it, over the macro row,
+# and its wire then breaks the slew limit: rt-08's sign-off read 335.5 ps at the end of 157 um of
+# M2 from wire16551, a buffer of this stage, and the ECO's repair left it.
+set far 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} continue
+  lassign [dict get $placed $name] x y
+  lassign [$inst getLocation] x2 y2
+  if {abs($x2 - $x) + abs($y2 - $y) > 10 * [$block getDbUnitsPerMicron]} {
+    incr far
+  }
+}
+puts "$far cells moved over 10 um in legalization"
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 130
+global_route -start_incremental
+detailed_placement -max_displacement {2000 500}
+global_route -end_incremental
+set_case_analysis 0 [get_ports scan_mode]
+step_time repair_design_legal
+
 # Repair setup at SS in the functional mode, then hold at both corners: the functional paths with
-# 15 ps, then the shift paths with the scan enable free and 5 ps, as in the tree stage. The
-# global-route estimate is the pessimistic one: the worst endpoint read 13 to 22 ps better once
-# extracted after detailed routing (rt-02 -60.7 and -39.0 ps, rt-05 -23.2 and -9.9 ps, rt-06 -24.0
-# and -5.6 ps), and the timing ECO repairs the routed design with extracted parasitics. Setup is
-# therefore repaired here only to -10 ps. Repairing to zero took 31 of rt-06's 37 minutes in this
-# stage, one endpoint after another with a timing update after each move, and still ended at
-# -23.2 ps. Setup is repaired with the enable held, so that the hold buffers on the scan inputs
-# stay.
+# 15 ps, then the shift paths with the scan enable free and 5 ps, as in the tree stage. Setup is
+# repaired to zero with the fitted layer values: trial gr-02 repaired 98 endpoints in 3 min 50 s,
+# where the platform's values put 643 endpoints under zero that extraction met and their repair
+# to -10 ps took 826 endpoints and 24 min 36 s (rt-08). Setup is repaired with the enable held, so
+# that the hold buffers on the scan inputs stay.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -setup_margin -10 -verbose
+repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
 step_time repair_setup
 set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
 set_false_path -hold -to $scan_inputs
@@ -72,6 +108,8 @@ repair_timing -hold -hold_margin 15 -repair_tns 100
 step_time repair_hold_functional
 unset_path_exceptions -hold -to $scan_inputs
 unset_case_analysis [get_ports scan_en]
+source flow/scan_ports.tcl
+tighten_scan_input_hold 15
 repair_timing -hold -hold_margin 5 -repair_tns 100
 step_time repair_hold_shift
 global_route -start_incremental

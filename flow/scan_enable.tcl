@@ -26,7 +26,7 @@ proc scan_enable_tree {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    utl::error FLW 80 "no net on port $port_name"
+    utl::error FLW 84 "no net on port $port_name"
   }
   set tree [dict create [[$bterm getNet] getName] {0 0}]
   set work [list [$bterm getNet]]
