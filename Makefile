@@ -293,6 +293,12 @@ four-state-rtl-test:
 	grep -q "ns: sm_valid is x" $(BUILD_DIR)/tests/four_state_rtl.log
 	@echo "four_state failed the RTL run without core reset as it should"
 
+# A zero-delay run cannot show a register that takes the core reset at one edge while another
+# misses it, so the register port is run as a netlist with one branch of core_reset late at a time.
+.PHONY: reset-race
+reset-race:
+	$(PYTHON) tests/reset_race.py --work $(BUILD_DIR)/reset_race
+
 slvt:
 	$(OPENROAD) -python -exit -no_init scripts/slvt_share.py $(DATABASE)
 
@@ -378,6 +384,7 @@ ci:
 ci-rtl:
 	signoff run signoff/ppmd.toml --only $(CI_CHECKS)
 	$(PYTHON) -m pytest -q model
+	$(MAKE) --no-print-directory reset-race
 
 # Full sign-off: rebuild to GDS and the views, run the sign-off command, then the project's own
 # checks. Every check runs even when an earlier one misses. A miss of an own check is open, not
