@@ -100,7 +100,10 @@ module ppmd_reg_port (
   // Perform each request once, and only out of core reset
   // The acknowledge and the held read data ignore the core reset, so an
   // access that the core has acknowledged completes with the value read.
-  assign access_valid = request_core && !core_ack && !core_reset && !hk_reset_core;
+  logic access_open;
+
+  assign access_open = request_core && !core_ack && !hk_reset_core;
+  assign access_valid = access_open && !core_reset;
 
   always_ff @(posedge core_clk) begin
     if (hk_reset_core) begin
@@ -115,9 +118,12 @@ module ppmd_reg_port (
   logic [31:0] read_data_held;
   logic        read_clk;
 
+  // Load the read data at every edge at which the acknowledge can rise
+  // The core reset asserts asynchronously and is left out here, so the
+  // acknowledge and this load can never take it at different edges.
   ppmd_clock_gate u_read_gate (
     .clk(core_clk),
-    .enable((access_valid && !access_write) || hk_reset_core),
+    .enable((access_open && !access_write) || hk_reset_core),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );

@@ -125,7 +125,7 @@ reason = "the request fields are held on hk_clk while the request level is high 
 scheme = "qualified"
 from = ["u_reg_port.read_data_held"]
 to = ["u_reg_port.reg_rdata"]
-reason = "the read data is held on core_clk before the acknowledge level rises and is taken on hk_clk only after the synchronized acknowledge"
+reason = "the read data is loaded on core_clk at every edge at which the acknowledge can rise, the last time at the edge at which it rises, and is taken on hk_clk only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
