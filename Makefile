@@ -364,6 +364,30 @@ pictures:
 instance-count:
 	$(OPENROAD) -python -exit -no_init scripts/instance_count.py $(DATABASE)
 
+# The runs of [[extra_bench]] in the sign-off configuration, which its bench check does not run.
+# The clock gate model is the one that the four-state check writes.
+EXTRA_BENCH_DIR  := $(BUILD_DIR)/extra_bench
+EXTRA_BENCH_RUNS ?= $(shell $(PYTHON) -c "import tomllib; print(' '.join(run for bench in \
+    tomllib.load(open('signoff/ppmd.toml', 'rb')).get('extra_bench', []) for run in bench['plusargs']))")
+.PHONY: extra-bench
+extra-bench:
+	@mkdir -p $(EXTRA_BENCH_DIR)
+	$(PYTHON) -c "import sys; sys.path.insert(0, 'scripts'); import gate_models; \
+	    print(gate_models.clock_gate_model('ICGx1_ASAP7_75t_R'), end='')" > $(EXTRA_BENCH_DIR)/cells.v
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module ppmd_tb -Mdir $(EXTRA_BENCH_DIR)/obj -o ppmd_tb \
+	    $(RTL_FILES) tb/fakeram_256x128.sv tb/fakeram_256x64.sv $(EXTRA_BENCH_DIR)/cells.v \
+	    tb/ppmd_tb_clock.sv tb/ppmd_tb_lane.sv tb/ppmd_tb.sv > $(EXTRA_BENCH_DIR)/build.log 2>&1
+	status=0; \
+	for run in $(EXTRA_BENCH_RUNS); do \
+	  log=$(EXTRA_BENCH_DIR)/$${run#+test=}.log; \
+	  echo "== $$run"; \
+	  timeout 300 $(EXTRA_BENCH_DIR)/obj/ppmd_tb $$run +period_ns=1.0 > $$log 2>&1 || true; \
+	  grep -v "^- " $$log | tail -n 1; \
+	  grep -v "^- " $$log | tail -n 1 | grep -qx "BENCH PASS" || status=1; \
+	done; \
+	exit $$status
+
 # placement for CI, without the two rounds of setup repair, which CI does not judge
 CI_DIR := $(BUILD_DIR)/ci
 .PHONY: ci-place
@@ -383,6 +407,7 @@ ci:
 
 ci-rtl:
 	signoff run signoff/ppmd.toml --only $(CI_CHECKS)
+	$(MAKE) --no-print-directory extra-bench
 	$(PYTHON) -m pytest -q model
 	$(MAKE) --no-print-directory reset-race
 

@@ -119,7 +119,7 @@ def transmit(channel, sample_count, offset, timing, seed):
     return Transmission(samples, slots[listed], amplitudes[listed], first_centre, slot)
 
 
-def lane_files(samples, am_period, seed):
+def lane_files(samples, am_period, seed, skews=None):
     """Split the samples into four lane word lists with markers, lead-ins, skew and gaps."""
     rng = np.random.default_rng(seed)
     words = len(samples) // SAMPLES_PER_WORD
@@ -144,8 +144,9 @@ def lane_files(samples, am_period, seed):
             if value & 0xFFFFFFFC != MARKER:
                 return value
 
-    # lead-ins of valid random words with a different skew on every lane
-    skews = rng.choice(MAX_SKEW + 1, size=4, replace=False)
+    # lead-ins of valid random words with a different skew on every lane, unless the case sets them
+    if skews is None:
+        skews = rng.choice(MAX_SKEW + 1, size=4, replace=False)
     lanes = [[(1 << 32) | random_word() for _ in range(8 + skews[lane])] for lane in range(4)]
 
     # put the valid-low words of the lead-in at the same count on every lane, so the skew stays
@@ -196,6 +197,7 @@ class Case:
     lane_reset: LaneReset = None
     search_tie: tuple = None
     kept_checks: int = 0
+    skews: tuple = None
 
 
 CASES = [
@@ -224,6 +226,16 @@ CASES = [
     # Lane 1 is reset about 100 words before marker 16, with the store full and the step off nominal.
     Case("lane_reset", Channel(ppm=200.0), 5520, 12, -0.2, 501, writes=((0x02, 256),),
          expect_store_full=True, lane_reset=LaneReset(lane=1, word=3996, cycles=20)),
+] + [
+    # Lanes in phase at the short marker periods, for lane resets and a lane clock that starts late.
+    Case("period_%d" % period, Channel(), 2800, period - 12, 0.1, 600 + period, writes=((0x02, period),),
+         skews=(0, 0, 0, 0))
+    for period in (16, 17, 18, 19)
+] + [
+    # The testbench delays lane 0 by just under 8 words and resets lane 1 for 150 lane cycles, released
+    # 4 words after marker 82, so deskew must lock again on marker 83.
+    Case("lagging_lane", Channel(ppm=-100.0), 3400, 6, 0.15, 620, writes=((0x02, 20),), skews=(0, 0, 0, 0),
+         lane_reset=LaneReset(lane=1, word=1494, cycles=150)),
 ] + [
     Case("tail", Channel(tail=0.30, noise=1.0, pair_bias=0.5, fade_probability=0.5, fade_low=4.0, fade_high=8.0),
          8600, 13, 0.2, 104, writes=((0x05, 8),), expect_store_full=True, faded=True),
@@ -347,7 +359,7 @@ def write_flush_files(case, directory, transmission, lanes, full):
         # check that the new lock decides right and depends on the state the flush kept
         first, worst, errors = match_symbols(after, transmission, sample_offset=restart)
         assert worst < case.timing_limit and errors == 0, (case.name, count, worst, errors)
-        assert not after.drops and demodulator.store_full(), (case.name, count)
+        assert not after.drops and (demodulator.store_full() or not case.expect_store_full), (case.name, count)
         assert after.symbols != reset_state, (case.name, count)
         continuations.add(tuple(after.symbols))
         reads = final_reads(demodulator, case)
@@ -428,7 +440,7 @@ def write_case(case, root):
         assert errors == 0, (case.name, errors)
 
     print("case %s: writing the lanes" % case.name, flush=True)
-    lanes, first_marker, stream_length = lane_files(transmission.samples, registers.am_period, seed + 1)
+    lanes, first_marker, stream_length = lane_files(transmission.samples, registers.am_period, seed + 1, case.skews)
     directory = os.path.join(root, case.name)
     os.makedirs(directory, exist_ok=True)
     for lane in range(4):
