@@ -143,7 +143,6 @@ module ppmd
   logic [3:0][31:0] lane_word;
   logic [3:0]       lane_available;
   logic [3:0]       lane_read;
-  logic [3:0]       lane_full;
   logic [3:0]       lane_in_reset;
 
   ppmd_lane_rx u_lane_rx0 (
@@ -158,7 +157,6 @@ module ppmd
     .word           (lane_word[0]),
     .word_available (lane_available[0]),
     .word_read      (lane_read[0]),
-    .full           (lane_full[0]),
     .in_reset       (lane_in_reset[0]),
     .overflow       (lane_overflow[0])
   );
@@ -175,7 +173,6 @@ module ppmd
     .word           (lane_word[1]),
     .word_available (lane_available[1]),
     .word_read      (lane_read[1]),
-    .full           (lane_full[1]),
     .in_reset       (lane_in_reset[1]),
     .overflow       (lane_overflow[1])
   );
@@ -192,7 +189,6 @@ module ppmd
     .word           (lane_word[2]),
     .word_available (lane_available[2]),
     .word_read      (lane_read[2]),
-    .full           (lane_full[2]),
     .in_reset       (lane_in_reset[2]),
     .overflow       (lane_overflow[2])
   );
@@ -209,7 +205,6 @@ module ppmd
     .word           (lane_word[3]),
     .word_available (lane_available[3]),
     .word_read      (lane_read[3]),
-    .full           (lane_full[3]),
     .in_reset       (lane_in_reset[3]),
     .overflow       (lane_overflow[3])
   );
@@ -231,7 +226,6 @@ module ppmd
     .am_period      (am_period),
     .lane_word      (lane_word),
     .lane_available (lane_available),
-    .lane_full      (lane_full),
     .lane_in_reset  (lane_in_reset),
     .lane_read      (lane_read),
     .set_data       (set_data),

@@ -10,7 +10,6 @@ module ppmd_deskew
   input  logic [12:0]      am_period,
   input  logic [3:0][31:0] lane_word,
   input  logic [3:0]       lane_available,
-  input  logic [3:0]       lane_full,
   input  logic [3:0]       lane_in_reset,
   output logic [3:0]       lane_read,
   output logic [127:0]     set_data,
@@ -36,12 +35,35 @@ module ppmd_deskew
   assign all_available = &lane_available;
   assign any_in_reset = |lane_in_reset;
 
-  // Discard up to the marker in search, and give up a marker held on a full buffer
-  logic [3:0] search_read;
-  logic       flush_wait;
-  logic       gain;
+  // Discard up to the marker in search, and give up a marker held too long
+  // A lane gives up its marker AM_PERIOD core cycles, at most DESKEW_HOLD_CYCLES,
+  // after the marker reached the head of its buffer. That outlasts the allowed
+  // skew, so the last lane still finds the others holding the same marker, and
+  // ends before a lagging lane can hold its next marker. A lane that holds alone
+  // reads no more slowly than its words arrive, so search never fills its buffer.
+  logic [4:0]      hold_last;
+  logic [3:0][4:0] hold_count;
+  logic [3:0]      hold_over;
+  logic [3:0]      search_read;
+  logic            flush_wait;
+  logic            gain;
 
-  assign search_read = lane_available & (~is_marker | lane_full | {4{all_holding}});
+  assign hold_last = am_period < 13'(DESKEW_HOLD_CYCLES) ? 5'(am_period - 13'd1)
+                                                         : 5'(DESKEW_HOLD_CYCLES - 1);
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_hold
+    assign hold_over[lane] = hold_count[lane] == hold_last;
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset || locked || !holding[lane] || lane_read[lane]) begin
+        hold_count[lane] <= '0;
+      end else begin
+        hold_count[lane] <= hold_count[lane] + 5'd1;
+      end
+    end
+  end
+
+  assign search_read = lane_available & (~is_marker | hold_over | {4{all_holding}});
   assign gain = !locked && !flush_wait && all_holding && !any_in_reset;
 
   // Read whole word sets in lock, and check each dropped marker set a cycle later

@@ -12,7 +12,6 @@ module ppmd_lane_rx (
   output logic [31:0] word,
   output logic        word_available,
   input  logic        word_read,
-  output logic        full,
   output logic        in_reset,
   output logic        overflow
 );
@@ -270,15 +269,7 @@ module ppmd_lane_rx (
     word <= head_next;
   end
 
-  // Core side status
-  always_ff @(posedge core_clk) begin
-    if (in_reset) begin
-      full <= 1'b0;
-    end else begin
-      full <= write_pointer_core == {~read_pointer[4], read_pointer[3:0]};
-    end
-  end
-
+  // Overflow seen from the core clock
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       overflow <= 1'b0;

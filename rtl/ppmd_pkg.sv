@@ -22,6 +22,7 @@ package ppmd_pkg;
 
   // buffers
   localparam int LANE_BUFFER_DEPTH = 16;
+  localparam int DESKEW_HOLD_CYCLES = 20;
   localparam int SYMBOL_WIDTH = 128;
   localparam int SYMBOL_BUFFER_DEPTH = 1024;
   localparam int SYMBOL_BANKS = 4;
