@@ -123,11 +123,11 @@ Ports
 Lane input
 ----------
 
-Each lane writes the word on ``laneN_data`` at a rising edge of ``laneN_clk`` when ``laneN_valid`` is high. Words with valid low are ignored. Words are also ignored from the assertion of ``laneN_rst_n`` or ``core_rst_n`` until the lane's buffer has restarted, which takes a few lane and core cycles after the later of the two resets ends, so a word in the first lane cycle after ``laneN_rst_n`` rises is never written. The lanes carry one stream: stream word w of lane N holds samples 16w + 4N to 16w + 4N + 3. The skew between lanes may be up to 8 words, and at most ``AM_PERIOD`` − 12 words when ``AM_PERIOD`` is below 20. Before lock, words with valid low may appear anywhere. While deskew is locked, valid must stay high on every lane, because the PHY delivers the ADC stream without gaps. A valid-low word in lock keeps the lanes aligned, but leaves a hole that can push the timing loop past its 11-cycle bound. A marker word (``32'hA55AC300 | N`` on lane N) must appear on all four lanes at the same stream position once every ``AM_PERIOD`` words. The lane clocks must run at exactly half the core frequency on average. Their phase may wander against ``core_clk`` and against each other.
+Each lane writes the word on ``laneN_data`` at a rising edge of ``laneN_clk`` when ``laneN_valid`` is high. Words with valid low are ignored. Words are also ignored from the assertion of ``laneN_rst_n`` or ``core_rst_n`` until the lane's buffer has restarted, which takes a few lane and core cycles after the later of the two resets ends, so a word in the first lane cycle after ``laneN_rst_n`` rises is never written. The lanes carry one stream: stream word w of lane N holds samples 16w + 4N to 16w + 4N + 3. The skew between lanes may be up to 8 words, and at most (``AM_PERIOD`` − 3) / 2 words, rounded down, when ``AM_PERIOD`` is below 20. Before lock, words with valid low may appear anywhere. While deskew is locked, valid must stay high on every lane, because the PHY delivers the ADC stream without gaps. A valid-low word in lock keeps the lanes aligned, but leaves a hole that can push the timing loop past its 11-cycle bound. A marker word (``32'hA55AC300 | N`` on lane N) must appear on all four lanes at the same stream position once every ``AM_PERIOD`` words. The lane clocks must run at exactly half the core frequency on average. Their phase may wander against ``core_clk`` and against each other.
 
 The block is specified for pulse amplitudes of 45 to 235 LSB above the background at the reset ``LOOP_GAIN``, with the background plus the amplitude at most 235 LSB. Weaker pulses let the timing loop slip in lock, and pulse tops at full scale hide a frame lock one label late from the lock check, so frame lock and its recovery bounds are not specified outside that range.
 
-A word that arrives while the lane's 16-word elastic buffer is full is lost and sets the lane's bit in ``STATUS.LANE_OVERFLOW``. In lock that happens when the input outruns the core: a lane clock that runs fast, a skew beyond the buffer, or a transmitter that is faster than nominal by more than the marker slack (244 ppm at the default period). The next marker check then ends lock. In search a lane holds its marker for at most 20 core cycles (10 of its words), which the buffer absorbs, so a lane does not overflow in search.
+A word that arrives while the lane's 16-word elastic buffer is full is lost and sets the lane's bit in ``STATUS.LANE_OVERFLOW``. In lock that happens when the input outruns the core: a lane clock that runs fast, a skew beyond the buffer, or a transmitter that is faster than nominal by more than the marker slack (244 ppm at the default period). The next marker check then ends lock. In search a lane holds its marker for at most ``AM_PERIOD`` core cycles and reads its words faster than they arrive for the rest of the period, so a lane does not overflow in search.
 
 Output
 ------
