@@ -3,9 +3,11 @@
 import argparse
 import json
 import os
-import subprocess
 import sys
 import time
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from gate_models import Failure, run as run_tool  # noqa: E402
 
 SOURCES = ["rtl/ppmd_sync.sv", "rtl/ppmd_clock_gate.sv", "rtl/ppmd_reg_port.sv"]
 TESTBENCH = "tests/reset_race_tb.sv"
@@ -31,28 +33,14 @@ arguments = parser.parse_args()
 os.makedirs(arguments.work, exist_ok=True)
 
 
-class Failure(Exception):
-    pass
-
-
 def report(message):
     print(message, flush=True)
 
 
 def run(command, log_path, timeout=600):
-    try:
-        with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
-    except FileNotFoundError:
-        raise Failure(f"{command[0]} is not installed")
-    except subprocess.TimeoutExpired:
-        raise Failure(f"{command[0]} ran past {timeout} s (log {log_path})")
+    run_tool(command, log_path, timeout)
     with open(log_path) as log:
-        text = log.read()
-    if result.returncode != 0:
-        tail = "\n  ".join(text.splitlines()[-15:])
-        raise Failure(f"{command[0]} exited with {result.returncode} (log {log_path}):\n  {tail}")
-    return text
+        return log.read()
 
 
 def input_loads(module):
