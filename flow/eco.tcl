@@ -114,8 +114,12 @@ report_worst_slack -min -digits 1
 
 # Then setup by any move with 3 ps and hold by buffers with 5 ps, where a miss is left. The
 # margins are small, because extracted parasitics have read within a few ps of sign-off's.
+# The resizer can fail to build a net from the global routes here (RSZ-0074, rt-09 at -82.5 ps),
+# and the stage then goes on with the moves made so far, which sign-off judges.
 if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 3 -repair_tns 100
+  if {[catch {repair_timing -setup -setup_margin 3 -repair_tns 100} message]} {
+    puts "setup repair by any move stopped: $message"
+  }
 }
 unset_case_analysis [get_ports scan_en]
 if {[sta::worst_slack -min] < 0} {
