@@ -116,9 +116,11 @@ report_worst_slack -min -digits 1
 # margins are small, because extracted parasitics have read within a few ps of sign-off's.
 # The resizer can fail to build a net from the global routes here (RSZ-0074, rt-09 at -82.5 ps),
 # and the stage then goes on with the moves made so far, which sign-off judges.
+set repair_stopped 0
 if {[sta::worst_slack -max] < 0} {
   if {[catch {repair_timing -setup -setup_margin 3 -repair_tns 100} message]} {
     puts "setup repair by any move stopped: $message"
+    set repair_stopped 1
   }
 }
 unset_case_analysis [get_ports scan_en]
@@ -238,7 +240,8 @@ puts "$swaps cells changed master, [dict size $changed] nets changed"
 # Route again the nets that the resizer took the wires off. Its Vt swaps in repair_timing take the
 # wires off every net of the swapped cell, although the pins keep their shapes: in rt-08 the swaps
 # of seven cells left 18 nets without a wire, and 41 after the repair by any move. A net that lost
-# its wire with no changed cell on it stops the stage.
+# its wire with no changed cell on it stops the stage, unless a setup repair stopped part way, which
+# leaves the nets that it was editing without wires (rt-09: 30 nets).
 set lost 0
 set rerouted 0
 foreach net [$block getNets] {
@@ -251,7 +254,7 @@ foreach net [$block getNets] {
       set swapped 1
     }
   }
-  if {$swapped} {
+  if {$swapped || $repair_stopped} {
     dict set changed $name $net
     incr rerouted
   } else {
@@ -261,7 +264,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "$rerouted nets of swapped cells lost their wires and are routed again"
+puts "$rerouted nets of swapped cells, or of a stopped repair, lost their wires and are routed again"
 if {$lost} {
   utl::error FLW 50 "$lost unchanged nets lost their wires in the ECO"
 }
