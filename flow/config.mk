@@ -24,6 +24,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 
+# Map with the platform's area script, which maps for delay. The speed script's result moves with
+# any change of the RTL: after the deskew fix of 952f9a7 its netlist had +9.9 ps at SS with no wire
+# (+18.9 ps into u_nco.take), against +61.9 ps before, and rt-09 ended routing at -82.5 ps. The area
+# script gives +172.0 ps (+188.8 ps into u_nco.take) for 1.9% more area with the macros.
+export ABC_AREA = 1
+
 # LVT first, so flops and clock buffers are LVT and SLVT stays a minority
 export ASAP7_USE_VT = LVT RVT SLVT
 
