@@ -453,20 +453,6 @@ def release_near(boxes):
     return released
 
 
-# Route the held nets around the last check's markers with the nets of those markers. The router
-# applies neither corner spacing nor end-of-line rules against a held net's shapes, so a marker
-# between a routed wire and a held one can come back round after round: rt-08's eight rounds
-# routed 41, 33, 14, 23, 9, 7, 7 and 8 nets and left 2 corner-spacing markers on M2.
-if round_number > 1:
-    check_report = os.path.join(build_dir, "reports", "6_3_eco_check_%d.rpt" % (round_number - 1))
-    owned = [marker[0] for marker in marker_boxes(check_report)
-             if any(name in changed or name.replace("\\", "") in changed for name in marker[1])]
-    released = release_near(owned)
-    held = [net for net in held if net not in released]
-    print("%d held nets near the %d markers of the last check released" % (len(released), len(owned)),
-          flush=True)
-
-
 def route(round_name):
     """Route every net without a wire, and return the router's markers as boxes."""
     report = os.path.join(build_dir, "reports", "6_3_eco_drc_%s.rpt" % round_name)
