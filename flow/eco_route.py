@@ -403,6 +403,9 @@ def tcl(command):
 
 
 tcl("set_routing_layers -signal M2-M7 -clock M4-M7")
+# keep M2 and M3 out of the strip north of the core, as global routing does
+tcl("set_global_routing_region_adjustment {0 149.04 228.42 151.2} -layer M2 -adjustment 1.0")
+tcl("set_global_routing_region_adjustment {0 149.04 228.42 151.2} -layer M3 -adjustment 1.0")
 
 if round_number == 1:
     changed = read_names("6_3_eco_nets.txt")

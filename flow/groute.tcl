@@ -39,6 +39,13 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
 
+# Keep M2 and M3 out of the strip between the core's north edge and the die's. No macro obstructs
+# it, so the router ran long nets there on M2: rt-10's sign-off read 378.0 ps of slew at SS at the
+# end of 150 um of M2 along y = 149.96 um (wire13933/A), where no buffer can stand in between.
+set north_strip [list 0 149.04 228.42 151.2]
+set_global_routing_region_adjustment $north_strip -layer M2 -adjustment 1.0
+set_global_routing_region_adjustment $north_strip -layer M3 -adjustment 1.0
+
 file mkdir $build_dir/reports
 pin_access
 step_time pin_access
