@@ -1,5 +1,5 @@
 Run rt-09: the release 1.1 outline with the deskew and register-port fixes
-=========================================================================
+==========================================================================
 
 rt-09 is the first layout of the RTL of commit 952f9a7 (the deskew hold and the register port's read data, runs/bench-02.rst) in the release 1.1 outline, with the flow of commit d1463ca: layer values fitted to extraction in global routing, a second slew repair there after legalization, 15 ps more hold asked of the scan inputs, and ECO route rounds that also route the held nets around the last check's markers. It ran ``make gds views`` in a clone of main at 12 threads, from an empty build folder, on 23 December from 23:55. It stopped in the timing ECO with setup 82.5 ps short after extraction, and was not finished. The cause is the synthesized netlist, and commit 780e906 changes synthesis for the next run.
 
