@@ -74,10 +74,13 @@ foreach net [$block getNets] {
 # the changed nets their guides.
 global_route -start_incremental
 
-# Delay the early branches of the core_clk tree to a skew of 70 ps, against the specification's
-# 80 ps, by swapping their cells to a slower Vt, which keeps every wire.
+# Delay the early branches of the core_clk tree to a skew of 60 ps at SS, against the
+# specification's 80 ps, by swapping their cells to a slower Vt, which keeps every wire. The swaps
+# close less of the skew at FF: rt-10 read 70.0 ps at SS and 83.5 ps at FF after a 70 ps target.
+# On rt-10's routed design a 60 ps target stopped at 65.6 ps at SS and 78.7 ps at FF, because the
+# latest registers (u_symbol_buffer's indices, behind SLVT buffers) set the ceiling.
 source flow/clock_skew.tcl
-lift_early_clock_branches core_clk 70
+lift_early_clock_branches core_clk 60
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
