@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``ppmd`` is a flat ASAP7 hard block of 236.52 × 157.68 µm, and the chip carries one copy for each wavelength channel. You place it with its west edge against the SerDes PHY and its east edge toward the decoder. Clocks, resets, the register port and the scan pins are on the south edge, and the eight SRAM macros fill the north edge. Signal pins are on M4 and M5, and the supply pins are the M8 and M9 straps of the block's mesh. What the block does at its ports and registers is specified in :doc:`interface`, and the design in :doc:`plan`. Release 1.0 of the block is signed off (see `Sign-off`_). Release 1.1, with a smaller outline, is in progress, and `Changes in release 1.1`_ lists what it changes for you.
+``ppmd`` is a flat ASAP7 hard block of 236.52 × 157.68 µm, and the chip carries one copy for each wavelength channel. You place it with its west edge against the SerDes PHY and its east edge toward the decoder. Clocks, resets, the register port and the scan pins are on the south edge, and the eight SRAM macros fill the north edge. Signal pins are on M4 and M5, and the supply pins are the M8 and M9 straps of the block's mesh. What the block does at its ports and registers is specified in :doc:`interface`, and the design in :doc:`plan`. Release 1.0 of the block is signed off (see `Sign-off`_). Release 1.1, with a smaller outline and two RTL fixes, is built but not signed off, and `Changes in release 1.1`_ lists what it changes for you.
 
 Clocks
 ------
@@ -359,7 +359,14 @@ In both modes each lane input has setup and hold arcs to its lane clock, ``sm_re
 Changes in release 1.1
 ----------------------
 
-Release 1.1 is being built in run rt-08 and is not signed off yet. It keeps the RTL and the constraints of release 1.0, and puts the same design into a smaller outline, filled to about 52% instead of 48.7%. The sections above describe release 1.0, and this section lists what changes for you. The outline and the signal pins were read from rt-08's floorplan database, and the supply straps from its power-grid database.
+Release 1.1 is built in run rt-10 (flow key 68d46fc5d76c), and its abstract and timing models are the files in ``release/``. Its sign-off ended ``SIGNOFF FAIL`` on the slew of two internal pins (see `Sign-off`_), so release 1.1 is not signed off. It puts the design into a smaller outline, filled to 52.6% instead of 48.7%, and adds two fixes to release 1.0's RTL. The constraints are those of release 1.0. The sections above describe release 1.0, and this section lists what changes for you. The outline, the signal pins and the supply straps were read from rt-10's floorplan and power-grid databases.
+
+RTL fixes
+~~~~~~~~~
+
+In deskew search a lane now holds its marker for ``AM_PERIOD`` core cycles, at most 20, and then gives it up. Release 1.0 held the marker until the lane's elastic buffer read full. At marker periods of 16 to 19 words deskew could then fail to lock again after a lane reset or a late lane clock, and at 20 words a lane nearly 8 words behind the others could lock one period off and lose lock again and again. With a marker period of 20 words or more nothing changes for you, and the lanes can still be up to 8 words apart. Below 20 words the skew between lanes must be at most (``AM_PERIOD`` − 3) / 2 words, rounded down, as the lane input rules in :doc:`interface` state (6 words at a period of 16). Release 1.0's interface allowed 8 words at every period, which its deskew did not meet below 20 words.
+
+The register port now loads its held read data at every core edge at which the acknowledge can rise. In release 1.0 a core reset asserted at the core edge that performed a read could raise ``reg_ack`` with the previous read's data on ``reg_rdata``. A read now returns the value of the register that was read, or is answered after the reset with its reset value, also when ``core_rst_n`` falls during the access. The handshake and the port timing are unchanged.
 
 Outline
 ~~~~~~~
@@ -469,14 +476,14 @@ The power grid is built by the same script as in release 1.0, so its M8 and M9 s
 
 Release 1.0's ``VDD`` strap on M9 at x 226.24 µm no longer exists, because it lies east of the new core edge at x 225.18 µm. The ``VSS`` strap at x 223.84 µm crosses that edge and is kept. The ``VDD`` straps on M8 now end at the last ``VDD`` strap on M9, at x 206.24 µm, so the block has no ``VDD`` on M8 or M9 east of that line. Connect the chip grid to all 21 M9 straps, 10 of ``VDD`` and 11 of ``VSS``. Sign-off feeds each rail at its M9 straps, so ``VDD`` enters the block over 10 straps instead of 11.
 
-The abstract of release 1.1 is not built yet. The supply pins listed here are the M8 and M9 straps of rt-08's power grid, and you must check them against the abstract when it is built (``make check-views`` prints the number of M8 and M9 shapes of each supply pin). ``flow/abstract.tcl`` exports all of these straps as pins. The grid makes a pin shape of every M9 strap, and the script adds every M8 strap of a net to that net's pin, which gives ``VDD`` 17 shapes and ``VSS`` 18.
+The released abstract (``release/ppmd.lef``, 228.42 × 151.20 µm) holds these straps as its supply pins. ``VDD`` has 17 shapes, its 7 M8 and 10 M9 straps, and ``VSS`` has 18, its 7 M8 and 11 M9 straps, at the positions and extents of the table. As in release 1.0, the abstract blocks M1 to M7 over the whole die and leaves M8 and M9 open apart from the straps.
 
 Timing and power
 ~~~~~~~~~~~~~~~~
 
-The port budgets under `Port timing`_ are unchanged, because release 1.1 uses release 1.0's constraint files as they are, with the same clocks, uncertainties, driving cell and load. The clock trees are built with smaller buffers at the roots and under the lane clock gates, and the layout is new, so the insertion delays, the port arcs and the power can all change. Balance ``core_clk`` on the core spine again with the new insertion delays. The cells that read rt-08 will be filled from the sign-off of run rt-08 and the timing models of release 1.1. Until then, release 1.0's figures do not apply to release 1.1.
+The port budgets under `Port timing`_ are unchanged, because release 1.1 uses release 1.0's constraint files as they are, with the same clocks, uncertainties, driving cell and load. The clock trees are built with smaller buffers at the roots and under the lane clock gates, and the layout is new, so release 1.0's insertion delays, port arcs and power do not apply to release 1.1. Balance ``core_clk`` on the core spine again with the new insertion delays. Its longest path at SS is 47.0 ps longer than in release 1.0, and ``sm_data`` leaves up to 43.6 ps later.
 
-The clock insertion is given in the same way as under `Clock insertion`_, as rising-edge values of the functional models, nominal, in ps.
+The clock insertion is given in the same way as under `Clock insertion`_, as rising-edge values of release 1.1's functional models, nominal, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -487,37 +494,37 @@ The clock insertion is given in the same way as under `Clock insertion`_, as ris
      - FF, shortest (ps)
      - FF, longest (ps)
    * - ``core_clk``
-     - rt-08
-     - rt-08
-     - rt-08
-     - rt-08
+     - 135.2
+     - 286.7
+     - 103.2
+     - 214.4
    * - ``lane0_clk``
-     - rt-08
-     - rt-08
-     - rt-08
-     - rt-08
+     - 105.5
+     - 120.3
+     - 70.5
+     - 81.3
    * - ``lane1_clk``
-     - rt-08
-     - rt-08
-     - rt-08
-     - rt-08
+     - 103.1
+     - 123.2
+     - 71.8
+     - 83.9
    * - ``lane2_clk``
-     - rt-08
-     - rt-08
-     - rt-08
-     - rt-08
+     - 107.3
+     - 144.7
+     - 77.1
+     - 105.0
    * - ``lane3_clk``
-     - rt-08
-     - rt-08
-     - rt-08
-     - rt-08
+     - 114.4
+     - 162.2
+     - 82.2
+     - 118.6
    * - ``hk_clk``
-     - rt-08
-     - rt-08
-     - rt-08
-     - rt-08
+     - 81.5
+     - 90.3
+     - 55.6
+     - 61.5
 
-The port arcs are given in the same way as under `Port arcs`_.
+The port arcs are given in the same way as under `Port arcs`_, from the same models.
 
 .. list-table::
    :header-rows: 1
@@ -528,83 +535,93 @@ The port arcs are given in the same way as under `Port arcs`_.
      - FF (ps)
    * - ``laneN_data``, ``laneN_valid``
      - setup and hold to ``laneN_clk``, worst bit of the four lanes
-     - rt-08
-     - rt-08
+     - 21.9 and 35.2
+     - −14.6 and 52.0
    * - ``sm_data``
      - ``core_clk`` to output, over the bits
-     - rt-08
-     - rt-08
+     - 333.9 to 432.6
+     - 196.9 to 249.8
    * - ``sm_valid``
      - ``core_clk`` to output
-     - rt-08
-     - rt-08
+     - 360.3
+     - 217.8
    * - ``sm_ready``
      - setup and hold to ``core_clk``
-     - rt-08
-     - rt-08
+     - 55.6 and 115.2
+     - 14.1 and 97.3
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata[23:0]``
      - setup and hold to ``hk_clk``, worst bit
-     - rt-08
-     - rt-08
+     - 131.1 and 16.8
+     - 57.4 and 24.6
    * - ``reg_ack``, ``reg_rdata``
      - ``hk_clk`` to output, over the bits
-     - rt-08
-     - rt-08
+     - 184.2 to 232.8
+     - 109.0 to 133.5
 
-Power and drop are given as under `Power and IR drop`_, over the testbench's workload at TT, with the specification's assumed macro power. The drop left for the chip grid on each rail is 3% less the block's own drop.
+Power and drop come from rt-10's sign-off and are given as under `Power and IR drop`_, over the testbench's workload at TT with the specification's assumed macro power. They rest on the typical-only macro view and are estimates. Of the power, 74.7 mW is in the eight SRAM macros. The chip grid can drop at most 1.32% on ``VDD`` and 1.24% on ``VSS`` at the block's straps.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (rt-06)
-     - Release 1.1
+     - Release 1.1 (rt-10)
    * - Power at TT
      - 94.4 mW
-     - rt-08
+     - 93.0 mW
    * - Static drop on ``VDD``
      - 1.83%
-     - rt-08
+     - 1.68%
    * - Static drop on ``VSS``
      - 2.50%
-     - rt-08
+     - 1.76%
 
 Sign-off
 --------
 
 Release 1.0 is commit c3a31f3. Its release run, ``make signoff`` from an empty build folder at that commit, ended ``SIGNOFF PASS`` with 29 checks passed, and every own check of the project passed. It rebuilt the abstract and the six models in ``release/`` equal, and it read every figure of run rt-06 (``runs/rt-06.rst``), whose flow inputs are the same. ``signoff run signoff/ppmd.toml --release`` on its build ended ``SIGNOFF PASS`` with 30 checks passed (``runs/release-1.0.rst``). An earlier cut of the release, commit d34b2b7, is withdrawn, because its models listed one reset's arcs to several clocks in an order that changed from run to run. Its arcs and values are those of release 1.0.
 
+Release 1.1's sign-off ran as ``make signoff SIGNOFF_FLAGS=--record`` on rt-10's build, with the views of commit 1bef658 in ``release/``. It ended ``SIGNOFF FAIL`` with 28 checks passed and one failed, ``electrical``, so release 1.1 is not signed off. The inputs of two wire buffers inside the block, ``wire13933`` and ``wire13901``, exceed the 320 ps slew limit at SS by 58.0 ps and 3.9 ps, and the first also exceeds it at TT and FF. Every other check passed, ``rebuilt`` among them, so the views in ``release/`` equal the ones that the run built. The release bars (``--release``) were not applied.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - rt-06, sign-off
+     - rt-10, sign-off
      - Limit
    * - ``core_clk`` setup at SS
      - +10.16 ps, worst ``u_farrow1.v1[9]``
+     - +5.04 ps, worst ``u_framer.best_label[1]``
      - ≥ 0
    * - worst hold
      - +1.69 ps at FF, in both modes
+     - +5.01 ps at FF, in both modes
      - ≥ 0
    * - ``core_clk`` insertion and skew at SS
      - 274.9 ps and 45.0 ps (34.2 ps skew at FF)
+     - 248.2 ps mean arrival, largest insertion and skew at SS not read. Worst skew of all clocks and corners 79.7 ps
      - 350 ps and 80 ps
    * - slew and capacitance
      - no pin over; worst 293.2 ps and 12.85 fF
+     - 2 pins over the slew limit, worst 378.0 ps. No pin over the capacitance limit, worst 14.87 fF
      - 320 ps and 23.04 fF
    * - routing
+     - no router marker, short or open
      - no router marker, short or open
      - none
    * - DRC
      - no judged marker in the windows checked
+     - no judged marker in the windows checked
      - none
    * - IR drop
      - 1.83% on ``VDD``, 2.50% on ``VSS``
+     - 1.68% on ``VDD``, 1.76% on ``VSS``
      - 3%
 
 The following are not covered by the block's sign-off:
 
 - Scan capture is not constrained in any mode. Only the shift at 100 MHz is timed.
 - Timing through the SRAM macros at SS and FF, and the block's power and IR drop, rest on the macros' typical-only view and are estimates.
-- The DRC deck judged 77 of the die's 384 windows.
+- The DRC deck judged 77 of the die's 384 windows in rt-06, and 74 of 368 in rt-10.
 - The block's drop was analysed with the block alone, fed at its M9 straps. The drop of the chip grid is left to the chip's analysis.

@@ -2,40 +2,35 @@
 
 Limpkin-PPMD is the 16-PPM slot demodulator of one wavelength channel of a free-space optical ground receiver. It takes 8 GS/s ADC samples from four SerDes lanes on their own recovered 500 MHz clocks, deskews them into a 1.0 GHz core, recovers the slot timing with eight piecewise-parabolic Farrow interpolators steered by a decision-directed timing loop, subtracts the previous pulse's tail, and delivers one symbol of 16 eight-bit slot metrics every 5 core cycles on a valid/ready port. It is one flat ASAP7 block, `ppmd`, with eight SRAM macros and a register port on a 100 MHz housekeeping clock.
 
-<img src="runs/rt-08-units.png" alt="Placement of ppmd in run rt-08, the release 1.1 outline, cells coloured by unit: the lane units stacked at the west edge, the window, NCO and Farrow bank in the south-west, the framer, metric and symbol buffer control under the macro row and in the east region, and the eight SRAM macros along the north edge" width="600">
+<img src="runs/rt-10-units.png" alt="Placement of ppmd in run rt-10, the release 1.1 outline, cells coloured by unit: the lane units stacked at the west edge, the window, NCO and Farrow bank in the south-west, the framer, metric and symbol buffer control under the macro row and in the east region, and the eight SRAM macros along the north edge" width="600">
 
-Run rt-08, the release 1.1 outline (228.42 × 151.20 µm die) finished: each unit's cells in a colour of their own (a cell that synthesis left without its unit's name takes the unit of most of its neighbours), the eight SRAM macros in grey along the north edge. runs/rt-08-tree.png shows its core_clk tree and runs/rt-08-lane-trees.png its four lane trees. Release 1.0's finished design is runs/rt-06-units.png.
+Run rt-10, the release 1.1 candidate (228.42 × 151.20 µm die) finished: each unit's cells in a colour of their own (a cell that synthesis left without its unit's name takes the unit of most of its neighbours), the eight SRAM macros in grey along the north edge. runs/rt-10-tree.png shows its core_clk tree and runs/rt-10-lane-trees.png its four lane trees. Release 1.0's finished design is runs/rt-06-units.png.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the chip-level notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Release 1.0 is commit c3a31f3, and it is **signed off**: `make signoff` from an empty build folder at that commit (the release run, 2 h 36 min at 12 threads) ended SIGNOFF PASS with 29 checks passed and every own check passing, and `signoff run signoff/ppmd.toml --release` on its build ended SIGNOFF PASS with 30 checks passed (runs/release-1.0.rst). The release holds the RTL of commit 4bcb916, the flow of commit 79535d7 up to the finished database, and in release/ the LEF abstract and six Liberty models, which the release run rebuilt equal. Its flow key, 1142311a5f38, is that of run **rt-06**, and the release run read every figure of rt-06 again. The first cut of release 1.0, commit d34b2b7, is withdrawn: its release run ended SIGNOFF FAIL on `rebuilt` alone, since the model writer listed one reset's arcs to several clocks in another order from run to run, which c3a31f3 fixes by sorting them. Every figure below is from rt-06 unless its row names another run. The specification now asks for 52% routed utilization of the released content in a die of at most 34,991 µm², which release 1.0 (48.7%, 37,294.5 µm²) misses; release 1.1, the same RTL, testbench, clocks, constraints and targets in the smaller outline, is in progress and not signed off, so `ppmd:goals:die_area_um2` stands in signoff/pending. Release 1.0 stays rebuildable: clone the repository at c3a31f3 and run `make signoff` there from an empty build folder; its figures are in runs/release-1.0.rst. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
+Release 1.0 is commit c3a31f3, and it is **signed off**: `make signoff` from an empty build folder at that commit ended SIGNOFF PASS with every own check passing, and `signoff run signoff/ppmd.toml --release` on its build ended SIGNOFF PASS (runs/release-1.0.rst, figures of run rt-06). Its die of 37,294.5 µm² at 48.7% routed utilization misses the specification's later goal of at most 34,991 µm² for 52%. Release 1.0 stays rebuildable: clone the repository at c3a31f3 and run `make signoff` there from an empty build folder.
+
+Release 1.1 puts the design into a 228.42 × 151.20 µm die (34,537 µm²) and adds the two RTL fixes of runs/bench-02.rst. It is **not signed off yet**. Its candidate, run **rt-10** (runs/rt-10.rst), was built by `make gds views` from an empty build folder with the flow of commit 780e906 and the ECO of 2d8779a (flow key 68d46fc5d76c), and its views are in release/ (commit 1bef658). `make signoff SIGNOFF_FLAGS=--record` at 1bef658 ended SIGNOFF FAIL with 28 checks passed and one failed, `electrical`, on the slew of two long-wire buffer inputs, and of the own checks the clock report missed on core_clk skew at FF. Commits db8ba2e (no M2 or M3 routing in the strip north of the core) and d18b204 (a tighter skew target in the ECO) address the two misses, and run rt-11 is being built with them from rt-10's tree database. Every figure below is from rt-10's sign-off at 1bef658 unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| core_clk setup | 1.0 ns period | +10.16 ps (`u_farrow1.v1[9]`; `u_nco.take` +10.41 ps); +241.9 ps at TT, +294.4 ps at FF; shift mode +326.6 ps | rt-06 sign-off, 79535d7 | yes |
-| lane0_clk to lane3_clk, hk_clk setup | 2.0 ns and 10 ns periods | met in every mode and corner | rt-06 sign-off, 79535d7 | yes |
-| Hold | SS, TT and FF, both modes | +10.8 ps at SS, +8.5 ps at TT, +1.69 ps at FF | rt-06 sign-off, 79535d7 | yes |
-| Clock insertion | at most 350 ps | core_clk latest register 274.9 ps at SS (mean 248.9 ps), 182.9 ps at FF; lanes at most 200.0 ps; SRAM clock pins 171.7 to 216.5 ps at SS | rt-06 clock report, 79535d7 | yes |
-| Clock skew | at most 80 ps in every domain | core_clk 45.0 ps at SS and 34.2 ps at FF, lanes at most 42.9 ps, hk_clk 10.3 ps | rt-06 clock report, 79535d7 | yes |
-| Gray-bit delay and skew | each bit at most 600 ps, at most 250 ps bit to bit | every bit within 148.0 ps at SS and 72.2 ps at FF, bits of a bus within 37.7 ps | rt-06 clock report, 79535d7 | yes |
-| Throughput | at most 5,025 cycles per 1,000 symbols | 5,001.2 | rt-06 sign-off bench, 79535d7 | yes |
-| Loop latency | at most 11 cycles | RTL assertion holds in all 12 bench runs | bench at 6511b9c | yes, in simulation |
-| Equalizer latency | at most 5 cycles | RTL assertion holds in all 12 bench runs | bench at 6511b9c | yes, in simulation |
-| Frame lock | a wrong lock must not stay | the lock check drops a wrong lock within 260 symbols of its first symbol (516 for a slip in lock), bit for bit with the model in `misframe` and in `late_lock`, whose first check keeps a late lock at 45 LSB | bench and model study | yes, in simulation and in the model, with three known misses listed below |
-| NCO phase update | one cycle | one cycle by construction (`rtl/ppmd_nco.sv`) | RTL | yes |
-| Outline | 3:2, 52% routed utilization, die area at most 34,991 µm² | 230.04 × 153.36 µm core, 236.52 × 157.68 µm die (37,294.5 µm²), fixed at RTL freeze; **48.7% utilization misses the 52% target**, and the die is 2,303.5 µm² over the goal (listed in signoff/pending) | rt-06 sign-off, 79535d7; release run, c3a31f3 | **no** |
-| Pins, macros, keep-outs, chains, stack gap | the plan's sides, macro row north, stacks apart | all items pass | rt-06 floorplan and scan check, 79535d7 | yes |
-| Scan | 13 chains, one domain each, each flushing | all 13 chains (7,893 flip-flops) trace and flush on the final netlist | rt-06 scan shift, 79535d7 | yes |
-| SLVT share | at most 35% of cells | 24.3% (14,520 of 59,814 cells) | rt-06 SLVT check, 79535d7 | yes |
-| Slew and capacitance | 320 ps, 23.04 fF | no pin over; worst 293.2 ps (`wire16472/A` at SS) and 12.85 fF | rt-06 sign-off, 79535d7 | yes |
-| Routing | no overflow, no router marker | no global-route overflow; no marker, short or open on the finished design | rt-06 sign-off, 79535d7 | yes |
-| IR drop | 3% per rail | 2.50% on the worse rail (VSS, 17.5 mV); VDD 1.83% | rt-06 sign-off, 79535d7 | yes |
-| DRC, LVS | no class beyond a stock block's | LVS passes; no judged DRC marker in the 77 windows checked | rt-06 sign-off, 79535d7 | yes |
-| Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 94.4 mW over the workload at TT, 74.6 mW of it in the macros (estimate, typical-only macro views) | rt-06 sign-off, 79535d7 | recorded |
-| Instances | about 58,000 synthesized cells and 70,000 to 76,000 placed instances (the corrected estimate) | 55,646 synthesized cells; 63,049 instances without fill: 51,646 logic, 5,366 repair, 953 hold, 1,474 clock, 26 scan, 349 port buffers, 3,227 taps, 8 macros | rt-06, 79535d7 | yes |
-| Flow time | `make signoff` from an empty build folder within 6 hours | 2 h 31 min; 2 h 36 min in the release run, beside other jobs | rt-06, 79535d7; release run, c3a31f3 | yes |
+| core_clk setup | 1.0 ns period | +5.04 ps (`u_framer.best_label[1]`); +234.4 ps at TT, +284.2 ps at FF; shift mode +249.7 ps | rt-10 sign-off | yes |
+| lane0_clk to lane3_clk, hk_clk setup | 2.0 ns and 10 ns periods | met in every mode and corner | rt-10 sign-off | yes |
+| Hold | SS, TT and FF, both modes | +21.2 ps at SS, +10.7 ps at TT, +5.01 ps at FF | rt-10 sign-off | yes |
+| Clock insertion and skew | at most 350 ps and 80 ps in every domain | core_clk mean arrival 248.2 ps at SS; worst skew 79.7 ps (core_clk at FF); clock slew 33.7 ps; the `clocks` check passed all 40 items | rt-10 sign-off | yes |
+| Throughput | at most 5,025 cycles per 1,000 symbols | 5,001.2 | rt-10 sign-off bench | yes |
+| Loop and equalizer latency | at most 11 and 5 cycles | RTL assertions hold in all 12 bench runs and the 3 extra runs, within the `NCO_STEP` limit that doc/interface.rst gives at short marker periods | bench at 9d3fd6f | yes, in simulation |
+| Outline | 3:2, 52% routed utilization, die area at most 34,991 µm² | 221.94 × 147.96 µm core, 228.42 × 151.20 µm die (34,537 µm²), 52.6% utilization (8,749.6 µm² of cells and 8,426.9 µm² of macros) | rt-10 sign-off | yes |
+| Slew and capacitance | 320 ps, 23.04 fF | **2 pins over slew at SS**: 378.0 ps at `wire13933/A` and 323.9 ps at `wire13901/A`, each at the end of about 150 µm of M2 in the strip north of the core; worst capacitance 14.87 fF | rt-10 sign-off | **no** |
+| Routing | no overflow, no router marker | no global-route overflow; no marker, short or open on the finished design | rt-10 sign-off | yes |
+| IR drop | 3% per rail | 1.76% on VSS (12.3 mV), 1.68% on VDD | rt-10 sign-off | yes |
+| DRC, LVS | no class beyond a stock block's | LVS passes; no judged DRC marker | rt-10 sign-off | yes |
+| Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 93.0 mW over the workload at TT, 74.7 mW of it in the macros (estimate, typical-only macro views) | rt-10 sign-off | recorded |
+| Instances | about 58,000 synthesized cells and 70,000 to 76,000 placed instances | 61,466 synthesized cells, 65,068 placed cells without fill | rt-10 sign-off | yes |
+| Own checks | the project's own checks | scan shift (13 chains, 7,920 flip-flops flush), four-state on the RTL and the netlist, floorplan and SLVT share (18.0% of 65,068 cells) pass; **the clock report fails on core_clk skew at FF, 83.5 ps** (151.0 to 234.5 ps, with 72.0 ps at SS), where sign-off's `clocks` check reads 79.7 ps | rt-10, 1bef658 | **no** |
+| Flow time | `make signoff` from an empty build folder within 6 hours | 1 h 34 min to the views (with a stopped first ECO of 19 min), 11 min of sign-off | rt-10 | yes |
 
 ## Status
 
@@ -46,6 +41,8 @@ Closed:
 - The full-size RTL at 4 slots per cycle, every unit of the plan, with SRAMs, clock gates and synchronizers behind their wrappers. Four slots per cycle is the only setting that meets the throughput goal, because three would give about 6,700 cycles per 1,000 symbols.
 - Frame-lock supervision (RTL commit 4bcb916) and the flush that lets started symbols finish.
 - The testbench: 12 runs, all passing bit for bit against the model, with 100% of the RTL's lines and branches and the mutants above their bars, on RTL and on rt-06's netlist.
+- Deskew search at short marker periods and the core reset at a read (runs/bench-02.rst): a lane in search holds its marker for `AM_PERIOD` core cycles, at most 20, so deskew locks again after a lane reset at periods of 16 to 19, locks on the right marker with a lane 8 words behind at 20, and never overflows a lane in search. The register port loads its read data at every edge at which the acknowledge can rise. Three runs of the testbench (`make extra-bench`, an extra bench of the sign-off, because its bench holds twelve runs) and `make reset-race`, which splits the core reset's arrival at the port's registers in a gate-level simulation, fail on the RTL of 4bcb916 and pass on that of 952f9a7. CI runs both.
+- The documents state the loop bound's limit on `NCO_STEP` at short marker periods, the outputs at the first edge of a reset, the register port's access time by its edges, the `TAPn` read just after a record, and `STATUS` bit 3.
 - The planned core_clk tree, with clock gates cloned and sized before the tree, the SRAMs clocked at a planned lead and a Vt skew repair at the tree stage. In rt-06 every clock domain meets its insertion and skew limits after routing.
 - Hold repair by path class, and scan chains ordered by clock leaf after the tree: 850 hold buffers at the tree stage and 953 after global routing, no class above 1,000 (rt-06).
 - Closure: rt-06 met setup, hold, slew, capacitance, routing, DRC, LVS and IR drop at sign-off, and all own checks passed, with the flow of commit 79535d7: global routing repairs setup to zero, the timing ECO on the routed design keeps every unchanged wire (92 nets routed in seven rounds, 21 minutes) and feeds a scan-enable load over the slew limit from a nearer branch of the tree (runs/rt-06.rst).
@@ -66,12 +63,13 @@ Open:
 - The ECO's route checks report markers that name only nets it kept (95 in rt-06's first check), which sign-off does not find on the finished design. dr-05 (runs/dr-05.rst) found 84 of those in one row already on the routed database before the ECO, with the same checker, lying on the edges of the router's work tiles; whether they are real errors that the router's own count misses or misjudgements of the checker run alone is open. The ECO's slew readings (up to 464.8 ps before its fix) are higher than sign-off's on the same pins, and the gap was not looked into.
 - Detailed routing's first pass leaves about 14,600 markers (rt-06: 14,627), which the router clears in seven passes and 35 minutes. dr-04 read them (runs/dr-04.rst): two thirds are on M2, mostly end-of-line keep-outs and recheck windows, and their count follows the local cell area. The west zone beside the lane pins reaches 78 to 92% cell area after the tree stage, which adds 341 `BUFx16f` clock buffers of the lane trees (about five below each lane clock gate, whose word has 16 to 32 flip-flops) and 176 hold buffers there, and its 12 densest tiles hold 16% of the markers. Smaller buffers in the H-trees (runs/ct-02.rst) took up to 57 µm² out of that strip but left the first pass at 14,815 and 14,901 markers, so no fix is shown yet; a root buffer of `BUFx12f` there gave 7 ps more setup after global routing and is not yet in the flow. Room kept for the tree in the west zone at placement was not tried.
 - Frame lock, known misses of the model study: an early first lock on the `tail` case's channel survives its first check in 55 of 100 cases, and late locks at 235 LSB (4 of 98) and 45 LSB (1 of 98) survive their first check; each is dropped at a later check. The `tail` channel can take up to 772 symbols to recover. The `late_lock` case gives the bench a late lock at 45 LSB from its own search that the first check keeps and the second drops, and the RTL matches the model there bit for bit. The `offsets` run writes `FRAME_LOG2` during a search and finds the search, the lock and the output unchanged, but no run checks that the value takes effect at the next deskew lock.
+- Weaknesses of the two RTL fixes (runs/bench-02.rst): no run puts the skew at the new limit below a period of 20 words (6 words at 16, for example); a hold of 18 or 19 cycles at a period of 20 would pass every run; a write that the core performs at the edge at which a core reset arrives is acknowledged while the register takes its reset value; nothing checks that the register port's read data never depends on the core reset without a register between. `make extra-bench` rebuilds the testbench with Verilator for its three runs (about 2 minutes), since the sign-off's bench check does not run an extra bench.
 - Weaknesses found so far: the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show; the lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst); the testbench and the four-state testbench instantiate the block with the same port list; the flush drains a fixed 12 cycles rather than when the pipeline is seen empty; the framer's hit search writes out again the four-way maximum of the decision unit instead of sharing one function; the scan order by leaf adds 50% of scan wire; the functional Liberty models give the late clock to output only; the `late_lock` case rests on one rare seed (2 of 2,334 late locks from the search survived their first check at its channel), so a change in how the channel generator draws its numbers would lose it, and the generator would then stop rather than write another case; the `FRAME_LOG2` write of `offset_06` lands inside the search by timing only.
 - rt-05's build folder, with its sign-off reports and its second ECO pass, was lost when the machine was replaced; runs/rt-05.rst keeps the figures read from it before.
 
-Six mutants survive in the draw of the mutants check at 6511b9c, and no legal input can expose them: a basepoint constant in `u_farrow3`, the write-side capture reset in `ppmd_lane_rx` (two mutants), bit 22 of the NCO's upper step clamp, the reset value of the window's flush pulse and the start-position compare of the framer's drop sequence. runs/bench-01.rst and tests/cases/README.rst give the reasons.
+Seven mutants survive in the draw of the mutants check at 9d3fd6f, and no legal input can expose them: a basepoint constant in `u_farrow3`, the write-side capture reset in `ppmd_lane_rx` (two mutants), bit 22 of the NCO's upper step clamp, the reset value of the window's flush pulse, the start-position compare of the framer's drop sequence, and bit 2 of `AM_PERIOD` in the deskew hold, which matters only at periods below 16. runs/bench-01.rst, runs/bench-02.rst and tests/cases/README.rst give the reasons. Both bars are met by the design's own bench alone (26 of 30 and 17 of 20).
 
-RTL was frozen at commit 3190025 (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a report, a review or a failing test, named in its commit. Commit 350f1f2 wrote out the selects that Icarus rejected. Commit 4bcb916 adds the frame-lock check and the new flush, for the `misframe` case that stayed wrong to its end and the review of the frame-lock check.
+RTL was frozen at commit 3190025 (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a report, a review or a failing test, named in its commit. Commit 350f1f2 wrote out the selects that Icarus rejected. Commit 4bcb916 adds the frame-lock check and the new flush, for the `misframe` case that stayed wrong to its end and the review of the frame-lock check. Commit 56032b7 loads the register port's read data at every core edge at which the acknowledge can rise, for `make reset-race`, and commit 952f9a7 lets a lane in deskew search give up its marker after `AM_PERIOD` core cycles, at most 20, for the three runs of `make extra-bench` (runs/bench-02.rst).
 
 ## Building and testing
 
