@@ -46,19 +46,20 @@ Closed:
 - The planned core_clk tree, with clock gates cloned and sized before the tree, the SRAMs clocked at a planned lead and a Vt skew repair at the tree stage. In rt-06 every clock domain meets its insertion and skew limits after routing.
 - Hold repair by path class, and scan chains ordered by clock leaf after the tree: 850 hold buffers at the tree stage and 953 after global routing, no class above 1,000 (rt-06).
 - Closure: rt-06 met setup, hold, slew, capacitance, routing, DRC, LVS and IR drop at sign-off, and all own checks passed, with the flow of commit 79535d7: global routing repairs setup to zero, the timing ECO on the routed design keeps every unchanged wire (92 nets routed in seven rounds, 21 minutes) and feeds a scan-enable load over the slew limit from a nearer branch of the tree (runs/rt-06.rst).
+- Global routing on layer values fitted to extraction (runs/gr-01.rst): rt-10's stage took 10 minutes with 31 s of setup repair, against 36.7 minutes in rt-08. Detailed routing took 33 minutes in rt-09 and rt-10 against 82 in rt-08 with the same first-pass count, so machine load set rt-08's time.
 - Flow time: `make signoff` from an empty build folder took 2 h 31 min at 12 threads in rt-06 (synthesis 2 min, placement 7 min, clock trees 13 min, global routing 38 min, detailed routing 37 min, ECO 21 min, finishing and views 10 min, sign-off 12 min, own checks 10 min).
-- Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`). The abstract and the six models are released in release/ (flow key 1142311a5f38), and sign-off's `rebuilt` check compares them with the views it has just built. The release run rebuilt them equal.
+- Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`). release/ holds the abstract and the six models of the release 1.1 candidate rt-10 (flow key 68d46fc5d76c), and sign-off's `rebuilt` check compares them with the views it has just built. Release 1.0's views (flow key 1142311a5f38) are in release/ at c3a31f3, where its release run rebuilt them equal.
 - Release 1.0 (c3a31f3): its release run from an empty build folder and the `--release` sign-off of that build both read SIGNOFF PASS, and its clock-tree and Gray-pointer reports are runs/release-1.0-clock-trees.txt and runs/release-1.0-gray.txt.
 - The project's own checks, each seen to fail on a bad input: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray report, the SLVT share and the views check. All pass on rt-06.
 - CI: the CI run of commit 00b3279 passed in 477 s (7 min 57 s), inside the 20 minutes aimed at, and `.ci/run` on a fresh clone of commit 7a84349 with an empty HOME passed in 520 s on the same machine. The run of commit 5b541bc had taken 1,075 s.
 
 Open:
 
-- Release 1.1 outline: 48.7% routed utilization in release 1.0 against the 52% target, and a die of 37,294.5 µm² against the goal of at most 34,991 µm² (listed in signoff/pending). Run rt-08 (flow of commit f2959b8) built the release 1.1 outline, a 228.42 × 151.20 µm die (34,537 µm²), to its finished database at 51.9% routed utilization, with the flow's own estimate at +4.6 ps of setup at SS and -0.6 ps of hold at FF. It stopped at the GDS merge because its synthesis had been copied into the clone. Restarted from the finished database, sign-off ended SIGNOFF FAIL on three real misses, 2 M2 corner-spacing markers between nets that the ECO routed, -4.8 ps of hold at FF on ``scan_in[4]`` to ``u_nco.mu[12]/SI`` and 335.5 ps of slew on ``_063850_/A`` (a 157 µm M2 wire across the macro row), and on ``rebuilt``. The own checks passed. The release run of release 1.1 has not been made (runs/rt-08.rst, runs/dr-06.rst).
-- Global routing's time (runs/gr-01.rst): setup repair is two thirds of the stage, because the platform's layer values give M2 1.63 times the capacitance that extraction finds, so the estimate puts 643 endpoints under zero where extraction puts 2. rt-08 repairs to -10 ps (24.6 of its 36.7 minutes). Layer values fitted to rt-08's extraction (trial gr-02) cut the repair to 98 endpoints and under 4 minutes, and are not in the flow yet, because release 1.1's views are to come from rt-08's flow.
-- Detailed routing in rt-08 took 82 minutes (first pass 23.8 minutes, 14,414 markers) against 37 minutes in rt-06 with the same first-pass count; whether the machine or the smaller floor is the cause was not separated. The room kept beside the lane pins (strip at 69% after the tree stage against 78 to 92%) did not lower the first-pass count.
-- dr-06 (runs/dr-06.rst) settled both ECO questions on rt-08: the ECO's and sign-off's slew readings agree exactly there (same extraction), and the kept-net markers of the ECO's checks lie on the router's tile edges, were present before the ECO, and are not errors that the flow's KLayout deck sees. Release 1.0's own routed database was not rebuilt to check its two lines. FLW 80 is used by two different messages (flow/lane_inputs.tcl and flow/scan_enable.tcl).
-- Setup margin is small: +10.16 ps at SS on the Farrow second stage and on the window's decision into `u_nco.take`. Pipelining that decision in the RTL was not tried.
+- Release 1.1 is not signed off. rt-09 (runs/rt-09.rst), the first layout of the fixed RTL, stopped in its ECO at -82.5 ps, because the speed script's netlist of the new RTL was 52 ps slower with no wire than that of release 1.0's RTL. With the area script (commit 780e906), rt-10 (runs/rt-10.rst) met setup, hold, routing, DRC, LVS and IR drop and failed only on two slew pins, and the own clock report missed on 83.5 ps of core_clk skew at FF. rt-11 takes up both fixes. The release run of release 1.1 at its own commit has not been made.
+- dr-06 (runs/dr-06.rst) settled both ECO questions on rt-08: the ECO's and sign-off's slew readings agree exactly there (same extraction), and the kept-net markers of the ECO's checks lie on the router's tile edges, were present before the ECO, and are not errors that the flow's KLayout deck sees. Release 1.0's own routed database was not rebuilt to check its two lines.
+- Setup margin is small: +5.04 ps at SS in rt-10 (+10.16 ps in rt-06). The loop from the window's control through its fill logic into `u_nco.take` is the one that the speed script's netlist missed by 82.5 ps in rt-09. Pipelining that decision in the RTL was not tried.
+- Synthesis maps the whole flat block in one ABC run, so a small RTL change can move every path: with the speed script, the deskew fix cost 52 ps with no wire on paths it does not touch (runs/rt-09.rst). The area script gave +172 ps with no wire for 1.9% more area, and a later RTL change can move it too.
+- The global placer's timing-driven net weights change nothing in this flow: three weight settings gave exactly the same placement, and the placer read -4.5 ns on paths from `hk_clk` at each of its reweights (runs/rt-09.rst). Placement timing rests on the synthesized netlist and the two setup repairs of the placement stage.
 - The symbol buffer's `bank_address` registers are legalized at the west end of the macro row, far from both their input logic (east strip) and their address pins, so their nets cross the 158 µm row with no site for a buffer under it. Sign-off reads 293.2 ps of slew on one of them, 27 ps under the limit. A placement change that moves such cells to the side of their nets was tried on rt-06's global placement and is not in the flow (runs/rt-06.rst).
 - The ECO's route checks report markers that name only nets it kept (95 in rt-06's first check), which sign-off does not find on the finished design. dr-05 (runs/dr-05.rst) found 84 of those in one row already on the routed database before the ECO, with the same checker, lying on the edges of the router's work tiles; whether they are real errors that the router's own count misses or misjudgements of the checker run alone is open. The ECO's slew readings (up to 464.8 ps before its fix) are higher than sign-off's on the same pins, and the gap was not looked into.
 - Detailed routing's first pass leaves about 14,600 markers (rt-06: 14,627), which the router clears in seven passes and 35 minutes. dr-04 read them (runs/dr-04.rst): two thirds are on M2, mostly end-of-line keep-outs and recheck windows, and their count follows the local cell area. The west zone beside the lane pins reaches 78 to 92% cell area after the tree stage, which adds 341 `BUFx16f` clock buffers of the lane trees (about five below each lane clock gate, whose word has 16 to 32 flip-flops) and 176 hold buffers there, and its 12 densest tiles hold 16% of the markers. Smaller buffers in the H-trees (runs/ct-02.rst) took up to 57 µm² out of that strip but left the first pass at 14,815 and 14,901 markers, so no fix is shown yet; a root buffer of `BUFx12f` there gave 7 ps more setup after global routing and is not yet in the flow. Room kept for the tree in the west zone at placement was not tried.
@@ -77,7 +78,7 @@ The test command, which `.ci/run` calls after installing what it needs, is
 
     make ci
 
-It runs `signoff run signoff/ppmd.toml --only lock,design,bench,coverage,mutants` (the testbench on the RTL against the reference model, coverage and the mutants), the reference model's own tests, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check together with its test on a bad floorplan. The flow runs at 12 threads, fixed in the Makefile.
+It runs `signoff run signoff/ppmd.toml --only lock,design,bench,coverage,mutants` (the testbench on the RTL against the reference model, coverage and the mutants), the three extra runs of the testbench (`make extra-bench`), the reference model's own tests, the register port's reset race (`make reset-race`), the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check together with its test on a bad floorplan. The flow runs at 12 threads, fixed in the Makefile.
 
 CI places the design with `make ci-place`, which runs the placement stage with `CI_PLACE=1`. This leaves out the two rounds of setup repair, because CI does not judge slack, and keeps everything else: the constraint and supply checks, scan stitching, the port and `scan_out` buffers, electrical repair and legal placement. The database goes to `build/ppmd/ci/`, so the clock tree stage never starts from it. You can point the floorplan and scan check at it with `FLOORPLAN_DB=build/ppmd/ci/4_place.odb`.
 
@@ -100,6 +101,8 @@ Other targets:
 | `make image IMAGE=6_final` | a layout picture of a stage |
 | `make pictures DATABASE=...` | the placement with each unit's cells in its own colour and the core_clk tree, as PNG files in `build/ppmd/reports/` |
 | `make instance-count DATABASE=...` | the instances of a database by class, and the hold buffers by what they feed |
+| `make extra-bench` | builds the testbench with Verilator and runs the plusargs of the `[[extra_bench]]` entry of signoff/ppmd.toml (deskew search at short marker periods), each to BENCH PASS |
+| `make reset-race` | the register port in Icarus with each branch of the core reset's fanout late in turn, on two Yosys netlists (`tests/reset_race.py`) |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 | `python3 -m pytest model` | the reference model's tests |
 
