@@ -244,7 +244,9 @@ puts "$swaps cells changed master, [dict size $changed] nets changed"
 # wires off every net of the swapped cell, although the pins keep their shapes: in rt-08 the swaps
 # of seven cells left 18 nets without a wire, and 41 after the repair by any move. A net that lost
 # its wire with no changed cell on it stops the stage, unless a setup repair stopped part way, which
-# leaves the nets that it was editing without wires (rt-09: 30 nets).
+# leaves the nets that it was editing without wires (rt-09: 30 nets). A clock net is routed again
+# too: the skew repair takes back a swap that makes a new latest register, and the cell then keeps
+# its master while its net has lost its wire (rt-11: clknet_2_3_0_core_clk).
 set lost 0
 set rerouted 0
 foreach net [$block getNets] {
@@ -257,7 +259,7 @@ foreach net [$block getNets] {
       set swapped 1
     }
   }
-  if {$swapped || $repair_stopped} {
+  if {$swapped || $repair_stopped || [$net getSigType] eq "CLOCK"} {
     dict set changed $name $net
     incr rerouted
   } else {
