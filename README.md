@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Release 1.0 is commit c3a31f3, and it is **signed off**: `make signoff` from an empty build folder at that commit ended SIGNOFF PASS with every own check passing, and `signoff run signoff/ppmd.toml --release` on its build ended SIGNOFF PASS (runs/release-1.0.rst, figures of run rt-06). Its die of 37,294.5 µm² at 48.7% routed utilization misses the specification's later goal of at most 34,991 µm² for 52%. Release 1.0 stays rebuildable: clone the repository at c3a31f3 and run `make signoff` there from an empty build folder.
 
-Release 1.1 puts the design into a 228.42 × 151.20 µm die (34,537 µm²) and adds the two RTL fixes of runs/bench-02.rst. It is **not signed off yet**. Its candidate, run **rt-10** (runs/rt-10.rst), was built by `make gds views` from an empty build folder with the flow of commit 780e906 and the ECO of 2d8779a (flow key 68d46fc5d76c), and its views are in release/ (commit 1bef658). `make signoff SIGNOFF_FLAGS=--record` at 1bef658 ended SIGNOFF FAIL with 28 checks passed and one failed, `electrical`, on the slew of two long-wire buffer inputs, and of the own checks the clock report missed on core_clk skew at FF. Commits db8ba2e (no M2 or M3 routing in the strip north of the core) and d18b204 (a tighter skew target in the ECO) address the two misses, and run rt-11 is being built with them from rt-10's tree database. Every figure below is from rt-10's sign-off at 1bef658 unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
+Release 1.1 puts the design into a 228.42 × 151.20 µm die (34,537 µm²) and adds the two RTL fixes of runs/bench-02.rst. It is **not signed off yet**. Its candidate, run **rt-10** (runs/rt-10.rst), was built by `make gds views` from an empty build folder with the flow of commit 780e906 and the ECO of 2d8779a (flow key 68d46fc5d76c), and its views are in release/ (commit 1bef658). `make signoff SIGNOFF_FLAGS=--record` at 1bef658 ended SIGNOFF FAIL with 28 checks passed and one failed, `electrical`, on the slew of two long-wire buffer inputs, and of the own checks the clock report missed on core_clk skew at FF. Commits db8ba2e (no M2 or M3 routing in the strip north of the core) and d18b204 (a tighter skew target in the ECO) address the two misses. Run rt-11 took them up from rt-10's tree database: its ECO found no slew or capacitance miss and a core_clk skew of 59.6 ps at SS, but the session ended in the ECO's route rounds, which had 144 and 107 checker markers after their first two rounds on 307 nets whose wires the Vt swaps had taken off (runs/rt-11.rst). Every figure below is from rt-10's sign-off at 1bef658 unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -55,7 +55,7 @@ Closed:
 
 Open:
 
-- Release 1.1 is not signed off. rt-09 (runs/rt-09.rst), the first layout of the fixed RTL, stopped in its ECO at -82.5 ps, because the speed script's netlist of the new RTL was 52 ps slower with no wire than that of release 1.0's RTL. With the area script (commit 780e906), rt-10 (runs/rt-10.rst) met setup, hold, routing, DRC, LVS and IR drop and failed only on two slew pins, and the own clock report missed on 83.5 ps of core_clk skew at FF. rt-11 takes up both fixes. The release run of release 1.1 at its own commit has not been made.
+- Release 1.1 is not signed off. rt-09 (runs/rt-09.rst), the first layout of the fixed RTL, stopped in its ECO at -82.5 ps, because the speed script's netlist of the new RTL was 52 ps slower with no wire than that of release 1.0's RTL. With the area script (commit 780e906), rt-10 (runs/rt-10.rst) met setup, hold, routing, DRC, LVS and IR drop and failed only on two slew pins, and the own clock report missed on 83.5 ps of core_clk skew at FF. rt-11 (runs/rt-11.rst) took up both fixes and was not finished: its ECO route rounds had not converged when the session ended, and why its Vt swaps took the wires off 307 nets, where rt-10's took none off, is open. The release run of release 1.1 at its own commit has not been made.
 - dr-06 (runs/dr-06.rst) settled both ECO questions on rt-08: the ECO's and sign-off's slew readings agree exactly there (same extraction), and the kept-net markers of the ECO's checks lie on the router's tile edges, were present before the ECO, and are not errors that the flow's KLayout deck sees. Release 1.0's own routed database was not rebuilt to check its two lines.
 - Setup margin is small: +5.04 ps at SS in rt-10 (+10.16 ps in rt-06). The loop from the window's control through its fill logic into `u_nco.take` is the one that the speed script's netlist missed by 82.5 ps in rt-09. Pipelining that decision in the RTL was not tried.
 - Synthesis maps the whole flat block in one ABC run, so a small RTL change can move every path: with the speed script, the deskew fix cost 52 ps with no wire on paths it does not touch (runs/rt-09.rst). The area script gave +172 ps with no wire for 1.9% more area, and a later RTL change can move it too.
