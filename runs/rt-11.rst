@@ -32,9 +32,10 @@ rt-11 takes up rt-10's two misses (runs/rt-10.rst). Global routing and the ECO's
    05:21:54 307 nets of swapped cells, or of a stopped repair, lost their wires and are routed again
    05:31:16 round 1: 144 markers ...; 64 only nets that the ECO kept
    05:39:19 round 2: 107 markers ...; 51 only nets that the ECO kept
+   05:47:36 round 3: 160 markers ...; 74 only nets that the ECO kept
 
 With the strip closed, the ECO's extracted design has no slew or capacitance miss, where rt-10's had three, so db8ba2e removes the cause of rt-10's sign-off miss. The skew repair reached 59.6 ps at SS. The latest register arrives at 302.8 ps, against 321.8 ps in rt-10. Its skew at FF was not read.
 
-The ECO's Vt swaps took the wires off 307 nets, against none in rt-10's ECO, which made about as many swaps. Those 307 nets are routed again with every other wire held, and the checks after each round found 144 and 107 markers, about half of them on nets that the ECO routed. rt-08's ECO, which routed 41 nets in its first round, ended its eight rounds with 10 markers. Why the swaps took the wires off here and not in rt-10 was not found. Routing only the nets of each marker may not converge within eight rounds at this size, and that was not seen either.
+The ECO's Vt swaps took the wires off 307 nets, against none in rt-10's ECO, which made about as many swaps. Those 307 nets are routed again with every other wire held, and the checks after the first three rounds found 144, 107 and 160 markers, about half of them on nets that the ECO routed, so the rounds were not converging. rt-08's ECO, which routed 41 nets in its first round, ended its eight rounds with 10 markers. Why the swaps took the wires off here and not in rt-10 was not found. Routing only the nets of each marker does not converge at this size. A full detailed route of the ECO's result, or Vt swaps that keep the wires as rt-10's did, are the next things to try.
 
-Not checked: everything after the ECO's second round, among it the slew and clock-report results that rt-11 was made for.
+Not checked: everything after the ECO's third round, among it the slew and clock-report results that rt-11 was made for.

@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Release 1.0 is commit c3a31f3, and it is **signed off**: `make signoff` from an empty build folder at that commit ended SIGNOFF PASS with every own check passing, and `signoff run signoff/ppmd.toml --release` on its build ended SIGNOFF PASS (runs/release-1.0.rst, figures of run rt-06). Its die of 37,294.5 µm² at 48.7% routed utilization misses the specification's later goal of at most 34,991 µm² for 52%. Release 1.0 stays rebuildable: clone the repository at c3a31f3 and run `make signoff` there from an empty build folder.
 
-Release 1.1 puts the design into a 228.42 × 151.20 µm die (34,537 µm²) and adds the two RTL fixes of runs/bench-02.rst. It is **not signed off yet**. Its candidate, run **rt-10** (runs/rt-10.rst), was built by `make gds views` from an empty build folder with the flow of commit 780e906 and the ECO of 2d8779a (flow key 68d46fc5d76c), and its views are in release/ (commit 1bef658). `make signoff SIGNOFF_FLAGS=--record` at 1bef658 ended SIGNOFF FAIL with 28 checks passed and one failed, `electrical`, on the slew of two long-wire buffer inputs, and of the own checks the clock report missed on core_clk skew at FF. Commits db8ba2e (no M2 or M3 routing in the strip north of the core) and d18b204 (a tighter skew target in the ECO) address the two misses. Run rt-11 took them up from rt-10's tree database: its ECO found no slew or capacitance miss and a core_clk skew of 59.6 ps at SS, but the session ended in the ECO's route rounds, which had 144 and 107 checker markers after their first two rounds on 307 nets whose wires the Vt swaps had taken off (runs/rt-11.rst). Every figure below is from rt-10's sign-off at 1bef658 unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
+Release 1.1 puts the design into a 228.42 × 151.20 µm die (34,537 µm²) and adds the two RTL fixes of runs/bench-02.rst. It is **not signed off yet**. Its candidate, run **rt-10** (runs/rt-10.rst), was built by `make gds views` from an empty build folder with the flow of commit 780e906 and the ECO of 2d8779a (flow key 68d46fc5d76c), and its views are in release/ (commit 1bef658). `make signoff SIGNOFF_FLAGS=--record` at 1bef658 ended SIGNOFF FAIL with 28 checks passed and one failed, `electrical`, on the slew of two long-wire buffer inputs, and of the own checks the clock report missed on core_clk skew at FF. Commits db8ba2e (no M2 or M3 routing in the strip north of the core) and d18b204 (a tighter skew target in the ECO) address the two misses. Run rt-11 took them up from rt-10's tree database: its ECO found no slew or capacitance miss and a core_clk skew of 59.6 ps at SS, but the session ended in the ECO's route rounds, which had 144, 107 and 160 checker markers after their first three rounds on 307 nets whose wires the Vt swaps had taken off (runs/rt-11.rst). Every figure below is from rt-10's sign-off at 1bef658 unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|

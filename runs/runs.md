@@ -41,4 +41,4 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | rt-08 | 4bcb916 | release 1.1 outline: `make signoff SIGNOFF_FLAGS=--record` in a clone, synthesis copied, flow of f2959b8 (placement and tree stage at 41fb0a7, global routing at d90dd67, ECO at f2959b8 after a first ECO stopped with FLW-50), 12 threads; finished database written, stopped at the GDS merge (no ORFS log folder, since synthesis was copied); sign-off not reached | +4.6 (finished design, flow estimate at SS) | 0 | −0.6 at FF (flow estimate) | 0 (global route) | 14,414 after the first pass, 0 at the end | 17,030 (51.9%) | [rt-08](rt-08.rst) |
 | rt-09 | 952f9a7 | release 1.1 outline with the deskew and register-port fixes: `make gds views` from an empty build folder in a clone, flow of d1463ca, 12 threads; stopped in the timing ECO (RSZ-0074 in the setup repair by any move) | −82.5 (extracted, before the ECO's repair) | −15.7 | +4.0 (extracted) | 0 (global route) | 14,227 after the first pass, 0 at the end | not kept | [rt-09](rt-09.rst) |
 | rt-10 | 952f9a7 | release 1.1 candidate: `make gds views` from an empty build folder at 780e906 (synthesis with the area script), 12 threads, ECO run again at 2d8779a; views released at 1bef658 and `make signoff SIGNOFF_FLAGS=--record` there (SIGNOFF FAIL, 28 passed, electrical failed on 2 slew pins) | +5.04 (sign-off) | 0 | +5.01 at FF (sign-off) | 0 (global route) | 13,831 after the first pass, 0 at the end; 0 after the ECO | 17,176 (52.6%) | [rt-10](rt-10.rst) |
-| rt-11 | 952f9a7 | rt-10's tree database with the north strip closed to M2 and M3 (db8ba2e) and a 60 ps skew target (d18b204): global and detailed routing, ECO stopped once with FLW-50 and run again at 26e1f9c; the session ended in its route rounds | −0.8 (global route), +5.7 (ECO estimate) | 0 | +0.5 (ECO estimate) | 0 (global route) | 14,029 after the first pass, 0 at the end; 144 and 107 checker markers in the ECO's first two rounds | not finished | [rt-11](rt-11.rst) |
+| rt-11 | 952f9a7 | rt-10's tree database with the north strip closed to M2 and M3 (db8ba2e) and a 60 ps skew target (d18b204): global and detailed routing, ECO stopped once with FLW-50 and run again at 26e1f9c; the session ended in its route rounds | −0.8 (global route), +5.7 (ECO estimate) | 0 | +0.5 (ECO estimate) | 0 (global route) | 14,029 after the first pass, 0 at the end; 144, 107 and 160 checker markers in the ECO's first three rounds | not finished | [rt-11](rt-11.rst) |
