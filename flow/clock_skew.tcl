@@ -1,15 +1,42 @@
 # ppmd clock skew repair by threshold voltage
 
-# Late clock arrival of every register clock pin of a clock, the SRAM macros left out.
-proc register_clock_arrivals {clock} {
+# Late clock arrival of every register clock pin of a clock, the SRAM macros left out, at the
+# latest of the corners, or at one corner when it is named.
+proc register_clock_arrivals {clock {corner {}}} {
   set arrivals {}
+  if {$corner ne ""} {
+    # The path tags are read as they stand, so the arrivals are brought up to date first.
+    sta::worst_slack -max
+  }
   foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set arrival [get_property $pin arrival_max_rise]
+    if {$corner eq ""} {
+      set arrival [get_property $pin arrival_max_rise]
+    } else {
+      set arrival [corner_clock_arrival $pin $clock $corner]
+    }
     if {$arrival eq ""} continue
     dict set arrivals [get_full_name $pin] $arrival
   }
   return $arrivals
+}
+
+# Late rising arrival in ps of a clock at a pin at one corner, from the pin's path tags.
+proc corner_clock_arrival {pin clock corner} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner path_clock]
+        && $path_corner eq $corner && $path_clock eq $clock} {
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  $paths finish
+  return $latest
 }
 
 # Walk from a clock pin up through the buffers and gates that drive it, and return them.
@@ -58,39 +85,61 @@ proc slower_master {master_name} {
 # footprint and pins, so no wire changes. A branch is delayed only while its own latest register
 # stays clear of the tree's latest, and a swap that makes a new latest register is taken back and
 # not tried again, so that the next round tries the branches below it.
+# The target is one figure, held at the latest of the corners, or a list of corners with a target
+# each, held at every one of them: a branch is delayed where it lies below the floor at one corner
+# and clear of the latest at all, and a swap is taken back where it makes a new latest at any.
 # The SRAM clock branches are left alone, because their arrival is planned.
 proc lift_early_clock_branches {clock target {rounds 6} {estimate {}}} {
+  set views [expr {[llength $target] == 1 ? [list {} $target] : $target}]
   set block [ord::get_db_block]
   set db [ord::get_db]
   set blocked {}
+  set ancestry {}
   for {set round 1} {$round <= $rounds} {incr round} {
     if {$estimate ne ""} {
       eval $estimate
     }
-    set arrivals [register_clock_arrivals $clock]
-    set values [dict values $arrivals]
-    set latest [tcl::mathfunc::max {*}$values]
-    set earliest [tcl::mathfunc::min {*}$values]
-    set floor [expr {$latest - $target}]
-    puts [format "%s round %d: registers %.1f to %.1f ps, skew %.1f ps, target %.1f ps" \
-      $clock $round $earliest $latest [expr {$latest - $earliest}] $target]
-    if {$earliest >= $floor} break
+    set arrivals {}
+    set latest {}
+    set floor {}
+    set short 0
+    foreach {corner goal} $views {
+      set corner_arrivals [register_clock_arrivals $clock $corner]
+      dict set arrivals $corner $corner_arrivals
+      set values [dict values $corner_arrivals]
+      set late [tcl::mathfunc::max {*}$values]
+      set early [tcl::mathfunc::min {*}$values]
+      dict set latest $corner $late
+      dict set floor $corner [expr {$late - $goal}]
+      puts [format "%s round %d%s: registers %.1f to %.1f ps, skew %.1f ps, target %.1f ps" \
+        $clock $round [expr {$corner eq "" ? "" : " at $corner"}] $early $late [expr {$late - $early}] $goal]
+      if {$early < $late - $goal} {
+        set short 1
+      }
+    }
+    if {!$short} break
 
-    # Gather each buffer's and gate's earliest and latest register, and its place in the tree.
+    # Gather each buffer's and gate's earliest and latest register at each corner, and its place in
+    # the tree.
     set low {}
     set high {}
     set depth {}
-    foreach {pin arrival} $arrivals {
-      set level 0
-      foreach inst [lreverse [clock_ancestors $block $pin]] {
-        set name [$inst getName]
-        if {![dict exists $low $name] || $arrival < [dict get $low $name]} {
-          dict set low $name $arrival
+    foreach {corner goal} $views {
+      foreach {pin arrival} [dict get $arrivals $corner] {
+        if {![dict exists $ancestry $pin]} {
+          dict set ancestry $pin [clock_ancestors $block $pin]
         }
-        if {![dict exists $high $name] || $arrival > [dict get $high $name]} {
-          dict set high $name $arrival
+        set level 0
+        foreach inst [lreverse [dict get $ancestry $pin]] {
+          set key [list $corner [$inst getName]]
+          if {![dict exists $low $key] || $arrival < [dict get $low $key]} {
+            dict set low $key $arrival
+          }
+          if {![dict exists $high $key] || $arrival > [dict get $high $key]} {
+            dict set high $key $arrival
+          }
+          dict set depth [$inst getName] [incr level]
         }
-        dict set depth $name [incr level]
       }
     }
     set sram_branches {}
@@ -102,14 +151,24 @@ proc lift_early_clock_branches {clock target {rounds 6} {estimate {}}} {
       }
     }
 
-    # Swap the highest branch whose registers all lie below the floor, one per path to the root.
+    # Swap the highest branch whose registers all lie below the floor at a corner, one per path to
+    # the root.
     set swapped {}
     set taken {}
     foreach name [lsort -command [list apply {{depth a b} {
       expr {[dict get $depth $a] - [dict get $depth $b]}}} $depth] [dict keys $depth]] {
       if {[dict exists $sram_branches $name] || [dict exists $blocked $name]} continue
-      if {[dict get $low $name] >= $floor} continue
-      if {[dict get $high $name] > $latest - 10} continue
+      set below 0
+      set near 0
+      foreach {corner goal} $views {
+        if {[dict get $low [list $corner $name]] < [dict get $floor $corner]} {
+          set below 1
+        }
+        if {[dict get $high [list $corner $name]] > [dict get $latest $corner] - 10} {
+          set near 1
+        }
+      }
+      if {!$below || $near} continue
       set inst [$block findInst $name]
       set covered 0
       foreach ancestor [clock_ancestors $block $name/[expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]] {
@@ -128,22 +187,33 @@ proc lift_early_clock_branches {clock target {rounds 6} {estimate {}}} {
     puts "$clock round $round: [llength $swapped] clock cells swapped to a slower Vt"
     if {[llength $swapped] == 0} break
 
-    # Take back every swap whose branch now holds a register later than the tree's latest.
+    # Take back every swap whose branch now holds a register later than the tree's latest at any
+    # corner.
     if {$estimate ne ""} {
       eval $estimate
     }
-    set after [register_clock_arrivals $clock]
+    set after {}
+    foreach {corner goal} $views {
+      dict set after $corner [register_clock_arrivals $clock $corner]
+    }
     set reverted 0
     foreach entry $swapped {
       lassign $entry inst master
-      foreach {pin arrival} $after {
-        if {$arrival <= $latest} continue
-        if {[lsearch -exact [clock_ancestors $block $pin] $inst] >= 0} {
-          replace_cell [$inst getName] $master
-          dict set blocked [$inst getName] 1
-          incr reverted
-          break
+      set late 0
+      foreach {corner goal} $views {
+        foreach {pin arrival} [dict get $after $corner] {
+          if {$arrival <= [dict get $latest $corner]} continue
+          if {[lsearch -exact [dict get $ancestry $pin] $inst] >= 0} {
+            set late 1
+            break
+          }
         }
+        if {$late} break
+      }
+      if {$late} {
+        replace_cell [$inst getName] $master
+        dict set blocked [$inst getName] 1
+        incr reverted
       }
     }
     if {$reverted} {
@@ -153,9 +223,11 @@ proc lift_early_clock_branches {clock target {rounds 6} {estimate {}}} {
   if {$estimate ne ""} {
     eval $estimate
   }
-  set values [dict values [register_clock_arrivals $clock]]
-  set latest [tcl::mathfunc::max {*}$values]
-  set earliest [tcl::mathfunc::min {*}$values]
-  puts [format "%s after the swaps: registers %.1f to %.1f ps, skew %.1f ps" $clock $earliest $latest \
-    [expr {$latest - $earliest}]]
+  foreach {corner goal} $views {
+    set values [dict values [register_clock_arrivals $clock $corner]]
+    set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    puts [format "%s after the swaps%s: registers %.1f to %.1f ps, skew %.1f ps" $clock \
+      [expr {$corner eq "" ? "" : " at $corner"}] $earliest $latest [expr {$latest - $earliest}]]
+  }
 }

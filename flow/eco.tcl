@@ -58,13 +58,18 @@ set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# Each routed net's wire is copied aside, so that a net whose cells keep their places and pin
+# shapes gets its own wire back if a repair takes it off (rt-11: the Vt swaps of the setup repair
+# took the wires off 307 nets, whose route in the ECO's rounds then left 144 to 160 markers).
 set pins {}
-set wired {}
+set saved {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set pins [$net getName] [net_pins $net]
     if {[$net getWire] ne "NULL"} {
-      dict set wired [$net getName] 1
+      set copy [odb::dbWire_create $block 0]
+      $copy append [$net getWire]
+      dict set saved [$net getName] $copy
     }
   }
 }
@@ -74,13 +79,13 @@ foreach net [$block getNets] {
 # the changed nets their guides.
 global_route -start_incremental
 
-# Delay the early branches of the core_clk tree to a skew of 60 ps at SS, against the
-# specification's 80 ps, by swapping their cells to a slower Vt, which keeps every wire. The swaps
-# close less of the skew at FF: rt-10 read 70.0 ps at SS and 83.5 ps at FF after a 70 ps target.
-# On rt-10's routed design a 60 ps target stopped at 65.6 ps at SS and 78.7 ps at FF, because the
-# latest registers (u_symbol_buffer's indices, behind SLVT buffers) set the ceiling.
+# Delay the early branches of the core_clk tree to a skew of 60 ps at SS and 65 ps at FF, against
+# the specification's 80 ps, by swapping their cells to a slower Vt, which keeps every pin shape.
+# A target at SS alone closed less of the skew at FF: rt-10 read 70.0 ps at SS and 83.5 ps at FF
+# after a 70 ps target, and on rt-10's routed design a 60 ps target stopped at 65.6 ps at SS and
+# 78.7 ps at FF, so each corner has its own target.
 source flow/clock_skew.tcl
-lift_early_clock_branches core_clk 60
+lift_early_clock_branches core_clk {slow 60 fast 65}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -119,11 +124,9 @@ report_worst_slack -min -digits 1
 # margins are small, because extracted parasitics have read within a few ps of sign-off's.
 # The resizer can fail to build a net from the global routes here (RSZ-0074, rt-09 at -82.5 ps),
 # and the stage then goes on with the moves made so far, which sign-off judges.
-set repair_stopped 0
 if {[sta::worst_slack -max] < 0} {
   if {[catch {repair_timing -setup -setup_margin 3 -repair_tns 100} message]} {
     puts "setup repair by any move stopped: $message"
-    set repair_stopped 1
   }
 }
 unset_case_analysis [get_ports scan_en]
@@ -240,39 +243,24 @@ foreach net [$block getNets] {
 close $moved
 puts "$swaps cells changed master, [dict size $changed] nets changed"
 
-# Route again the nets that the resizer took the wires off. Its Vt swaps in repair_timing take the
-# wires off every net of the swapped cell, although the pins keep their shapes: in rt-08 the swaps
-# of seven cells left 18 nets without a wire, and 41 after the repair by any move. A net that lost
-# its wire with no changed cell on it stops the stage, unless a setup repair stopped part way, which
-# leaves the nets that it was editing without wires (rt-09: 30 nets). A clock net is routed again
-# too: the skew repair takes back a swap that makes a new latest register, and the cell then keeps
-# its master while its net has lost its wire (rt-11: clknet_2_3_0_core_clk).
-set lost 0
-set rerouted 0
+# Put back the wire of every net that lost it and is not changed: its cells kept their places,
+# and a Vt twin has the same pin shapes (the kit's LEF gives the same shapes for the L, R and SL
+# twin of each cell). The resizer's swaps in repair_timing took the wires off every net of a
+# swapped cell in rt-08 (18 nets), rt-09 (30, with a stopped repair) and rt-11 (307), but off none
+# in rt-10, whose 170 swaps followed a slew repair; the skew repair's take-back did so to a clock
+# net in rt-11. The cause in the resizer was not found.
+set restored 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![dict exists $wired $name] || [dict exists $changed $name] || [$net getWire] ne "NULL"} continue
-  set swapped 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[dict exists $cells [$inst getName]] && [lindex [dict get $cells [$inst getName]] 0] ne [[$inst getMaster] getName]} {
-      set swapped 1
-    }
-  }
-  if {$swapped || $repair_stopped || [$net getSigType] eq "CLOCK"} {
-    dict set changed $name $net
-    incr rerouted
-  } else {
-    incr lost
-    if {$lost <= 10} {
-      puts "lost its wire: $name"
-    }
-  }
+  if {![dict exists $saved $name] || [dict exists $changed $name] || [$net getWire] ne "NULL"} continue
+  set wire [odb::dbWire_create $net 0]
+  $wire append [dict get $saved $name]
+  incr restored
 }
-puts "$rerouted nets of swapped cells, or of a stopped repair, lost their wires and are routed again"
-if {$lost} {
-  utl::error FLW 50 "$lost unchanged nets lost their wires in the ECO"
+foreach copy [dict values $saved] {
+  odb::dbWire_destroy $copy
 }
+puts "$restored unchanged nets that lost their wires have them back"
 
 # Take the wires off the changed nets and hand the design to the routing step as DEF, because the
 # router crashes on the routed database when it writes its pin access back.
