@@ -60,7 +60,9 @@ foreach inst [$block getInsts] {
 }
 # Each routed net's wire is copied aside, so that a net whose cells keep their places and pin
 # shapes gets its own wire back if a repair takes it off (rt-11: the Vt swaps of the setup repair
-# took the wires off 307 nets, whose route in the ECO's rounds then left 144 to 160 markers).
+# took the wires off 307 nets, whose route in the ECO's rounds then left 144 to 160 markers). The
+# copies belong to no net, so the stage's DEF leaves them out; destroying them warned ODB-0062 once
+# for each.
 set pins {}
 set saved {}
 foreach net [$block getNets] {
@@ -256,9 +258,6 @@ foreach net [$block getNets] {
   set wire [odb::dbWire_create $net 0]
   $wire append [dict get $saved $name]
   incr restored
-}
-foreach copy [dict values $saved] {
-  odb::dbWire_destroy $copy
 }
 puts "$restored unchanged nets that lost their wires have them back"
 
