@@ -42,3 +42,5 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | rt-09 | 952f9a7 | release 1.1 outline with the deskew and register-port fixes: `make gds views` from an empty build folder in a clone, flow of d1463ca, 12 threads; stopped in the timing ECO (RSZ-0074 in the setup repair by any move) | −82.5 (extracted, before the ECO's repair) | −15.7 | +4.0 (extracted) | 0 (global route) | 14,227 after the first pass, 0 at the end | not kept | [rt-09](rt-09.rst) |
 | rt-10 | 952f9a7 | release 1.1 candidate: `make gds views` from an empty build folder at 780e906 (synthesis with the area script), 12 threads, ECO run again at 2d8779a; views released at 1bef658 and `make signoff SIGNOFF_FLAGS=--record` there (SIGNOFF FAIL, 28 passed, electrical failed on 2 slew pins) | +5.04 (sign-off) | 0 | +5.01 at FF (sign-off) | 0 (global route) | 13,831 after the first pass, 0 at the end; 0 after the ECO | 17,176 (52.6%) | [rt-10](rt-10.rst) |
 | rt-11 | 952f9a7 | rt-10's tree database with the north strip closed to M2 and M3 (db8ba2e) and a 60 ps skew target (d18b204): global and detailed routing, ECO stopped once with FLW-50 and run again at 26e1f9c; the session ended in its route rounds | −0.8 (global route), +5.7 (ECO estimate) | 0 | +0.5 (ECO estimate) | 0 (global route) | 14,029 after the first pass, 0 at the end; 144, 107 and 160 checker markers in the ECO's first three rounds | not finished | [rt-11](rt-11.rst) |
+| eco-01 | 952f9a7 | the ECO of 30d7b4e (wires put back, skew target at SS and FF) on rt-11's detailed-routed database in a clone with rt-11's build copied in, then finishing, views, `make signoff` and the own checks, 12 threads: SIGNOFF FAIL on `rebuilt` alone (release/ then held rt-10's views), 29 passed, own checks passed; its databases equal rt-12's | +5.71 (sign-off) | 0 | +4.76 at FF (sign-off) | 0 (global route) | 0 after the ECO, which routed no net | 17,172 (52.5%) | [rt-12](rt-12.rst) |
+| rt-12 | 952f9a7 | `make gds` and `make views` from an empty build folder, flow of dc3d42d, 12 threads, 1 h 30 min to the checked views; views released at 64b430f and `make signoff SIGNOFF_FLAGS=--record` there: SIGNOFF PASS (29 passed), own checks passed; `--release` on the same build SIGNOFF PASS (30 passed) | +5.71 (sign-off) | 0 | +4.76 at FF (sign-off) | 0 (global route) | 14,029 after the first pass, 0 at the end; 0 router and 0 judged DRC markers at sign-off | 17,172 (52.5%) | [rt-12](rt-12.rst) |
