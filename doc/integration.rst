@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``ppmd`` is a flat ASAP7 hard block of 236.52 × 157.68 µm, and the chip carries one copy for each wavelength channel. You place it with its west edge against the SerDes PHY and its east edge toward the decoder. Clocks, resets, the register port and the scan pins are on the south edge, and the eight SRAM macros fill the north edge. Signal pins are on M4 and M5, and the supply pins are the M8 and M9 straps of the block's mesh. What the block does at its ports and registers is specified in :doc:`interface`, and the design in :doc:`plan`. Release 1.0 of the block is signed off (see `Sign-off`_). Release 1.1, with a smaller outline and two RTL fixes, is built but not signed off, and `Changes in release 1.1`_ lists what it changes for you.
+``ppmd`` is a flat ASAP7 hard block of 236.52 × 157.68 µm, and the chip carries one copy for each wavelength channel. You place it with its west edge against the SerDes PHY and its east edge toward the decoder. Clocks, resets, the register port and the scan pins are on the south edge, and the eight SRAM macros fill the north edge. Signal pins are on M4 and M5, and the supply pins are the M8 and M9 straps of the block's mesh. What the block does at its ports and registers is specified in :doc:`interface`, and the design in :doc:`plan`. Release 1.0 of the block is signed off (see `Sign-off`_). Release 1.1, with a smaller outline and two RTL fixes, is built and signed off in run rt-12, and `Changes in release 1.1`_ lists what it changes for you.
 
 Clocks
 ------
@@ -359,7 +359,7 @@ In both modes each lane input has setup and hold arcs to its lane clock, ``sm_re
 Changes in release 1.1
 ----------------------
 
-Release 1.1 is built in run rt-10 (flow key 68d46fc5d76c), and its abstract and timing models are the files in ``release/``. Its sign-off ended ``SIGNOFF FAIL`` on the slew of two internal pins (see `Sign-off`_), so release 1.1 is not signed off. It puts the design into a smaller outline, filled to 52.6% instead of 48.7%, and adds two fixes to release 1.0's RTL. The constraints are those of release 1.0. The sections above describe release 1.0, and this section lists what changes for you. The outline, the signal pins and the supply straps were read from rt-10's floorplan and power-grid databases.
+Release 1.1 is built in run rt-12 (flow key ca14d5a75233), and its abstract and timing models are the files in ``release/``. Its sign-off ended ``SIGNOFF PASS`` (see `Sign-off`_). It puts the design into a smaller outline, filled to 52.5% instead of 48.7%, and adds two fixes to release 1.0's RTL. The constraints are those of release 1.0. The sections above describe release 1.0, and this section lists what changes for you. The outline, the signal pins and the supply straps were read from the floorplan and power-grid databases of rt-10, whose floorplan and power grid rt-12 builds again from the same inputs.
 
 RTL fixes
 ~~~~~~~~~
@@ -481,7 +481,7 @@ The released abstract (``release/ppmd.lef``, 228.42 × 151.20 µm) holds these s
 Timing and power
 ~~~~~~~~~~~~~~~~
 
-The port budgets under `Port timing`_ are unchanged, because release 1.1 uses release 1.0's constraint files as they are, with the same clocks, uncertainties, driving cell and load. The clock trees are built with smaller buffers at the roots and under the lane clock gates, and the layout is new, so release 1.0's insertion delays, port arcs and power do not apply to release 1.1. Balance ``core_clk`` on the core spine again with the new insertion delays. Its longest path at SS is 47.0 ps longer than in release 1.0, and ``sm_data`` leaves up to 43.6 ps later.
+The port budgets under `Port timing`_ are unchanged, because release 1.1 uses release 1.0's constraint files as they are, with the same clocks, uncertainties, driving cell and load. The clock trees are built with smaller buffers at the roots and under the lane clock gates, and the layout is new, so release 1.0's insertion delays, port arcs and power do not apply to release 1.1. Balance ``core_clk`` on the core spine again with the new insertion delays. Its longest path at SS is 27.3 ps longer than in release 1.0, and ``sm_data`` leaves up to 28.1 ps later.
 
 The clock insertion is given in the same way as under `Clock insertion`_, as rising-edge values of release 1.1's functional models, nominal, in ps.
 
@@ -494,30 +494,30 @@ The clock insertion is given in the same way as under `Clock insertion`_, as ris
      - FF, shortest (ps)
      - FF, longest (ps)
    * - ``core_clk``
-     - 135.2
-     - 286.7
-     - 103.2
-     - 214.4
+     - 134.2
+     - 267.0
+     - 102.2
+     - 196.2
    * - ``lane0_clk``
-     - 105.5
-     - 120.3
-     - 70.5
-     - 81.3
+     - 105.8
+     - 120.5
+     - 70.3
+     - 81.8
    * - ``lane1_clk``
-     - 103.1
-     - 123.2
-     - 71.8
-     - 83.9
+     - 105.5
+     - 122.9
+     - 74.2
+     - 86.4
    * - ``lane2_clk``
-     - 107.3
-     - 144.7
-     - 77.1
-     - 105.0
+     - 107.2
+     - 145.1
+     - 76.9
+     - 105.4
    * - ``lane3_clk``
-     - 114.4
-     - 162.2
-     - 82.2
-     - 118.6
+     - 114.5
+     - 159.8
+     - 82.6
+     - 116.4
    * - ``hk_clk``
      - 81.5
      - 90.3
@@ -535,43 +535,43 @@ The port arcs are given in the same way as under `Port arcs`_, from the same mod
      - FF (ps)
    * - ``laneN_data``, ``laneN_valid``
      - setup and hold to ``laneN_clk``, worst bit of the four lanes
-     - 21.9 and 35.2
-     - −14.6 and 52.0
+     - 22.0 and 35.3
+     - −16.7 and 52.0
    * - ``sm_data``
      - ``core_clk`` to output, over the bits
-     - 333.9 to 432.6
-     - 196.9 to 249.8
+     - 318.4 to 417.1
+     - 194.5 to 244.7
    * - ``sm_valid``
      - ``core_clk`` to output
-     - 360.3
-     - 217.8
+     - 364.6
+     - 221.8
    * - ``sm_ready``
      - setup and hold to ``core_clk``
-     - 55.6 and 115.2
-     - 14.1 and 97.3
+     - 44.4 and 130.5
+     - 6.6 and 108.5
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata[23:0]``
      - setup and hold to ``hk_clk``, worst bit
-     - 131.1 and 16.8
-     - 57.4 and 24.6
+     - 132.4 and 16.5
+     - 57.8 and 24.5
    * - ``reg_ack``, ``reg_rdata``
      - ``hk_clk`` to output, over the bits
-     - 184.2 to 232.8
-     - 109.0 to 133.5
+     - 184.4 to 228.1
+     - 109.2 to 131.2
 
-Power and drop come from rt-10's sign-off and are given as under `Power and IR drop`_, over the testbench's workload at TT with the specification's assumed macro power. They rest on the typical-only macro view and are estimates. Of the power, 74.7 mW is in the eight SRAM macros. The chip grid can drop at most 1.32% on ``VDD`` and 1.24% on ``VSS`` at the block's straps.
+Power and drop come from rt-12's sign-off and are given as under `Power and IR drop`_, over the testbench's workload at TT with the specification's assumed macro power. They rest on the typical-only macro view and are estimates. Of the power, 74.7 mW is in the eight SRAM macros. The chip grid can drop at most 1.25% on ``VDD`` and 1.24% on ``VSS`` at the block's straps.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (rt-06)
-     - Release 1.1 (rt-10)
+     - Release 1.1 (rt-12)
    * - Power at TT
      - 94.4 mW
      - 93.0 mW
    * - Static drop on ``VDD``
      - 1.83%
-     - 1.68%
+     - 1.75%
    * - Static drop on ``VSS``
      - 2.50%
      - 1.76%
@@ -581,30 +581,30 @@ Sign-off
 
 Release 1.0 is commit c3a31f3. Its release run, ``make signoff`` from an empty build folder at that commit, ended ``SIGNOFF PASS`` with 29 checks passed, and every own check of the project passed. It rebuilt the abstract and the six models in ``release/`` equal, and it read every figure of run rt-06 (``runs/rt-06.rst``), whose flow inputs are the same. ``signoff run signoff/ppmd.toml --release`` on its build ended ``SIGNOFF PASS`` with 30 checks passed (``runs/release-1.0.rst``). An earlier cut of the release, commit d34b2b7, is withdrawn, because its models listed one reset's arcs to several clocks in an order that changed from run to run. Its arcs and values are those of release 1.0.
 
-Release 1.1's sign-off ran as ``make signoff SIGNOFF_FLAGS=--record`` on rt-10's build, with the views of commit 1bef658 in ``release/``. It ended ``SIGNOFF FAIL`` with 28 checks passed and one failed, ``electrical``, so release 1.1 is not signed off. The inputs of two wire buffers inside the block, ``wire13933`` and ``wire13901``, exceed the 320 ps slew limit at SS by 58.0 ps and 3.9 ps, and the first also exceeds it at TT and FF. Every other check passed, ``rebuilt`` among them, so the views in ``release/`` equal the ones that the run built. The release bars (``--release``) were not applied.
+Release 1.1's sign-off ran as ``make signoff SIGNOFF_FLAGS=--record`` on the build of run rt-12, with its views in ``release/`` (commit 64b430f). rt-12 was built by ``make gds`` and ``make views`` from an empty build folder, with every stage key equal to that commit's. The sign-off ended ``SIGNOFF PASS`` with 29 checks passed, ``rebuilt`` among them, so the views in ``release/`` equal the ones that the run built, and every own check of the project passed (``runs/rt-12.rst``). ``signoff run signoff/ppmd.toml --release`` on the same build, with the release bars and nothing open, ended ``SIGNOFF PASS`` with 30 checks passed. The earlier candidate rt-10 had failed on the slew of two internal pins, at the end of long M2 wires in the strip north of the core, which the flow now keeps free of M2 and M3.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - rt-06, sign-off
-     - rt-10, sign-off
+     - rt-12, sign-off
      - Limit
    * - ``core_clk`` setup at SS
      - +10.16 ps, worst ``u_farrow1.v1[9]``
-     - +5.04 ps, worst ``u_framer.best_label[1]``
+     - +5.71 ps, worst ``u_nco.basepoint[31]``
      - ≥ 0
    * - worst hold
      - +1.69 ps at FF, in both modes
-     - +5.01 ps at FF, in both modes
+     - +4.76 ps at FF, in both modes
      - ≥ 0
-   * - ``core_clk`` insertion and skew at SS
-     - 274.9 ps and 45.0 ps (34.2 ps skew at FF)
-     - 248.2 ps mean arrival, largest insertion and skew at SS not read. Worst skew of all clocks and corners 79.7 ps
+   * - ``core_clk`` insertion and skew
+     - 274.9 ps and 45.0 ps at SS (34.2 ps skew at FF)
+     - 302.8 ps and 59.6 ps at SS, 215.4 ps and 64.9 ps at FF, from the project's clock report. Worst skew of all clocks and corners in sign-off's ``clocks`` check 62.1 ps
      - 350 ps and 80 ps
    * - slew and capacitance
      - no pin over; worst 293.2 ps and 12.85 fF
-     - 2 pins over the slew limit, worst 378.0 ps. No pin over the capacitance limit, worst 14.87 fF
+     - no pin over; worst 299.5 ps and 15.09 fF
      - 320 ps and 23.04 fF
    * - routing
      - no router marker, short or open
@@ -616,12 +616,12 @@ Release 1.1's sign-off ran as ``make signoff SIGNOFF_FLAGS=--record`` on rt-10's
      - none
    * - IR drop
      - 1.83% on ``VDD``, 2.50% on ``VSS``
-     - 1.68% on ``VDD``, 1.76% on ``VSS``
+     - 1.75% on ``VDD``, 1.76% on ``VSS``
      - 3%
 
 The following are not covered by the block's sign-off:
 
 - Scan capture is not constrained in any mode. Only the shift at 100 MHz is timed.
 - Timing through the SRAM macros at SS and FF, and the block's power and IR drop, rest on the macros' typical-only view and are estimates.
-- The DRC deck judged 77 of the die's 384 windows in rt-06, and 74 of 368 in rt-10.
+- The DRC deck judged 77 of the die's 384 windows in rt-06, and 74 of 368 in rt-10 and rt-12.
 - The block's drop was analysed with the block alone, fed at its M9 straps. The drop of the chip grid is left to the chip's analysis.

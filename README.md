@@ -2,9 +2,9 @@
 
 Limpkin-PPMD is the 16-PPM slot demodulator of one wavelength channel of a free-space optical ground receiver. It takes 8 GS/s ADC samples from four SerDes lanes on their own recovered 500 MHz clocks, deskews them into a 1.0 GHz core, recovers the slot timing with eight piecewise-parabolic Farrow interpolators steered by a decision-directed timing loop, subtracts the previous pulse's tail, and delivers one symbol of 16 eight-bit slot metrics every 5 core cycles on a valid/ready port. It is one flat ASAP7 block, `ppmd`, with eight SRAM macros and a register port on a 100 MHz housekeeping clock.
 
-<img src="runs/rt-10-units.png" alt="Placement of ppmd in run rt-10, the release 1.1 outline, cells coloured by unit: the lane units stacked at the west edge, the window, NCO and Farrow bank in the south-west, the framer, metric and symbol buffer control under the macro row and in the east region, and the eight SRAM macros along the north edge" width="600">
+<img src="runs/rt-12-units.png" alt="Placement of ppmd in run rt-12, the release 1.1 outline, cells coloured by unit: the lane units stacked at the west edge, the window, NCO and Farrow bank in the south-west, the framer, metric and symbol buffer control under the macro row and in the east region, and the eight SRAM macros along the north edge" width="600">
 
-Run rt-10, the release 1.1 candidate (228.42 × 151.20 µm die) finished: each unit's cells in a colour of their own (a cell that synthesis left without its unit's name takes the unit of most of its neighbours), the eight SRAM macros in grey along the north edge. runs/rt-10-tree.png shows its core_clk tree and runs/rt-10-lane-trees.png its four lane trees. Release 1.0's finished design is runs/rt-06-units.png.
+Run rt-12, release 1.1 (228.42 × 151.20 µm die), finished and signed off: each unit's cells in a colour of their own (a cell that synthesis left without its unit's name takes the unit of most of its neighbours), the eight SRAM macros in grey along the north edge. runs/rt-12-tree.png shows its core_clk tree and runs/rt-12-lane-trees.png its four lane trees. Release 1.0's finished design is runs/rt-06-units.png.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the chip-level notes in [doc/integration.rst](doc/integration.rst).
 
@@ -12,25 +12,25 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Release 1.0 is commit c3a31f3, and it is **signed off**: `make signoff` from an empty build folder at that commit ended SIGNOFF PASS with every own check passing, and `signoff run signoff/ppmd.toml --release` on its build ended SIGNOFF PASS (runs/release-1.0.rst, figures of run rt-06). Its die of 37,294.5 µm² at 48.7% routed utilization misses the specification's later goal of at most 34,991 µm² for 52%. Release 1.0 stays rebuildable: clone the repository at c3a31f3 and run `make signoff` there from an empty build folder.
 
-Release 1.1 puts the design into a 228.42 × 151.20 µm die (34,537 µm²) and adds the two RTL fixes of runs/bench-02.rst. It is **not signed off yet**. Its candidate, run **rt-10** (runs/rt-10.rst), was built by `make gds views` from an empty build folder with the flow of commit 780e906 and the ECO of 2d8779a (flow key 68d46fc5d76c), and its views are in release/ (commit 1bef658). `make signoff SIGNOFF_FLAGS=--record` at 1bef658 ended SIGNOFF FAIL with 28 checks passed and one failed, `electrical`, on the slew of two long-wire buffer inputs, and of the own checks the clock report missed on core_clk skew at FF. Commits db8ba2e (no M2 or M3 routing in the strip north of the core) and d18b204 (a tighter skew target in the ECO) address the two misses. Run rt-11 took them up from rt-10's tree database: its ECO found no slew or capacitance miss and a core_clk skew of 59.6 ps at SS, but the session ended in the ECO's route rounds, which had 144, 107 and 160 checker markers after their first three rounds on 307 nets whose wires the Vt swaps had taken off (runs/rt-11.rst). Every figure below is from rt-10's sign-off at 1bef658 unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
+Release 1.1 puts the design into a 228.42 × 151.20 µm die (34,537 µm²) and adds the two RTL fixes of runs/bench-02.rst. It is **signed off** in run **rt-12** (runs/rt-12.rst): `make gds` and `make views` from an empty build folder with the flow of commit dc3d42d, its views committed to release/ (commit 64b430f, flow key ca14d5a75233), then `make signoff SIGNOFF_FLAGS=--record` at 64b430f ended SIGNOFF PASS with 29 checks passed, every own check passed, and `signoff run signoff/ppmd.toml --release` on the same build ended SIGNOFF PASS with 30 checks passed. Every stage key of rt-12's build equals that of 64b430f, so that sign-off rebuilt nothing. The earlier candidates missed: rt-10 on two slew pins and on core_clk skew at FF in the own clock report, rt-11 in its ECO's route rounds (runs/rt-10.rst, runs/rt-11.rst). Every figure below is from rt-12's sign-off at 64b430f unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| core_clk setup | 1.0 ns period | +5.04 ps (`u_framer.best_label[1]`); +234.4 ps at TT, +284.2 ps at FF; shift mode +249.7 ps | rt-10 sign-off | yes |
-| lane0_clk to lane3_clk, hk_clk setup | 2.0 ns and 10 ns periods | met in every mode and corner | rt-10 sign-off | yes |
-| Hold | SS, TT and FF, both modes | +21.2 ps at SS, +10.7 ps at TT, +5.01 ps at FF | rt-10 sign-off | yes |
-| Clock insertion and skew | at most 350 ps and 80 ps in every domain | core_clk mean arrival 248.2 ps at SS; worst skew 79.7 ps (core_clk at FF); clock slew 33.7 ps; the `clocks` check passed all 40 items | rt-10 sign-off | yes |
-| Throughput | at most 5,025 cycles per 1,000 symbols | 5,001.2 | rt-10 sign-off bench | yes |
+| core_clk setup | 1.0 ns period | +5.71 ps (`u_nco.step_now[11]` to `u_nco.basepoint[31]`); +239.0 ps at TT, +293.8 ps at FF; shift mode +249.8 ps | rt-12 sign-off | yes |
+| lane0_clk to lane3_clk, hk_clk setup | 2.0 ns and 10 ns periods | met in every mode and corner | rt-12 sign-off | yes |
+| Hold | SS, TT and FF, both modes | +16.6 ps at SS, +8.6 ps at TT, +4.76 ps at FF | rt-12 sign-off | yes |
+| Clock insertion and skew | at most 350 ps and 80 ps in every domain | core_clk 302.8 ps latest and 59.6 ps skew at SS, 215.4 ps and 64.9 ps at FF (own clock report); worst skew 62.1 ps in sign-off's `clocks` check, which passed all 40 items; clock slew 34.0 ps | rt-12 sign-off | yes |
+| Throughput | at most 5,025 cycles per 1,000 symbols | 5,001.2 | rt-12 sign-off bench | yes |
 | Loop and equalizer latency | at most 11 and 5 cycles | RTL assertions hold in all 12 bench runs and the 3 extra runs, within the `NCO_STEP` limit that doc/interface.rst gives at short marker periods | bench at 9d3fd6f | yes, in simulation |
-| Outline | 3:2, 52% routed utilization, die area at most 34,991 µm² | 221.94 × 147.96 µm core, 228.42 × 151.20 µm die (34,537 µm²), 52.6% utilization (8,749.6 µm² of cells and 8,426.9 µm² of macros) | rt-10 sign-off | yes |
-| Slew and capacitance | 320 ps, 23.04 fF | **2 pins over slew at SS**: 378.0 ps at `wire13933/A` and 323.9 ps at `wire13901/A`, each at the end of about 150 µm of M2 in the strip north of the core; worst capacitance 14.87 fF | rt-10 sign-off | **no** |
-| Routing | no overflow, no router marker | no global-route overflow; no marker, short or open on the finished design | rt-10 sign-off | yes |
-| IR drop | 3% per rail | 1.76% on VSS (12.3 mV), 1.68% on VDD | rt-10 sign-off | yes |
-| DRC, LVS | no class beyond a stock block's | LVS passes; no judged DRC marker | rt-10 sign-off | yes |
-| Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 93.0 mW over the workload at TT, 74.7 mW of it in the macros (estimate, typical-only macro views) | rt-10 sign-off | recorded |
-| Instances | about 58,000 synthesized cells and 70,000 to 76,000 placed instances | 61,466 synthesized cells, 65,068 placed cells without fill | rt-10 sign-off | yes |
-| Own checks | the project's own checks | scan shift (13 chains, 7,920 flip-flops flush), four-state on the RTL and the netlist, floorplan and SLVT share (18.0% of 65,068 cells) pass; **the clock report fails on core_clk skew at FF, 83.5 ps** (151.0 to 234.5 ps, with 72.0 ps at SS), where sign-off's `clocks` check reads 79.7 ps | rt-10, 1bef658 | **no** |
-| Flow time | `make signoff` from an empty build folder within 6 hours | 1 h 34 min to the views (with a stopped first ECO of 19 min), 11 min of sign-off | rt-10 | yes |
+| Outline | 3:2, 52% routed utilization, die area at most 34,991 µm² | 221.94 × 147.96 µm core, 228.42 × 151.20 µm die (34,537 µm²), 52.5% utilization (8,745.0 µm² of cells and 8,426.9 µm² of macros) | rt-12 sign-off | yes |
+| Slew and capacitance | 320 ps, 23.04 fF | no pin over; worst slew 299.5 ps at SS (`_071859_/A`), worst capacitance 15.09 fF | rt-12 sign-off | yes |
+| Routing | no overflow, no router marker | no global-route overflow; no marker, short or open on the finished design | rt-12 sign-off | yes |
+| IR drop | 3% per rail | 1.76% on VSS (12.3 mV), 1.75% on VDD (12.2 mV) | rt-12 sign-off | yes |
+| DRC, LVS | no class beyond a stock block's | LVS passes; no judged DRC marker in the 74 of 368 windows that the deck ran on | rt-12 sign-off | yes |
+| Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 93.0 mW over the workload at TT, 74.7 mW of it in the macros (estimate, typical-only macro views) | rt-12 sign-off | recorded |
+| Instances | about 58,000 synthesized cells and 70,000 to 76,000 placed instances | 61,466 synthesized cells; 67,830 placed instances without fill: 58,060 logic (7,932 flip-flops), 4,462 repair, 1,090 clock, 1,013 hold, 349 port, 26 scan, 2,822 taps and 8 macros. Below the planned range, because hold repair needed 1,013 buffers where the plan allowed for about 4,000 | rt-12 sign-off, `make instance-count` | an estimate, not a limit; below its range |
+| Own checks | the project's own checks | scan shift (13 chains, 7,920 flip-flops flush), four-state on the RTL and the netlist, clock report, floorplan and SLVT share (17.9% of 65,000 cells) pass | rt-12, 64b430f | yes |
+| Flow time | `make signoff` from an empty build folder within 6 hours | 1 h 18 min to the GDS and 1 h 30 min to the checked views, with detailed routing slowed by another sign-off beside it; 10 min 36 s of sign-off and 8 min 13 s of own checks | rt-12 | yes |
 
 ## Status
 
@@ -45,19 +45,22 @@ Closed:
 - The documents state the loop bound's limit on `NCO_STEP` at short marker periods, the outputs at the first edge of a reset, the register port's access time by its edges, the `TAPn` read just after a record, and `STATUS` bit 3.
 - The planned core_clk tree, with clock gates cloned and sized before the tree, the SRAMs clocked at a planned lead and a Vt skew repair at the tree stage. In rt-06 every clock domain meets its insertion and skew limits after routing.
 - Hold repair by path class, and scan chains ordered by clock leaf after the tree: 850 hold buffers at the tree stage and 953 after global routing, no class above 1,000 (rt-06).
+- Layout of the mended RTL (the deskew hold and the register port's read data): rt-12 (runs/rt-12.rst) signs off with the flow of dc3d42d. Its ECO copies each routed net's wire before the repairs and gives an unchanged net its wire back where the resizer's Vt swaps took it off (307 nets in rt-11 and rt-12), so it routed no net, and it lifts the early core_clk branches against a target at SS and one at FF, which brought the own clock report's core_clk skew at FF from 83.5 ps (rt-10) to 64.9 ps. Global routing and the ECO keep M2 and M3 out of the strip north of the core, where rt-10's two slew misses lay.
 - Closure: rt-06 met setup, hold, slew, capacitance, routing, DRC, LVS and IR drop at sign-off, and all own checks passed, with the flow of commit 79535d7: global routing repairs setup to zero, the timing ECO on the routed design keeps every unchanged wire (92 nets routed in seven rounds, 21 minutes) and feeds a scan-enable load over the slew limit from a nearer branch of the tree (runs/rt-06.rst).
 - Global routing on layer values fitted to extraction (runs/gr-01.rst): rt-10's stage took 10 minutes with 31 s of setup repair, against 36.7 minutes in rt-08. Detailed routing took 33 minutes in rt-09 and rt-10 against 82 in rt-08 with the same first-pass count, so machine load set rt-08's time.
 - Flow time: `make signoff` from an empty build folder took 2 h 31 min at 12 threads in rt-06 (synthesis 2 min, placement 7 min, clock trees 13 min, global routing 38 min, detailed routing 37 min, ECO 21 min, finishing and views 10 min, sign-off 12 min, own checks 10 min).
-- Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`). release/ holds the abstract and the six models of the release 1.1 candidate rt-10 (flow key 68d46fc5d76c), and sign-off's `rebuilt` check compares them with the views it has just built. Release 1.0's views (flow key 1142311a5f38) are in release/ at c3a31f3, where its release run rebuilt them equal.
+- Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`). release/ holds the abstract and the six models of release 1.1, run rt-12 (flow key ca14d5a75233), and sign-off's `rebuilt` check compares them with the views it has just built. Release 1.0's views (flow key 1142311a5f38) are in release/ at c3a31f3, where its release run rebuilt them equal.
 - Release 1.0 (c3a31f3): its release run from an empty build folder and the `--release` sign-off of that build both read SIGNOFF PASS, and its clock-tree and Gray-pointer reports are runs/release-1.0-clock-trees.txt and runs/release-1.0-gray.txt.
-- The project's own checks, each seen to fail on a bad input: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray report, the SLVT share and the views check. All pass on rt-06.
+- The project's own checks, each seen to fail on a bad input: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray report, the SLVT share and the views check. All pass on rt-06 and on rt-12.
 - CI: the CI run of commit 00b3279 passed in 477 s (7 min 57 s), inside the 20 minutes aimed at, and `.ci/run` on a fresh clone of commit 7a84349 with an empty HOME passed in 520 s on the same machine. The run of commit 5b541bc had taken 1,075 s.
 
 Open:
 
-- Release 1.1 is not signed off. rt-09 (runs/rt-09.rst), the first layout of the fixed RTL, stopped in its ECO at -82.5 ps, because the speed script's netlist of the new RTL was 52 ps slower with no wire than that of release 1.0's RTL. With the area script (commit 780e906), rt-10 (runs/rt-10.rst) met setup, hold, routing, DRC, LVS and IR drop and failed only on two slew pins, and the own clock report missed on 83.5 ps of core_clk skew at FF. rt-11 (runs/rt-11.rst) took up both fixes and was not finished: its ECO route rounds had not converged when the session ended, and why its Vt swaps took the wires off 307 nets, where rt-10's took none off, is open. The release run of release 1.1 at its own commit has not been made.
+- Earlier layouts of the mended RTL: rt-09 (runs/rt-09.rst) stopped in its ECO at -82.5 ps, because the speed script's netlist of the new RTL was 52 ps slower with no wire than that of release 1.0's RTL; rt-10 (runs/rt-10.rst), with the area script, failed sign-off on two slew pins and the own clock report on core_clk skew at FF; rt-11 (runs/rt-11.rst) did not converge in its ECO's route rounds. Why the resizer's Vt swaps took the wires off 307 nets in rt-11 and rt-12 and off none in rt-10 was not found; the ECO now puts the wires back. Each net that had a wire before the ECO either gets its copy back or is routed again, but no step counts the nets left without a wire against that rule: the ECO's assembly stops only on a net that the edited design still lists as routed, so sign-off's check of open nets (0 of 65,970 in rt-12) is the guard for the rest.
+- The ECO routed no net in rt-12, so its route rounds and their checker were not exercised by this run; they stand as they were in rt-10, where they routed 19 nets in three rounds.
+- Hold margin at FF is +4.76 ps in rt-12, on the scan input `u_farrow3.sample[1]/SI`. The ECO stopped at +0.5 ps by its own extraction with three endpoints under its 5 ps margin, because its buffer repair starts only on a negative slack.
 - dr-06 (runs/dr-06.rst) settled both ECO questions on rt-08: the ECO's and sign-off's slew readings agree exactly there (same extraction), and the kept-net markers of the ECO's checks lie on the router's tile edges, were present before the ECO, and are not errors that the flow's KLayout deck sees. Release 1.0's own routed database was not rebuilt to check its two lines.
-- Setup margin is small: +5.04 ps at SS in rt-10 (+10.16 ps in rt-06). The loop from the window's control through its fill logic into `u_nco.take` is the one that the speed script's netlist missed by 82.5 ps in rt-09. Pipelining that decision in the RTL was not tried.
+- Setup margin is small: +5.71 ps at SS in rt-12 (+10.16 ps in rt-06). The loop from the window's control through its fill logic into `u_nco.take` is the one that the speed script's netlist missed by 82.5 ps in rt-09. Pipelining that decision in the RTL was not tried.
 - Synthesis maps the whole flat block in one ABC run, so a small RTL change can move every path: with the speed script, the deskew fix cost 52 ps with no wire on paths it does not touch (runs/rt-09.rst). The area script gave +172 ps with no wire for 1.9% more area, and a later RTL change can move it too.
 - The global placer's timing-driven net weights change nothing in this flow: three weight settings gave exactly the same placement, and the placer read -4.5 ns on paths from `hk_clk` at each of its reweights (runs/rt-09.rst). Placement timing rests on the synthesized netlist and the two setup repairs of the placement stage.
 - The symbol buffer's `bank_address` registers are legalized at the west end of the macro row, far from both their input logic (east strip) and their address pins, so their nets cross the 158 µm row with no site for a buffer under it. Sign-off reads 293.2 ps of slew on one of them, 27 ps under the limit. A placement change that moves such cells to the side of their nets was tried on rt-06's global placement and is not in the flow (runs/rt-06.rst).
