@@ -581,7 +581,7 @@ Sign-off
 
 Release 1.0 is commit c3a31f3. Its release run, ``make signoff`` from an empty build folder at that commit, ended ``SIGNOFF PASS`` with 29 checks passed, and every own check of the project passed. It rebuilt the abstract and the six models in ``release/`` equal, and it read every figure of run rt-06 (``runs/rt-06.rst``), whose flow inputs are the same. ``signoff run signoff/ppmd.toml --release`` on its build ended ``SIGNOFF PASS`` with 30 checks passed (``runs/release-1.0.rst``). An earlier cut of the release, commit d34b2b7, is withdrawn, because its models listed one reset's arcs to several clocks in an order that changed from run to run. Its arcs and values are those of release 1.0.
 
-Release 1.1's sign-off ran as ``make signoff SIGNOFF_FLAGS=--record`` on the build of run rt-12, with its views in ``release/`` (commit 64b430f). rt-12 was built by ``make gds`` and ``make views`` from an empty build folder, with every stage key equal to that commit's. The sign-off ended ``SIGNOFF PASS`` with 29 checks passed, ``rebuilt`` among them, so the views in ``release/`` equal the ones that the run built, and every own check of the project passed (``runs/rt-12.rst``). ``signoff run signoff/ppmd.toml --release`` on the same build, with the release bars and nothing open, ended ``SIGNOFF PASS`` with 30 checks passed. The earlier candidate rt-10 had failed on the slew of two internal pins, at the end of long M2 wires in the strip north of the core, which the flow now keeps free of M2 and M3.
+Release 1.1's sign-off ran as ``make signoff SIGNOFF_FLAGS=--record`` on the build of run rt-12, with its views in ``release/`` (commit 64b430f). rt-12 was built by ``make gds`` and ``make views`` from an empty build folder, with every stage key equal to that commit's. The sign-off ended ``SIGNOFF PASS`` with 29 checks passed, ``rebuilt`` among them, so the views in ``release/`` equal the ones that the run built, and every own check of the project passed (``runs/rt-12.rst``). ``signoff run signoff/ppmd.toml --release`` on the same build, with the release bars and nothing open, ended ``SIGNOFF PASS`` with 30 checks passed. Release 1.1 is commit 4ee6ec4. Its release run, ``make signoff`` from an empty build folder at that commit, built the same databases as rt-12, rebuilt the views in ``release/`` equal and ended ``SIGNOFF PASS`` with 30 checks passed, and every own check passed (``runs/release-1.1.rst``). ``signoff run signoff/ppmd.toml --release`` on that build ended ``SIGNOFF PASS`` with 30 checks passed. The earlier candidate rt-10 had failed on the slew of two internal pins, at the end of long M2 wires in the strip north of the core, which the flow now keeps free of M2 and M3.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Release 1.0 is commit c3a31f3, and it is **signed off**: `make signoff` from an empty build folder at that commit ended SIGNOFF PASS with every own check passing, and `signoff run signoff/ppmd.toml --release` on its build ended SIGNOFF PASS (runs/release-1.0.rst, figures of run rt-06). Its die of 37,294.5 µm² at 48.7% routed utilization misses the specification's later goal of at most 34,991 µm² for 52%. Release 1.0 stays rebuildable: clone the repository at c3a31f3 and run `make signoff` there from an empty build folder.
 
-Release 1.1 puts the design into a 228.42 × 151.20 µm die (34,537 µm²) and adds the two RTL fixes of runs/bench-02.rst. It is **signed off** in run **rt-12** (runs/rt-12.rst): `make gds` and `make views` from an empty build folder with the flow of commit dc3d42d, its views committed to release/ (commit 64b430f, flow key ca14d5a75233), then `make signoff SIGNOFF_FLAGS=--record` at 64b430f ended SIGNOFF PASS with 29 checks passed, every own check passed, and `signoff run signoff/ppmd.toml --release` on the same build ended SIGNOFF PASS with 30 checks passed. Every stage key of rt-12's build equals that of 64b430f, so that sign-off rebuilt nothing. The earlier candidates missed: rt-10 on two slew pins and on core_clk skew at FF in the own clock report, rt-11 in its ECO's route rounds (runs/rt-10.rst, runs/rt-11.rst). Every figure below is from rt-12's sign-off at 64b430f unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
+Release 1.1 puts the design into a 228.42 × 151.20 µm die (34,537 µm²) and adds the two RTL fixes of runs/bench-02.rst. It is **signed off** in run **rt-12** (runs/rt-12.rst): `make gds` and `make views` from an empty build folder with the flow of commit dc3d42d, its views committed to release/ (commit 64b430f, flow key ca14d5a75233), then `make signoff SIGNOFF_FLAGS=--record` at 64b430f ended SIGNOFF PASS with 29 checks passed, every own check passed, and `signoff run signoff/ppmd.toml --release` on the same build ended SIGNOFF PASS with 30 checks passed. Every stage key of rt-12's build equals that of 64b430f, so that sign-off rebuilt nothing. Release 1.1 is commit 4ee6ec4: its release run, `make signoff` from an empty build folder in a fresh clone at that commit, took 1 h 32 min, built databases equal to rt-12's and ended SIGNOFF PASS with 30 checks passed, `record` among them, with every own check passing, and `--release` on its build ended SIGNOFF PASS with 30 checks passed (runs/release-1.1.rst, with its clock-tree and Gray reports runs/release-1.1-clock-trees.txt and runs/release-1.1-gray.txt). The earlier candidates missed: rt-10 on two slew pins and on core_clk skew at FF in the own clock report, rt-11 in its ECO's route rounds (runs/rt-10.rst, runs/rt-11.rst). Every figure below is from rt-12's sign-off at 64b430f unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -30,7 +30,7 @@ Release 1.1 puts the design into a 228.42 × 151.20 µm die (34,537 µm²) and a
 | Power | 8 mW per 256x128 and 5 mW per 256x64 macro assumed | 93.0 mW over the workload at TT, 74.7 mW of it in the macros (estimate, typical-only macro views) | rt-12 sign-off | recorded |
 | Instances | about 58,000 synthesized cells and 70,000 to 76,000 placed instances | 61,466 synthesized cells; 67,830 placed instances without fill: 58,060 logic (7,932 flip-flops), 4,462 repair, 1,090 clock, 1,013 hold, 349 port, 26 scan, 2,822 taps and 8 macros. Below the planned range, because hold repair needed 1,013 buffers where the plan allowed for about 4,000 | rt-12 sign-off, `make instance-count` | an estimate, not a limit; below its range |
 | Own checks | the project's own checks | scan shift (13 chains, 7,920 flip-flops flush), four-state on the RTL and the netlist, clock report, floorplan and SLVT share (17.9% of 65,000 cells) pass | rt-12, 64b430f | yes |
-| Flow time | `make signoff` from an empty build folder within 6 hours | 1 h 18 min to the GDS and 1 h 30 min to the checked views, with detailed routing slowed by another sign-off beside it; 10 min 36 s of sign-off and 8 min 13 s of own checks | rt-12 | yes |
+| Flow time | `make signoff` from an empty build folder within 6 hours | 1 h 32 min in all: 1 h 5 min to the GDS, 7 min of views, 10 min 46 s of sign-off and 9 min 15 s of own checks | release run at 4ee6ec4 | yes |
 
 ## Status
 
@@ -48,8 +48,9 @@ Closed:
 - Layout of the mended RTL (the deskew hold and the register port's read data): rt-12 (runs/rt-12.rst) signs off with the flow of dc3d42d. Its ECO copies each routed net's wire before the repairs and gives an unchanged net its wire back where the resizer's Vt swaps took it off (307 nets in rt-11 and rt-12), so it routed no net, and it lifts the early core_clk branches against a target at SS and one at FF, which brought the own clock report's core_clk skew at FF from 83.5 ps (rt-10) to 64.9 ps. Global routing and the ECO keep M2 and M3 out of the strip north of the core, where rt-10's two slew misses lay.
 - Closure: rt-06 met setup, hold, slew, capacitance, routing, DRC, LVS and IR drop at sign-off, and all own checks passed, with the flow of commit 79535d7: global routing repairs setup to zero, the timing ECO on the routed design keeps every unchanged wire (92 nets routed in seven rounds, 21 minutes) and feeds a scan-enable load over the slew limit from a nearer branch of the tree (runs/rt-06.rst).
 - Global routing on layer values fitted to extraction (runs/gr-01.rst): rt-10's stage took 10 minutes with 31 s of setup repair, against 36.7 minutes in rt-08. Detailed routing took 33 minutes in rt-09 and rt-10 against 82 in rt-08 with the same first-pass count, so machine load set rt-08's time.
-- Flow time: `make signoff` from an empty build folder took 2 h 31 min at 12 threads in rt-06 (synthesis 2 min, placement 7 min, clock trees 13 min, global routing 38 min, detailed routing 37 min, ECO 21 min, finishing and views 10 min, sign-off 12 min, own checks 10 min).
+- Flow time: `make signoff` from an empty build folder took 1 h 32 min at 12 threads in release 1.1's release run (synthesis 1 min, placement 9 min beside another sign-off, clock trees 6 min, global routing 7 min, detailed routing 34 min, ECO 4 min, finishing and GDS 2 min, views 7 min, sign-off 11 min, own checks 9 min), and 2 h 31 min in rt-06 (synthesis 2 min, placement 7 min, clock trees 13 min, global routing 38 min, detailed routing 37 min, ECO 21 min, finishing and views 10 min, sign-off 12 min, own checks 10 min).
 - Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`). release/ holds the abstract and the six models of release 1.1, run rt-12 (flow key ca14d5a75233), and sign-off's `rebuilt` check compares them with the views it has just built. Release 1.0's views (flow key 1142311a5f38) are in release/ at c3a31f3, where its release run rebuilt them equal.
+- Release 1.1 (4ee6ec4): its release run from an empty build folder read SIGNOFF PASS with every own check passing (runs/release-1.1.rst).
 - Release 1.0 (c3a31f3): its release run from an empty build folder and the `--release` sign-off of that build both read SIGNOFF PASS, and its clock-tree and Gray-pointer reports are runs/release-1.0-clock-trees.txt and runs/release-1.0-gray.txt.
 - The project's own checks, each seen to fail on a bad input: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray report, the SLVT share and the views check. All pass on rt-06 and on rt-12.
 - CI: the CI run of commit 00b3279 passed in 477 s (7 min 57 s), inside the 20 minutes aimed at, and `.ci/run` on a fresh clone of commit 7a84349 with an empty HOME passed in 520 s on the same machine. The run of commit 5b541bc had taken 1,075 s.
