@@ -127,7 +127,7 @@ Each lane writes the word on ``laneN_data`` at a rising edge of ``laneN_clk`` wh
 
 The block is specified for pulse amplitudes of 45 to 235 LSB above the background at the reset ``LOOP_GAIN``, with the background plus the amplitude at most 235 LSB. Weaker pulses let the timing loop slip in lock, and pulse tops at full scale hide a frame lock one label late from the lock check, so frame lock and its recovery bounds are not specified outside that range.
 
-A word that arrives while the lane's 16-word elastic buffer is full is lost and sets the lane's bit in ``STATUS.LANE_OVERFLOW``. In lock that happens when the input outruns the core: a lane clock that runs fast, a skew beyond the buffer, or a transmitter that is faster than nominal by more than the marker slack (244 ppm at the default period). The next marker check then ends lock. In search a lane holds its marker for at most ``AM_PERIOD`` core cycles and reads its words faster than they arrive for the rest of the period, so a lane does not overflow in search.
+A word that arrives while the lane's 16-word elastic buffer is full is lost and sets the lane's bit in ``STATUS.LANE_OVERFLOW``. In lock that happens when the input outruns the core: a lane clock that runs fast, a skew beyond the buffer, or a transmitter that is faster than nominal by more than the marker slack (244 ppm at the default period). The next marker check then ends lock. In search a lane can also overflow while another lane is in reset: on a lane ahead of the others whose marker was already in its buffer when lock ended, and while ``AM_PERIOD`` differs from the stream's marker period. Deskew then searches on.
 
 Output
 ------
@@ -207,7 +207,7 @@ Addresses are word addresses. Bits not listed read 0 and ignore writes. ``SYMBOL
    * - 0x08
      - ``STATUS``
      - RO
-     - 0
+     - 0x08
      - bit 0 deskew locked, bit 1 frame locked, bit 2 pulse store full, bit 3 no symbol in the buffer's macros (the output stage can still offer up to two), bits 7:4 ``LANE_OVERFLOW`` (sticky, lane N in bit 4 + N)
    * - 0x09
      - ``SYMBOL_COUNT``
@@ -250,14 +250,14 @@ Addresses are word addresses. Bits not listed read 0 and ignore writes. ``SYMBOL
      - 0
      - bits 7:0, the taps computed from the current sums and background level
 
-``STATUS`` bit 3 reads 1 after reset because the buffer is empty. ``STEP_NOW`` reads the ``NCO_STEP`` value after core reset.
+``STEP_NOW`` reads the ``NCO_STEP`` value after core reset.
 
 Where accesses meet
 -------------------
 
 - A write to ``LOOP_GAIN``, ``CONTROL``, ``METRIC_GAIN`` or ``NCO_STEP`` takes effect from the next core cycle. Which symbol first uses the new value is free, because the core does not stop for the register port. Each symbol takes ``METRIC_GAIN`` once, and ``EQ_ENABLE`` before its slots 0 to 2 are equalized, so no symbol mixes old and new values.
 - The step is 2.0 samples after core reset, because ``NCO_STEP`` resets to that value in the same cycle. A write to ``NCO_STEP`` moves only the clamp range, and the step is pulled into the new range at the next correction. Within 0x1E1000 to 0x21EFFF every pop and position stays inside the window's range.
-- ``AM_PERIOD`` and ``FRAME_LOG2`` are taken in the cycle in which deskew gains lock. A write at any other time, including during a frame search and between a flush and the next deskew lock, takes effect at the next deskew lock. A drop by the lock check does not read ``FRAME_LOG2``.
+- ``AM_PERIOD`` and ``FRAME_LOG2`` are taken in the cycle in which deskew gains lock. A write at any other time, including during a frame search and between a flush and the next deskew lock, takes effect at the next deskew lock. The deskew search's hold uses a written ``AM_PERIOD`` at once. A drop by the lock check does not read ``FRAME_LOG2``.
 - Around a drop by the lock check after symbol e, a read of ``STATUS`` bit 1 or ``FRAME_LOSS`` between the end of symbol e and the start of symbol e + 3 returns the old or the new value. ``STATUS`` bit 1 rises again and ``FRAME_OFFSET`` changes when symbol e + 5 starts, after the alignment cycles. A drop whose symbol e is the last to start before a flush is still counted in ``FRAME_LOSS``.
 - A read of a counter or of ``STEP_NOW`` while it changes returns either the old or the new value, never a mixture.
 - A ``TAPn`` read in the two core cycles after the tap estimator takes a record (when a symbol starts, see :doc:`plan`) can combine the new background level with the old sums, a value that no symbol uses.

@@ -35,9 +35,9 @@ Deskew and reassembly
 
 Deskew has two states. In search, every lane discards words until the word at its head is its marker, and then holds it for ``AM_PERIOD`` core cycles, at most 20 (``DESKEW_HOLD_CYCLES``). A lane whose marker is still at its head after that discards it and searches on. When all four lanes hold a marker at once, the four markers are removed together and deskew is locked. The stream word after the markers is stream word 1 and its first sample is sample 0 of the locked stream.
 
-The hold H must outlast the skew between lanes plus the spread of up to 2 core cycles that the pointer synchronizers add, so that the last lane to reach a marker still finds the others holding the same one. A lagging lane must also give up its marker before the leading lanes reach their next one. For a skew of s words, both need 2s + 2 < H and H + 2s + 2 < 2 × ``AM_PERIOD``, in ns. With H = 20 from a period of 20 words, that allows the full 8 words. Below 20 words, H = ``AM_PERIOD`` allows a skew of at most (``AM_PERIOD`` − 3) / 2 words, rounded down (6 at 16, 7 at 17 and 18, 8 at 19). Because the hold is never longer than the period, a lane reads in the rest of each period all the words that arrived, at one word per core cycle against one every 2 ns, so a lane that searches alone never fills its buffer.
+The hold H must outlast the skew between lanes plus the spread of up to 2 core cycles that the pointer synchronizers add, so that the last lane to reach a marker still finds the others holding the same one. A lagging lane must also give up its marker before the leading lanes reach their next one. For a skew of s words, both need 2s + 2 < H and H + 2s + 2 < 2 × ``AM_PERIOD``, in ns. With H = 20 from a period of 20 words, that allows the full 8 words. Below 20 words, H = ``AM_PERIOD`` allows a skew of at most (``AM_PERIOD`` − 3) / 2 words, rounded down (6 at 16, 7 at 17 and 18, 8 at 19). Because the hold is never longer than the period, a lane reads in the rest of each period all the words that arrived, at one word per core cycle against one every 2 ns, so a lane that searches alone from an empty buffer never fills it. While another lane is in reset a lane can still fill it: the lane ahead of the others when lock ends, whose marker reaches the head with words already behind it, and any lane while ``AM_PERIOD`` differs from the stream's marker period. Deskew then searches on.
 
-While locked, deskew reads one word set whenever every lane has a word and reassembly can take it. It counts word sets from the marker. The word set at count ``AM_PERIOD`` must be four markers, which are dropped, and the count restarts at 0. Any other word there, or a reset of any lane, ends lock. Loss of lock flushes the core (see `Loss of lock`_). The value of ``AM_PERIOD`` is taken when lock is gained.
+While locked, deskew reads one word set whenever every lane has a word and reassembly can take it. It counts word sets from the marker. The word set at count ``AM_PERIOD`` must be four markers, which are dropped, and the count restarts at 0. Any other word there, or a reset of any lane, ends lock. Loss of lock flushes the core (see `Loss of lock`_). The count takes the value of ``AM_PERIOD`` when lock is gained.
 
 Reassembly presents lane 0 and lane 1 (samples 0 to 7 of the set, in order) in one cycle and lanes 2 and 3 (samples 8 to 15) in the next, with a valid. It holds its output until the window takes it.
 

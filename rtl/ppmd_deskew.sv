@@ -36,11 +36,11 @@ module ppmd_deskew
   assign any_in_reset = |lane_in_reset;
 
   // Discard up to the marker in search, and give up a marker held too long
-  // A lane gives up its marker AM_PERIOD core cycles, at most DESKEW_HOLD_CYCLES,
-  // after the marker reached the head of its buffer. That outlasts the allowed
-  // skew, so the last lane still finds the others holding the same marker, and
-  // ends before a lagging lane can hold its next marker. A lane that holds alone
-  // reads no more slowly than its words arrive, so search never fills its buffer.
+  // A lane gives up its marker AM_PERIOD core cycles (the register's value, read
+  // at once), at most DESKEW_HOLD_CYCLES, after the marker reached the head of its
+  // buffer. That outlasts the allowed skew, so the last lane still finds the others
+  // holding the same marker, and ends before a lagging lane holds its next marker.
+  // Limpkin-PPMD specification, Deskew and reassembly: when search fills a buffer.
   logic [4:0]      hold_last;
   logic [3:0][4:0] hold_count;
   logic [3:0]      hold_over;

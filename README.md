@@ -41,8 +41,8 @@ Closed:
 - The full-size RTL at 4 slots per cycle, every unit of the plan, with SRAMs, clock gates and synchronizers behind their wrappers. Four slots per cycle is the only setting that meets the throughput goal, because three would give about 6,700 cycles per 1,000 symbols.
 - Frame-lock supervision (RTL commit 4bcb916) and the flush that lets started symbols finish.
 - The testbench: 12 runs, all passing bit for bit against the model, with 100% of the RTL's lines and branches and the mutants above their bars, on RTL and on rt-06's netlist.
-- Deskew search at short marker periods and the core reset at a read (runs/bench-02.rst): a lane in search holds its marker for `AM_PERIOD` core cycles, at most 20, so deskew locks again after a lane reset at periods of 16 to 19, locks on the right marker with a lane 8 words behind at 20, and never overflows a lane in search. The register port loads its read data at every edge at which the acknowledge can rise. Three runs of the testbench (`make extra-bench`, an extra bench of the sign-off, because its bench holds twelve runs) and `make reset-race`, which splits the core reset's arrival at the port's registers in a gate-level simulation, fail on the RTL of 4bcb916 and pass on that of 952f9a7. CI runs both.
-- The documents state the loop bound's limit on `NCO_STEP` at short marker periods, the outputs at the first edge of a reset, the register port's access time by its edges, the `TAPn` read just after a record, and `STATUS` bit 3.
+- Deskew search at short marker periods and the core reset at a read (runs/bench-02.rst): a lane in search holds its marker for `AM_PERIOD` core cycles, at most 20, so deskew locks again after a lane reset at periods of 16 to 19, and locks on the right marker with a lane 8 words behind at 20, with no lane overflowing in the searches of those runs. The register port loads its read data at every edge at which the acknowledge can rise. Three runs of the testbench (`make extra-bench`, an extra bench of the sign-off, because its bench holds twelve runs) and `make reset-race`, which splits the core reset's arrival at the port's registers in a gate-level simulation, fail on the RTL of 4bcb916 and pass on that of 952f9a7. CI runs both.
+- The documents state the loop bound's limit on `NCO_STEP` at short marker periods, the outputs at the first edge of a reset, the register port's access time by its edges, the `TAPn` read just after a record, the reset value of `STATUS` (0x08), and when a lane can overflow in deskew search.
 - The planned core_clk tree, with clock gates cloned and sized before the tree, the SRAMs clocked at a planned lead and a Vt skew repair at the tree stage. In rt-06 every clock domain meets its insertion and skew limits after routing.
 - Hold repair by path class, and scan chains ordered by clock leaf after the tree: 850 hold buffers at the tree stage and 953 after global routing, no class above 1,000 (rt-06).
 - Layout of the mended RTL (the deskew hold and the register port's read data): rt-12 (runs/rt-12.rst) signs off with the flow of dc3d42d. Its ECO copies each routed net's wire before the repairs and gives an unchanged net its wire back where the resizer's Vt swaps took it off (307 nets in rt-11 and rt-12), so it routed no net, and it lifts the early core_clk branches against a target at SS and one at FF, which brought the own clock report's core_clk skew at FF from 83.5 ps (rt-10) to 64.9 ps. Global routing and the ECO keep M2 and M3 out of the strip north of the core, where rt-10's two slew misses lay.
@@ -68,6 +68,7 @@ Open:
 - The ECO's route checks report markers that name only nets it kept (95 in rt-06's first check), which sign-off does not find on the finished design. dr-05 (runs/dr-05.rst) found 84 of those in one row already on the routed database before the ECO, with the same checker, lying on the edges of the router's work tiles; whether they are real errors that the router's own count misses or misjudgements of the checker run alone is open. The ECO's slew readings (up to 464.8 ps before its fix) are higher than sign-off's on the same pins, and the gap was not looked into.
 - Detailed routing's first pass leaves about 14,600 markers (rt-06: 14,627), which the router clears in seven passes and 35 minutes. dr-04 read them (runs/dr-04.rst): two thirds are on M2, mostly end-of-line keep-outs and recheck windows, and their count follows the local cell area. The west zone beside the lane pins reaches 78 to 92% cell area after the tree stage, which adds 341 `BUFx16f` clock buffers of the lane trees (about five below each lane clock gate, whose word has 16 to 32 flip-flops) and 176 hold buffers there, and its 12 densest tiles hold 16% of the markers. Smaller buffers in the H-trees (runs/ct-02.rst) took up to 57 µm² out of that strip but left the first pass at 14,815 and 14,901 markers, so no fix is shown yet; a root buffer of `BUFx12f` there gave 7 ps more setup after global routing and is not yet in the flow. Room kept for the tree in the west zone at placement was not tried.
 - Frame lock, known misses of the model study: an early first lock on the `tail` case's channel survives its first check in 55 of 100 cases, and late locks at 235 LSB (4 of 98) and 45 LSB (1 of 98) survive their first check; each is dropped at a later check. The `tail` channel can take up to 772 symbols to recover. The `late_lock` case gives the bench a late lock at 45 LSB from its own search that the first check keeps and the second drops, and the RTL matches the model there bit for bit. The `offsets` run writes `FRAME_LOG2` during a search and finds the search, the lock and the output unchanged, but no run checks that the value takes effect at the next deskew lock.
+- A lane can overflow in deskew search while another lane is in reset, as the specification's Deskew and reassembly section states. The lost words lie behind a marker on which no lock can be made while a lane is in reset, and deskew locks on a later one; no run of the testbench drives either case, so the claim that no symbol is lost there rests on that reasoning.
 - Weaknesses of the two RTL fixes (runs/bench-02.rst): no run puts the skew at the new limit below a period of 20 words (6 words at 16, for example); a hold of 18 or 19 cycles at a period of 20 would pass every run; a write that the core performs at the edge at which a core reset arrives is acknowledged while the register takes its reset value; nothing checks that the register port's read data never depends on the core reset without a register between. `make extra-bench` rebuilds the testbench with Verilator for its three runs (about 2 minutes), since the sign-off's bench check does not run an extra bench.
 - Weaknesses found so far: the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show; the lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst); the testbench and the four-state testbench instantiate the block with the same port list; the flush drains a fixed 12 cycles rather than when the pipeline is seen empty; the framer's hit search writes out again the four-way maximum of the decision unit instead of sharing one function; the scan order by leaf adds 50% of scan wire; the functional Liberty models give the late clock to output only; the `late_lock` case rests on one rare seed (2 of 2,334 late locks from the search survived their first check at its channel), so a change in how the channel generator draws its numbers would lose it, and the generator would then stop rather than write another case; the `FRAME_LOG2` write of `offset_06` lands inside the search by timing only.
 - rt-05's build folder, with its sign-off reports and its second ECO pass, was lost when the machine was replaced; runs/rt-05.rst keeps the figures read from it before.
