@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Release 1.0 is commit c3a31f3, and it is **signed off**: `make signoff` from an empty build folder at that commit ended SIGNOFF PASS with every own check passing, and `signoff run signoff/ppmd.toml --release` on its build ended SIGNOFF PASS (runs/release-1.0.rst, figures of run rt-06). Its die of 37,294.5 µm² at 48.7% routed utilization misses the specification's later goal of at most 34,991 µm² for 52%. Release 1.0 stays rebuildable: clone the repository at c3a31f3 and run `make signoff` there from an empty build folder.
 
-Release 1.1 puts the design into a 228.42 × 151.20 µm die (34,537 µm²) and adds the two RTL fixes of runs/bench-02.rst. It is **signed off** in run **rt-12** (runs/rt-12.rst): `make gds` and `make views` from an empty build folder with the flow of commit dc3d42d, its views committed to release/ (commit 64b430f, flow key ca14d5a75233), then `make signoff SIGNOFF_FLAGS=--record` at 64b430f ended SIGNOFF PASS with 29 checks passed, every own check passed, and `signoff run signoff/ppmd.toml --release` on the same build ended SIGNOFF PASS with 30 checks passed. Every stage key of rt-12's build equals that of 64b430f, so that sign-off rebuilt nothing. Release 1.1 is commit 4ee6ec4: its release run, `make signoff` from an empty build folder in a fresh clone at that commit, took 1 h 32 min, built databases equal to rt-12's and ended SIGNOFF PASS with 30 checks passed, `record` among them, with every own check passing, and `--release` on its build ended SIGNOFF PASS with 30 checks passed (runs/release-1.1.rst, with its clock-tree and Gray reports runs/release-1.1-clock-trees.txt and runs/release-1.1-gray.txt). The earlier candidates missed: rt-10 on two slew pins and on core_clk skew at FF in the own clock report, rt-11 in its ECO's route rounds (runs/rt-10.rst, runs/rt-11.rst). Every figure below is from rt-12's sign-off at 64b430f unless its row names another run. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
+Release 1.1 puts the design into a 228.42 × 151.20 µm die (34,537 µm²) and adds the two RTL fixes of runs/bench-02.rst. It is **signed off** in run **rt-12** (runs/rt-12.rst): `make gds` and `make views` from an empty build folder with the flow of commit dc3d42d, its views committed to release/ (commit 64b430f, flow key ca14d5a75233), then `make signoff SIGNOFF_FLAGS=--record` at 64b430f ended SIGNOFF PASS with 29 checks passed, every own check passed, and `signoff run signoff/ppmd.toml --release` on the same build ended SIGNOFF PASS with 30 checks passed. Every stage key of rt-12's build equals that of 64b430f, so that sign-off rebuilt nothing. Release 1.1 is commit 4ee6ec4: its release run, `make signoff` from an empty build folder in a fresh clone at that commit, took 1 h 32 min, built databases equal to rt-12's and ended SIGNOFF PASS with 30 checks passed, `record` among them, with every own check passing, and `--release` on its build ended SIGNOFF PASS with 30 checks passed (runs/release-1.1.rst, with its clock-tree and Gray reports runs/release-1.1-clock-trees.txt and runs/release-1.1-gray.txt). Commit bdb1f1a changed only documents and a comment in the deskew unit's RTL, but the flow's keys hash the RTL text, so run **rt-13** (runs/rt-13.rst) laid the design out again from an empty build folder at that commit: synthesis gave the same netlist, every stage the same result as rt-12, and the views equal rt-12's but for the line that names the run. release/ holds rt-13's views since commit ab2b26a (flow key 802f2cb352ac), and `make signoff SIGNOFF_FLAGS=--record` there ended SIGNOFF PASS with 29 checks passed and every own check passed, writing a runs/signoff.csv equal to rt-12's; `signoff run signoff/ppmd.toml --release` on that build, with an output folder of its own, ended SIGNOFF PASS with 30 checks passed, `record` among them. The earlier candidates missed: rt-10 on two slew pins and on core_clk skew at FF in the own clock report, rt-11 in its ECO's route rounds (runs/rt-10.rst, runs/rt-11.rst). Every figure below is from rt-12's sign-off at 64b430f unless its row names another run; rt-13's sign-off at ab2b26a gave the same figures. Timing is at SS (0.63 V, 100 °C) in the functional mode with the 5% derates and the setup uncertainties.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
@@ -49,10 +49,10 @@ Closed:
 - Closure: rt-06 met setup, hold, slew, capacitance, routing, DRC, LVS and IR drop at sign-off, and all own checks passed, with the flow of commit 79535d7: global routing repairs setup to zero, the timing ECO on the routed design keeps every unchanged wire (92 nets routed in seven rounds, 21 minutes) and feeds a scan-enable load over the slew limit from a nearer branch of the tree (runs/rt-06.rst).
 - Global routing on layer values fitted to extraction (runs/gr-01.rst): rt-10's stage took 10 minutes with 31 s of setup repair, against 36.7 minutes in rt-08. Detailed routing took 33 minutes in rt-09 and rt-10 against 82 in rt-08 with the same first-pass count, so machine load set rt-08's time.
 - Flow time: `make signoff` from an empty build folder took 1 h 32 min at 12 threads in release 1.1's release run (synthesis 1 min, placement 9 min beside another sign-off, clock trees 6 min, global routing 7 min, detailed routing 34 min, ECO 4 min, finishing and GDS 2 min, views 7 min, sign-off 11 min, own checks 9 min), and 2 h 31 min in rt-06 (synthesis 2 min, placement 7 min, clock trees 13 min, global routing 38 min, detailed routing 37 min, ECO 21 min, finishing and views 10 min, sign-off 12 min, own checks 10 min).
-- Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`). release/ holds the abstract and the six models of release 1.1, run rt-12 (flow key ca14d5a75233), and sign-off's `rebuilt` check compares them with the views it has just built. Release 1.0's views (flow key 1142311a5f38) are in release/ at c3a31f3, where its release run rebuilt them equal.
+- Hand-off views: the LEF abstract with supply pins on M8 and M9, both netlists, SPEF, the SDC of each mode and a Liberty model for each mode at SS, TT and FF, with a check of pin sides, obstructions and arcs (`make check-views`). release/ holds the abstract and the six models of run rt-13 (flow key 802f2cb352ac), equal to those of release 1.1's run rt-12 (flow key ca14d5a75233, in release/ at 4ee6ec4) but for the line that names the run, and sign-off's `rebuilt` check compares them with the views it has just built. Release 1.0's views (flow key 1142311a5f38) are in release/ at c3a31f3, where its release run rebuilt them equal.
 - Release 1.1 (4ee6ec4): its release run from an empty build folder read SIGNOFF PASS with every own check passing (runs/release-1.1.rst).
 - Release 1.0 (c3a31f3): its release run from an empty build folder and the `--release` sign-off of that build both read SIGNOFF PASS, and its clock-tree and Gray-pointer reports are runs/release-1.0-clock-trees.txt and runs/release-1.0-gray.txt.
-- The project's own checks, each seen to fail on a bad input: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray report, the SLVT share and the views check. All pass on rt-06 and on rt-12.
+- The project's own checks, each seen to fail on a bad input: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray report, the SLVT share and the views check. All pass on rt-06, rt-12 and rt-13.
 - CI: `.ci/run` on a fresh clone of commit a39f14e with an empty HOME passed in 487 s (8 min 7 s), with extra-bench and reset-race. Earlier, the CI run of commit 00b3279 passed in 477 s (7 min 57 s), inside the 20 minutes aimed at, and `.ci/run` on a fresh clone of commit 7a84349 with an empty HOME passed in 520 s on the same machine. The run of commit 5b541bc had taken 1,075 s.
 
 Open:

@@ -44,3 +44,4 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | rt-11 | 952f9a7 | rt-10's tree database with the north strip closed to M2 and M3 (db8ba2e) and a 60 ps skew target (d18b204): global and detailed routing, ECO stopped once with FLW-50 and run again at 26e1f9c; the session ended in its route rounds | −0.8 (global route), +5.7 (ECO estimate) | 0 | +0.5 (ECO estimate) | 0 (global route) | 14,029 after the first pass, 0 at the end; 144, 107 and 160 checker markers in the ECO's first three rounds | not finished | [rt-11](rt-11.rst) |
 | eco-01 | 952f9a7 | the ECO of 30d7b4e (wires put back, skew target at SS and FF) on rt-11's detailed-routed database in a clone with rt-11's build copied in, then finishing, views, `make signoff` and the own checks, 12 threads: SIGNOFF FAIL on `rebuilt` alone (release/ then held rt-10's views), 29 passed, own checks passed; its databases equal rt-12's | +5.71 (sign-off) | 0 | +4.76 at FF (sign-off) | 0 (global route) | 0 after the ECO, which routed no net | 17,172 (52.5%) | [rt-12](rt-12.rst) |
 | rt-12 | 952f9a7 | `make gds` and `make views` from an empty build folder, flow of dc3d42d, 12 threads, 1 h 30 min to the checked views; views released at 64b430f and `make signoff SIGNOFF_FLAGS=--record` there: SIGNOFF PASS (29 passed), own checks passed; `--release` on the same build SIGNOFF PASS (30 passed) | +5.71 (sign-off) | 0 | +4.76 at FF (sign-off) | 0 (global route) | 14,029 after the first pass, 0 at the end; 0 router and 0 judged DRC markers at sign-off | 17,172 (52.5%) | [rt-12](rt-12.rst) |
+| rt-13 | 952f9a7 with the deskew unit's comment of bdb1f1a (same netlist) | `make gds views` from an empty build folder at bdb1f1a, 12 threads, 1 h 18 min to the views; views released at ab2b26a and `make signoff SIGNOFF_FLAGS=--record` there: SIGNOFF PASS (29 passed), own checks passed, runs/signoff.csv unchanged; `--release` on the same build SIGNOFF PASS (30 passed) | +5.71 (sign-off) | 0 | +4.76 at FF (sign-off) | 0 (global route) | 14,029 after the first pass, 0 at the end; 0 router and 0 judged DRC markers at sign-off | 17,172 (52.5%) | [rt-13](rt-13.rst) |
