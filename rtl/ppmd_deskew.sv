@@ -40,6 +40,8 @@ module ppmd_deskew
   // at once), at most DESKEW_HOLD_CYCLES, after the marker reached the head of its
   // buffer. That outlasts the allowed skew, so the last lane still finds the others
   // holding the same marker, and ends before a lagging lane holds its next marker.
+  // A hold that a write has already outrun ends at once: the count is compared with
+  // the limit by order, not equality, so it never runs on past a lowered limit.
   // Limpkin-PPMD specification, Deskew and reassembly: when search fills a buffer.
   logic [4:0]      hold_last;
   logic [3:0][4:0] hold_count;
@@ -52,7 +54,7 @@ module ppmd_deskew
                                                          : 5'(DESKEW_HOLD_CYCLES - 1);
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_hold
-    assign hold_over[lane] = hold_count[lane] == hold_last;
+    assign hold_over[lane] = hold_count[lane] >= hold_last;
 
     always_ff @(posedge core_clk) begin
       if (core_reset || locked || !holding[lane] || lane_read[lane]) begin
