@@ -2,6 +2,7 @@
 # Writes the lane stimulus and expected results of every case in tests/cases/
 
 import argparse
+import copy
 import os
 from dataclasses import dataclass
 
@@ -22,6 +23,17 @@ FINAL_ADDRESSES = [0x00, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D, 0x0E, 0x0F] + list(
 RECOVERED_WITHIN = CHECK_SYMBOLS + 2
 RELOCK_MARGIN_WORDS = 16
 RESET_LAG_WORDS = 28
+CHANGE_LANE = 2
+CHANGE_SETUP_MARKERS = 8
+CHANGE_RELEASE_AHEAD = 17
+CHANGE_CORE_RESET_AHEAD = 8
+CHANGE_RESET_AFTER = 740
+CHANGE_SWITCH_AFTER = 8
+CHANGE_SHORT_MARKERS = 72
+CHANGE_LONG_PERIOD = 20
+CHANGE_SHORT_PERIOD = 16
+CHANGE_BLOCK = 40
+CHANGE_WINDOW_WORDS = 1000
 
 
 @dataclass
@@ -119,9 +131,11 @@ def transmit(channel, sample_count, offset, timing, seed):
     return Transmission(samples, slots[listed], amplitudes[listed], first_centre, slot)
 
 
-def lane_files(samples, am_period, seed, skews=None):
+def lane_files(samples, am_period, seed, skews=None, markers=None):
     """Split the samples into four lane word lists with markers, lead-ins, skew and gaps."""
     rng = np.random.default_rng(seed)
+    if markers is None:
+        markers = lambda position: position % am_period == 0
     words = len(samples) // SAMPLES_PER_WORD
     data = np.asarray(samples[:words * SAMPLES_PER_WORD], dtype=np.int64).reshape(words, 4, 4)
     packed = data[:, :, 0] | (data[:, :, 1] << 8) | (data[:, :, 2] << 16) | (data[:, :, 3] << 24)
@@ -131,7 +145,7 @@ def lane_files(samples, am_period, seed, skews=None):
     position = 0
     taken = 0
     while taken < words:
-        if position % am_period == 0:
+        if markers(position):
             stream.append(None)
         else:
             stream.append(packed[taken])
@@ -198,6 +212,7 @@ class Case:
     search_tie: tuple = None
     kept_checks: int = 0
     skews: tuple = None
+    moments: tuple = None
 
 
 CASES = [
@@ -236,6 +251,14 @@ CASES = [
     # 4 words after marker 82, so deskew must lock again on marker 83.
     Case("lagging_lane", Channel(ppm=-100.0), 3400, 6, 0.15, 620, writes=((0x02, 20),), skews=(0, 0, 0, 0),
          lane_reset=LaneReset(lane=1, word=1494, cycles=150)),
+] + [
+    # In each episode lane 2 is reset in lock at 20 words, the stream changes to 16 words, and lane 2
+    # leaves reset while AM_PERIOD = 16 is written. A moment is the 16-word marker after which the
+    # write is requested, the request's delay after that marker reaches lane 0, and the release's
+    # delay after the request, in ns. In the first three a lane has held its marker for 16 to 18 core
+    # cycles when the written value reaches deskew, and lane 2 leaves reset in time for the next marker.
+    Case("period_change", Channel(ppm=100.0), 0, 7, 0.2, 640, writes=((0x02, 20),), skews=(1, 0, 0, 0),
+         moments=((5, 10, 2), (4, 10, 0), (4, 10, 5), (4, 10, 40), (4, 10, 80), (4, 10, 20))),
 ] + [
     Case("tail", Channel(tail=0.30, noise=1.0, pair_bias=0.5, fade_probability=0.5, fade_low=4.0, fade_high=8.0),
          8600, 13, 0.2, 104, writes=((0x05, 8),), expect_store_full=True, faded=True),
@@ -382,6 +405,154 @@ def write_flush_files(case, directory, transmission, lanes, full):
     return extra, written[-1], shared[1]
 
 
+@dataclass
+class Episode:
+    start: int
+    core_reset: int
+    release: int
+    lock: int
+    reset: int
+    change: int
+    request: int
+    end: int
+
+
+def change_episodes(case):
+    """Stream positions of each episode: a lock at 20 words, a lane reset, and the change to 16 words."""
+    episodes = []
+    start = 0
+    for marker, _, _ in case.moments:
+        lock = start if start == 0 else start + CHANGE_SETUP_MARKERS * CHANGE_LONG_PERIOD
+        reset = lock + CHANGE_RESET_AFTER
+        if (reset - start) % CHANGE_LONG_PERIOD == 0:
+            reset += 1
+        change = start + -(-(reset + CHANGE_SWITCH_AFTER - start) // CHANGE_LONG_PERIOD) * CHANGE_LONG_PERIOD
+        end = change + CHANGE_SHORT_MARKERS * CHANGE_SHORT_PERIOD
+        episodes.append(Episode(start, start - CHANGE_CORE_RESET_AHEAD, lock - CHANGE_RELEASE_AHEAD, lock, reset,
+                                change, change + marker * CHANGE_SHORT_PERIOD, end))
+        start = end
+    return episodes
+
+
+def change_markers(episodes):
+    """Marker rule of the stream: every 20 words up to each change, every 16 words after it."""
+    def is_marker(position):
+        for episode in episodes:
+            if episode.start <= position < episode.change:
+                return (position - episode.start) % CHANGE_LONG_PERIOD == 0
+            if episode.change <= position < episode.end:
+                return (position - episode.change) % CHANGE_SHORT_PERIOD == 0
+        return (position - episodes[-1].end) % CHANGE_SHORT_PERIOD == 0
+    return is_marker
+
+
+def write_change_case(case, root):
+    """Write a stream whose marker period changes from 20 to 16 words once in every episode.
+
+    The testbench resets the core between episodes, so each episode starts from the reset state and
+    its expected output follows from its own first lock, its flush point W and its relock marker.
+    """
+    print("case %s: running the model" % case.name, flush=True)
+    registers = registers_for(case)
+    episodes = change_episodes(case)
+    is_marker = change_markers(episodes)
+    stream_words = episodes[-1].end
+    markers = sum(1 for position in range(stream_words) if is_marker(position))
+    sample_count = (stream_words - markers) * SAMPLES_PER_WORD
+    transmission = transmit(case.channel, sample_count, case.offset, case.timing, case.seed)
+    data_before = np.cumsum([0] + [0 if is_marker(position) else 1 for position in range(stream_words)])
+    window = CHANGE_WINDOW_WORDS * SAMPLES_PER_WORD
+
+    def samples_after(marker):
+        first = data_before[marker + 1] * SAMPLES_PER_WORD
+        return first, transmission.samples[first:first + window]
+
+    print("case %s: writing the lanes" % case.name, flush=True)
+    lanes, first_marker, stream_length = lane_files(transmission.samples, CHANGE_LONG_PERIOD, case.seed + 1,
+                                                    case.skews, is_marker)
+    assert stream_length == stream_words, (stream_length, stream_words)
+    lead = [first_marker_line(lanes[lane], lane) for lane in range(4)]
+    directory = os.path.join(root, case.name)
+    os.makedirs(directory, exist_ok=True)
+    for lane in range(4):
+        write_lines(os.path.join(directory, "lane%d.hex" % lane), ["%09x" % word for word in lanes[lane]])
+
+    expected = []
+    table = []
+    first_symbol = None
+    for number, (episode, (marker, request_ns, release_ns)) in enumerate(zip(episodes, case.moments)):
+        # run the first lock from the reset state, and find every symbol that can be the last to start
+        start, samples = samples_after(episode.lock)
+        full = Demodulator(registers_for(case)).run(samples, keep_trace=True)
+        first, worst, errors = match_symbols(full, transmission, sample_offset=start)
+        assert worst < case.timing_limit and errors == 0, (case.name, number, worst, errors)
+        if first_symbol is None:
+            first_symbol = first
+            first_offset = full.frame_offset
+        delivered = (data_before[episode.reset] - data_before[episode.lock + 1]) * SAMPLES_PER_WORD
+        candidates = [entry.index + 1 for entry in full.trace
+                      if delivered - SAMPLES_PER_WORD * RESET_LAG_WORDS <= entry.position <= delivered - START_LEVEL]
+        assert all(full.trace[started - 1].framed and not full.trace[started - 1].discarded
+                   for started in candidates), (case.name, number)
+
+        # The request and the release each wait for a clock edge, so lane 2 leaves reset up to 12 ns
+        # after the listed delays, and deskew can lock on the first marker that lane 2 presents after
+        # the release or, when its buffer restarts late, on the next one.
+        earliest = episode.request + int((request_ns + release_ns) // 2) - 1
+        latest = episode.request + int(-(-(request_ns + release_ns + 14) // 2)) + 1
+        first_relock = episode.change + -(-(earliest + 1 - episode.change) // CHANGE_SHORT_PERIOD) * CHANGE_SHORT_PERIOD
+        last_relock = (episode.change + -(-(latest + 1 - episode.change) // CHANGE_SHORT_PERIOD) * CHANGE_SHORT_PERIOD
+                       + CHANGE_SHORT_PERIOD)
+        relocks = list(range(first_relock, last_relock + 1, CHANGE_SHORT_PERIOD))
+
+        # write the output of every flush point and relock marker
+        blocks = []
+        written = []
+        for started in candidates:
+            demodulator = Demodulator(registers_for(case))
+            before = demodulator.run(samples, limit=started)
+            count = demodulator.symbol_count
+            assert before.symbols == full.symbols[:count], (case.name, number, count)
+            demodulator.flush()
+            written.append(count)
+            for relock in relocks:
+                kept = copy.deepcopy(demodulator)
+                relock_start, relock_samples = samples_after(relock)
+                after = kept.run(relock_samples, keep_trace=True)
+                _, worst, errors = match_symbols(after, transmission, sample_offset=relock_start)
+                assert worst < case.timing_limit and errors == 0, (case.name, number, count, relock, worst, errors)
+                assert len(after.symbols) >= CHANGE_BLOCK, (case.name, number, count, relock)
+                blocks += ["%032x" % word for word in after.symbols[:CHANGE_BLOCK]]
+        assert written == list(range(written[0], written[-1] + 1)), written
+        write_lines(os.path.join(directory, "relock_%d.hex" % number), blocks)
+
+        table += [lead[0] + episode.core_reset if number > 0 else 0,
+                  lead[CHANGE_LANE] + episode.release if number > 0 else 0,
+                  lead[0] + episode.lock, lead[CHANGE_LANE] + episode.reset, lead[0] + episode.change,
+                  lead[0] + episode.request, int(round(request_ns * 1000)), int(round(release_ns * 1000)),
+                  written[0], written[-1],
+                  len(expected), lead[CHANGE_LANE] + relocks[0], len(relocks), lead[0] + episode.end - CHANGE_CORE_RESET_AHEAD]
+        expected += ["%032x" % word for word in full.symbols[:written[-1]]]
+        print("case %s: episode %d locks on the marker in lane 0 line %d, lane %d reset in line %d, 16-word markers "
+              "from line %d, write after line %d, W %d to %d, %d relock markers from lane %d line %d"
+              % (case.name, number, lead[0] + episode.lock, CHANGE_LANE, lead[CHANGE_LANE] + episode.reset,
+                 lead[0] + episode.change, lead[0] + episode.request, written[0], written[-1], len(relocks),
+                 CHANGE_LANE, lead[CHANGE_LANE] + relocks[0]), flush=True)
+
+    write_lines(os.path.join(directory, "episodes.hex"), ["%08x" % value for value in table])
+    write_lines(os.path.join(directory, "expected.hex"), expected)
+    write_lines(os.path.join(directory, "symbols.hex"), ["%x" % slot for slot in transmission.slots])
+    write_lines(os.path.join(directory, "setup.hex"),
+                ["%02x%08x" % (address, value) for address, value in case.writes] + [END_LINE])
+    write_lines(os.path.join(directory, "final.hex"), [END_LINE])
+    ppm = int(round(case.channel.ppm)) & 0xFFFFFFFF
+    info = [len(lanes[0]), len(expected), registers.am_period, first_symbol, first_marker, first_offset, ppm,
+            int(round(case.channel.amplitude)), len(episodes), CHANGE_BLOCK]
+    write_lines(os.path.join(directory, "info.hex"), ["%08x" % value for value in info])
+    print("case %s: seed %d, %d lane words, %d stream words, %d episodes, %d first-lock symbols"
+          % (case.name, case.seed, len(lanes[0]), stream_length, len(episodes), len(expected)), flush=True)
+
+
 def print_checks(case, result):
     """Print the guard window and the smallest window at every check of the first lock."""
     trace = {entry.index: entry for entry in result.trace}
@@ -398,6 +569,9 @@ def print_checks(case, result):
 
 
 def write_case(case, root):
+    if case.moments is not None:
+        write_change_case(case, root)
+        return
     print("case %s: running the model" % case.name, flush=True)
     seed, transmission, demodulator, result = framed_run(case)
     registers = registers_for(case)
