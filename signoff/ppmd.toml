@@ -85,12 +85,13 @@ name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
 # Deskew at short marker periods: lane resets with the lanes in phase, a lane clock that starts
-# late, and a lane reset with lane 0 just under 8 words behind. The design's bench already has its
-# twelve runs, so these run as a second bench of the same top.
+# late, a lane reset with lane 0 just under 8 words behind, and a lane reset across a change of the
+# marker period from 20 to 16 words with AM_PERIOD written while the lane leaves reset. The design's
+# bench already has its twelve runs, so these run as a second bench of the same top.
 [[extra_bench]]
 top = "ppmd_tb"
 files = ["tb/ppmd_tb_clock.sv", "tb/ppmd_tb_lane.sv", "tb/ppmd_tb.sv"]
-plusargs = ["+test=short_period_relock", "+test=late_lane_clock", "+test=lagging_lane_reset"]
+plusargs = ["+test=short_period_relock", "+test=late_lane_clock", "+test=lagging_lane_reset", "+test=period_change"]
 
 # The placement stage swaps every flip-flop but the reset synchronizer stages for its scan twin
 # and stitches 13 chains from scan_in to scan_out, which the RTL ties low.

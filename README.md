@@ -69,7 +69,7 @@ Open:
 - Detailed routing's first pass leaves about 14,600 markers (rt-06: 14,627), which the router clears in seven passes and 35 minutes. dr-04 read them (runs/dr-04.rst): two thirds are on M2, mostly end-of-line keep-outs and recheck windows, and their count follows the local cell area. The west zone beside the lane pins reaches 78 to 92% cell area after the tree stage, which adds 341 `BUFx16f` clock buffers of the lane trees (about five below each lane clock gate, whose word has 16 to 32 flip-flops) and 176 hold buffers there, and its 12 densest tiles hold 16% of the markers. Smaller buffers in the H-trees (runs/ct-02.rst) took up to 57 µm² out of that strip but left the first pass at 14,815 and 14,901 markers, so no fix is shown yet; a root buffer of `BUFx12f` there gave 7 ps more setup after global routing and is not yet in the flow. Room kept for the tree in the west zone at placement was not tried.
 - Frame lock, known misses of the model study: an early first lock on the `tail` case's channel survives its first check in 55 of 100 cases, and late locks at 235 LSB (4 of 98) and 45 LSB (1 of 98) survive their first check; each is dropped at a later check. The `tail` channel can take up to 772 symbols to recover. The `late_lock` case gives the bench a late lock at 45 LSB from its own search that the first check keeps and the second drops, and the RTL matches the model there bit for bit. The `offsets` run writes `FRAME_LOG2` during a search and finds the search, the lock and the output unchanged, but no run checks that the value takes effect at the next deskew lock.
 - A lane can overflow in deskew search while another lane is in reset, as the specification's Deskew and reassembly section states. The lost words lie behind a marker on which no lock can be made while a lane is in reset, and deskew locks on a later one; no run of the testbench drives either case, so the claim that no symbol is lost there rests on that reasoning.
-- Weaknesses of the two RTL fixes (runs/bench-02.rst): no run puts the skew at the new limit below a period of 20 words (6 words at 16, for example); a hold of 18 or 19 cycles at a period of 20 would pass every run; a write that the core performs at the edge at which a core reset arrives is acknowledged while the register takes its reset value; nothing checks that the register port's read data never depends on the core reset without a register between. `make extra-bench` rebuilds the testbench with Verilator for its three runs (about 2 minutes), since the sign-off's bench check does not run an extra bench.
+- Weaknesses of the two RTL fixes (runs/bench-02.rst): no run puts the skew at the new limit below a period of 20 words (6 words at 16, for example); a hold of 18 or 19 cycles at a period of 20 would pass every run; a write that the core performs at the edge at which a core reset arrives is acknowledged while the register takes its reset value; nothing checks that the register port's read data never depends on the core reset without a register between. `make extra-bench` rebuilds the testbench with Verilator for its four runs (about 3 minutes), since the sign-off's bench check does not run an extra bench.
 - Weaknesses found so far: the core half's wait for a new acknowledge in `ppmd_lane_rx` has no effect that a test can show; the lane units sit in the west zone in lane order but not beside their own pins (runs/pl-08.rst); the testbench and the four-state testbench instantiate the block with the same port list; the flush drains a fixed 12 cycles rather than when the pipeline is seen empty; the framer's hit search writes out again the four-way maximum of the decision unit instead of sharing one function; the scan order by leaf adds 50% of scan wire; the functional Liberty models give the late clock to output only; the `late_lock` case rests on one rare seed (2 of 2,334 late locks from the search survived their first check at its channel), so a change in how the channel generator draws its numbers would lose it, and the generator would then stop rather than write another case; the `FRAME_LOG2` write of `offset_06` lands inside the search by timing only.
 - rt-05's build folder, with its sign-off reports and its second ECO pass, was lost when the machine was replaced; runs/rt-05.rst keeps the figures read from it before.
 
@@ -83,7 +83,7 @@ The test command, which `.ci/run` calls after installing what it needs, is
 
     make ci
 
-It runs `signoff run signoff/ppmd.toml --only lock,design,bench,coverage,mutants` (the testbench on the RTL against the reference model, coverage and the mutants), the three extra runs of the testbench (`make extra-bench`), the reference model's own tests, the register port's reset race (`make reset-race`), the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check together with its test on a bad floorplan. The flow runs at 12 threads, fixed in the Makefile.
+It runs `signoff run signoff/ppmd.toml --only lock,design,bench,coverage,mutants` (the testbench on the RTL against the reference model, coverage and the mutants), the four extra runs of the testbench (`make extra-bench`), the reference model's own tests, the register port's reset race (`make reset-race`), the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check together with its test on a bad floorplan. The flow runs at 12 threads, fixed in the Makefile.
 
 CI places the design with `make ci-place`, which runs the placement stage with `CI_PLACE=1`. This leaves out the two rounds of setup repair, because CI does not judge slack, and keeps everything else: the constraint and supply checks, scan stitching, the port and `scan_out` buffers, electrical repair and legal placement. The database goes to `build/ppmd/ci/`, so the clock tree stage never starts from it. You can point the floorplan and scan check at it with `FLOORPLAN_DB=build/ppmd/ci/4_place.odb`.
 
