@@ -1,15 +1,15 @@
 name,figure,value
 ppmd,bench_cycles_per_1000_symbols,5001.2
-ppmd,cell_area_um2,8745.04
+ppmd,cell_area_um2,8817.62
 ppmd,core_area_um2,32838.2
 ppmd,die_area_um2,34537.1
-ppmd,excepted_endpoints,3852
+ppmd,excepted_endpoints,3904
 ppmd,exceptions,32
-ppmd,hold_slack_ns,0.004755
+ppmd,hold_slack_ns,0.005096
 ppmd,max_delays_ns,6.6
 ppmd,period_ns,1
-ppmd,power_mw,93.0296
-ppmd,setup_slack_ns,0.005713
-ppmd,synth_cells,61466
-ppmd,timed_endpoints,34143
-ppmd,wire_length_um,392092
+ppmd,power_mw,93.5207
+ppmd,setup_slack_ns,0.000237
+ppmd,synth_cells,61484
+ppmd,timed_endpoints,34273
+ppmd,wire_length_um,406710
