@@ -677,7 +677,7 @@ The die is a 3:2 rectangle, wider than tall, sized for 52% utilization of the ro
      - 21,774 µm²
      - 19,302 µm²
 
-The eight macros form one row flush with the north core edge, pins facing west, each with an 8 µm channel on its pin side: the pulse store as a 2 × 2 block from x ≈ 53 µm, its two stacked macros in each column about 1.06 µm apart (four rows asked, less the snap of the macro's pins onto the M4 tracks, and at least 1 µm) so that the wires into the upper macro's lowest pins stay off the lower macro's edge, and the symbol buffer as a row of four that ends at x ≈ 193 µm. The west zone (x below 45 µm) holds the four lane units in lane order, deskew, reassembly, the window and the NCO. Each lane's capture registers are held beside its own pins through global placement, while the rest of each lane unit gathers with deskew and reassembly between y ≈ 63 and 122 µm, north of the window (pl-08, pl-13). The band under the macros holds the Farrow bank, slot assembly, equalizer, decision, detector and loop filter, the tap estimator under the pulse store, then the metric and the symbol buffer control. The east region holds the output stage and the ``sm_*`` pins. The register port and register file sit in the south band near their pins. The pin map keeps release 1.0's sides and order. Pins along the west and east edges are spread over the core's height as before, and the south pins keep their positions scaled by the core's width (221.94 / 230.04). Lane clocks enter at the south-west corner, ``core_clk`` near the middle of the south edge and ``hk_clk`` beside the register port.
+The eight macros form one row flush with the north core edge, pins facing west, each with an 8 µm channel on its pin side: the pulse store as a 2 × 2 block from x ≈ 53 µm, its two stacked macros in each column about 1.06 µm apart (four rows asked, less the snap of the macro's pins onto the M4 tracks, and at least 1 µm) so that the wires into the upper macro's lowest pins stay off the lower macro's edge, and the symbol buffer as a row of four that ends at x ≈ 193 µm. The west zone (x below 45 µm) holds the four lane units in lane order, deskew, reassembly, the window and the NCO. Each lane's capture registers are held beside its own pins through global placement, while the rest of each lane unit gathers with deskew and reassembly between y ≈ 63 and 122 µm, north of the window (pl-08, pl-13). After global placement each lane's Gray pointers and their synchronizers (29 flip-flops) are moved to the centre of their group, so that legalization packs them within a few micrometres of each other. The band under the macros holds the Farrow bank, slot assembly, equalizer, decision, detector and loop filter, the tap estimator under the pulse store, then the metric and the symbol buffer control. The east region holds the output stage and the ``sm_*`` pins. The register port and register file sit in the south band near their pins. The pin map keeps release 1.0's sides and order. Pins along the west and east edges are spread over the core's height as before, and the south pins keep their positions scaled by the core's width (221.94 / 230.04). Lane clocks enter at the south-west corner, ``core_clk`` near the middle of the south edge and ``hk_clk`` beside the register port.
 
 The standard-cell floor falls by 11%, from 21,774 to 19,302 µm², and the same cells fill more of it. The placed design of the release 1.1 flow gives each zone's row area and cell area (``scripts/zone_area.py`` on the placed database, before the clock trees and hold buffers):
 

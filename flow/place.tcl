@@ -51,6 +51,38 @@ odb::dbBlockage_destroy $lane_room
 # (flow/macro_row.tcl). The 8 um channel and 2 um halo are the row cuts of flow/floorplan.tcl.
 source flow/macro_row.tcl
 move_cells_off_macro_row 8.0 2.0 40
+
+# Gather each lane's Gray pointers and their synchronizers at the group's centre, so that
+# legalization packs them together beside the lane unit. Global placement alone strung lane 1's
+# 29 flops along a 20.5 um strip in rt-14.
+foreach lane {0 1 2 3} {
+  set group {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "u_lane_rx${lane}.*" $name] && [[$inst getMaster] isSequential]
+        && [regexp {write_gray|read_gray} $name]} {
+      lappend group $inst
+    }
+  }
+  if {$group eq {}} {
+    utl::error FLW 81 "no Gray pointer flops found in lane $lane"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $group {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set centre_x [expr {round($sum_x / [llength $group])}]
+  set centre_y [expr {round($sum_y / [llength $group])}]
+  foreach inst $group {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+  }
+  puts [format "lane %d: %d pointer and synchronizer flops gathered at (%.2f, %.2f) um" $lane \
+    [llength $group] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+}
 estimate_parasitics -placement
 report_worst_slack -max
 write_db $place_dir/4_1_global.odb
