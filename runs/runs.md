@@ -45,3 +45,5 @@ Flow runs of the full design, newest last. Timing is at SS (0.63 V, 100 °C) in 
 | eco-01 | 952f9a7 | the ECO of 30d7b4e (wires put back, skew target at SS and FF) on rt-11's detailed-routed database in a clone with rt-11's build copied in, then finishing, views, `make signoff` and the own checks, 12 threads: SIGNOFF FAIL on `rebuilt` alone (release/ then held rt-10's views), 29 passed, own checks passed; its databases equal rt-12's | +5.71 (sign-off) | 0 | +4.76 at FF (sign-off) | 0 (global route) | 0 after the ECO, which routed no net | 17,172 (52.5%) | [rt-12](rt-12.rst) |
 | rt-12 | 952f9a7 | `make gds` and `make views` from an empty build folder, flow of dc3d42d, 12 threads, 1 h 30 min to the checked views; views released at 64b430f and `make signoff SIGNOFF_FLAGS=--record` there: SIGNOFF PASS (29 passed), own checks passed; `--release` on the same build SIGNOFF PASS (30 passed) | +5.71 (sign-off) | 0 | +4.76 at FF (sign-off) | 0 (global route) | 14,029 after the first pass, 0 at the end; 0 router and 0 judged DRC markers at sign-off | 17,172 (52.5%) | [rt-12](rt-12.rst) |
 | rt-13 | 952f9a7 with the deskew unit's comment of bdb1f1a (same netlist) | `make gds views` from an empty build folder at bdb1f1a, 12 threads, 1 h 18 min to the views; views released at ab2b26a and `make signoff SIGNOFF_FLAGS=--record` there: SIGNOFF PASS (29 passed), own checks passed, runs/signoff.csv unchanged; `--release` on the same build SIGNOFF PASS (30 passed) | +5.71 (sign-off) | 0 | +4.76 at FF (sign-off) | 0 (global route) | 14,029 after the first pass, 0 at the end; 0 router and 0 judged DRC markers at sign-off | 17,172 (52.5%) | [rt-13](rt-13.rst) |
+| rt-14 | 859830b (the deskew hold ends at or past its limit) | `make gds views` from an empty build folder at 859830b, 12 threads, 1 h 24 min to the views; views released at a6c8c64 and `make signoff SIGNOFF_FLAGS=--record` at a2b2314: SIGNOFF PASS (29 passed), own checks passed but for check-floorplan (lane 1's pointer group 20.5 µm long, against 20 µm); `--release` at 5f837be SIGNOFF PASS (30 passed) | +0.24 (sign-off) | 0 | +5.10 at FF (sign-off) | 0 (global route) | 14,050 after the first pass, 0 at the end; 0 router and 0 judged DRC markers at sign-off | 17,245 (52.5%) | [rt-14](rt-14.rst) |
+| rt-15 | 859830b | rt-14's synthesis, floorplan and power grid, then `make gds views` from placement with each lane's pointer group gathered (a2f2541), 12 threads, 1 h 30 min from placement to the views; views released at 1bfe706 and `make signoff SIGNOFF_FLAGS=--record` there: SIGNOFF PASS (29 passed), own checks passed; `--release` on the same build SIGNOFF PASS (30 passed) | +5.10 (sign-off) | 0 | +5.06 at FF (sign-off) | 0 (global route) | 14,248 after the first pass, 0 at the end; 0 router and 0 judged DRC markers at sign-off | 17,246 (52.5%) | [rt-15](rt-15.rst) |
