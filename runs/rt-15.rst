@@ -95,7 +95,7 @@ Sign-off
 
 Every own check passed: scan-shift (13 chains, 7,936 flip-flops flushed), four-state, four-state-netlist, clock-report, check-floorplan (each lane's pointer group within 4.3 to 4.6 µm) and slvt (17.7% of 65,318 standard cells). The mutants check drew the same seven survivors as in rt-14. The routing check found none of the 7 markers that the ECO's last check reported on kept nets.
 
-``signoff run signoff/ppmd.toml --release`` on the same build at commit fb8cd2b, which holds the recorded figures, with an output folder of its own, from 22:13:46 to 22:25:22:
+``signoff run signoff/ppmd.toml --release`` on the same build at commit fb8cd2b, which holds the recorded figures, with an output folder of its own, from 22:13:45 to 22:25:22:
 
 .. code-block:: text
 

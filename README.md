@@ -56,7 +56,7 @@ Closed:
 - Release 1.1 (4ee6ec4): its release run from an empty build folder read SIGNOFF PASS with every own check passing (runs/release-1.1.rst).
 - Release 1.0 (c3a31f3): its release run from an empty build folder and the `--release` sign-off of that build both read SIGNOFF PASS, and its clock-tree and Gray-pointer reports are runs/release-1.0-clock-trees.txt and runs/release-1.0-gray.txt.
 - The project's own checks, each seen to fail on a bad input: the floorplan and scan check, the scan shift simulation, the four-state simulation of the RTL and of a netlist, the clock-tree and Gray report, the SLVT share and the views check. All pass on rt-06, rt-12, rt-13 and rt-15. On rt-14 the floorplan check missed lane 1's pointer group, 20.5 µm long against 20 µm.
-- CI: `.ci/run` on a fresh clone of commit d1bfd65 with an empty HOME passed in 492 s (8 min 12 s), with extra-bench and reset-race. Earlier runs on fresh clones with an empty HOME passed in 487 s at a39f14e and 520 s at 7a84349, and the CI run of commit 00b3279 passed in 477 s (7 min 57 s), inside the 20 minutes aimed at. The run of commit 5b541bc had taken 1,075 s.
+- CI: `.ci/run` on a fresh clone of commit be72cce with an empty HOME passed in 578 s (9 min 38 s), with the four extra runs and reset-race. Earlier runs on fresh clones with an empty HOME passed in 623 s at a34ae19, 492 s at d1bfd65, 487 s at a39f14e and 520 s at 7a84349, and the CI run of commit 00b3279 passed in 477 s (7 min 57 s), inside the 20 minutes aimed at. The run of commit 5b541bc had taken 1,075 s.
 
 Open:
 
